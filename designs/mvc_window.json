@@ -1,0 +1,79 @@
+{
+  "top": "mvc_window",
+  "files": [
+    "rtl/mvc_sync.sv",
+    "rtl/mvc_reset_sync.sv",
+    "rtl/mvc_clock_gate.sv",
+    "rtl/mvc_sram_1p_512x32.sv",
+    "rtl/mvc_sram_1p_256x16.sv",
+    "rtl/window_fetch.sv",
+    "rtl/motion_detector.sv",
+    "rtl/edge_interpolator.sv",
+    "rtl/motion_blend.sv",
+    "rtl/vertical_scaler.sv",
+    "rtl/window_writeback.sv",
+    "rtl/window_control.sv",
+    "rtl/mvc_window.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "mvc_top_tb",
+    "files": [
+      "rtl/mvc_clock_divider.sv",
+      "rtl/mvc_async_fifo.sv",
+      "rtl/memory_arbiter.sv",
+      "rtl/clock_reset.sv",
+      "rtl/control_registers.sv",
+      "rtl/config_sequencer.sv",
+      "rtl/compositor.sv",
+      "rtl/video_output.sv",
+      "rtl/mvc_top.sv",
+      "rtl/mvc_sram_2p_512x32.sv",
+      "tb/mvc_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=line_cycles"
+    ],
+    "instance": "dut.u_window0",
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/window.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/mvc_window/config.mk",
+    "sdc": [
+      "constraints/mvc_window_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_window_line_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,547 @@
+Butwalo-MVC specification
+=========================
+
+Butwalo-MVC composes four deinterlaced 1080i sources into one 1080p60 picture
+for a broadcast monitoring chip, in IHP SG13G2 at 120 MHz. Each source is
+handled by one window partition, ``mvc_window``, which is hardened once and
+placed four times under the top level, ``mvc_top``. The top holds the memory
+arbiter, the crossing FIFOs to the DRAM controller, the control registers with
+the configuration sequencer, the compositor and the video output with its line
+buffers. All video data passes through DRAM: the capture block outside this
+design writes fields, each window reads three fields and its motion history
+and writes a scaled progressive image, and the compositor reads the four
+images back. Ports and registers are given in the interface document; this
+document gives the function, the arithmetic and the implementation plan.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - function
+   * - mvc_window
+     - window_fetch
+     - read bursts and stream buffers for F(n), F(n-1), F(n-2) and the history
+   * - mvc_window
+     - motion_detector
+     - same-parity difference, history decay and maximum, spread along the
+       line and from the line above
+   * - mvc_window
+     - edge_interpolator
+     - edge-directed spatial value of the missing line
+   * - mvc_window
+     - motion_blend
+     - blend of the spatial value with the woven F(n-1) pixel
+   * - mvc_window
+     - vertical_scaler
+     - 2-tap polyphase scaler from the 2L frame lines to H output lines
+   * - mvc_window
+     - window_writeback
+     - packs output pixels and history into words and issues write bursts
+   * - mvc_window
+     - window_control
+     - configuration words, step and pixel sequencing, pace, status
+   * - mvc_top
+     - memory_arbiter
+     - grants bursts, tags IDs, routes read data and write responses, drains
+       across one-sided resets
+   * - mvc_top
+     - crossing FIFOs
+     - mvc_fifo_ar, mvc_fifo_aw, mvc_fifo_w, mvc_fifo_r and mvc_fifo_b,
+       asynchronous FIFOs with Gray pointers between clk_core and clk_mem
+   * - mvc_top
+     - control_registers
+     - AXI4-Lite slave, register map, interrupt; its configuration sequencer
+       (config_sequencer) runs in clk_core
+   * - mvc_top
+     - compositor
+     - fetch of every covering window, borders, alpha blend by layer, two
+       pixels a cycle into the line buffers
+   * - mvc_top
+     - video_output
+     - raster timing, line requests, line-buffer read side
+   * - mvc_top
+     - clock_reset
+     - clk_ctl divider with test bypass, reset synchronizers, clk_ctl reset
+       sequence
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``mvc_sram_1p_512x32``, ``mvc_sram_1p_256x16``, ``mvc_sram_2p_512x32``,
+``mvc_clock_gate``, ``mvc_sync``, ``mvc_reset_sync`` and
+``mvc_clock_divider``.
+
+Data formats
+------------
+
+A pixel is 16 bits of 8-bit 4:2:2: bits 7:0 are Y and bits 15:8 are the
+chroma sample, Cb at even x and Cr at odd x. A 128-bit word holds eight
+pixels, pixel x0 + i in bits 16i + 15:16i, and a 32-bit SRAM word holds two
+(the even pixel in bits 15:0). The motion history is 4 bits a pixel, 32
+pixels a 128-bit word, pixel x0 + i in bits 4i + 3:4i.
+
+A field of L lines of W pixels is stored from its base address with W_FIELD_PITCH
+bytes between lines; line k is W/8 words. W is a multiple of 32, so a line is
+W/32 bursts. A history line is W/32 words, read as ceil(W/128) bursts; beats
+past the line are read and dropped, and written with WSTRB = 0. Output line j
+of a window is W/8 words at OUT_BASE + j * W_OUT_PITCH.
+
+Window pipeline
+---------------
+
+Fields and steps
+~~~~~~~~~~~~~~~~
+
+A window deinterlaces field F(n) of parity p (W_CONTROL bit 1) with the
+opposite-parity field F(n-1) and the same-parity field F(n-2). Frame line f
+(0 to 2L - 1) belongs to the top field for even f and the bottom field for
+odd f; field line k of parity p is frame line 2k + p. For 1080i, L = 540.
+
+The window works in steps. Step s has the line above, A = F(n) line s - 1
+(when s >= 1), and the line below, B = F(n) line s (when s <= L - 1). Each
+step emits the missing frame line between A and B, then the existing line B:
+
+.. list-table::
+   :header-rows: 1
+
+   * - parity
+     - steps
+     - missing line of step s
+     - F(n-1) line woven
+     - existing line
+   * - top (p = 0)
+     - s = 0 to L
+     - frame 2s - 1, for s >= 1
+     - s - 1
+     - frame 2s = B, for s <= L - 1
+   * - bottom (p = 1)
+     - s = 0 to L - 1
+     - frame 2s
+     - s
+     - frame 2s + 1 = B
+
+A top field therefore takes L + 1 steps and a bottom field L, every frame line
+0 to 2L - 1 is emitted exactly once and in order, and the first line of a
+bottom field and the last of a top field are missing lines with only one field
+line beside them.
+
+Pixel schedule
+~~~~~~~~~~~~~~
+
+A step processes its field pixels x = 0 to W - 1 at one field pixel every two
+clk_core cycles, so a step lasts 2W cycles and yields one frame pixel per
+cycle: in each two-cycle slot the missing-line pixel x and then the existing
+pixel x. Steps follow one another without a gap when data is there. The
+current-field line SRAM holds line A (it is written with B as B is read), the
+motion line SRAM holds the spread motion of line A, and the scaler line SRAM
+holds the previous frame line. A 32-bit word of a line SRAM holds two pixels,
+so each line SRAM sees one read and one write of a word every four cycles,
+and the motion line SRAM (four pixels a word) one read and one write every
+eight. The SRAMs are single ported; reads and writes fall in different cycles
+of the slot.
+
+Step s starts (its pixel 0 enters the pipeline) no earlier than W_PACE cycles
+after step s - 1 started, and only when the stream buffers hold its first
+words. A W_PACE of less than 2W has no effect. With the default of 3,400 a
+1080i field of 960 pixels ends within 541 * 3,400 = 1.84 M cycles, inside the
+field period of 2.00 M cycles. At the least pace (1,920) it takes 1,038,720
+cycles, 52% of the field period.
+
+Motion
+~~~~~~
+
+Motion is computed on luma for each pixel x of B, and applies to both Y and C
+of that pixel. With threshold T, shift S and decay D from W_MOTION, and
+saturating arithmetic:
+
+* d = abs(Y_n[s][x] - Y_n-2[s][x])
+* m = min(15, max(0, d - T) >> S)
+* h = max(max(0, h_old - D), m), where h_old is the history nibble of line s
+  read from W_HIST_RD; h is written to line s of W_HIST_WR
+* along the line, r[x] = max(h[x], max(0, r[x - 1] - 1)), with r[-1] = 0;
+  this is a one-cycle loop in the RTL
+* from the line above, u[s][x] = max(r[x], max(0, u[s - 1][x] - 1)), with
+  u[-1][x] = 0; u[s] replaces u[s - 1] in the motion line SRAM
+
+The weight of the missing line of step s is w = u[s][x] when B exists and
+u[s - 1][x] otherwise (the last step of a top field). Steps without B read and
+write no history.
+
+Spatial interpolation
+~~~~~~~~~~~~~~~~~~~~~
+
+EDGE_DIRECTIONS = 2N + 1 directions d = -N to N are searched (parameter of
+mvc_window, 3, 5 or 7). Direction d is valid at x when x + d and x - d both
+lie in 0 to W - 1. Its cost is abs(Y_A[x + d] - Y_B[x - d]). The directions
+are visited in the order 0, -1, +1, -2, +2 and so on, and a later one replaces
+the best only if its cost is strictly lower. With the chosen d:
+
+* Y_s = (Y_A[x + d] + Y_B[x - d] + 1) >> 1
+* the chroma offset e is d if d is even and d - sign(d) if it is odd, so that
+  Cb is only paired with Cb and Cr with Cr: C_s = (C_A[x + e] + C_B[x - e] + 1) >> 1
+
+When only A or only B exists, the spatial value is that line's pixel x.
+
+Blend
+~~~~~
+
+With T the pixel x of the woven F(n-1) line and v = w + (w >> 3) (0 to 16),
+each of Y and C of the missing pixel is ``(v * S + (16 - v) * T + 8) >> 4``
+of the spatial value S and T. The existing pixel is B's pixel unchanged.
+
+Vertical scaler
+~~~~~~~~~~~~~~~
+
+Output line j (0 to H - 1) lies at y_j = j * W_SCALE in 1/4096 frame line. Its
+source line is c_j = ceil(y_j / 4096) and its phase is q_j = ((4096 c_j -
+y_j) >> 8), 0 to 15. Each of Y and C of its pixel x is
+``(q * P[x] + (16 - q) * Q[x] + 8) >> 4``, where Q is frame line c_j and P is
+frame line c_j - 1 (unused when q = 0). W_SCALE is at least 4,096, so each
+frame line gives at most one output line, and frame line c gives line j when
+c = c_j. The host sets W_SCALE = floor(2L * 4096 / H); then c_(H-1) is at
+most 2L - 1. Output lines with c_j > 2L - 1 are not produced, and the field
+then ends with status_error set. For the quad layout (H = 540, L = 540) the
+step is 8,192 and output line j is frame line 2j.
+
+Output buffers
+~~~~~~~~~~~~~~
+
+Each window has three output buffers (W_OUT_BASE0 to 2). At each copy the
+sequencer chooses the lowest-numbered buffer that is neither the window's
+newest completed buffer nor the one the compositor has latched, sends its base
+as configuration word 14, and records the width, height, output pitch and base
+of the field with it. When the window reports a field done without error, that
+buffer becomes the newest completed one. A field with an error leaves the
+newest buffer as it was and sets IRQ_STATUS field error. The compositor
+latches, at each frame start, the newest completed buffer of each window and
+that buffer's recorded geometry, so no displayed window image mixes two fields
+or is read with another field's geometry.
+
+Fetch and write back
+~~~~~~~~~~~~~~~~~~~~
+
+window_fetch keeps one stream buffer of eight words (two bursts) for each of
+F(n), F(n-1), F(n-2) and the history. A stream requests a burst only when its
+buffer has room for all four beats, counting beats still outstanding, so read
+data is never stalled. The streams run ahead through the lines that later
+steps need, in step order, and are served round robin. window_writeback packs
+eight output pixels into a word and 32 history nibbles into a word, holds
+eight pixel words and four history words, and requests a write burst only
+when its four beats are ready. A field is complete when every write of it has
+its response.
+
+The stream depth is derived from the read latency seen by a window: up to 32
+window beats ahead of it at the cap (27 clk_core cycles), the memory latency
+(16 clk_mem cycles, 19 clk_core), the two crossings (about 8 clk_core) and the
+compositor's priority (up to 12 words, 15 cycles), about 70 cycles in all. A
+stream consumes one word each 16 cycles (eight field pixels at two cycles
+each), so two bursts in the buffer cover 128 cycles of latency. At 32 clk_mem
+cycles of memory latency the wait is about 90 cycles, still covered.
+
+Memory traffic
+--------------
+
+Figures are 128-bit words per clk_core cycle; the R channel carries 0.833 at
+most (one beat per clk_mem cycle).
+
+.. list-table::
+   :header-rows: 1
+
+   * - traffic
+     - words
+     - rate
+   * - one window, per field line at W = 960
+     - 3 x 120 fields + 32 history read; 120 pixels (H = 540) + 32 history
+       written
+     - 0.115 read, 0.045 written at the 3,400-cycle pace
+   * - four windows paced together
+     -
+     - 0.461 read, 0.179 written
+   * - compositor, quad layout
+     - 240 words a 1,920-pixel line from the one window under each pixel
+     - 0.250 while composing
+   * - compositor, four windows stacked on 960 pixels
+     - 480 words a line
+     - 1.0 wanted at two pixels a cycle
+
+The compositor fetches every window that covers a pixel, so stacked windows
+are blended correctly. Where that wants more than the channel gives, the
+compositor composes more slowly: with four 960-pixel windows stacked it has
+0.833 - 0.461 = 0.372 words a cycle, so 480 words take about 1,290 cycles,
+inside the 2,004 cycles between a line request and the line's display. The
+default pace was raised from 2,800 to 3,400 cycles for this case: at 2,800 the
+windows would take 0.557 and the stacked line 1,740 cycles. In the quad layout
+the peak read is 0.461 + 0.250 = 0.711 (85%) and the mean 0.596 (72%).
+
+Arbiter
+-------
+
+The memory_arbiter takes read requests from the compositor and the four
+windows and write requests from the windows. The compositor is granted first,
+the windows round robin. The windows' read beats outstanding are capped at
+32, so a compositor burst waits behind at most 32 beats. A write burst is
+granted together with its four W beats, which pass before the next AW is
+granted, so W order follows AW order. R beats are routed by ID to the window
+(``rd_valid``, ``rd_stream``) or to the compositor, and B responses by ID.
+
+Compositor
+----------
+
+At each frame start (the request for line 0) the compositor latches CONTROL,
+BACKGROUND, LAYER_ORDER, each window's W_POSITION, W_ALPHA, W_BORDER, its
+newest completed buffer and that buffer's width Ww, height Hw, pitch and base.
+A window is shown if it is visible (W_ALPHA bit 16) and has a completed
+buffer.
+
+Output line y is composed from x = 0 to 2 * H_ACTIVE - 1, two pixels a cycle.
+The result starts as BACKGROUND (Cb at even x, Cr at odd x). Then for layers
+0 to 3, the window w of that layer covers (x, y) if it is shown, xw <= x < xw +
+Ww and yw <= y < yw + Hw. Its pixel p is pixel x - xw of row y - yw of its
+buffer, replaced by the border colour where the border width B is nonzero and
+x - xw < B, xw + Ww - 1 - x < B, y - yw < B or yw + Hw - 1 - y < B. Each of Y
+and C becomes ``(a * p + (256 - a) * o + 128) >> 8`` of the running value o,
+with alpha a (0 to 256). A window position xw is a multiple of 32 and the
+window is fetched only where it lies on the line (x < 2 * H_ACTIVE).
+
+The compositor keeps a fetch FIFO of twelve words (three bursts) for each
+window, issues a burst for a window when its FIFO has room for four words,
+and fills the FIFOs of the windows that cover a line as soon as the line is
+requested. It advances a pixel pair only when every covering window's word is
+there. With about 33 cycles of read latency in the quad layout, three bursts
+in flight give 0.36 words a cycle against the 0.25 needed, so a
+1,920-pixel line is written in about 960 cycles.
+
+Line buffers and raster
+-----------------------
+
+The four two-port SRAMs hold two output lines. Line y is in half y mod 2;
+word i (pixels 2i and 2i + 1) of a line is in SRAM 2 * (y mod 2) + (i >= 512)
+at address i mod 512. The compositor writes port A in clk_core, one word a
+cycle, and video_output reads port B in clk_vout.
+
+video_output runs the raster of the VIDEO registers. At cycle H_ACTIVE of each
+raster line v it requests line (v + 2) mod V_TOTAL if that is below V_ACTIVE.
+The request for line 0 is the compositor's frame start. The compositor
+composes requested lines in order; a request that arrives while it composes
+waits, and a newer request replaces a waiting one, whose line is then skipped.
+When a line is written the compositor reports its number. At cycle 0 of
+active line v the video output shows half v mod 2 if line v was reported for
+that half, and black otherwise; a black line sets IRQ_STATUS late line while
+the compositor is enabled. The raster is the master, so a late line or a reset
+shifts no later line, and the picture is aligned again by the next frame
+start at the latest.
+
+Request and report cross between clk_vout and clk_core as a toggle with its
+line number held while the toggle is synchronized.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - func period
+     - shift period
+     - setup uncertainty
+   * - clk_core
+     - port clk_core
+     - 8.333 ns
+     - 40 ns
+     - 0.25 ns
+   * - clk_ctl
+     - divider output u_clock_reset/u_ctl_divider, clk_core / 2
+     - 16.666 ns
+     - bypassed to clk_core
+     - 0.50 ns
+   * - clk_ctl_out
+     - output port clk_ctl_out, forwarded clk_ctl
+     - 16.666 ns
+     - n/a
+     - 0.50 ns
+   * - clk_mem
+     - port clk_mem, asynchronous
+     - 10.0 ns
+     - 40 ns
+     - 0.30 ns
+   * - clk_vout
+     - port clk_vout, asynchronous
+     - 13.468 ns
+     - 40 ns
+     - 0.404 ns
+
+Hold uncertainty is 0.05 ns and the shift-mode setup uncertainty 1.2 ns (3%
+of 40 ns). clk_ctl and clk_core are synchronous, and paths between them are
+timed both ways. Paths between clk_core, clk_mem and clk_vout are crossings:
+Gray pointers, synchronized toggles with held data, or static registers, each
+bounded by a maximum delay. In ``shift`` mode test_mode and scan_en are 1,
+every clock port runs at 25 MHz, the divider is bypassed, clock gates are open
+and the reset synchronizers are bypassed. In ``func`` both are 0. A capture
+cycle (test_mode 1, scan_en 0) pulses one clock port at a time.
+
+The corners are slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C (the SRAMs'
+fast view is characterised at -55 C).
+
+Resets
+------
+
+Each domain has one asynchronous active-low reset, released synchronously.
+
+rst_core_n resets every clk_core register: the windows (which stop their
+fields and lower cfg_ready), the sequencer, the arbiter's core side, the
+compositor and the core sides of the crossing FIFOs. It reaches neither the
+clk_ctl divider nor the clk_ctl reset sequence, so clk_ctl runs on. The few
+clk_core registers that clk_ctl logic reads take the core reset synchronously
+(a second, plain synchronizer), so they change only on clock edges. The
+memory side sees the core reset through a synchronizer and drains: it holds
+each VALID until its handshake, sends the W beats still owed with WSTRB = 0,
+takes and drops the R and B of earlier requests, and then reports drained;
+the core side sends no request until it sees drained. Register values and
+commit-pending bits are kept, so a pending copy is made after the reset; a
+COMMIT while the core is in reset is refused. Lines not composed in time are
+shown black.
+
+rst_ctl_n is taken into clk_core by a plain two-stage synchronizer. While it
+is low, the clk_ctl registers are reset on clk_ctl edges for two clk_ctl
+cycles and then the divider stops, so clk_ctl and clk_ctl_out stop low after
+a whole high phase and never give a runt pulse. On release the divider
+restarts and the register reset lifts two clk_ctl edges later. Registers
+return to their reset values; the compositor keeps its latched settings until
+its next frame start, and the windows finish their fields.
+
+rst_mem_n resets the memory side of the crossing FIFOs and the AXI state; its
+VALID and READY outputs are low in reset. The core side sees it through a
+synchronizer, completes every outstanding read towards its requester with
+beats marked as errors, counts outstanding writes as failed, and sends no new
+request until the memory side is out of reset and idle. The windows and the
+compositor flag the field or the line, and IRQ_STATUS memory reset is set.
+
+rst_vout_n resets the raster, which restarts at line V_TOTAL - 2, and the
+line-ready state; the video outputs are low in reset. The compositor is not
+reset and composes the lines requested after the release.
+
+With all resets together every register takes its reset value, clk_ctl starts
+two clk_core cycles after rst_ctl_n is released, and the first access on each
+port is accepted in the first cycle after its reset ends. The minimum lengths
+are given in the interface document.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. Chains hold at most 600 flip-flops, cross
+a clock domain only through a lockup latch (sg13g2_dllrq_1), and never end on
+a synchronizer's first stage. The chain counts (16 in a window, 24 at the top)
+follow from the flip-flop counts of the first synthesis.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instance
+     - macro
+     - holds
+   * - mvc_window
+     - current-field line
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - field line A, two pixels a word
+   * - mvc_window
+     - scaler line
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - the previous frame line, two pixels a word
+   * - mvc_window
+     - motion line
+     - RM_IHPSG13_1P_256x16_c2_bm_bist
+     - spread motion of line A, four pixels a word
+   * - mvc_top
+     - line buffer 0 to 3
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - two output lines of 1,920 pixels
+
+That is 16 SRAMs. The read access at the slow corner is 6.4 ns (512x32), 6.6 ns
+(two-port) and 5.0 ns (256x16) against 8.333 ns, so every SRAM output is
+captured by a register next to the SRAM with no logic before it. A_DLY and
+B_DLY are tied to 1 and the BIST ports are tied off inside the wrappers.
+
+Floorplan
+---------
+
+The die is near square and sized from the first synthesis. Each partition's
+core is (standard cells + macros) / 0.52. The partitions stand in one row at
+the north-west with 30 um channels, all in R0 with their pins on the south
+edge, so that every window has a whole edge on the memory fabric. Below them a
+strip runs the full width of the die; east of the row a column reaches from
+the strip to the north edge and holds the 250 x 250 um keep-out at its top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+     - pins
+   * - partition
+     - the three SRAMs at the west edge of the lower half, R0 and MX so that
+       each pin edge faces a channel of at least 40 um, with a corridor to the
+       east; fetch and writeback next to the south pins
+     - south edge, Metal2 and Metal4
+   * - strip, west end
+     - control_registers, configuration sequencer, clock divider
+     - ``ctl_`` and ``clk_ctl_out`` on the west edge
+   * - strip, middle
+     - memory_arbiter and crossing FIFOs, read-data register driving the
+       128-bit bus along the strip
+     - ``mem_``, ``clk_mem``, ``clk_core``, resets and ``scan_`` on the south
+       edge
+   * - strip, east end
+     - line buffers as two face-to-face pairs (upper pair R0, lower pair MX)
+       with one shared channel, video_output; at least 600 um tall with 40 um
+       halos
+     - ``vout_`` and ``clk_vout`` on the east edge
+   * - east column
+     - compositor
+     - none
+
+Partitions route Metal1 to Metal5. Their grid is Metal1 rails and TopMetal1
+straps, with Metal5 straps over the SRAMs tied to TopMetal1, and their supply
+pins are on TopMetal1. The top routes signals up to TopMetal1 and uses
+TopMetal2 for power, crossing the partitions' TopMetal1 pins. The static
+IR-drop budget of 3% is shared as 1.5% in the partition and 1.5% in the top.
+
+Clock trees
+-----------
+
+Insertion delay is at most 5.1 ns at partition flops and 3.0 ns at top flops,
+and skew within a domain at most 0.6 ns. clk_core is balanced across both
+levels, so partition flops land within 0.6 ns of the top's clk_core flops;
+that leaves about 2 ns for a partition's own tree below its clock pin, and
+the top's tree is built with each partition's clock-pin latency from its
+timing view. The clk_ctl divider is clocked from the clk_core root, ahead of
+the tree, so that its clock-to-output replaces tree levels and clk_ctl lands
+within the hold window of clk_core at the 2:1 crossing. SRAM clock pins are
+balanced against the flops that drive their inputs. Leaves are clustered 8 at
+most (the Liberty fanout limit).
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - planned cells
+     - largest contributors
+   * - mvc_window
+     - 34,000
+     - stream and write buffers (about 5,600 flops), edge interpolator,
+       scaler
+   * - mvc_top
+     - 24,000
+     - compositor fetch FIFOs (6,144 flops), crossing FIFOs, registers
+
+Cells are counted at the first synthesis and EDGE_DIRECTIONS is then set
+within 3 to 7 to come nearest the partition's planned size.

@@ -1,0 +1,37 @@
+include = "signoff/mvc_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/mvc_top/synth/1_2_yosys.v"
+odb = "build/mvc_top/final/6_final.odb"
+gds = "build/mvc_top/final/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mvc_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mvc_top_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "mvc_window"
+lef = "build/mvc_window/views/mvc_window.lef"
+gds = "build/mvc_window/final/6_final.gds"
+lib = { slow = "build/mvc_window/views/mvc_window_slow.lib", typical = "build/mvc_window/views/mvc_window_typ.lib", fast = "build/mvc_window/views/mvc_window_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"

@@ -1,0 +1,43 @@
+include = "signoff/mvc_window.limits.toml"
+design = "designs/mvc_window.json"
+
+[files]
+synth = "build/mvc_window/synth/1_2_yosys.v"
+odb = "build/mvc_window/final/6_final.odb"
+gds = "build/mvc_window/final/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mvc_window_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mvc_window_shift.sdc"]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
