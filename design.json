@@ -8,6 +8,7 @@
     "rtl/mvc_sram_1p_512x32.sv",
     "rtl/mvc_sram_1p_256x16.sv",
     "rtl/mvc_sram_2p_512x32.sv",
+    "rtl/gated_register.sv",
     "rtl/window_fetch.sv",
     "rtl/motion_detector.sv",
     "rtl/edge_interpolator.sv",
@@ -17,10 +18,13 @@
     "rtl/window_control.sv",
     "rtl/mvc_window.sv",
     "rtl/mvc_async_fifo.sv",
+    "rtl/memory_axi_master.sv",
     "rtl/memory_arbiter.sv",
     "rtl/clock_reset.sv",
     "rtl/control_registers.sv",
     "rtl/config_sequencer.sv",
+    "rtl/compositor_fetch.sv",
+    "rtl/compositor_blend.sv",
     "rtl/compositor.sv",
     "rtl/video_output.sv",
     "rtl/mvc_top.sv"
@@ -68,6 +72,11 @@
   "bench": {
     "top": "mvc_top_tb",
     "files": [
+      "tb/mvc_tb_pkg.sv",
+      "tb/axi_memory_model.sv",
+      "tb/axi_lite_host.sv",
+      "tb/video_monitor.sv",
+      "tb/clock_monitor.sv",
       "tb/mvc_top_tb.sv"
     ],
     "inc": [],
@@ -77,7 +86,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=line_cycles"
+      "+test=line_cycles",
+      "+test=model",
+      "+test=drift",
+      "+test=stress",
+      "+test=reset_core",
+      "+test=reset_mem",
+      "+test=reset_ctl",
+      "+test=reset_vout",
+      "+test=reset_min +seed=1",
+      "+test=overlap",
+      "+test=regmap"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,11 +1,10 @@
 {
   "top": "mvc_window",
   "files": [
-    "rtl/mvc_sync.sv",
-    "rtl/mvc_reset_sync.sv",
     "rtl/mvc_clock_gate.sv",
     "rtl/mvc_sram_1p_512x32.sv",
     "rtl/mvc_sram_1p_256x16.sv",
+    "rtl/gated_register.sv",
     "rtl/window_fetch.sv",
     "rtl/motion_detector.sv",
     "rtl/edge_interpolator.sv",
@@ -31,16 +30,26 @@
   "bench": {
     "top": "mvc_top_tb",
     "files": [
+      "rtl/mvc_sync.sv",
+      "rtl/mvc_reset_sync.sv",
       "rtl/mvc_clock_divider.sv",
+      "rtl/mvc_sram_2p_512x32.sv",
       "rtl/mvc_async_fifo.sv",
+      "rtl/memory_axi_master.sv",
       "rtl/memory_arbiter.sv",
       "rtl/clock_reset.sv",
       "rtl/control_registers.sv",
       "rtl/config_sequencer.sv",
+      "rtl/compositor_fetch.sv",
+      "rtl/compositor_blend.sv",
       "rtl/compositor.sv",
       "rtl/video_output.sv",
       "rtl/mvc_top.sv",
-      "rtl/mvc_sram_2p_512x32.sv",
+      "tb/mvc_tb_pkg.sv",
+      "tb/axi_memory_model.sv",
+      "tb/axi_lite_host.sv",
+      "tb/video_monitor.sv",
+      "tb/clock_monitor.sv",
       "tb/mvc_top_tb.sv"
     ],
     "inc": [],
@@ -50,7 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=line_cycles"
+      "+test=line_cycles",
+      "+test=model",
+      "+test=drift",
+      "+test=stress",
+      "+test=reset_core",
+      "+test=reset_mem",
+      "+test=reset_ctl",
+      "+test=reset_vout",
+      "+test=reset_min +seed=1",
+      "+test=overlap",
+      "+test=regmap"
     ],
     "instance": "dut.u_window0",
     "timescale": "1ns/1ps"

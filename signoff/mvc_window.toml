@@ -41,3 +41,7 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# the top's line buffers, for the bench that tests the window where it stands
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

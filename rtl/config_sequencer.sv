@@ -1,0 +1,224 @@
+module config_sequencer (
+  input  logic          clk_core,
+  input  logic          rst_core_sync_n,
+  input  logic          ctl_reset_n,
+
+  // register blocks
+  input  logic [3:0]    commit_pending,
+  input  logic [1919:0] win_cfg_words,
+  input  logic [383:0]  win_out_base,
+
+  // windows
+  output logic [3:0]    cfg_valid,
+  input  logic [3:0]    cfg_ready,
+  output logic [15:0]   cfg_addr,
+  output logic [127:0]  cfg_data,
+  input  logic [3:0]    status_field_done,
+  input  logic [3:0]    status_error,
+
+  // compositor
+  input  logic [7:0]    comp_latched_buffer,
+  input  logic [3:0]    comp_latched_valid,
+  output logic [7:0]    newest_buffer,
+  output logic [3:0]    newest_valid,
+  output logic [131:0]  buf_width,
+  output logic [131:0]  buf_height,
+  output logic [383:0]  buf_pitch,
+  output logic [383:0]  buf_base,
+
+  // status
+  output logic [3:0]    seq_copy_done,
+  output logic [127:0]  field_cycles
+);
+
+  localparam logic [3:0] WORD_BASE = 4'd14;
+  localparam int WORD_GEOMETRY = 1;
+  localparam int WORD_OUT_PITCH = 12;
+
+  logic        copying;
+  logic [1:0]  window;
+  logic [3:0]  word;
+  logic [3:0]  valid;
+  logic [31:0] data;
+  logic [1:0]  choice;
+  logic [1:0]  last_window;
+  logic [3:0]  copied;
+
+  logic [1:0]  chosen [4];
+  logic [1:0]  newest [4];
+  logic [3:0]  newest_ok;
+  logic [3:0]  running;
+  logic [31:0] cycles [4];
+  logic [10:0] width_record [4][3];
+  logic [10:0] height_record [4][3];
+  logic [31:0] pitch_record [4][3];
+  logic [31:0] base_record [4][3];
+
+  logic [31:0] block_word [4][15];
+  logic [31:0] out_base [4][3];
+  logic [3:0]  candidate;
+  logic        start;
+  logic [1:0]  start_window;
+  logic        take;
+  logic        final_take;
+  logic        abort;
+  logic [3:0]  next_word;
+  logic [1:0]  next_choice;
+  logic [31:0] next_data;
+  logic [31:0] geometry;
+  logic [31:0] out_pitch;
+  logic        field_enable;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      for (int i = 0; i < 15; i++) begin
+        block_word[w][i] = win_cfg_words[32*(15*w + i) +: 32];
+      end
+      for (int b = 0; b < 3; b++) begin
+        out_base[w][b] = win_out_base[32*(3*w + b) +: 32];
+      end
+    end
+  end
+
+  // window choice, round robin after the last window copied
+  assign candidate = commit_pending & ~copied & cfg_ready & {4{ctl_reset_n}};
+
+  always_comb begin
+    start_window = last_window;
+    for (int step = 4; step >= 1; step--) begin
+      if (candidate[2'(last_window + 2'(step))]) begin
+        start_window = 2'(last_window + 2'(step));
+      end
+    end
+  end
+
+  assign start = !copying && (candidate != 4'd0);
+
+  // copy handshake
+  assign take = |(valid & cfg_ready);
+  assign final_take = take && (word == WORD_BASE);
+  assign abort = !ctl_reset_n || !commit_pending[window];
+  assign next_word = word + 4'd1;
+
+  // The output buffer is the lowest one that is neither the newest completed
+  // one nor the one the compositor holds. It is chosen as word 14 is loaded,
+  // after every field done of the window has been taken.
+  always_comb begin
+    next_choice = 2'd2;
+    for (int b = 1; b >= 0; b--) begin
+      if (!(newest_ok[window] && (newest[window] == 2'(b))) && !(comp_latched_valid[window] && (comp_latched_buffer[2*window +: 2] == 2'(b)))) begin
+        next_choice = 2'(b);
+      end
+    end
+  end
+
+  assign next_data = (next_word == WORD_BASE) ? out_base[window][next_choice] : block_word[window][next_word];
+
+  assign geometry = block_word[window][WORD_GEOMETRY];
+  assign out_pitch = block_word[window][WORD_OUT_PITCH];
+  assign field_enable = block_word[window][0][0];
+
+  // copy sequence
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      copying <= 1'b0;
+      window <= '0;
+      word <= '0;
+      valid <= '0;
+      data <= '0;
+      choice <= '0;
+      last_window <= 2'd3;
+      copied <= '0;
+    end else begin
+      copied <= copied & commit_pending;
+      if (start) begin
+        copying <= 1'b1;
+        window <= start_window;
+        word <= '0;
+        valid <= 4'(1) << start_window;
+        data <= block_word[start_window][0];
+      end else if (final_take) begin
+        copying <= 1'b0;
+        valid <= '0;
+        last_window <= window;
+        copied[window] <= 1'b1;
+      end else if (copying && abort) begin
+        copying <= 1'b0;
+        valid <= '0;
+        last_window <= window;
+      end else if (take) begin
+        word <= next_word;
+        data <= next_data;
+        if (next_word == WORD_BASE) begin
+          choice <= next_choice;
+        end
+      end
+    end
+  end
+
+  // field tracking and buffer records
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      newest_ok <= '0;
+      running <= '0;
+      for (int w = 0; w < 4; w++) begin
+        chosen[w] <= '0;
+        newest[w] <= '0;
+        cycles[w] <= '0;
+        for (int b = 0; b < 3; b++) begin
+          width_record[w][b] <= '0;
+          height_record[w][b] <= '0;
+          pitch_record[w][b] <= '0;
+          base_record[w][b] <= '0;
+        end
+      end
+    end else begin
+      for (int w = 0; w < 4; w++) begin
+        if (running[w] && (cycles[w] != 32'hFFFF_FFFF)) begin
+          cycles[w] <= cycles[w] + 32'd1;
+        end
+        if (running[w] && status_field_done[w]) begin
+          running[w] <= 1'b0;
+          if (!status_error[w]) begin
+            newest[w] <= chosen[w];
+            newest_ok[w] <= 1'b1;
+          end
+        end
+      end
+
+      if (final_take) begin
+        chosen[window] <= choice;
+        width_record[window][choice] <= geometry[10:0];
+        height_record[window][choice] <= geometry[26:16];
+        pitch_record[window][choice] <= out_pitch;
+        base_record[window][choice] <= data;
+        if (field_enable) begin
+          running[window] <= 1'b1;
+          cycles[window] <= '0;
+        end
+      end
+    end
+  end
+
+  // outputs
+  assign cfg_valid = valid;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      cfg_addr[4*w +: 4] = word;
+      cfg_data[32*w +: 32] = data;
+      seq_copy_done[w] = valid[w] && cfg_ready[w] && (word == WORD_BASE);
+      newest_buffer[2*w +: 2] = newest[w];
+      field_cycles[32*w +: 32] = cycles[w];
+      for (int b = 0; b < 3; b++) begin
+        buf_width[11*(3*w + b) +: 11] = width_record[w][b];
+        buf_height[11*(3*w + b) +: 11] = height_record[w][b];
+        buf_pitch[32*(3*w + b) +: 32] = pitch_record[w][b];
+        buf_base[32*(3*w + b) +: 32] = base_record[w][b];
+      end
+    end
+  end
+
+  assign newest_valid = newest_ok;
+
+endmodule

@@ -1,0 +1,234 @@
+module video_output (
+  input  logic          clk_vout,
+  input  logic          rst_vout_sync_n,
+
+  input  logic [31:0]   reg_control,
+  input  logic [31:0]   reg_video_h,
+  input  logic [31:0]   reg_video_hsync,
+  input  logic [31:0]   reg_video_v,
+  input  logic [31:0]   reg_video_vsync,
+
+  output logic          req_toggle,
+  output logic [10:0]   req_line,
+  input  logic          done_toggle,
+  input  logic [10:0]   done_line,
+  input  logic          done_half,
+  output logic          late_toggle,
+
+  output logic [3:0]    lb_read_enable,
+  output logic [8:0]    lb_read_addr,
+  input  logic [127:0]  lb_read_data,
+
+  output logic [15:0]   vout_pixel0,
+  output logic [15:0]   vout_pixel1,
+  output logic          vout_de,
+  output logic          vout_hsync,
+  output logic          vout_vsync
+);
+
+  localparam logic [10:0] NO_LINE = 11'h7ff;
+  localparam logic [15:0] BLACK = 16'h8010;
+
+  logic [11:0]  h_active;
+  logic [11:0]  h_total;
+  logic [11:0]  h_sync_start;
+  logic [11:0]  h_sync_end;
+  logic [11:0]  v_active;
+  logic [11:0]  v_total;
+  logic [11:0]  v_sync_start;
+  logic [11:0]  v_sync_end;
+
+  // static while the compositor is disabled
+  assign h_active = reg_video_h[11:0];
+  assign h_total = reg_video_h[27:16];
+  assign h_sync_start = reg_video_hsync[11:0];
+  assign h_sync_end = reg_video_hsync[27:16];
+  assign v_active = reg_video_v[11:0];
+  assign v_total = reg_video_v[27:16];
+  assign v_sync_start = reg_video_vsync[11:0];
+  assign v_sync_end = reg_video_vsync[27:16];
+
+  // crossings from the core side
+  logic         enable_synced;
+  logic         done_synced;
+  logic         done_seen;
+  logic         done_arrival;
+
+  mvc_sync u_enable_sync (
+    .clk      (clk_vout),
+    .rst_n    (rst_vout_sync_n),
+    .async_in (reg_control[0]),
+    .sync_out (enable_synced)
+  );
+
+  mvc_sync u_done_sync (
+    .clk      (clk_vout),
+    .rst_n    (rst_vout_sync_n),
+    .async_in (done_toggle),
+    .sync_out (done_synced)
+  );
+
+  // done_line and done_half are held from their toggle until the next one
+  assign done_arrival = (done_synced != done_seen) && (done_line != NO_LINE);
+
+  // raster
+  logic         running;
+  logic [11:0]  h;
+  logic [11:0]  v;
+  logic         h_last;
+  logic         v_last;
+
+  assign h_last = h >= (h_total - 12'd1);
+  assign v_last = v >= (v_total - 12'd1);
+
+  always_ff @(posedge clk_vout or negedge rst_vout_sync_n) begin
+    if (!rst_vout_sync_n) begin
+      running <= 1'b0;
+      h <= '0;
+      v <= '0;
+    end else if (!running) begin
+      running <= 1'b1;
+      h <= '0;
+      v <= v_total - 12'd2;
+    end else if (h_last) begin
+      h <= '0;
+      v <= v_last ? 12'd0 : v + 12'd1;
+    end else begin
+      h <= h + 12'd1;
+    end
+  end
+
+  // line requests, two lines ahead
+  logic [12:0]  ahead;
+  logic [12:0]  next_line;
+  logic         request;
+
+  assign ahead = 13'(v) + 13'd2;
+  assign next_line = (ahead >= 13'(v_total)) ? ahead - 13'(v_total) : ahead;
+  assign request = running && (h == h_active) && (next_line < 13'(v_active)) && (next_line < 13'(NO_LINE));
+
+  // line readiness by half
+  logic [10:0]  ready_line [2];
+  logic [1:0]   line_enable;
+  logic         frame_enable;
+  logic         line_shown;
+  logic         show_now;
+  logic         active_line;
+
+  assign active_line = v < v_active;
+  assign show_now = active_line && line_enable[v[0]] && (v[11] == 1'b0) && (ready_line[v[0]] == v[10:0]);
+
+  always_ff @(posedge clk_vout or negedge rst_vout_sync_n) begin
+    if (!rst_vout_sync_n) begin
+      done_seen <= 1'b0;
+      ready_line[0] <= NO_LINE;
+      ready_line[1] <= NO_LINE;
+      line_enable <= '0;
+      frame_enable <= 1'b0;
+      req_toggle <= 1'b0;
+      req_line <= NO_LINE;
+      late_toggle <= 1'b0;
+      line_shown <= 1'b0;
+    end else begin
+      done_seen <= done_synced;
+      if (done_arrival) begin
+        ready_line[done_half] <= done_line;
+      end
+
+      // a request clears its half, so a report from an earlier frame cannot show
+      if (request) begin
+        req_toggle <= !req_toggle;
+        req_line <= next_line[10:0];
+        ready_line[next_line[0]] <= NO_LINE;
+        if (next_line == 13'd0) begin
+          frame_enable <= enable_synced;
+          line_enable[0] <= enable_synced;
+        end else begin
+          line_enable[next_line[0]] <= frame_enable;
+        end
+      end
+
+      if (running && (h == 12'd0)) begin
+        line_shown <= show_now;
+        if (active_line && line_enable[v[0]] && !show_now) begin
+          late_toggle <= !late_toggle;
+        end
+      end
+    end
+  end
+
+  // read and output pipeline
+  logic         de_now;
+  logic         hsync_now;
+  logic         vsync_now;
+  logic         read_now;
+  logic [1:0]   select_now;
+
+  assign de_now = running && (h < h_active) && active_line;
+  assign hsync_now = running && (h >= h_sync_start) && (h < h_sync_end);
+  assign vsync_now = running && (v >= v_sync_start) && (v < v_sync_end);
+  assign read_now = de_now && ((h == 12'd0) ? show_now : line_shown);
+  assign select_now = {v[0], h[9]};
+
+  logic [2:0]   de_delay;
+  logic [2:0]   hsync_delay;
+  logic [2:0]   vsync_delay;
+  logic [2:0]   show_delay;
+  logic [1:0]   select_delay [3];
+  logic [31:0]  read_word [4];
+
+  always_ff @(posedge clk_vout or negedge rst_vout_sync_n) begin
+    if (!rst_vout_sync_n) begin
+      lb_read_enable <= '0;
+      de_delay <= '0;
+      hsync_delay <= '0;
+      vsync_delay <= '0;
+      show_delay <= '0;
+    end else begin
+      lb_read_enable <= '0;
+      if (read_now) begin
+        lb_read_enable[select_now] <= 1'b1;
+      end
+      de_delay <= {de_delay[1:0], de_now};
+      hsync_delay <= {hsync_delay[1:0], hsync_now};
+      vsync_delay <= {vsync_delay[1:0], vsync_now};
+      show_delay <= {show_delay[1:0], read_now};
+    end
+  end
+
+  always_ff @(posedge clk_vout) begin
+    lb_read_addr <= h[8:0];
+    select_delay[0] <= select_now;
+    select_delay[1] <= select_delay[0];
+    select_delay[2] <= select_delay[1];
+  end
+
+  // every SRAM output is registered at its pins before the select
+  always_ff @(posedge clk_vout) begin
+    for (int s = 0; s < 4; s++) begin
+      read_word[s] <= lb_read_data[32*s +: 32];
+    end
+  end
+
+  always_ff @(posedge clk_vout or negedge rst_vout_sync_n) begin
+    if (!rst_vout_sync_n) begin
+      vout_pixel0 <= '0;
+      vout_pixel1 <= '0;
+      vout_de <= 1'b0;
+      vout_hsync <= 1'b0;
+      vout_vsync <= 1'b0;
+    end else begin
+      vout_de <= de_delay[2];
+      vout_hsync <= hsync_delay[2];
+      vout_vsync <= vsync_delay[2];
+      if (show_delay[2]) begin
+        vout_pixel0 <= read_word[select_delay[2]][15:0];
+        vout_pixel1 <= read_word[select_delay[2]][31:16];
+      end else begin
+        vout_pixel0 <= BLACK;
+        vout_pixel1 <= BLACK;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,90 @@
+`timescale 1ns/1ps
+
+module clock_monitor
+  import mvc_tb_pkg::*;
+(
+  input logic clk_ctl_out,
+  input logic rst_ctl_n
+);
+
+  // the divider must stop within the minimum rst_ctl_n length and restart
+  // within four clk_core cycles of the release
+  localparam int STOP_CYCLES = 16;
+  localparam int START_CYCLES = 4;
+  localparam realtime SLACK = 0.01;
+
+  real core_period = 8.333;
+  realtime last_rise, last_fall, asserted_at, released_at;
+  int rises_since_release;
+  bit in_reset, first_rise_due, judged;
+  longint resets_seen;
+
+  initial begin
+    last_rise = -1.0;
+    last_fall = -1.0;
+    asserted_at = 0.0;
+    released_at = 0.0;
+    rises_since_release = 0;
+    in_reset = 1;
+    first_rise_due = 0;
+    resets_seen = 0;
+    judged = 0;
+  end
+
+  always @(negedge rst_ctl_n) begin
+    in_reset = 1;
+    asserted_at = $realtime;
+    first_rise_due = 0;
+    resets_seen++;
+  end
+
+  always @(posedge rst_ctl_n) begin
+    if ($realtime - asserted_at >= STOP_CYCLES * core_period && clk_ctl_out !== 1'b0)
+      fail("clk_ctl_out not stopped low at the end of rst_ctl_n");
+    in_reset = 0;
+    judged = 1;
+    released_at = $realtime;
+    rises_since_release = 0;
+    first_rise_due = 1;
+    fork
+      begin
+        #(START_CYCLES * core_period + 0.5);
+        if (!in_reset && rises_since_release == 0 && $realtime - released_at >= START_CYCLES * core_period)
+          fail($sformatf("clk_ctl_out did not restart within %0d clk_core cycles of rst_ctl_n", START_CYCLES));
+      end
+    join_none
+  end
+
+  function automatic void stopped_check();
+    if (in_reset && resets_seen > 0 && $realtime - asserted_at > STOP_CYCLES * core_period + SLACK)
+      fail($sformatf("clk_ctl_out toggled %0.3f ns into rst_ctl_n", $realtime - asserted_at));
+  endfunction
+
+  always @(posedge clk_ctl_out) begin
+    stopped_check();
+    if (judged && last_fall >= 0.0 && $realtime - last_fall < core_period - SLACK)
+      fail($sformatf("clk_ctl_out low for %0.3f ns", $realtime - last_fall));
+    if (rises_since_release >= 2 && !in_reset && last_fall >= 0.0
+        && $realtime - last_fall > core_period + SLACK && asserted_at < last_fall)
+      fail($sformatf("clk_ctl_out low for %0.3f ns outside rst_ctl_n", $realtime - last_fall));
+    if (first_rise_due && !in_reset) begin
+      first_rise_due = 0;
+      if ($realtime - released_at > START_CYCLES * core_period)
+        fail($sformatf("clk_ctl_out restarted %0.3f ns after rst_ctl_n", $realtime - released_at));
+    end
+    if (!in_reset)
+      rises_since_release++;
+    last_rise = $realtime;
+  end
+
+  always @(negedge clk_ctl_out) begin
+    stopped_check();
+    if (judged && last_rise >= 0.0 && $realtime - last_rise < core_period - SLACK)
+      fail($sformatf("clk_ctl_out high for %0.3f ns", $realtime - last_rise));
+    if (!in_reset && rises_since_release >= 1 && $realtime - last_rise > core_period + SLACK
+        && asserted_at < last_rise)
+      fail($sformatf("clk_ctl_out high for %0.3f ns outside rst_ctl_n", $realtime - last_rise));
+    last_fall = $realtime;
+  end
+
+endmodule
