@@ -151,8 +151,9 @@ valid 5.0 ns after the rising edge of clk_mem; outputs are valid within
      - requester
    * - ``{1'b0, w[1:0], s[1:0]}`` read
      - window w, read stream s: 0 F(n), 1 F(n-1), 2 F(n-2), 3 history
-   * - ``{1'b1, 2'b00, w[1:0]}`` read
-     - compositor fetch of window w's image (ID 16 to 19)
+   * - ``{1'b1, 2'b00, b[1:0]}`` read
+     - compositor fetch into bank b of its fetch FIFO (ID 16 to 19), from
+       any window's image
    * - ``{1'b0, w[1:0], 2'b00}`` write
      - window w, output pixels
    * - ``{1'b0, w[1:0], 2'b01}`` write
@@ -282,7 +283,11 @@ Registers
 ---------
 
 Registers are in clk_ctl. Reset values are given; reserved bits read zero
-and ignore writes. Window w (0 to 3) has its block at 0x0100 + 0x100 * w.
+and ignore writes. Base addresses and pitches are multiples of 64 bytes:
+their bits 5:0 read as zero and ignore writes. Writes to read-only registers
+answer OKAY and change nothing. ALPHA is saturated when written, so a value
+above 256 reads back as 256. Window w (0 to 3) has its block at
+0x0100 + 0x100 * w.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -464,22 +469,26 @@ The host programs a window's block and then writes COMMIT with the window's
 bit. From the commit until the configuration sequencer has copied the block
 into the window, the window's commit-pending bit is set in STATUS; writes to
 that window's block (offsets 0x00 to 0x58) are refused with SLVERR and change
-nothing, and a second COMMIT of that window is refused and sets IRQ_STATUS
-bit 9. A COMMIT while the core is in reset is refused in the same way. The
+nothing, and a second COMMIT of that window is refused: the write answers
+OKAY and sets IRQ_STATUS bit 9. A COMMIT while the core is in reset is
+refused in the same way. COMMIT acts only on writes with WSTRB bit 0 set. The
 copy takes place when the window is idle (its ``cfg_ready`` is high), which
 is at once if it is not processing a field, and otherwise when its field
 ends. The end of the copy is the field start: if W_CONTROL bit 0 is set the
-window processes one field with the copied set and then stops. A window
-processes exactly one field for each commit.
+window processes one field with the copied set and then stops; if it is
+clear, the copy is made and the window stays idle, with no field done. A
+window processes at most one field for each commit. A window given a width
+below 32 or above 992, or no field lines, ends the field at once with field
+done and field error.
 
 The sequencer sends configuration words 0 to 13 (offsets 0x00 to 0x34 of the
 block, in order) and then word 14, the base address of the output buffer that
-it chose. The field starts in the cycle after word 14 is taken. W_POSITION, W_ALPHA, W_BORDER,
-BACKGROUND, LAYER_ORDER and CONTROL are taken by the compositor at its frame
-start, together with each window's newest completed buffer and that
-buffer's own width, height, pitch and base, recorded when its field started.
-A register write during a frame therefore changes the picture from the next
-frame on.
+it chose. The field starts in the cycle after word 14 is taken. W_POSITION,
+W_ALPHA, W_BORDER, BACKGROUND, LAYER_ORDER and CONTROL are taken by the
+compositor at its frame start, together with each window's newest completed
+buffer and that buffer's own width, height, pitch and base, recorded when its
+field started. A register write during a frame therefore changes the picture
+from the next frame on.
 
 Window partition ports
 ----------------------

@@ -200,7 +200,9 @@ y_j) >> 8), 0 to 15. Each of Y and C of its pixel x is
 ``(q * P[x] + (16 - q) * Q[x] + 8) >> 4``, where Q is frame line c_j and P is
 frame line c_j - 1 (unused when q = 0). W_SCALE is at least 4,096, so each
 frame line gives at most one output line, and frame line c gives line j when
-c = c_j. The host sets W_SCALE = floor(2L * 4096 / H); then c_(H-1) is at
+c = c_j. A W_SCALE below 4,096 is outside the specification: the window then
+produces at most two output lines a step and ends the field with
+status_error. The host sets W_SCALE = floor(2L * 4096 / H); then c_(H-1) is at
 most 2L - 1. Output lines with c_j > 2L - 1 are not produced, and the field
 then ends with status_error set. For the quad layout (H = 540, L = 540) the
 step is 8,192 and output line j is frame line 2j.
@@ -229,7 +231,10 @@ data is never stalled. The streams run ahead through the lines that later
 steps need, in step order, and are served round robin. window_writeback packs
 eight output pixels into a word and 32 history nibbles into a word, holds
 eight pixel words and four history words, and requests a write burst only
-when its four beats are ready. A field is complete when every write of it has
+when its four beats are ready. Each output line collects seven pixels in its
+own register and writes a whole word with the eighth, and a buffer word is
+free again as soon as it has left as a data beat, so two output lines in one
+step do not stall the pipeline. A field is complete when every write of it has
 its response.
 
 The stream depth is derived from the read latency seen by a window: up to 32
@@ -305,13 +310,32 @@ and C becomes ``(a * p + (256 - a) * o + 128) >> 8`` of the running value o,
 with alpha a (0 to 256). A window position xw is a multiple of 32 and the
 window is fetched only where it lies on the line (x < 2 * H_ACTIVE).
 
-The compositor keeps a fetch FIFO of twelve words (three bursts) for each
-window, issues a burst for a window when its FIFO has room for four words,
-and fills the FIFOs of the windows that cover a line as soon as the line is
-requested. It advances a pixel pair only when every covering window's word is
-there. With about 33 cycles of read latency in the quad layout, three bursts
-in flight give 0.36 words a cycle against the 0.25 needed, so a
-1,920-pixel line is written in about 960 cycles.
+The compositor fetches into one FIFO of 32 words (eight bursts) in the order
+it consumes them. Bursts are numbered in request order, and burst n goes into
+bank n mod 4 of the FIFO, each bank holding two bursts; a bank's reads use AXI
+ID 16 + (n mod 4), so the memory may return different banks' bursts in any
+order. A burst is requested only when the FIFO has room for it, counting
+bursts still outstanding. A line of n 32-pixel blocks is fetched in the block
+order 0, h, 1, h + 1 and so on, with h = ceil(n / 2), so that two windows side
+by side are fetched together; within a block, one burst for each covering
+layer from 0 to 3. The k bursts of one block are consecutive, so they lie in
+distinct banks, and each bank needs one read mux. A block is composed in 16
+cycles, two pixels a cycle, once all its bursts are complete, and its bursts
+are then released; a block that no window covers is composed from the
+background at once. The first block of a line waits until the FIFO is full or
+holds the whole line.
+
+At each line the compositor sets up each layer in turn: the row address
+base + (y - yw) * pitch is formed by shift and add, one cycle for each bit of
+the row, so setup takes at most 48 cycles. The geometry is read from the
+sequencer's record of the latched buffer, which the sequencer never rewrites
+while it is latched. Bits 4:0 of a window's x position and width are ignored.
+A window named at two layers is blended at both.
+
+With four windows paced together on the bench's memory model, which shares
+the read channel among IDs with data due, a 1,920-pixel line of the quad
+layout is written in 960 cycles (bench run test=workload, figure
+compose_line_cycles).
 
 Line buffers and raster
 -----------------------
@@ -541,7 +565,7 @@ Size
        scaler
    * - mvc_top
      - 24,000
-     - compositor fetch FIFOs (6,144 flops), crossing FIFOs, registers
+     - compositor fetch FIFO (4,096 flops), crossing FIFOs, registers
 
 Cells are counted at the first synthesis and EDGE_DIRECTIONS is then set
 within 3 to 7 to come nearest the partition's planned size.

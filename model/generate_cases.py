@@ -442,7 +442,7 @@ class Case:
     def allow_outputs(self, w, bases, size):
         for b in bases:
             self.memory.region(b, size, write=True, id_value=w << 2)
-            self.memory.region(b, size, read=True, id_value=0x10 | w)
+            self.memory.region(b, size, read=True, id_value=0x10, id_mask=0x1C)
 
     def new_window(self, w, width, lines, height=None, scale=None, parity=0, history=None,
                    same_history=False, out_extra=0, **settings):

@@ -49,8 +49,8 @@ module compositor (
 
   typedef enum logic [2:0] {
     IDLE,
+    LATCH,
     SETUP,
-    MULTIPLY,
     COMPOSE,
     DRAIN
   } state_t;
@@ -58,6 +58,7 @@ module compositor (
   state_t       state;
 
   // line requests
+  logic [1:0]   claim_lane;
   logic         request_synced;
   logic         request_seen;
   logic         request_arrival;
@@ -115,8 +116,8 @@ module compositor (
     end
   end
 
-  // late-line report; a video reset clears late_toggle and sets req_line to
-  // NO_LINE together, so the edge it causes is dropped here
+  // late-line report. A video reset clears late_toggle and sets req_line to
+  // NO_LINE together, so the edge it causes is dropped here.
   logic         late_synced;
   logic         late_seen;
 
@@ -143,42 +144,6 @@ module compositor (
   logic [23:0]  background;
   logic [7:0]   layer_order;
   logic [9:0]   active_pairs;
-  logic [5:0]   win_x [4];
-  logic [10:0]  win_y [4];
-  logic [8:0]   win_weight [4];
-  logic         win_visible [4];
-  logic [23:0]  win_colour [4];
-  logic [3:0]   win_border_width [4];
-  logic [5:0]   win_width [4];
-  logic [10:0]  win_height [4];
-  logic [25:0]  win_pitch [4];
-  logic [25:0]  win_base [4];
-
-  logic [1:0]   newest_index [4];
-  logic         newest_usable [4];
-  logic [10:0]  newest_width [4];
-  logic [10:0]  newest_height [4];
-  logic [31:0]  newest_pitch [4];
-  logic [31:0]  newest_base [4];
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      newest_index[w] = newest_buffer[2*w +: 2];
-      newest_usable[w] = newest_valid[w] && (newest_index[w] != 2'd3);
-      newest_width[w] = buf_width[11*(3*w) +: 11];
-      newest_height[w] = buf_height[11*(3*w) +: 11];
-      newest_pitch[w] = buf_pitch[32*(3*w) +: 32];
-      newest_base[w] = buf_base[32*(3*w) +: 32];
-      for (int b = 1; b < 3; b++) begin
-        if (newest_index[w] == 2'(b)) begin
-          newest_width[w] = buf_width[11*(3*w+b) +: 11];
-          newest_height[w] = buf_height[11*(3*w+b) +: 11];
-          newest_pitch[w] = buf_pitch[32*(3*w+b) +: 32];
-          newest_base[w] = buf_base[32*(3*w+b) +: 32];
-        end
-      end
-    end
-  end
 
   mvc_clock_gate u_settings_gate (
     .clk         (clk_core),
@@ -187,23 +152,10 @@ module compositor (
     .gated_clk   (settings_clk)
   );
 
-  // positions and widths keep only the bits above the 32-pixel grid
   always_ff @(posedge settings_clk) begin
     background <= reg_background;
     layer_order <= reg_layer_order;
     active_pairs <= (reg_video_h[11:0] > 12'd960) ? 10'd960 : reg_video_h[9:0];
-    for (int w = 0; w < 4; w++) begin
-      win_x[w] <= win_position[32*w + 5 +: 6];
-      win_y[w] <= win_position[32*w + 16 +: 11];
-      win_weight[w] <= win_alpha[32*w + 8] ? 9'd256 : {1'b0, win_alpha[32*w +: 8]};
-      win_visible[w] <= win_alpha[32*w + 16];
-      win_colour[w] <= win_border[32*w +: 24];
-      win_border_width[w] <= win_border[32*w + 24 +: 4];
-      win_width[w] <= newest_width[w][10:5];
-      win_height[w] <= newest_height[w];
-      win_pitch[w] <= newest_pitch[w][31:6];
-      win_base[w] <= newest_base[w][31:6];
-    end
   end
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
@@ -214,111 +166,240 @@ module compositor (
     end else if (latch_settings) begin
       frame_enable <= reg_control[0];
       for (int w = 0; w < 4; w++) begin
-        comp_latched_valid[w] <= newest_usable[w];
+        comp_latched_valid[w] <= newest_valid[w] && (newest_buffer[2*w +: 2] != 2'd3);
       end
       comp_latched_buffer <= newest_buffer;
     end
   end
 
-  // line geometry
-  logic [10:0]  line;
-  logic         line_error;
-  logic [3:0]   drawn;
-  logic [9:0]   win_start [4];
-  logic [10:0]  win_span [4];
-  logic [11:0]  row_offset [4];
-  logic [10:0]  span_end [4];
-  logic [10:0]  line_pairs [4];
-  logic         cover_now [4];
-  logic [10:0]  setup_row [4];
-  logic [6:0]   setup_bursts [4];
-  logic [1:0]   setup_last_beat [4];
-  logic         vertical_border [4];
+  // window settings by layer, one layer a cycle after the frame start, with
+  // positions kept above the 32-pixel grid
+  logic [1:0]   step_layer;
+  logic [1:0]   pick_window;
+  logic [31:0]  pick_position;
+  logic [31:0]  pick_alpha;
+  logic [31:0]  pick_border;
+  logic [12:0]  pick_weight;
 
-  logic         line_cover [4];
-  logic [10:0]  line_end [4];
-  logic         line_vertical_border [4];
+  assign pick_window = layer_order[2*step_layer +: 2];
+  assign pick_position = win_position[32*pick_window +: 32];
+  assign pick_alpha = win_alpha[32*pick_window +: 32];
+  assign pick_border = win_border[32*pick_window +: 32];
 
+  // alpha recoded for the blend as radix-4 digits {one, two, negative} of
+  // the low byte and a flag for its top bit, with alpha above 255 as 256
   always_comb begin
-    drawn = '0;
-    for (int l = 0; l < 4; l++) begin
-      drawn[layer_order[2*l +: 2]] = 1'b1;
+    logic [8:0] bits;
+    bits = {pick_alpha[7:0], 1'b0};
+    pick_weight = '0;
+    for (int j = 0; j < 4; j++) begin
+      logic [2:0] group;
+      group = bits[2*j +: 3];
+      pick_weight[j] = group[1] ^ group[0];
+      pick_weight[4 + j] = (group == 3'b100) || (group == 3'b011);
+      pick_weight[8 + j] = group[2];
     end
-    for (int w = 0; w < 4; w++) begin
-      win_start[w] = {win_x[w], 4'd0};
-      win_span[w] = {1'b0, win_width[w], 4'd0};
-      row_offset[w] = {1'b0, line} - {1'b0, win_y[w]};
-      span_end[w] = 11'(win_start[w]) + win_span[w];
-      if (span_end[w] > 11'(active_pairs)) begin
-        span_end[w] = 11'(active_pairs);
-      end
-      line_pairs[w] = span_end[w] - 11'(win_start[w]);
-      cover_now[w] = drawn[w] && win_visible[w] && comp_latched_valid[w]
-                     && !row_offset[w][11] && (row_offset[w][10:0] < win_height[w])
-                     && (win_start[w] < active_pairs) && (win_width[w] != 6'd0);
-      setup_row[w] = row_offset[w][10:0];
-      setup_bursts[w] = cover_now[w] ? 7'(((line_pairs[w] - 11'd1) >> 4) + 11'd1) : 7'd0;
-      setup_last_beat[w] = 2'((line_pairs[w] - 11'd1) >> 2);
-      vertical_border[w] = (row_offset[w][10:0] < 11'(win_border_width[w]))
-                           || ((win_height[w] - 11'd1 - row_offset[w][10:0]) < 11'(win_border_width[w]));
+    pick_weight[12] = pick_alpha[7];
+    if (pick_alpha[8]) begin
+      pick_weight = 13'h1000;
     end
   end
+
+  logic [1:0]   layer_window [4];
+  logic         layer_shown [4];
+  logic [5:0]   layer_first [4];
+  logic [10:0]  layer_top [4];
+  logic [12:0]  layer_weight [4];
+  logic [23:0]  layer_colour [4];
+  logic [3:0]   layer_border [4];
+
+  for (genvar l = 0; l < 4; l++) begin : gen_layer_settings
+    logic         layer_clk;
+    logic [1:0]   window;
+    logic         shown;
+    logic [5:0]   first;
+    logic [10:0]  top;
+    logic [12:0]  weight;
+    logic [23:0]  colour;
+    logic [3:0]   border;
+
+    mvc_clock_gate u_layer_gate (
+      .clk         (clk_core),
+      .enable      ((state == LATCH) && (step_layer == 2'(l))),
+      .test_enable (test_mode),
+      .gated_clk   (layer_clk)
+    );
+
+    always_ff @(posedge layer_clk) begin
+      window <= pick_window;
+      shown <= comp_latched_valid[pick_window] && pick_alpha[16];
+      first <= pick_position[10:5];
+      top <= pick_position[26:16];
+      weight <= pick_weight;
+      colour <= pick_border[23:0];
+      border <= pick_border[27:24];
+    end
+
+    assign layer_window[l] = window;
+    assign layer_shown[l] = shown;
+    assign layer_first[l] = first;
+    assign layer_top[l] = top;
+    assign layer_weight[l] = weight;
+    assign layer_colour[l] = colour;
+    assign layer_border[l] = border;
+  end
+
+  // geometry of the layer in setup, read at every line from the sequencer's
+  // record of the latched buffer. The sequencer never records into a buffer
+  // that the compositor holds, so this is the record of the frame start.
+  logic [1:0]   setup_window;
+  logic [1:0]   setup_buffer;
+  logic [10:0]  setup_width;
+  logic [10:0]  setup_height;
+  logic [31:0]  setup_pitch;
+  logic [31:0]  setup_base;
+
+  always_comb begin
+    setup_window = layer_window[step_layer];
+    setup_buffer = comp_latched_buffer[2*setup_window +: 2];
+    setup_width = '0;
+    setup_height = '0;
+    setup_pitch = '0;
+    setup_base = '0;
+    for (int i = 0; i < 12; i++) begin
+      if ((setup_window == 2'(i / 3)) && (setup_buffer == 2'(i % 3))) begin
+        setup_width = buf_width[11*i +: 11];
+        setup_height = buf_height[11*i +: 11];
+        setup_pitch = buf_pitch[32*i +: 32];
+        setup_base = buf_base[32*i +: 32];
+      end
+    end
+  end
+
+  // line setup, one layer at a time. Cover, right end and vertical border
+  // come from the row, and the row address less the window position (in
+  // bursts) by shift and add from the row's low bit up to its highest set
+  // bit.
+  logic [10:0]  line;
+  logic         line_error;
+  logic         setup_loaded;
+  logic [11:0]  setup_row;
+  logic [10:0]  row_bits;
+  logic [25:0]  row_pitch;
+  logic [25:0]  row_sum;
+  logic [25:0]  row_next;
+  logic         row_cover;
+  logic         row_edge;
+  logic         setup_cover;
+  logic         setup_edge;
+  logic [6:0]   setup_end;
+  logic         setup_last;
+  logic [10:0]  rows_below;
+
+  assign setup_row = {1'b0, line} - {1'b0, layer_top[step_layer]};
+  assign rows_below = setup_height - 11'd1 - setup_row[10:0];
+  assign row_cover = layer_shown[step_layer] && !setup_row[11] && (setup_row[10:0] < setup_height);
+  assign row_edge = (setup_row[10:0] < 11'(layer_border[step_layer])) || (rows_below < 11'(layer_border[step_layer]));
+  assign row_next = row_sum + (row_bits[0] ? row_pitch : 26'd0);
+  assign setup_last = (state == SETUP) && setup_loaded && (row_bits[10:1] == '0);
 
   always_ff @(posedge clk_core) begin
     if (state == SETUP) begin
-      for (int w = 0; w < 4; w++) begin
-        line_cover[w] <= cover_now[w];
-        line_end[w] <= 11'(win_start[w]) + win_span[w] - 11'd1;
-        line_vertical_border[w] <= vertical_border[w];
+      if (!setup_loaded) begin
+        row_bits <= row_cover ? setup_row[10:0] : 11'd0;
+        row_pitch <= setup_pitch[31:6];
+        row_sum <= setup_base[31:6] - 26'(layer_first[step_layer]);
+        setup_cover <= row_cover;
+        setup_edge <= row_edge;
+        setup_end <= 7'(layer_first[step_layer]) + 7'(setup_width[10:5]);
+      end else begin
+        row_bits <= row_bits >> 1;
+        row_pitch <= {row_pitch[24:0], 1'b0};
+        row_sum <= row_next;
       end
     end
   end
 
+  logic [25:0]  row_address [4];
+  logic         line_cover [4];
+  logic         line_edge [4];
+  logic [6:0]   layer_end [4];
+
+  for (genvar l = 0; l < 4; l++) begin : gen_layer_row
+    logic         row_clk;
+    logic [25:0]  address;
+    logic         covered;
+    logic         edge_row;
+    logic [6:0]   last;
+
+    mvc_clock_gate u_row_gate (
+      .clk         (clk_core),
+      .enable      (setup_last && (step_layer == 2'(l))),
+      .test_enable (test_mode),
+      .gated_clk   (row_clk)
+    );
+
+    always_ff @(posedge row_clk) begin
+      address <= row_next;
+      covered <= setup_cover;
+      edge_row <= setup_edge;
+      last <= setup_end;
+    end
+
+    assign row_address[l] = address;
+    assign line_cover[l] = covered;
+    assign line_edge[l] = edge_row;
+    assign layer_end[l] = last;
+  end
+
   // sequence of one line
-  logic [3:0]   multiply_count;
-  logic [9:0]   step_pair;
-  logic         advance;
-  logic         last_pair;
+  logic [5:0]   last_block;
+  logic [3:0]   last_step;
+  logic         compose_done;
   logic         write_last;
   logic         report;
 
-  assign last_pair = step_pair == (active_pairs - 10'd1);
+  assign last_block = 6'((active_pairs - 10'd1) >> 4);
+  assign last_step = 4'(active_pairs - 10'd1);
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       state <= IDLE;
       line <= '0;
-      multiply_count <= '0;
-      step_pair <= '0;
+      step_layer <= '0;
+      setup_loaded <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
+          step_layer <= '0;
+          setup_loaded <= 1'b0;
           if (line_start) begin
-            state <= SETUP;
+            state <= frame_pending ? LATCH : SETUP;
             line <= waiting_line;
           end
         end
-        SETUP: begin
-          multiply_count <= '0;
-          step_pair <= '0;
-          if (frame_enable && (active_pairs != 10'd0)) begin
-            state <= MULTIPLY;
-          end else begin
-            state <= IDLE;
+        LATCH: begin
+          step_layer <= step_layer + 2'd1;
+          if (step_layer == 2'd3) begin
+            state <= SETUP;
           end
         end
-        MULTIPLY: begin
-          multiply_count <= multiply_count + 4'd1;
-          if (multiply_count == 4'd11) begin
-            state <= COMPOSE;
+        SETUP: begin
+          if (!frame_enable || (active_pairs == 10'd0)) begin
+            state <= IDLE;
+          end else if (setup_last) begin
+            setup_loaded <= 1'b0;
+            step_layer <= step_layer + 2'd1;
+            if (step_layer == 2'd3) begin
+              state <= COMPOSE;
+            end
+          end else begin
+            setup_loaded <= 1'b1;
           end
         end
         COMPOSE: begin
-          if (advance) begin
-            step_pair <= step_pair + 10'd1;
-            if (last_pair) begin
-              state <= DRAIN;
-            end
+          if (compose_done) begin
+            state <= DRAIN;
           end
         end
         DRAIN: begin
@@ -343,8 +424,8 @@ module compositor (
     end
   end
 
-  // done report; the next one follows at least a setup later, so the held
-  // line number is sampled by clk_vout long before it changes
+  // done report. The next one follows at least a setup later, so the held
+  // line number is sampled by clk_vout long before it changes.
   assign report = (state == DRAIN) && write_last && !line_error;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
@@ -359,210 +440,323 @@ module compositor (
     end
   end
 
-  // window fetch
-  logic [3:0]   fetch_want;
-  logic [3:0]   fetch_grant;
-  logic [25:0]  fetch_block [4];
-  logic [3:0]   head_valid;
-  logic [31:0]  head_pair [4];
-  logic [3:0]   pop;
-  logic         request_free;
-  logic [1:0]   round_robin;
-  logic [1:0]   chosen;
-  logic         chosen_valid;
+  function automatic logic [2:0] count_layers(input logic [3:0] layers);
+    count_layers = 3'(layers[0]) + 3'(layers[1]) + 3'(layers[2]) + 3'(layers[3]);
+  endfunction
 
-  for (genvar w = 0; w < 4; w++) begin : gen_window
-    compositor_fetch u_fetch (
-      .clk_core        (clk_core),
-      .rst_core_sync_n (rst_core_sync_n),
-      .test_mode       (test_mode),
-      .line_load       (state == SETUP),
-      .line_row        (setup_row[w]),
-      .line_bursts     (setup_bursts[w]),
-      .line_last_beat  (setup_last_beat[w]),
-      .pitch           (win_pitch[w]),
-      .base            (win_base[w]),
-      .multiply_step   ((state == MULTIPLY) && (multiply_count != 4'd11)),
-      .multiply_final  ((state == MULTIPLY) && (multiply_count == 4'd11)),
-      .fetch_enable    (state == COMPOSE),
-      .fetch_want      (fetch_want[w]),
-      .fetch_grant     (fetch_grant[w]),
-      .fetch_block     (fetch_block[w]),
-      .beat_valid      (comp_rd_valid && (rd_stream == 2'(w))),
-      .beat_last       (rd_last),
-      .beat_data       (rd_data),
-      .pair            (step_pair[1:0]),
-      .pop             (pop[w]),
-      .head_valid      (head_valid[w]),
-      .head_pair       (head_pair[w])
-    );
-  end
+  // blocks are taken from the two halves of the line in turn (0, h, 1,
+  // h + 1 and so on, h half the blocks rounded up), so that two windows
+  // side by side are read together and share the read channel as two IDs
+  logic [5:0]   half_blocks;
+  logic [6:0]   fetch_turn;
+  logic [5:0]   fetch_block;
+  logic [3:0]   fetch_cover;
+  logic [6:0]   next_turn;
+  logic [5:0]   next_block;
+  logic [3:0]   next_layers;
 
-  assign request_free = !comp_rd_req_valid || comp_rd_req_ready;
+  assign half_blocks = 6'((7'(last_block) + 7'd2) >> 1);
+  assign fetch_block = fetch_turn[0] ? half_blocks + fetch_turn[6:1] : fetch_turn[6:1];
+  assign next_block = next_turn[0] ? half_blocks + next_turn[6:1] : next_turn[6:1];
 
   always_comb begin
-    chosen = round_robin;
-    chosen_valid = 1'b0;
-    for (int k = 3; k >= 0; k--) begin
-      if (fetch_want[2'(round_robin + 2'(k))]) begin
-        chosen = 2'(round_robin + 2'(k));
-        chosen_valid = 1'b1;
+    for (int l = 0; l < 4; l++) begin
+      fetch_cover[l] = line_cover[l] && (fetch_block >= layer_first[l]) && (7'(fetch_block) < layer_end[l]);
+      next_layers[l] = line_cover[l] && (next_block >= layer_first[l]) && (7'(next_block) < layer_end[l]);
+    end
+  end
+
+  // burst requests, block by block and within a block by layer
+  logic [3:0]   fetch_taken;
+  logic [3:0]   fetch_left;
+  logic [1:0]   fetch_layer;
+  logic         fetch_found;
+  logic         fetch_more;
+  logic         fetch_finished;
+  logic         request_free;
+  logic         room;
+  logic         claim;
+
+  always_comb begin
+    fetch_left = fetch_cover & ~fetch_taken;
+    fetch_layer = '0;
+    fetch_found = 1'b0;
+    for (int l = 3; l >= 0; l--) begin
+      if (fetch_left[l]) begin
+        fetch_layer = 2'(l);
+        fetch_found = 1'b1;
       end
     end
-    fetch_grant = '0;
-    fetch_grant[chosen] = request_free && chosen_valid;
+    fetch_more = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      if (fetch_left[l] && (2'(l) != fetch_layer)) begin
+        fetch_more = 1'b1;
+      end
+    end
   end
+
+  assign fetch_finished = fetch_turn > 7'(last_block);
+  assign request_free = !comp_rd_req_valid || comp_rd_req_ready;
+  assign claim = (state == COMPOSE) && !fetch_finished && fetch_found && request_free && room;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
+      fetch_turn <= '0;
+      fetch_taken <= '0;
       comp_rd_req_valid <= 1'b0;
-      comp_rd_req_window <= '0;
-      round_robin <= '0;
-    end else if (request_free) begin
-      comp_rd_req_valid <= chosen_valid;
-      if (chosen_valid) begin
-        comp_rd_req_window <= chosen;
-        round_robin <= chosen + 2'd1;
+    end else begin
+      if (state != COMPOSE) begin
+        fetch_turn <= '0;
+        fetch_taken <= '0;
+      end else if (!fetch_finished) begin
+        if (!fetch_found || (claim && !fetch_more)) begin
+          fetch_turn <= fetch_turn + 7'd1;
+          fetch_taken <= '0;
+        end else if (claim) begin
+          fetch_taken[fetch_layer] <= 1'b1;
+        end
+      end
+      if (request_free) begin
+        comp_rd_req_valid <= claim;
       end
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (request_free && chosen_valid) begin
-      comp_rd_req_addr <= {fetch_block[chosen], 6'd0};
+    if (claim) begin
+      comp_rd_req_window <= claim_lane;
+      comp_rd_req_addr <= {row_address[fetch_layer] + 26'(fetch_block), 6'd0};
     end
   end
 
-  // pair selection, borders and weights
-  logic [11:0]  pair_offset [4];
-  logic [11:0]  pair_remain [4];
-  logic         in_range [4];
-  logic [3:0]   border_ceil [4];
-  logic [3:0]   border_floor [4];
-  logic         border_even [4];
-  logic         border_odd [4];
-  logic [31:0]  win_pixels [4];
-  logic [8:0]   win_alpha_now [4];
-  logic [3:0]   ready;
-  logic [3:0]   first_word;
+  // block composition, two pixels a cycle
+  logic         block_active;
+  logic [5:0]   block;
+  logic [3:0]   block_layers;
+  logic [3:0]   block_step;
+  logic [2:0]   next_bursts;
+  logic [2:0]   block_bursts;
+  logic [2:0]   next_slot;
+  logic [7:0]   next_needed;
+  logic         next_ready;
+  logic         block_end;
+  logic         block_start;
+  logic         none_waiting;
   logic         primed;
+  logic [2:0]   first_slot;
+  logic [7:0]   slot_complete;
+  logic [127:0] bank_pairs;
+
+  assign block_bursts = count_layers(block_layers);
+  assign next_bursts = count_layers(next_layers);
+  assign block_end = block_active && ((block_step == 4'd15) || ((block == last_block) && (block_step == last_step)));
+
+  // the next block's bursts follow those of the block now ending
+  assign next_slot = first_slot + (block_active ? block_bursts : 3'd0);
 
   always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      pair_offset[w] = {2'b00, step_pair} - {2'b00, win_start[w]};
-      pair_remain[w] = {1'b0, line_end[w]} - {2'b00, step_pair};
-      in_range[w] = line_cover[w] && !pair_offset[w][11] && !pair_remain[w][11];
-      border_ceil[w] = 4'((5'(win_border_width[w]) + 5'd1) >> 1);
-      border_floor[w] = win_border_width[w] >> 1;
-      border_even[w] = line_vertical_border[w]
-                       || (pair_offset[w] < 12'(border_ceil[w]))
-                       || (pair_remain[w] < 12'(border_floor[w]));
-      border_odd[w] = line_vertical_border[w]
-                      || (pair_offset[w] < 12'(border_floor[w]))
-                      || (pair_remain[w] < 12'(border_ceil[w]));
-      win_pixels[w][15:0] = border_even[w] ? {win_colour[w][15:8], win_colour[w][7:0]} : head_pair[w][15:0];
-      win_pixels[w][31:16] = border_odd[w] ? {win_colour[w][23:16], win_colour[w][7:0]} : head_pair[w][31:16];
-      win_alpha_now[w] = win_weight[w];
-      if (!in_range[w]) begin
-        win_pixels[w] = '0;
-        win_alpha_now[w] = '0;
+    next_needed = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (3'(i) < next_bursts) begin
+        next_needed[3'(i + int'(next_slot))] = 1'b1;
       end
-      ready[w] = !in_range[w] || head_valid[w];
-      first_word[w] = !line_cover[w] || head_valid[w];
     end
   end
 
-  // stepping waits for the first word of every covering window, so that a
-  // line starting with background does not stall at its first window
+  assign next_ready = (slot_complete & next_needed) == next_needed;
+  assign block_start = (state == COMPOSE) && primed && (next_turn <= 7'(last_block))
+                       && (!block_active || block_end) && next_ready;
+  assign compose_done = (state == COMPOSE) && !block_active && (next_turn > 7'(last_block));
+
+  // a line starts once no burst is on its way and the fifo is full or holds
+  // the whole line, so that a line beginning with background does not run
+  // into its first window
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       primed <= 1'b0;
     end else if (state != COMPOSE) begin
       primed <= 1'b0;
-    end else if (&first_word) begin
+    end else if (none_waiting && (!room || fetch_finished)) begin
       primed <= 1'b1;
     end
   end
 
-  assign advance = (state == COMPOSE) && primed && (&ready);
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      block_active <= 1'b0;
+      block <= '0;
+      block_layers <= '0;
+      block_step <= '0;
+      next_turn <= '0;
+    end else begin
+      if (state != COMPOSE) begin
+        next_turn <= '0;
+      end else if (block_start) begin
+        next_turn <= next_turn + 7'd1;
+      end
+      if (block_start) begin
+        block_active <= 1'b1;
+        block <= next_block;
+        block_layers <= next_layers;
+        block_step <= '0;
+      end else begin
+        if (block_end) begin
+          block_active <= 1'b0;
+        end
+        block_step <= block_step + 4'd1;
+      end
+    end
+  end
 
-  // a word leaves its window at its last pair or at the end of the line
+  compositor_fetch u_fetch (
+    .clk_core        (clk_core),
+    .rst_core_sync_n (rst_core_sync_n),
+    .test_mode       (test_mode),
+    .claim           (claim),
+    .claim_lane      (claim_lane),
+    .room            (room),
+    .none_waiting    (none_waiting),
+    .beat_valid      (comp_rd_valid),
+    .beat_lane       (rd_stream),
+    .beat_last       (rd_last),
+    .beat_data       (rd_data),
+    .release_bursts  (block_end),
+    .release_count   (block_bursts),
+    .first_slot      (first_slot),
+    .slot_complete   (slot_complete),
+    .read_step       (block_step),
+    .bank_pairs      (bank_pairs)
+  );
+
+  // layer pairs, each from the bank after those of the covering layers
+  // below it, with the border colour over the border
+  logic [31:0]  layer_pair [4];
+  logic [4:0]   step_pixel;
+  logic         first_block [4];
+  logic         final_block [4];
+  logic         border_even [4];
+  logic         border_odd [4];
+
+  assign step_pixel = {block_step, 1'b0};
+
   always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      pop[w] = advance && in_range[w] && ((step_pair[1:0] == 2'd3) || last_pair);
+    for (int l = 0; l < 4; l++) begin
+      logic [1:0] bank;
+      logic [1:0] below;
+      below = 2'(count_layers(block_layers & 4'((1 << l) - 1)));
+      bank = first_slot[1:0] + below;
+      first_block[l] = block == layer_first[l];
+      final_block[l] = 7'(block) + 7'd1 == layer_end[l];
+      border_even[l] = line_edge[l]
+                       || (first_block[l] && (step_pixel < 5'(layer_border[l])))
+                       || (final_block[l] && ((5'd31 - step_pixel) < 5'(layer_border[l])));
+      border_odd[l] = line_edge[l]
+                      || (first_block[l] && ((step_pixel + 5'd1) < 5'(layer_border[l])))
+                      || (final_block[l] && ((5'd30 - step_pixel) < 5'(layer_border[l])));
+      layer_pair[l] = bank_pairs[32*bank +: 32];
+      if (border_even[l]) begin
+        layer_pair[l][15:0] = {layer_colour[l][15:8], layer_colour[l][7:0]};
+      end
+      if (border_odd[l]) begin
+        layer_pair[l][31:16] = {layer_colour[l][23:16], layer_colour[l][7:0]};
+      end
     end
   end
 
   // blend pipeline, layer 0 first
   logic [31:0]  background_pair;
   logic [31:0]  stage1_pixels [4];
-  logic [8:0]   stage1_alpha [4];
+  logic [3:0]   stage1_on;
   logic [31:0]  stage2_pixels [3];
-  logic [8:0]   stage2_alpha [3];
+  logic [2:0]   stage2_on;
   logic [31:0]  stage3_pixels [2];
-  logic [8:0]   stage3_alpha [2];
+  logic [1:0]   stage3_on;
   logic [31:0]  stage4_pixels;
-  logic [8:0]   stage4_alpha;
+  logic         stage4_on;
+  logic [12:0]  stage_weight [4];
   logic [31:0]  blend_out [4];
   logic [4:1]   stage_valid;
+  logic [9:0]   stage_pair [4:1];
 
   assign background_pair = {background[23:16], background[7:0], background[15:8], background[7:0]};
 
   always_ff @(posedge clk_core) begin
+    stage_pair[1] <= {block, block_step};
+    for (int k = 2; k <= 4; k++) begin
+      stage_pair[k] <= stage_pair[k - 1];
+    end
     for (int l = 0; l < 4; l++) begin
-      stage1_pixels[l] <= win_pixels[layer_order[2*l +: 2]];
-      stage1_alpha[l] <= win_alpha_now[layer_order[2*l +: 2]];
+      stage1_pixels[l] <= layer_pair[l];
+      stage1_on[l] <= block_layers[l];
     end
     for (int l = 0; l < 3; l++) begin
       stage2_pixels[l] <= stage1_pixels[l + 1];
-      stage2_alpha[l] <= stage1_alpha[l + 1];
+      stage2_on[l] <= stage1_on[l + 1];
     end
     for (int l = 0; l < 2; l++) begin
       stage3_pixels[l] <= stage2_pixels[l + 1];
-      stage3_alpha[l] <= stage2_alpha[l + 1];
+      stage3_on[l] <= stage2_on[l + 1];
     end
     stage4_pixels <= stage3_pixels[1];
-    stage4_alpha <= stage3_alpha[1];
+    stage4_on <= stage3_on[1];
   end
+
+  // a layer that misses the pair blends with weight zero
+  assign stage_weight[0] = stage1_on[0] ? layer_weight[0] : 13'd0;
+  assign stage_weight[1] = stage2_on[0] ? layer_weight[1] : 13'd0;
+  assign stage_weight[2] = stage3_on[0] ? layer_weight[2] : 13'd0;
+  assign stage_weight[3] = stage4_on ? layer_weight[3] : 13'd0;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[3:1], advance};
+      stage_valid <= {stage_valid[3:1], block_active};
     end
   end
 
   compositor_blend u_blend0 (
-    .clk_core (clk_core),
-    .under    (background_pair),
-    .over     (stage1_pixels[0]),
-    .alpha    (stage1_alpha[0]),
-    .blended  (blend_out[0])
+    .clk_core       (clk_core),
+    .under          (background_pair),
+    .over           (stage1_pixels[0]),
+    .digit_one      (stage_weight[0][3:0]),
+    .digit_two      (stage_weight[0][7:4]),
+    .digit_negative (stage_weight[0][11:8]),
+    .digit_high     (stage_weight[0][12]),
+    .blended        (blend_out[0])
   );
 
   compositor_blend u_blend1 (
-    .clk_core (clk_core),
-    .under    (blend_out[0]),
-    .over     (stage2_pixels[0]),
-    .alpha    (stage2_alpha[0]),
-    .blended  (blend_out[1])
+    .clk_core       (clk_core),
+    .under          (blend_out[0]),
+    .over           (stage2_pixels[0]),
+    .digit_one      (stage_weight[1][3:0]),
+    .digit_two      (stage_weight[1][7:4]),
+    .digit_negative (stage_weight[1][11:8]),
+    .digit_high     (stage_weight[1][12]),
+    .blended        (blend_out[1])
   );
 
   compositor_blend u_blend2 (
-    .clk_core (clk_core),
-    .under    (blend_out[1]),
-    .over     (stage3_pixels[0]),
-    .alpha    (stage3_alpha[0]),
-    .blended  (blend_out[2])
+    .clk_core       (clk_core),
+    .under          (blend_out[1]),
+    .over           (stage3_pixels[0]),
+    .digit_one      (stage_weight[2][3:0]),
+    .digit_two      (stage_weight[2][7:4]),
+    .digit_negative (stage_weight[2][11:8]),
+    .digit_high     (stage_weight[2][12]),
+    .blended        (blend_out[2])
   );
 
   compositor_blend u_blend3 (
-    .clk_core (clk_core),
-    .under    (blend_out[2]),
-    .over     (stage4_pixels),
-    .alpha    (stage4_alpha),
-    .blended  (blend_out[3])
+    .clk_core       (clk_core),
+    .under          (blend_out[2]),
+    .over           (stage4_pixels),
+    .digit_one      (stage_weight[3][3:0]),
+    .digit_two      (stage_weight[3][7:4]),
+    .digit_negative (stage_weight[3][11:8]),
+    .digit_high     (stage_weight[3][12]),
+    .blended        (blend_out[3])
   );
 
   assign lb_write_data = blend_out[3];
@@ -580,7 +774,7 @@ module compositor (
     end else begin
       lb_write_enable <= '0;
       if (stage_valid[4]) begin
-        lb_write_enable[{line[0], write_count[9]}] <= 1'b1;
+        lb_write_enable[{line[0], stage_pair[4][9]}] <= 1'b1;
       end
       write_first <= stage_valid[4] && (write_count == 10'd0);
       write_last <= stage_valid[4] && (write_count == (active_pairs - 10'd1));
@@ -593,7 +787,7 @@ module compositor (
   end
 
   always_ff @(posedge clk_core) begin
-    lb_write_addr <= write_count[8:0];
+    lb_write_addr <= stage_pair[4][8:0];
   end
 
   // largest span from the first to the last write of a line

@@ -2,11 +2,17 @@ module config_sequencer (
   input  logic          clk_core,
   input  logic          rst_core_sync_n,
   input  logic          ctl_reset_n,
+  input  logic          test_mode,
 
   // register blocks
   input  logic [3:0]    commit_pending,
-  input  logic [1919:0] win_cfg_words,
-  input  logic [383:0]  win_out_base,
+  output logic [1:0]    copy_window,
+  output logic [4:0]    copy_slot,
+  input  logic          copy_busy,
+  input  logic [31:0]   copy_word,
+  input  logic [3:0]    win_enable,
+  input  logic [127:0]  win_geometry,
+  input  logic [127:0]  win_out_pitch,
 
   // windows
   output logic [3:0]    cfg_valid,
@@ -32,8 +38,7 @@ module config_sequencer (
 );
 
   localparam logic [3:0] WORD_BASE = 4'd14;
-  localparam int WORD_GEOMETRY = 1;
-  localparam int WORD_OUT_PITCH = 12;
+  localparam logic [4:0] SLOT_OUT_BASE0 = 5'd14;
 
   logic        copying;
   logic [1:0]  window;
@@ -49,36 +54,20 @@ module config_sequencer (
   logic [3:0]  newest_ok;
   logic [3:0]  running;
   logic [31:0] cycles [4];
-  logic [10:0] width_record [4][3];
-  logic [10:0] height_record [4][3];
-  logic [31:0] pitch_record [4][3];
-  logic [31:0] base_record [4][3];
 
-  logic [31:0] block_word [4][15];
-  logic [31:0] out_base [4][3];
   logic [3:0]  candidate;
   logic        start;
   logic [1:0]  start_window;
   logic        take;
   logic        final_take;
   logic        abort;
+  logic        refill;
   logic [3:0]  next_word;
+  logic [3:0]  fetch_word;
   logic [1:0]  next_choice;
-  logic [31:0] next_data;
   logic [31:0] geometry;
   logic [31:0] out_pitch;
   logic        field_enable;
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      for (int i = 0; i < 15; i++) begin
-        block_word[w][i] = win_cfg_words[32*(15*w + i) +: 32];
-      end
-      for (int b = 0; b < 3; b++) begin
-        out_base[w][b] = win_out_base[32*(3*w + b) +: 32];
-      end
-    end
-  end
 
   // window choice, round robin after the last window copied
   assign candidate = commit_pending & ~copied & cfg_ready & {4{ctl_reset_n}};
@@ -92,12 +81,14 @@ module config_sequencer (
     end
   end
 
-  assign start = !copying && (candidate != 4'd0);
+  // a word is loaded only while the host read leaves the register mux free
+  assign start = !copying && (candidate != 4'd0) && !copy_busy;
 
   // copy handshake
   assign take = |(valid & cfg_ready);
   assign final_take = take && (word == WORD_BASE);
   assign abort = !ctl_reset_n || !commit_pending[window];
+  assign refill = copying && (valid == 4'd0) && !copy_busy;
   assign next_word = word + 4'd1;
 
   // The output buffer is the lowest one that is neither the newest completed
@@ -112,11 +103,15 @@ module config_sequencer (
     end
   end
 
-  assign next_data = (next_word == WORD_BASE) ? out_base[window][next_choice] : block_word[window][next_word];
+  // word to load: the first of a new copy, the next after a take, or the
+  // one whose load waited for the mux
+  assign fetch_word = (valid != 4'd0) ? next_word : word;
+  assign copy_window = copying ? window : start_window;
+  assign copy_slot = !copying ? 5'd0 : (fetch_word == WORD_BASE) ? SLOT_OUT_BASE0 + 5'(next_choice) : 5'(fetch_word);
 
-  assign geometry = block_word[window][WORD_GEOMETRY];
-  assign out_pitch = block_word[window][WORD_OUT_PITCH];
-  assign field_enable = block_word[window][0][0];
+  assign geometry = win_geometry[32*window +: 32];
+  assign out_pitch = win_out_pitch[32*window +: 32];
+  assign field_enable = win_enable[window];
 
   // copy sequence
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
@@ -136,7 +131,7 @@ module config_sequencer (
         window <= start_window;
         word <= '0;
         valid <= 4'(1) << start_window;
-        data <= block_word[start_window][0];
+        data <= copy_word;
       end else if (final_take) begin
         copying <= 1'b0;
         valid <= '0;
@@ -148,15 +143,25 @@ module config_sequencer (
         last_window <= window;
       end else if (take) begin
         word <= next_word;
-        data <= next_data;
-        if (next_word == WORD_BASE) begin
+        if (copy_busy) begin
+          valid <= '0;
+        end else begin
+          data <= copy_word;
+          if (next_word == WORD_BASE) begin
+            choice <= next_choice;
+          end
+        end
+      end else if (refill) begin
+        valid <= 4'(1) << window;
+        data <= copy_word;
+        if (word == WORD_BASE) begin
           choice <= next_choice;
         end
       end
     end
   end
 
-  // field tracking and buffer records
+  // field tracking
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       newest_ok <= '0;
@@ -165,12 +170,6 @@ module config_sequencer (
         chosen[w] <= '0;
         newest[w] <= '0;
         cycles[w] <= '0;
-        for (int b = 0; b < 3; b++) begin
-          width_record[w][b] <= '0;
-          height_record[w][b] <= '0;
-          pitch_record[w][b] <= '0;
-          base_record[w][b] <= '0;
-        end
       end
     end else begin
       for (int w = 0; w < 4; w++) begin
@@ -188,15 +187,50 @@ module config_sequencer (
 
       if (final_take) begin
         chosen[window] <= choice;
-        width_record[window][choice] <= geometry[10:0];
-        height_record[window][choice] <= geometry[26:16];
-        pitch_record[window][choice] <= out_pitch;
-        base_record[window][choice] <= data;
         if (field_enable) begin
           running[window] <= 1'b1;
           cycles[window] <= '0;
         end
       end
+    end
+  end
+
+  // Buffer records, one clock gate each. Only the bits that the compositor
+  // uses are kept: width above the 32-pixel grid, pitch and base above the
+  // 64-byte grid.
+  for (genvar w = 0; w < 4; w++) begin : g_record_window
+    for (genvar b = 0; b < 3; b++) begin : g_record
+      logic        record_clk;
+      logic [5:0]  width_record;
+      logic [10:0] height_record;
+      logic [25:0] pitch_record;
+      logic [25:0] base_record;
+
+      mvc_clock_gate u_record_gate (
+        .clk         (clk_core),
+        .enable      (final_take && (window == 2'(w)) && (choice == 2'(b))),
+        .test_enable (test_mode),
+        .gated_clk   (record_clk)
+      );
+
+      always_ff @(posedge record_clk or negedge rst_core_sync_n) begin
+        if (!rst_core_sync_n) begin
+          width_record <= '0;
+          height_record <= '0;
+          pitch_record <= '0;
+          base_record <= '0;
+        end else begin
+          width_record <= geometry[10:5];
+          height_record <= geometry[26:16];
+          pitch_record <= out_pitch[31:6];
+          base_record <= data[31:6];
+        end
+      end
+
+      assign buf_width[11*(3*w + b) +: 11] = {width_record, 5'd0};
+      assign buf_height[11*(3*w + b) +: 11] = height_record;
+      assign buf_pitch[32*(3*w + b) +: 32] = {pitch_record, 6'd0};
+      assign buf_base[32*(3*w + b) +: 32] = {base_record, 6'd0};
     end
   end
 
@@ -210,12 +244,6 @@ module config_sequencer (
       seq_copy_done[w] = valid[w] && cfg_ready[w] && (word == WORD_BASE);
       newest_buffer[2*w +: 2] = newest[w];
       field_cycles[32*w +: 32] = cycles[w];
-      for (int b = 0; b < 3; b++) begin
-        buf_width[11*(3*w + b) +: 11] = width_record[w][b];
-        buf_height[11*(3*w + b) +: 11] = height_record[w][b];
-        buf_pitch[32*(3*w + b) +: 32] = pitch_record[w][b];
-        buf_base[32*(3*w + b) +: 32] = base_record[w][b];
-      end
     end
   end
 

@@ -4,6 +4,7 @@ module control_registers (
   input  logic          ctl_port_reset_n,
   input  logic          clk_core,
   input  logic          rst_core_edge_n,
+  input  logic          test_mode,
 
   // host port
   input  logic          ctl_awvalid,
@@ -33,13 +34,20 @@ module control_registers (
   output logic [31:0]   reg_video_hsync,
   output logic [31:0]   reg_video_v,
   output logic [31:0]   reg_video_vsync,
-  output logic [1919:0] win_cfg_words,
-  output logic [383:0]  win_out_base,
   output logic [127:0]  win_position,
   output logic [127:0]  win_alpha,
   output logic [127:0]  win_border,
   output logic [3:0]    commit_pending,
   output logic          compose_cycles_clear,
+
+  // configuration copy through the shared read mux
+  input  logic [1:0]    copy_window,
+  input  logic [4:0]    copy_slot,
+  output logic          copy_busy,
+  output logic [31:0]   copy_word,
+  output logic [3:0]    win_enable,
+  output logic [127:0]  win_geometry,
+  output logic [127:0]  win_out_pitch,
 
   // clk_core events and status
   input  logic [3:0]    seq_copy_done,
@@ -76,11 +84,18 @@ module control_registers (
   localparam logic [5:0] ADDR_VIDEO_VSYNC = 6'h0B;
   localparam logic [5:0] ADDR_COMPOSE_CYCLES = 6'h0C;
 
-  localparam logic [31:0] CONTROL_MASK = 32'h0000_0001;
+  localparam int GLOBALS = 13;
   localparam logic [31:0] IRQ_MASK = 32'h0000_07FF;
-  localparam logic [31:0] BACKGROUND_MASK = 32'h00FF_FFFF;
-  localparam logic [31:0] LAYER_ORDER_MASK = 32'h0000_00FF;
-  localparam logic [31:0] VIDEO_MASK = 32'h0FFF_0FFF;
+
+  // defined bits and reset value of each global register, by word offset
+  localparam logic [31:0] GLOBAL_MASK [GLOBALS] = '{
+    32'h0000_0000, 32'h0000_0001, 32'h0000_0000, 32'h0000_0000, IRQ_MASK, 32'h00FF_FFFF, 32'h0000_00FF,
+    32'h0000_0000, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'h0FFF_0FFF, 32'h0000_0000
+  };
+  localparam logic [31:0] GLOBAL_RESET [GLOBALS] = '{
+    32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0000_0000, 32'h0080_8010, 32'h0000_00E4,
+    32'h0000_0000, 32'h044C_03C0, 32'h0402_03EC, 32'h0465_0438, 32'h0441_043C, 32'h0000_0000
+  };
 
   // Window block slots: 0 to 13 are configuration words 0 to 13, then
   // W_OUT_BASE0 to 2, W_POSITION, W_ALPHA and W_BORDER.
@@ -89,38 +104,20 @@ module control_registers (
   localparam logic [4:0] SLOT_FIELD_CYCLES = 5'd20;
   localparam logic [4:0] SLOT_NONE = 5'd31;
 
-  // defined bits of each slot
-  function automatic logic [31:0] slot_mask(input int slot);
-    logic [31:0] mask;
-    case (slot)
-      0: mask = 32'h0000_0003;
-      1: mask = 32'h07FF_07FF;
-      2: mask = 32'h0000_03FF;
-      3: mask = 32'h0000_FFFF;
-      4: mask = 32'h0000_FFFF;
-      5: mask = 32'hFFFF_FFC0;  // W_FIELD0 is the one address defined with bits 5:0 zero
-      13: mask = 32'h000F_03FF;
-      17: mask = 32'h07FF_07FF;
-      18: mask = 32'h0001_01FF;
-      19: mask = 32'h0FFF_FFFF;
-      default: mask = 32'hFFFF_FFFF;
-    endcase
-    return mask;
-  endfunction
-
-  function automatic logic [31:0] slot_reset(input int slot);
-    logic [31:0] value;
-    case (slot)
-      2: value = 32'd540;
-      3: value = 32'h0000_2000;
-      4: value = 32'd3400;
-      13: value = 32'h0001_0004;
-      18: value = 32'h0000_0100;
-      19: value = 32'h0080_8010;
-      default: value = 32'd0;
-    endcase
-    return value;
-  endfunction
+  // defined bits and reset value of each slot; base addresses and pitches
+  // keep bits 31:6
+  localparam logic [31:0] SLOT_MASK [SLOTS] = '{
+    32'h0000_0003, 32'h07FF_07FF, 32'h0000_03FF, 32'h0000_FFFF, 32'h0000_FFFF,
+    32'hFFFF_FFC0, 32'hFFFF_FFC0, 32'hFFFF_FFC0, 32'hFFFF_FFC0, 32'hFFFF_FFC0,
+    32'hFFFF_FFC0, 32'hFFFF_FFC0, 32'hFFFF_FFC0, 32'h000F_03FF, 32'hFFFF_FFC0,
+    32'hFFFF_FFC0, 32'hFFFF_FFC0, 32'h07FF_07FF, 32'h0001_01FF, 32'h0FFF_FFFF
+  };
+  localparam logic [31:0] SLOT_RESET [SLOTS] = '{
+    32'd0, 32'd0, 32'd540, 32'h0000_2000, 32'd3400,
+    32'd0, 32'd0, 32'd0, 32'd0, 32'd0,
+    32'd0, 32'd0, 32'd0, 32'h0001_0004, 32'd0,
+    32'd0, 32'd0, 32'd0, 32'h0000_0100, 32'h0080_8010
+  };
 
   function automatic logic [31:0] saturate_alpha(input logic [31:0] value);
     return (value[8] && (value[7:0] != 8'd0)) ? {value[31:9], 9'd256} : value;
@@ -156,16 +153,9 @@ module control_registers (
   endfunction
 
   // register state
-  logic [31:0] control;
-  logic [31:0] irq_status;
-  logic [31:0] irq_enable;
-  logic [31:0] background;
-  logic [31:0] layer_order;
-  logic [31:0] video_h;
-  logic [31:0] video_hsync;
-  logic [31:0] video_v;
-  logic [31:0] video_vsync;
+  logic [31:0] global_reg [GLOBALS];
   logic [31:0] window_reg [4][SLOTS];
+  logic [31:0] irq_status;
   logic [3:0]  pending;
   logic        compose_clear;
 
@@ -175,8 +165,8 @@ module control_registers (
   logic [3:0]  newest_valid_seen;
   logic        core_in_reset_seen;
   logic        mem_in_reset_seen;
-  logic [15:0] compose_seen;
-  logic [31:0] field_cycles_seen [4];
+  logic [31:0] count_seen;
+  logic [31:0] count_sample;
 
   // event bridge
   logic [FLAGS-1:0] core_event;
@@ -224,7 +214,7 @@ module control_registers (
   logic [4:0]  write_slot;
   logic        write_error;
   logic [63:0] global_write;
-  logic        write_window_regs [4][SLOTS];
+  logic        window_write [4][SLOTS];
   logic [31:0] write_mask;
   logic [31:0] write_masked;
   logic [31:0] alpha_value [4];
@@ -242,6 +232,9 @@ module control_registers (
   logic [1:0]  read_window;
   logic [5:0]  read_offset;
   logic [4:0]  read_slot;
+  logic [1:0]  block_window;
+  logic [4:0]  block_slot;
+  logic [31:0] block_word;
   logic [31:0] read_value;
   logic        read_error;
   logic [31:0] status_value;
@@ -329,7 +322,7 @@ module control_registers (
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        write_window_regs[w][s] = write_fire && write_block && !write_error && (write_window == 2'(w)) && (write_slot == 5'(s));
+        window_write[w][s] = write_fire && write_block && !write_error && (write_window == 2'(w)) && (write_slot == 5'(s));
       end
     end
   end
@@ -337,7 +330,7 @@ module control_registers (
   // alpha saturates at 256 on the merged value
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      alpha_value[w] = saturate_alpha(merge(window_reg[w][SLOT_ALPHA], write_data, write_mask, slot_mask(SLOT_ALPHA)));
+      alpha_value[w] = saturate_alpha(merge(window_reg[w][SLOT_ALPHA], write_data, write_mask, SLOT_MASK[SLOT_ALPHA]));
     end
   end
 
@@ -349,64 +342,83 @@ module control_registers (
   // interrupt state
   assign irq_clear = global_write[ADDR_IRQ_STATUS] ? write_masked : 32'd0;
   assign irq_status_next = ((irq_status & ~irq_clear) | irq_set) & IRQ_MASK;
-  assign irq_enable_next = global_write[ADDR_IRQ_ENABLE] ? merge(irq_enable, write_data, write_mask, IRQ_MASK) : irq_enable;
+  assign irq_enable_next = global_write[ADDR_IRQ_ENABLE] ? merge(global_reg[ADDR_IRQ_ENABLE[3:0]], write_data, write_mask, IRQ_MASK) : global_reg[ADDR_IRQ_ENABLE[3:0]];
   assign irq_next = |(irq_status_next & irq_enable_next);
 
-  // register file
   always_ff @(posedge clk_ctl) begin
     if (!ctl_reset_n) begin
-      control <= '0;
       irq_status <= '0;
-      irq_enable <= '0;
-      background <= 32'h0080_8010;
-      layer_order <= 32'h0000_00E4;
-      video_h <= 32'h044C_03C0;
-      video_hsync <= 32'h0402_03EC;
-      video_v <= 32'h0465_0438;
-      video_vsync <= 32'h0441_043C;
       pending <= '0;
       compose_clear <= 1'b0;
       ctl_irq <= 1'b0;
-      for (int w = 0; w < 4; w++) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          window_reg[w][s] <= slot_reset(s);
-        end
-      end
     end else begin
       irq_status <= irq_status_next;
-      irq_enable <= irq_enable_next;
       ctl_irq <= irq_next;
       pending <= (pending & ~copy_done_seen) | commit_accept;
       compose_clear <= global_write[ADDR_COMPOSE_CYCLES];
+    end
+  end
 
-      if (global_write[ADDR_CONTROL]) begin
-        control <= merge(control, write_data, write_mask, CONTROL_MASK);
-      end
-      if (global_write[ADDR_BACKGROUND]) begin
-        background <= merge(background, write_data, write_mask, BACKGROUND_MASK);
-      end
-      if (global_write[ADDR_LAYER_ORDER]) begin
-        layer_order <= merge(layer_order, write_data, write_mask, LAYER_ORDER_MASK);
-      end
-      if (global_write[ADDR_VIDEO_H]) begin
-        video_h <= merge(video_h, write_data, write_mask, VIDEO_MASK);
-      end
-      if (global_write[ADDR_VIDEO_HSYNC]) begin
-        video_hsync <= merge(video_hsync, write_data, write_mask, VIDEO_MASK);
-      end
-      if (global_write[ADDR_VIDEO_V]) begin
-        video_v <= merge(video_v, write_data, write_mask, VIDEO_MASK);
-      end
-      if (global_write[ADDR_VIDEO_VSYNC]) begin
-        video_vsync <= merge(video_vsync, write_data, write_mask, VIDEO_MASK);
-      end
+  // Register file. Each byte lane of a register has its own clock gate, so
+  // a write loads the held data straight and the reset loads the reset
+  // value; bits outside the fields are never stored.
+  for (genvar a = 0; a < GLOBALS; a++) begin : g_global
+    localparam logic [31:0] MASK = GLOBAL_MASK[a];
+    localparam logic [31:0] RESET = GLOBAL_RESET[a];
 
-      for (int w = 0; w < 4; w++) begin
-        for (int s = 0; s < SLOTS; s++) begin
-          if (write_window_regs[w][s] && (s == SLOT_ALPHA)) begin
-            window_reg[w][s] <= alpha_value[w];
-          end else if (write_window_regs[w][s]) begin
-            window_reg[w][s] <= merge(window_reg[w][s], write_data, write_mask, slot_mask(s));
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      if (MASK[8*l +: 8] != 8'd0) begin : g_stored
+        logic [7:0] value;
+
+        gated_register #(.WIDTH(8)) u_lane (
+          .clk       (clk_ctl),
+          .enable    ((global_write[a] && write_strobe[l]) || !ctl_reset_n),
+          .test_mode (test_mode),
+          .d         (ctl_reset_n ? write_data[8*l +: 8] : RESET[8*l +: 8]),
+          .q         (value)
+        );
+
+        assign global_reg[a][8*l +: 8] = value & MASK[8*l +: 8];
+      end else begin : g_empty
+        assign global_reg[a][8*l +: 8] = 8'd0;
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 4; w++) begin : g_window
+    for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+      localparam logic [31:0] MASK = SLOT_MASK[s];
+      localparam logic [31:0] RESET = SLOT_RESET[s];
+
+      if (s == SLOT_ALPHA) begin : g_alpha
+        logic [9:0] value;
+
+        // saturation may clear bits of a lane that is not written
+        gated_register #(.WIDTH(10)) u_alpha (
+          .clk       (clk_ctl),
+          .enable    (window_write[w][s] || !ctl_reset_n),
+          .test_mode (test_mode),
+          .d         (ctl_reset_n ? {alpha_value[w][16], alpha_value[w][8:0]} : {RESET[16], RESET[8:0]}),
+          .q         (value)
+        );
+
+        assign window_reg[w][s] = {15'd0, value[9], 7'd0, value[8:0]};
+      end else begin : g_lanes
+        for (genvar l = 0; l < 4; l++) begin : g_lane
+          if (MASK[8*l +: 8] != 8'd0) begin : g_stored
+            logic [7:0] value;
+
+            gated_register #(.WIDTH(8)) u_lane (
+              .clk       (clk_ctl),
+              .enable    ((window_write[w][s] && write_strobe[l]) || !ctl_reset_n),
+              .test_mode (test_mode),
+              .d         (ctl_reset_n ? write_data[8*l +: 8] : RESET[8*l +: 8]),
+              .q         (value)
+            );
+
+            assign window_reg[w][s][8*l +: 8] = value & MASK[8*l +: 8];
+          end else begin : g_empty
+            assign window_reg[w][s][8*l +: 8] = 8'd0;
           end
         end
       end
@@ -423,10 +435,6 @@ module control_registers (
       newest_valid_seen <= '0;
       core_in_reset_seen <= 1'b0;
       mem_in_reset_seen <= 1'b0;
-      compose_seen <= '0;
-      for (int w = 0; w < 4; w++) begin
-        field_cycles_seen[w] <= '0;
-      end
     end else begin
       request_seen <= core_request;
       request_last <= request_seen;
@@ -435,10 +443,6 @@ module control_registers (
       newest_valid_seen <= newest_valid;
       core_in_reset_seen <= core_in_reset;
       mem_in_reset_seen <= mem_in_reset;
-      compose_seen <= compose_cycles_max;
-      for (int w = 0; w < 4; w++) begin
-        field_cycles_seen[w] <= field_cycles[32*w +: 32];
-      end
     end
   end
 
@@ -449,25 +453,31 @@ module control_registers (
       w_held <= 1'b0;
       bvalid <= 1'b0;
       bresp <= RESP_OKAY;
-      write_address <= '0;
-      write_data <= '0;
-      write_strobe <= '0;
     end else begin
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       bvalid <= bvalid_next;
-      if (aw_take) begin
-        write_address <= ctl_awaddr[15:2];
-      end
-      if (w_take) begin
-        write_data <= ctl_wdata;
-        write_strobe <= ctl_wstrb;
-      end
       if (write_fire) begin
         bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
       end
     end
   end
+
+  gated_register #(.WIDTH(14)) u_write_address (
+    .clk       (clk_ctl),
+    .enable    (aw_take || !ctl_reset_n),
+    .test_mode (test_mode),
+    .d         (ctl_reset_n ? ctl_awaddr[15:2] : 14'd0),
+    .q         (write_address)
+  );
+
+  gated_register #(.WIDTH(36)) u_write_data (
+    .clk       (clk_ctl),
+    .enable    (w_take || !ctl_reset_n),
+    .test_mode (test_mode),
+    .d         (ctl_reset_n ? {ctl_wstrb, ctl_wdata} : 36'd0),
+    .q         ({write_strobe, write_data})
+  );
 
   // read decode
   assign read_global = read_address[15:8] == 8'h00;
@@ -475,6 +485,23 @@ module control_registers (
   assign read_window = 2'(read_address[10:8] - 3'd1);
   assign read_offset = read_address[7:2];
   assign read_slot = window_slot(read_offset);
+
+  // The host read owns the window-block mux in the clk_ctl cycle that
+  // loads rdata; the configuration copy waits for that cycle.
+  assign copy_busy = read_held;
+  assign block_window = read_held ? read_window : copy_window;
+  assign block_slot = read_held ? read_slot : copy_slot;
+
+  // and-or form, which maps to fewer cells than a tree of 2:1 muxes
+  always_comb begin
+    block_word = '0;
+    for (int w = 0; w < 4; w++) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        block_word = block_word | (window_reg[w][s] & {32{(block_window == 2'(w)) && (block_slot == 5'(s))}});
+      end
+    end
+  end
+  assign copy_word = block_word;
 
   assign status_value = {10'd0, mem_in_reset_seen, core_in_reset_seen, newest_valid_seen, newest_buffer_seen, pending, busy_seen};
 
@@ -484,25 +511,19 @@ module control_registers (
     if (read_global) begin
       case (read_offset)
         ADDR_ID: read_value = ID_VALUE;
-        ADDR_CONTROL: read_value = control;
         ADDR_STATUS: read_value = status_value;
         ADDR_IRQ_STATUS: read_value = irq_status;
-        ADDR_IRQ_ENABLE: read_value = irq_enable;
-        ADDR_BACKGROUND: read_value = background;
-        ADDR_LAYER_ORDER: read_value = layer_order;
         ADDR_COMMIT: read_value = '0;
-        ADDR_VIDEO_H: read_value = video_h;
-        ADDR_VIDEO_HSYNC: read_value = video_hsync;
-        ADDR_VIDEO_V: read_value = video_v;
-        ADDR_VIDEO_VSYNC: read_value = video_vsync;
-        ADDR_COMPOSE_CYCLES: read_value = {16'd0, compose_seen};
+        ADDR_COMPOSE_CYCLES: read_value = count_seen;
+        ADDR_CONTROL, ADDR_IRQ_ENABLE, ADDR_BACKGROUND, ADDR_LAYER_ORDER,
+        ADDR_VIDEO_H, ADDR_VIDEO_HSYNC, ADDR_VIDEO_V, ADDR_VIDEO_VSYNC: read_value = global_reg[read_offset[3:0]];
         default: read_error = 1'b1;
       endcase
     end else if (read_block) begin
       if (read_slot == SLOT_FIELD_CYCLES) begin
-        read_value = field_cycles_seen[read_window];
+        read_value = count_seen;
       end else if (read_slot < 5'(SLOTS)) begin
-        read_value = window_reg[read_window][read_slot];
+        read_value = block_word;
       end else begin
         read_error = 1'b1;
       end
@@ -516,21 +537,40 @@ module control_registers (
     if (!ctl_reset_n) begin
       read_held <= 1'b0;
       rvalid <= 1'b0;
-      rdata <= '0;
-      rresp <= RESP_OKAY;
-      read_address <= '0;
     end else begin
       read_held <= ar_take;
       rvalid <= rvalid_next;
-      if (ar_take) begin
-        read_address <= ctl_araddr[15:2];
-      end
-      if (read_held) begin
-        rdata <= read_value;
-        rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
-      end
     end
   end
+
+  // The counters are sampled as the read is taken, one clk_ctl cycle before
+  // rdata, so that a counter cleared by the asynchronous core reset settles
+  // in this register and not in rdata.
+  assign count_sample = (ctl_araddr[15:8] == 8'h00) ? {16'd0, compose_cycles_max} : field_cycles[32*(2'(ctl_araddr[10:8] - 3'd1)) +: 32];
+
+  gated_register #(.WIDTH(32)) u_count_seen (
+    .clk       (clk_ctl),
+    .enable    (ar_take || !ctl_reset_n),
+    .test_mode (test_mode),
+    .d         (ctl_reset_n ? count_sample : 32'd0),
+    .q         (count_seen)
+  );
+
+  gated_register #(.WIDTH(14)) u_read_address (
+    .clk       (clk_ctl),
+    .enable    (ar_take || !ctl_reset_n),
+    .test_mode (test_mode),
+    .d         (ctl_reset_n ? ctl_araddr[15:2] : 14'd0),
+    .q         (read_address)
+  );
+
+  gated_register #(.WIDTH(34)) u_read_data (
+    .clk       (clk_ctl),
+    .enable    (read_held || !ctl_reset_n),
+    .test_mode (test_mode),
+    .d         (ctl_reset_n ? {read_value, read_error ? RESP_SLVERR : RESP_OKAY} : {32'd0, RESP_OKAY}),
+    .q         ({rdata, rresp})
+  );
 
   // host ready flops, released one clk_ctl cycle before the registers
   always_ff @(posedge clk_ctl) begin
@@ -555,24 +595,21 @@ module control_registers (
   assign ctl_rdata = rdata;
   assign ctl_rresp = rresp;
 
-  assign reg_control = control;
-  assign reg_background = background[23:0];
-  assign reg_layer_order = layer_order[7:0];
-  assign reg_video_h = video_h;
-  assign reg_video_hsync = video_hsync;
-  assign reg_video_v = video_v;
-  assign reg_video_vsync = video_vsync;
+  assign reg_control = global_reg[ADDR_CONTROL[3:0]];
+  assign reg_background = global_reg[ADDR_BACKGROUND[3:0]][23:0];
+  assign reg_layer_order = global_reg[ADDR_LAYER_ORDER[3:0]][7:0];
+  assign reg_video_h = global_reg[ADDR_VIDEO_H[3:0]];
+  assign reg_video_hsync = global_reg[ADDR_VIDEO_HSYNC[3:0]];
+  assign reg_video_v = global_reg[ADDR_VIDEO_V[3:0]];
+  assign reg_video_vsync = global_reg[ADDR_VIDEO_VSYNC[3:0]];
   assign commit_pending = pending;
   assign compose_cycles_clear = compose_clear;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      for (int i = 0; i < 15; i++) begin
-        win_cfg_words[32*(15*w + i) +: 32] = (i < 14) ? window_reg[w][i] : 32'd0;
-      end
-      for (int b = 0; b < 3; b++) begin
-        win_out_base[32*(3*w + b) +: 32] = window_reg[w][14 + b];
-      end
+      win_enable[w] = window_reg[w][0][0];
+      win_geometry[32*w +: 32] = window_reg[w][1];
+      win_out_pitch[32*w +: 32] = window_reg[w][12];
       win_position[32*w +: 32] = window_reg[w][17];
       win_alpha[32*w +: 32] = window_reg[w][18];
       win_border[32*w +: 32] = window_reg[w][19];

@@ -3,6 +3,7 @@ module memory_arbiter (
   input  logic         rst_core_sync_n,
   input  logic         clk_mem,
   input  logic         rst_mem_sync_n,
+  input  logic         test_mode,
 
   input  logic [3:0]   win_rd_req_valid,
   output logic [3:0]   win_rd_req_ready,
@@ -278,12 +279,13 @@ module memory_arbiter (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (comp_read_take) begin
-      comp_read_window  <= comp_rd_req_window;
-      comp_read_address <= comp_rd_req_addr[31:6];
-    end
-  end
+  gated_register #(.WIDTH(28)) u_comp_read_slot (
+    .clk       (clk_core),
+    .enable    (comp_read_take),
+    .test_mode (test_mode),
+    .d         ({comp_rd_req_window, comp_rd_req_addr[31:6]}),
+    .q         ({comp_read_window, comp_read_address})
+  );
 
   for (genvar w = 0; w < 4; w++) begin : g_read_slot
     assign read_take[w] = win_rd_req_valid[w] && win_rd_req_ready[w];
@@ -298,12 +300,13 @@ module memory_arbiter (
       end
     end
 
-    always_ff @(posedge clk_core) begin
-      if (read_take[w]) begin
-        read_stream[w]  <= win_rd_req_stream[2*w +: 2];
-        read_address[w] <= win_rd_req_addr[32*w+6 +: 26];
-      end
-    end
+    gated_register #(.WIDTH(28)) u_read_slot (
+      .clk       (clk_core),
+      .enable    (read_take[w]),
+      .test_mode (test_mode),
+      .d         ({win_rd_req_stream[2*w +: 2], win_rd_req_addr[32*w+6 +: 26]}),
+      .q         ({read_stream[w], read_address[w]})
+    );
   end
 
   // read grant
@@ -434,11 +437,13 @@ module memory_arbiter (
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (r_take) begin
-      rd_data <= r_pop_data[127:0];
-    end
-  end
+  gated_register #(.WIDTH(128)) u_read_data (
+    .clk       (clk_core),
+    .enable    (r_take),
+    .test_mode (test_mode),
+    .d         (r_pop_data[127:0]),
+    .q         (rd_data)
+  );
 
   assign rd_stream = beat_id[1:0];
 
@@ -457,12 +462,13 @@ module memory_arbiter (
       end
     end
 
-    always_ff @(posedge clk_core) begin
-      if (write_take[w]) begin
-        write_stream[w]  <= win_wr_req_stream[w];
-        write_address[w] <= win_wr_req_addr[32*w+6 +: 26];
-      end
-    end
+    gated_register #(.WIDTH(27)) u_write_slot (
+      .clk       (clk_core),
+      .enable    (write_take[w]),
+      .test_mode (test_mode),
+      .d         ({win_wr_req_stream[w], win_wr_req_addr[32*w+6 +: 26]}),
+      .q         ({write_stream[w], write_address[w]})
+    );
   end
 
   // write grant
@@ -498,7 +504,13 @@ module memory_arbiter (
   assign win_wr_ready = pass_open ? pass_select : 4'd0;
   assign pass_beat    = (win_wr_valid & win_wr_ready) != 4'd0;
   assign w_push       = linked && ((win_wr_valid & pass_select) != 4'd0);
-  assign w_push_data  = {win_wr_strb[16*pass_window +: 16], win_wr_data[128*pass_window +: 128]};
+
+  always_comb begin
+    w_push_data = '0;
+    for (int w = 0; w < 4; w++) begin
+      w_push_data = w_push_data | ({win_wr_strb[16*w +: 16], win_wr_data[128*w +: 128]} & {144{pass_window == 2'(w)}});
+    end
+  end
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
@@ -565,95 +577,100 @@ module memory_arbiter (
     .WIDTH (31),
     .DEPTH (4)
   ) u_fifo_ar (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core_sync_n),
-    .wr_clear (core_clear),
-    .wr_drop  (1'b0),
-    .wr_valid (ar_push),
-    .wr_ready (ar_push_ready),
-    .wr_data  (ar_push_data),
-    .rd_clk   (clk_mem),
-    .rd_rst_n (rst_mem_sync_n),
-    .rd_clear (mem_fifo_clear),
-    .rd_valid (ar_pop_valid),
-    .rd_ready (ar_pop_ready),
-    .rd_data  (ar_pop_data)
+    .wr_clk    (clk_core),
+    .wr_rst_n  (rst_core_sync_n),
+    .wr_clear  (core_clear),
+    .wr_drop   (1'b0),
+    .wr_valid  (ar_push),
+    .wr_ready  (ar_push_ready),
+    .wr_data   (ar_push_data),
+    .rd_clk    (clk_mem),
+    .rd_rst_n  (rst_mem_sync_n),
+    .rd_clear  (mem_fifo_clear),
+    .rd_valid  (ar_pop_valid),
+    .rd_ready  (ar_pop_ready),
+    .rd_data   (ar_pop_data),
+    .test_mode (test_mode)
   );
 
   mvc_async_fifo #(
     .WIDTH (31),
     .DEPTH (4)
   ) u_fifo_aw (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core_sync_n),
-    .wr_clear (core_clear),
-    .wr_drop  (1'b0),
-    .wr_valid (aw_push),
-    .wr_ready (aw_push_ready),
-    .wr_data  (aw_push_data),
-    .rd_clk   (clk_mem),
-    .rd_rst_n (rst_mem_sync_n),
-    .rd_clear (mem_fifo_clear),
-    .rd_valid (aw_pop_valid),
-    .rd_ready (aw_pop_ready),
-    .rd_data  (aw_pop_data)
+    .wr_clk    (clk_core),
+    .wr_rst_n  (rst_core_sync_n),
+    .wr_clear  (core_clear),
+    .wr_drop   (1'b0),
+    .wr_valid  (aw_push),
+    .wr_ready  (aw_push_ready),
+    .wr_data   (aw_push_data),
+    .rd_clk    (clk_mem),
+    .rd_rst_n  (rst_mem_sync_n),
+    .rd_clear  (mem_fifo_clear),
+    .rd_valid  (aw_pop_valid),
+    .rd_ready  (aw_pop_ready),
+    .rd_data   (aw_pop_data),
+    .test_mode (test_mode)
   );
 
   mvc_async_fifo #(
     .WIDTH (144),
     .DEPTH (8)
   ) u_fifo_w (
-    .wr_clk   (clk_core),
-    .wr_rst_n (rst_core_sync_n),
-    .wr_clear (core_clear),
-    .wr_drop  (1'b0),
-    .wr_valid (w_push),
-    .wr_ready (w_push_ready),
-    .wr_data  (w_push_data),
-    .rd_clk   (clk_mem),
-    .rd_rst_n (rst_mem_sync_n),
-    .rd_clear (mem_fifo_clear),
-    .rd_valid (w_pop_valid),
-    .rd_ready (w_pop_ready),
-    .rd_data  (w_pop_data)
+    .wr_clk    (clk_core),
+    .wr_rst_n  (rst_core_sync_n),
+    .wr_clear  (core_clear),
+    .wr_drop   (1'b0),
+    .wr_valid  (w_push),
+    .wr_ready  (w_push_ready),
+    .wr_data   (w_push_data),
+    .rd_clk    (clk_mem),
+    .rd_rst_n  (rst_mem_sync_n),
+    .rd_clear  (mem_fifo_clear),
+    .rd_valid  (w_pop_valid),
+    .rd_ready  (w_pop_ready),
+    .rd_data   (w_pop_data),
+    .test_mode (test_mode)
   );
 
   mvc_async_fifo #(
     .WIDTH (135),
     .DEPTH (8)
   ) u_fifo_r (
-    .wr_clk   (clk_mem),
-    .wr_rst_n (rst_mem_sync_n),
-    .wr_clear (mem_fifo_clear),
-    .wr_drop  (mem_fifo_drop),
-    .wr_valid (mem_rvalid),
-    .wr_ready (mem_rready),
-    .wr_data  ({mem_rid, mem_rresp[1], mem_rlast, mem_rdata}),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core_sync_n),
-    .rd_clear (core_clear),
-    .rd_valid (r_pop_valid),
-    .rd_ready (linked),
-    .rd_data  (r_pop_data)
+    .wr_clk    (clk_mem),
+    .wr_rst_n  (rst_mem_sync_n),
+    .wr_clear  (mem_fifo_clear),
+    .wr_drop   (mem_fifo_drop),
+    .wr_valid  (mem_rvalid),
+    .wr_ready  (mem_rready),
+    .wr_data   ({mem_rid, mem_rresp[1], mem_rlast, mem_rdata}),
+    .rd_clk    (clk_core),
+    .rd_rst_n  (rst_core_sync_n),
+    .rd_clear  (core_clear),
+    .rd_valid  (r_pop_valid),
+    .rd_ready  (linked),
+    .rd_data   (r_pop_data),
+    .test_mode (test_mode)
   );
 
   mvc_async_fifo #(
     .WIDTH (3),
     .DEPTH (4)
   ) u_fifo_b (
-    .wr_clk   (clk_mem),
-    .wr_rst_n (rst_mem_sync_n),
-    .wr_clear (mem_fifo_clear),
-    .wr_drop  (mem_fifo_drop),
-    .wr_valid (mem_bvalid),
-    .wr_ready (mem_bready),
-    .wr_data  ({mem_bid[3:2], mem_bresp[1]}),
-    .rd_clk   (clk_core),
-    .rd_rst_n (rst_core_sync_n),
-    .rd_clear (core_clear),
-    .rd_valid (b_pop_valid),
-    .rd_ready (linked),
-    .rd_data  (b_pop_data)
+    .wr_clk    (clk_mem),
+    .wr_rst_n  (rst_mem_sync_n),
+    .wr_clear  (mem_fifo_clear),
+    .wr_drop   (mem_fifo_drop),
+    .wr_valid  (mem_bvalid),
+    .wr_ready  (mem_bready),
+    .wr_data   ({mem_bid[3:2], mem_bresp[1]}),
+    .rd_clk    (clk_core),
+    .rd_rst_n  (rst_core_sync_n),
+    .rd_clear  (core_clear),
+    .rd_valid  (b_pop_valid),
+    .rd_ready  (linked),
+    .rd_data   (b_pop_data),
+    .test_mode (test_mode)
   );
 
   // memory side
@@ -661,6 +678,7 @@ module memory_arbiter (
   memory_axi_master u_axi_master (
     .clk_mem        (clk_mem),
     .rst_mem_sync_n (rst_mem_sync_n),
+    .test_mode      (test_mode),
     .link_request   (link_request),
     .link_accept    (link_accept),
     .memory_running (memory_running),

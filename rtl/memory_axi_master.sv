@@ -1,6 +1,7 @@
 module memory_axi_master (
   input  logic         clk_mem,
   input  logic         rst_mem_sync_n,
+  input  logic         test_mode,
 
   input  logic         link_request,
   output logic         link_accept,
@@ -58,8 +59,12 @@ module memory_axi_master (
   logic [25:0] aw_address;
   logic        ar_load;
   logic        aw_load;
+  logic        ar_clk;
+  logic        aw_clk;
   logic        w_take;
   logic        w_load;
+  logic        w_fill;
+  logic        wdata_clk;
   logic [3:0]  w_owed;
   logic [1:0]  w_beat;
 
@@ -153,14 +158,27 @@ module memory_axi_master (
   always_ff @(posedge clk_mem or negedge rst_mem_sync_n) begin
     if (!rst_mem_sync_n) begin
       mem_arvalid <= 1'b0;
-      mem_arid    <= '0;
-      ar_address  <= '0;
     end else if (ar_load) begin
       mem_arvalid <= 1'b1;
-      mem_arid    <= ar_fifo_data[30:26];
-      ar_address  <= ar_fifo_data[25:0];
     end else if (mem_arready) begin
       mem_arvalid <= 1'b0;
+    end
+  end
+
+  mvc_clock_gate u_ar_gate (
+    .clk         (clk_mem),
+    .enable      (ar_load),
+    .test_enable (test_mode),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk or negedge rst_mem_sync_n) begin
+    if (!rst_mem_sync_n) begin
+      mem_arid   <= '0;
+      ar_address <= '0;
+    end else begin
+      mem_arid   <= ar_fifo_data[30:26];
+      ar_address <= ar_fifo_data[25:0];
     end
   end
 
@@ -172,14 +190,27 @@ module memory_axi_master (
   always_ff @(posedge clk_mem or negedge rst_mem_sync_n) begin
     if (!rst_mem_sync_n) begin
       mem_awvalid <= 1'b0;
-      mem_awid    <= '0;
-      aw_address  <= '0;
     end else if (aw_load) begin
       mem_awvalid <= 1'b1;
-      mem_awid    <= aw_fifo_data[30:26];
-      aw_address  <= aw_fifo_data[25:0];
     end else if (mem_awready) begin
       mem_awvalid <= 1'b0;
+    end
+  end
+
+  mvc_clock_gate u_aw_gate (
+    .clk         (clk_mem),
+    .enable      (aw_load),
+    .test_enable (test_mode),
+    .gated_clk   (aw_clk)
+  );
+
+  always_ff @(posedge aw_clk or negedge rst_mem_sync_n) begin
+    if (!rst_mem_sync_n) begin
+      mem_awid   <= '0;
+      aw_address <= '0;
+    end else begin
+      mem_awid   <= aw_fifo_data[30:26];
+      aw_address <= aw_fifo_data[25:0];
     end
   end
 
@@ -187,7 +218,8 @@ module memory_axi_master (
 
   assign w_take       = (w_owed != 4'd0) && (!mem_wvalid || mem_wready);
   assign w_fifo_ready = linked && w_take;
-  assign w_load       = (w_fifo_ready && w_fifo_valid) || (draining && w_take);
+  assign w_fill       = w_fifo_ready && w_fifo_valid;
+  assign w_load       = w_fill || (draining && w_take);
 
   always_ff @(posedge clk_mem or negedge rst_mem_sync_n) begin
     if (!rst_mem_sync_n) begin
@@ -205,10 +237,17 @@ module memory_axi_master (
     end
   end
 
-  always_ff @(posedge clk_mem or negedge rst_mem_sync_n) begin
+  mvc_clock_gate u_wdata_gate (
+    .clk         (clk_mem),
+    .enable      (w_fill),
+    .test_enable (test_mode),
+    .gated_clk   (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk or negedge rst_mem_sync_n) begin
     if (!rst_mem_sync_n) begin
       mem_wdata <= '0;
-    end else if (w_fifo_ready && w_fifo_valid) begin
+    end else begin
       mem_wdata <= w_fifo_data[127:0];
     end
   end

@@ -126,9 +126,15 @@ module motion_detector (
   assign spread_total = (spread > above_left) ? spread : above_left;
   assign weight_d     = tag5_has_b ? spread_total : above;
 
+  // nibbles are written with constant selects, because Yosys writes a variable part-select
+  // write out as a select at a negative offset, which Verilator reads as offset zero
   always_comb begin
     above_pack_d = above_pack;
-    above_pack_d[4*tag5_x[1:0] +: 4] = spread_total;
+    for (int i = 0; i < 4; i++) begin
+      if (tag5_x[1:0] == 2'(i)) begin
+        above_pack_d[4*i +: 4] = spread_total;
+      end
+    end
   end
 
   gated_register #(.WIDTH(20)) u_stage5 (

@@ -15,7 +15,9 @@ module mvc_async_fifo #(
   input  logic             rd_clear,
   output logic             rd_valid,
   input  logic             rd_ready,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+
+  input  logic             test_mode
 );
 
   localparam int ADDR_BITS = $clog2(DEPTH);
@@ -74,10 +76,23 @@ module mvc_async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_store) begin
-      storage[wr_binary[ADDR_BITS-1:0]] <= wr_data;
+  // one clock gate per entry
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] entry;
+
+    mvc_clock_gate u_entry_gate (
+      .clk         (wr_clk),
+      .enable      (wr_store && (wr_binary[ADDR_BITS-1:0] == ADDR_BITS'(k))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= wr_data;
     end
+
+    assign storage[k] = entry;
   end
 
   // pointer synchronizers
@@ -125,6 +140,13 @@ module mvc_async_fifo #(
     end
   end
 
-  assign rd_data = storage[rd_binary[ADDR_BITS-1:0]];
+  // and-or form of the read mux, which maps to fewer cells than a tree of
+  // 2:1 muxes
+  always_comb begin
+    rd_data = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      rd_data = rd_data | (storage[k] & {WIDTH{rd_binary[ADDR_BITS-1:0] == ADDR_BITS'(k)}});
+    end
+  end
 
 endmodule

@@ -8,11 +8,9 @@ module mvc_clock_divider (
   logic phase;
 
   // no reset, so no reset can cut a pulse short; with run low the
-  // phase settles low within one cycle from any start
+  // phase settles low within one cycle from any start, X included
   always_ff @(posedge clk) begin
-    if (phase || run) begin
-      phase <= ~phase;
-    end
+    phase <= run & ~phase;
   end
 
   // the generated clock is defined on this cell's output

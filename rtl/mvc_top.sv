@@ -92,13 +92,20 @@ module mvc_top (
   logic [31:0]   reg_video_hsync;
   logic [31:0]   reg_video_v;
   logic [31:0]   reg_video_vsync;
-  logic [1919:0] win_cfg_words;
-  logic [383:0]  win_out_base;
   logic [127:0]  win_position;
   logic [127:0]  win_alpha;
   logic [127:0]  win_border;
   logic [3:0]    commit_pending;
   logic          compose_cycles_clear;
+
+  // configuration copy from the register blocks
+  logic [1:0]    copy_window;
+  logic [4:0]    copy_slot;
+  logic          copy_busy;
+  logic [31:0]   copy_word;
+  logic [3:0]    win_enable;
+  logic [127:0]  win_geometry;
+  logic [127:0]  win_out_pitch;
 
   // status towards the registers
   logic [3:0]    seq_copy_done;
@@ -207,6 +214,7 @@ module mvc_top (
     .ctl_port_reset_n     (ctl_port_reset_n),
     .clk_core             (clk_core),
     .rst_core_edge_n      (rst_core_edge_n),
+    .test_mode            (test_mode),
     .ctl_awvalid          (ctl_awvalid),
     .ctl_awready          (ctl_awready),
     .ctl_awaddr           (ctl_awaddr),
@@ -232,13 +240,18 @@ module mvc_top (
     .reg_video_hsync      (reg_video_hsync),
     .reg_video_v          (reg_video_v),
     .reg_video_vsync      (reg_video_vsync),
-    .win_cfg_words        (win_cfg_words),
-    .win_out_base         (win_out_base),
     .win_position         (win_position),
     .win_alpha            (win_alpha),
     .win_border           (win_border),
     .commit_pending       (commit_pending),
     .compose_cycles_clear (compose_cycles_clear),
+    .copy_window          (copy_window),
+    .copy_slot            (copy_slot),
+    .copy_busy            (copy_busy),
+    .copy_word            (copy_word),
+    .win_enable           (win_enable),
+    .win_geometry         (win_geometry),
+    .win_out_pitch        (win_out_pitch),
     .seq_copy_done        (seq_copy_done),
     .event_field_done     (event_field_done),
     .event_field_error    (event_field_error),
@@ -261,9 +274,15 @@ module mvc_top (
     .clk_core            (clk_core),
     .rst_core_sync_n     (rst_core_sync_n),
     .ctl_reset_n         (ctl_reset_n),
+    .test_mode           (test_mode),
     .commit_pending      (commit_pending),
-    .win_cfg_words       (win_cfg_words),
-    .win_out_base        (win_out_base),
+    .copy_window         (copy_window),
+    .copy_slot           (copy_slot),
+    .copy_busy           (copy_busy),
+    .copy_word           (copy_word),
+    .win_enable          (win_enable),
+    .win_geometry        (win_geometry),
+    .win_out_pitch       (win_out_pitch),
     .cfg_valid           (cfg_valid),
     .cfg_ready           (cfg_ready),
     .cfg_addr            (cfg_addr),
@@ -288,6 +307,7 @@ module mvc_top (
     .rst_core_sync_n    (rst_core_sync_n),
     .clk_mem            (clk_mem),
     .rst_mem_sync_n     (rst_mem_sync_n),
+    .test_mode          (test_mode),
     .win_rd_req_valid   (win_rd_req_valid),
     .win_rd_req_ready   (win_rd_req_ready),
     .win_rd_req_stream  (win_rd_req_stream),
@@ -350,6 +370,7 @@ module mvc_top (
   compositor u_compositor (
     .clk_core             (clk_core),
     .rst_core_sync_n      (rst_core_sync_n),
+    .test_mode            (test_mode),
     .reg_control          (reg_control),
     .reg_background       (reg_background),
     .reg_layer_order      (reg_layer_order),

@@ -37,44 +37,63 @@ module window_writeback (
   output logic         busy
 );
 
-  localparam logic [1:0] SLOT_FREE = 2'd0;
-  localparam logic [1:0] SLOT_FILL = 2'd1;
-  localparam logic [1:0] SLOT_FULL = 2'd2;
-  localparam logic [1:0] SLOT_SEND = 2'd3;
+  // pixel bursts in two slots of four words, shared by the two lanes
+  // a lane packs seven pixels and stores its word with the eighth, and a slot word is free again
+  // once it has been loaded as a beat. Two slots then carry both lanes of a step without a stall.
+  logic [15:0]  pixel_pack [2][7];
+  logic [127:0] pixel_store [2][4];
+  logic [3:0]   held [2];
+  logic [1:0]   slot_full;
+  logic [25:0]  slot_addr [2];
+  logic [1:0]   lane_slot;
+  logic         older;
+  logic         pixel_write;
+  logic         word_end;
+  logic         burst_start;
+  logic         burst_end;
+  logic [1:0]   word_index;
+  logic         target;
+  logic         target_held;
+  logic [127:0] packed_word;
+  logic [25:0]  lane_addr;
 
-  // pixel bursts in two slots of four words, each slot filled by one output line
-  logic [1:0]  slot_state [2];
-  logic [25:0] slot_addr [2];
-  logic [1:0]  lane_slot;
-  logic        older;
-  logic        burst_start;
-  logic        burst_end;
-  logic        any_free;
-  logic        free_slot;
-  logic        target;
-  logic        pixel_write;
-  logic [15:0] pixel_store [2][4][8];
-  logic [25:0] lane_addr;
-
-  assign burst_start = (pixel_x[4:0] == 5'd0);
-  assign burst_end   = (pixel_x[4:0] == 5'd31);
-  assign any_free    = (slot_state[0] == SLOT_FREE) || (slot_state[1] == SLOT_FREE);
-  assign free_slot   = (slot_state[0] != SLOT_FREE);
-  assign target      = burst_start ? free_slot : lane_slot[pixel_lane];
   assign pixel_write = pixel_valid && advance;
+  assign word_end    = (pixel_x[2:0] == 3'd7);
+  assign word_index  = pixel_x[4:3];
+  assign burst_start = (word_index == 2'd0);
+  assign burst_end   = (word_index == 2'd3);
+  assign target      = burst_start ? held[0][0] : lane_slot[pixel_lane];
+  assign target_held = held[target][word_index];
   assign lane_addr   = pixel_lane ? line_addr_existing : line_addr_missing;
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    for (genvar p = 0; p < 7; p++) begin : g_pack
+      gated_register #(.WIDTH(16)) u_pack (
+        .clk       (clk_core),
+        .enable    (pixel_write && (pixel_lane == 1'(l)) && (pixel_x[2:0] == 3'(p))),
+        .test_mode (test_mode),
+        .d         (pixel_data),
+        .q         (pixel_pack[l][p])
+      );
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < 7; p++) begin
+      packed_word[16*p +: 16] = pixel_pack[pixel_lane][p];
+    end
+    packed_word[127:112] = pixel_data;
+  end
 
   for (genvar t = 0; t < 2; t++) begin : g_slot
     for (genvar w = 0; w < 4; w++) begin : g_word
-      for (genvar p = 0; p < 8; p++) begin : g_pixel
-        gated_register #(.WIDTH(16)) u_pixel (
-          .clk       (clk_core),
-          .enable    (pixel_write && (target == 1'(t)) && (pixel_x[4:0] == 5'(8 * w + p))),
-          .test_mode (test_mode),
-          .d         (pixel_data),
-          .q         (pixel_store[t][w][p])
-        );
-      end
+      gated_register #(.WIDTH(128)) u_word (
+        .clk       (clk_core),
+        .enable    (pixel_write && word_end && (target == 1'(t)) && (word_index == 2'(w))),
+        .test_mode (test_mode),
+        .d         (packed_word),
+        .q         (pixel_store[t][w])
+      );
     end
   end
 
@@ -113,7 +132,7 @@ module window_writeback (
     end
   end
 
-  assign blocked = (pixel_valid && burst_start && !any_free)
+  assign blocked = (pixel_valid && word_end && target_held)
                    || (hist_valid && (hist_x[2:0] == 3'd7) && hist_full);
 
   // burst requests and beats
@@ -134,12 +153,7 @@ module window_writeback (
   logic [127:0] beat_data;
   logic [9:0]   outstanding;
 
-  always_comb begin
-    for (int t = 0; t < 2; t++) begin
-      pixel_ready[t] = (slot_state[t] == SLOT_FULL);
-    end
-  end
-
+  assign pixel_ready  = slot_full;
   assign pixel_choice = (pixel_ready == 2'b11) ? older : pixel_ready[1];
   assign hist_allowed = hist_full && !hist_sending && (hist_written < hist_bursts_received);
   assign choose_hist  = hist_allowed && ((pixel_ready == 2'b00) || prefer_hist);
@@ -150,8 +164,30 @@ module window_writeback (
     if (source[1]) begin
       beat_data = {hist_store[beat][3], hist_store[beat][2], hist_store[beat][1], hist_store[beat][0]};
     end else begin
-      for (int p = 0; p < 8; p++) begin
-        beat_data[16*p +: 16] = pixel_store[source[0]][beat][p];
+      beat_data = pixel_store[source[0]][beat];
+    end
+  end
+
+  // slot words held until loaded as beats
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      held[0]   <= '0;
+      held[1]   <= '0;
+      slot_full <= '0;
+    end else begin
+      for (int t = 0; t < 2; t++) begin
+        for (int w = 0; w < 4; w++) begin
+          if (pixel_write && word_end && (target == 1'(t)) && (word_index == 2'(w))) begin
+            held[t][w] <= 1'b1;
+          end else if (load_beat && !source[1] && (source[0] == 1'(t)) && (beat == 2'(w))) begin
+            held[t][w] <= 1'b0;
+          end
+        end
+        if (pixel_write && word_end && burst_end && (target == 1'(t))) begin
+          slot_full[t] <= 1'b1;
+        end else if ((write_state == WRITE_IDLE) && choose_pixel && (pixel_choice == 1'(t))) begin
+          slot_full[t] <= 1'b0;
+        end
       end
     end
   end
@@ -166,8 +202,6 @@ module window_writeback (
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      slot_state[0]  <= SLOT_FREE;
-      slot_state[1]  <= SLOT_FREE;
       slot_addr[0]   <= '0;
       slot_addr[1]   <= '0;
       lane_slot      <= '0;
@@ -199,15 +233,13 @@ module window_writeback (
       end
 
       // filling
-      if (pixel_write) begin
+      if (pixel_write && word_end) begin
         if (burst_start) begin
-          slot_state[target]   <= SLOT_FILL;
-          slot_addr[target]    <= lane_addr + {21'd0, pixel_x[9:5]};
+          slot_addr[target]     <= lane_addr + {21'd0, pixel_x[9:5]};
           lane_slot[pixel_lane] <= target;
         end
         if (burst_end) begin
-          slot_state[target] <= SLOT_FULL;
-          older <= (slot_state[!target] == SLOT_FULL) ? !target : target;
+          older <= slot_full[!target] ? !target : target;
         end
       end
       if (chunk_write) begin
@@ -241,7 +273,6 @@ module window_writeback (
             wr_req_stream <= 1'b0;
             wr_req_addr   <= {slot_addr[pixel_choice], 6'd0};
             source        <= {1'b0, pixel_choice};
-            slot_state[pixel_choice] <= SLOT_SEND;
             prefer_hist   <= 1'b1;
             write_state   <= WRITE_REQUEST;
           end
@@ -268,8 +299,6 @@ module window_writeback (
                 hist_used    <= 1'b0;
                 hist_full    <= 1'b0;
                 hist_sending <= 1'b0;
-              end else begin
-                slot_state[source[0]] <= SLOT_FREE;
               end
             end
           end
@@ -288,7 +317,7 @@ module window_writeback (
 
   assign write_error = wr_resp_valid && wr_resp_error;
 
-  assign busy = (slot_state[0] != SLOT_FREE) || (slot_state[1] != SLOT_FREE) || hist_used || hist_full
+  assign busy = (held[0] != 4'd0) || (held[1] != 4'd0) || hist_used || hist_full
                 || (write_state != WRITE_IDLE) || wr_valid || (outstanding != 10'd0);
 
 endmodule
