@@ -144,6 +144,11 @@ module compositor (
   logic [23:0]  background;
   logic [7:0]   layer_order;
   logic [9:0]   active_pairs;
+  logic [9:0]   line_pairs;
+  logic [5:0]   line_blocks;
+  logic [5:0]   last_block;
+  logic [3:0]   last_step;
+  logic [5:0]   half_blocks;
 
   mvc_clock_gate u_settings_gate (
     .clk         (clk_core),
@@ -152,10 +157,17 @@ module compositor (
     .gated_clk   (settings_clk)
   );
 
+  // block counts are latched with the pairs, so no fetch path starts at a subtractor
+  assign line_pairs = (reg_video_h[11:0] > 12'd960) ? 10'd960 : reg_video_h[9:0];
+  assign line_blocks = 6'((line_pairs - 10'd1) >> 4);
+
   always_ff @(posedge settings_clk) begin
     background <= reg_background;
     layer_order <= reg_layer_order;
-    active_pairs <= (reg_video_h[11:0] > 12'd960) ? 10'd960 : reg_video_h[9:0];
+    active_pairs <= line_pairs;
+    last_block <= line_blocks;
+    last_step <= 4'(line_pairs - 10'd1);
+    half_blocks <= 6'((7'(line_blocks) + 7'd2) >> 1);
   end
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
@@ -252,29 +264,58 @@ module compositor (
   // geometry of the layer in setup, read at every line from the sequencer's
   // record of the latched buffer. The sequencer never records into a buffer
   // that the compositor holds, so this is the record of the frame start.
-  logic [1:0]   setup_window;
-  logic [1:0]   setup_buffer;
+  // It is registered a cycle ahead of the layer's first setup cycle: the next
+  // layer's while a layer steps through its row bits, and layer 0 outside
+  // setup.
+  logic [1:0]   load_layer;
+  logic [1:0]   load_window;
+  logic [1:0]   load_buffer;
+  logic [10:0]  load_width;
+  logic [10:0]  load_height;
+  logic [31:0]  load_pitch;
+  logic [31:0]  load_base;
   logic [10:0]  setup_width;
   logic [10:0]  setup_height;
   logic [31:0]  setup_pitch;
   logic [31:0]  setup_base;
+  logic         setup_loaded;
+
+  assign load_layer = ((state == SETUP) && setup_loaded) ? step_layer + 2'd1 : 2'd0;
 
   always_comb begin
-    setup_window = layer_window[step_layer];
-    setup_buffer = comp_latched_buffer[2*setup_window +: 2];
-    setup_width = '0;
-    setup_height = '0;
-    setup_pitch = '0;
-    setup_base = '0;
+    load_window = layer_window[load_layer];
+    load_buffer = comp_latched_buffer[2*load_window +: 2];
+    load_width = '0;
+    load_height = '0;
+    load_pitch = '0;
+    load_base = '0;
     for (int i = 0; i < 12; i++) begin
-      if ((setup_window == 2'(i / 3)) && (setup_buffer == 2'(i % 3))) begin
-        setup_width = buf_width[11*i +: 11];
-        setup_height = buf_height[11*i +: 11];
-        setup_pitch = buf_pitch[32*i +: 32];
-        setup_base = buf_base[32*i +: 32];
-      end
+      logic picked;
+      picked = (load_window == 2'(i / 3)) && (load_buffer == 2'(i % 3));
+      load_width = load_width | (buf_width[11*i +: 11] & {11{picked}});
+      load_height = load_height | (buf_height[11*i +: 11] & {11{picked}});
+      load_pitch = load_pitch | (buf_pitch[32*i +: 32] & {32{picked}});
+      load_base = load_base | (buf_base[32*i +: 32] & {32{picked}});
     end
   end
+
+  always_ff @(posedge clk_core) begin
+    setup_width <= load_width;
+    setup_height <= load_height;
+    setup_pitch <= load_pitch;
+    setup_base <= load_base;
+  end
+
+  // carry-select sum, two 13-bit halves, for the one-cycle row step
+  function automatic logic [25:0] add_split(input logic [25:0] a, input logic [25:0] b);
+    logic [13:0] low;
+    logic [12:0] high;
+    logic [12:0] high_carry;
+    low = {1'b0, a[12:0]} + {1'b0, b[12:0]};
+    high = a[25:13] + b[25:13];
+    high_carry = a[25:13] + b[25:13] + 13'd1;
+    return {low[13] ? high_carry : high, low[12:0]};
+  endfunction
 
   // line setup, one layer at a time. Cover, right end and vertical border
   // come from the row, and the row address less the window position (in
@@ -282,7 +323,6 @@ module compositor (
   // bit.
   logic [10:0]  line;
   logic         line_error;
-  logic         setup_loaded;
   logic [11:0]  setup_row;
   logic [10:0]  row_bits;
   logic [25:0]  row_pitch;
@@ -297,10 +337,10 @@ module compositor (
   logic [10:0]  rows_below;
 
   assign setup_row = {1'b0, line} - {1'b0, layer_top[step_layer]};
-  assign rows_below = setup_height - 11'd1 - setup_row[10:0];
+  assign rows_below = setup_height + layer_top[step_layer] + ~line;
   assign row_cover = layer_shown[step_layer] && !setup_row[11] && (setup_row[10:0] < setup_height);
   assign row_edge = (setup_row[10:0] < 11'(layer_border[step_layer])) || (rows_below < 11'(layer_border[step_layer]));
-  assign row_next = row_sum + (row_bits[0] ? row_pitch : 26'd0);
+  assign row_next = add_split(row_sum, row_bits[0] ? row_pitch : 26'd0);
   assign setup_last = (state == SETUP) && setup_loaded && (row_bits[10:1] == '0);
 
   always_ff @(posedge clk_core) begin
@@ -353,14 +393,9 @@ module compositor (
   end
 
   // sequence of one line
-  logic [5:0]   last_block;
-  logic [3:0]   last_step;
   logic         compose_done;
   logic         write_last;
   logic         report;
-
-  assign last_block = 6'((active_pairs - 10'd1) >> 4);
-  assign last_step = 4'(active_pairs - 10'd1);
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
@@ -447,16 +482,17 @@ module compositor (
   // blocks are taken from the two halves of the line in turn (0, h, 1,
   // h + 1 and so on, h half the blocks rounded up), so that two windows
   // side by side are read together and share the read channel as two IDs
-  logic [5:0]   half_blocks;
   logic [6:0]   fetch_turn;
   logic [5:0]   fetch_block;
   logic [3:0]   fetch_cover;
+  logic [6:0]   fetch_after;
+  logic [5:0]   block_after;
   logic [6:0]   next_turn;
   logic [5:0]   next_block;
   logic [3:0]   next_layers;
 
-  assign half_blocks = 6'((7'(last_block) + 7'd2) >> 1);
-  assign fetch_block = fetch_turn[0] ? half_blocks + fetch_turn[6:1] : fetch_turn[6:1];
+  assign fetch_after = fetch_turn + 7'd1;
+  assign block_after = fetch_after[0] ? half_blocks + fetch_after[6:1] : fetch_after[6:1];
   assign next_block = next_turn[0] ? half_blocks + next_turn[6:1] : next_turn[6:1];
 
   always_comb begin
@@ -502,15 +538,18 @@ module compositor (
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       fetch_turn <= '0;
+      fetch_block <= '0;
       fetch_taken <= '0;
       comp_rd_req_valid <= 1'b0;
     end else begin
       if (state != COMPOSE) begin
         fetch_turn <= '0;
+        fetch_block <= '0;
         fetch_taken <= '0;
       end else if (!fetch_finished) begin
         if (!fetch_found || (claim && !fetch_more)) begin
-          fetch_turn <= fetch_turn + 7'd1;
+          fetch_turn <= fetch_after;
+          fetch_block <= block_after;
           fetch_taken <= '0;
         end else if (claim) begin
           fetch_taken[fetch_layer] <= 1'b1;
@@ -522,10 +561,19 @@ module compositor (
     end
   end
 
+  // every layer's burst address is formed before the layer is chosen
+  logic [25:0]  block_address [4];
+
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      block_address[l] = row_address[l] + 26'(fetch_block);
+    end
+  end
+
   always_ff @(posedge clk_core) begin
     if (claim) begin
       comp_rd_req_window <= claim_lane;
-      comp_rd_req_addr <= {row_address[fetch_layer] + 26'(fetch_block), 6'd0};
+      comp_rd_req_addr <= {block_address[fetch_layer], 6'd0};
     end
   end
 
@@ -558,7 +606,7 @@ module compositor (
     next_needed = '0;
     for (int i = 0; i < 4; i++) begin
       if (3'(i) < next_bursts) begin
-        next_needed[3'(i + int'(next_slot))] = 1'b1;
+        next_needed[next_slot + 3'(i)] = 1'b1;
       end
     end
   end

@@ -58,7 +58,7 @@ module compositor_fetch (
       match[s] = slot_waiting[s] && (slot_lane[s] == beat_lane);
     end
     for (int i = 0; i < 8; i++) begin
-      match_rotated[i] = match[3'(i + int'(release_pointer[2:0]))];
+      match_rotated[i] = match[release_pointer[2:0] + 3'(i)];
     end
     match_offset = '0;
     match_found = 1'b0;
@@ -80,7 +80,7 @@ module compositor_fetch (
     release_mask = '0;
     for (int i = 0; i < 4; i++) begin
       if (3'(i) < release_count) begin
-        release_mask[3'(i + int'(release_pointer[2:0]))] = 1'b1;
+        release_mask[release_pointer[2:0] + 3'(i)] = 1'b1;
       end
     end
   end

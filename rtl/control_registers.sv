@@ -232,8 +232,6 @@ module control_registers (
   logic [1:0]  read_window;
   logic [5:0]  read_offset;
   logic [4:0]  read_slot;
-  logic [1:0]  block_window;
-  logic [4:0]  block_slot;
   logic [31:0] block_word;
   logic [31:0] read_value;
   logic        read_error;
@@ -486,22 +484,23 @@ module control_registers (
   assign read_offset = read_address[7:2];
   assign read_slot = window_slot(read_offset);
 
-  // The host read owns the window-block mux in the clk_ctl cycle that
-  // loads rdata; the configuration copy waits for that cycle.
+  // The host read and the configuration copy have a window-block mux each,
+  // because a shared mux puts the clk_core copy select in front of rdata with
+  // half a clk_ctl period to settle. The copy still waits while a read is
+  // held, so its sequence keeps the same cycles.
   assign copy_busy = read_held;
-  assign block_window = read_held ? read_window : copy_window;
-  assign block_slot = read_held ? read_slot : copy_slot;
 
   // and-or form, which maps to fewer cells than a tree of 2:1 muxes
   always_comb begin
     block_word = '0;
+    copy_word = '0;
     for (int w = 0; w < 4; w++) begin
       for (int s = 0; s < SLOTS; s++) begin
-        block_word = block_word | (window_reg[w][s] & {32{(block_window == 2'(w)) && (block_slot == 5'(s))}});
+        block_word = block_word | (window_reg[w][s] & {32{(read_window == 2'(w)) && (read_slot == 5'(s))}});
+        copy_word = copy_word | (window_reg[w][s] & {32{(copy_window == 2'(w)) && (copy_slot == 5'(s))}});
       end
     end
   end
-  assign copy_word = block_word;
 
   assign status_value = {10'd0, mem_in_reset_seen, core_in_reset_seen, newest_valid_seen, newest_buffer_seen, pending, busy_seen};
 

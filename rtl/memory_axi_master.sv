@@ -65,6 +65,7 @@ module memory_axi_master (
   logic        w_load;
   logic        w_fill;
   logic        wdata_clk;
+  logic        wstrb_clk;
   logic [3:0]  w_owed;
   logic [1:0]  w_beat;
 
@@ -225,15 +226,30 @@ module memory_axi_master (
     if (!rst_mem_sync_n) begin
       mem_wvalid <= 1'b0;
       mem_wlast  <= 1'b0;
-      mem_wstrb  <= '0;
       w_beat     <= '0;
     end else if (w_load) begin
       mem_wvalid <= 1'b1;
       mem_wlast  <= w_beat == 2'd3;
-      mem_wstrb  <= draining ? 16'd0 : w_fifo_data[143:128];
       w_beat     <= w_beat + 2'd1;
     end else if (mem_wready) begin
       mem_wvalid <= 1'b0;
+    end
+  end
+
+  // The strobes load through their own clock gate, so the late mem_wready
+  // reaches one gate enable and not sixteen data muxes.
+  mvc_clock_gate u_wstrb_gate (
+    .clk         (clk_mem),
+    .enable      (w_load),
+    .test_enable (test_mode),
+    .gated_clk   (wstrb_clk)
+  );
+
+  always_ff @(posedge wstrb_clk or negedge rst_mem_sync_n) begin
+    if (!rst_mem_sync_n) begin
+      mem_wstrb <= '0;
+    end else begin
+      mem_wstrb <= draining ? 16'd0 : w_fifo_data[143:128];
     end
   end
 

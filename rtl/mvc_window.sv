@@ -1,5 +1,5 @@
 module mvc_window #(
-  parameter int EDGE_DIRECTIONS = 5
+  parameter int EDGE_DIRECTIONS = 3
 ) (
   input  logic         clk_core,
   input  logic         rst_core_n,

@@ -54,6 +54,8 @@ module axi_memory_model
   localparam int AW_LOG = 256;
   localparam int STUCK_LIMIT = 1000;
   localparam int READY_LIMIT = 3;
+  localparam int STREAM_BURSTS = 2;
+  localparam int WINDOW_BEATS = 32;
 
   // master outputs are taken at the rising edge, before it acts, and the
   // slave outputs change at the falling edge, inside the 5.0 ns budget
@@ -67,6 +69,7 @@ module axi_memory_model
   // IDs in turn beat by beat and 1 at random
   int latency = 16;
   int stall_percent = 0;
+  int write_stall_percent = 0;
   int interleave = 0;
 
   // per-ID read queues
@@ -77,6 +80,7 @@ module axi_memory_model
   int read_fill [IDS];
   int read_beat [IDS];
   int reads_outstanding;
+  int window_beats;
   int r_current;
   int r_rotate;
 
@@ -195,6 +199,12 @@ module axi_memory_model
     return stall_percent > 0 && $urandom_range(99) < stall_percent;
   endfunction
 
+  function automatic bit write_stall();
+    if (write_stall_percent == 0)
+      return stall();
+    return $urandom_range(99) < write_stall_percent;
+  endfunction
+
   function automatic void note_event(input int kind, input logic [4:0] id, input int beat);
     event_seen[kind] = 1'b1;
     event_id[kind] = id;
@@ -210,6 +220,7 @@ module axi_memory_model
       read_beat[i] = 0;
     end
     reads_outstanding = 0;
+    window_beats = 0;
     r_current = -1;
     aw_head = 0;
     aw_fill = 0;
@@ -321,6 +332,18 @@ module axi_memory_model
       read_err[id][slot] = region_error(region);
       read_fill[id]++;
       reads_outstanding++;
+    end
+
+    // a window stream asks only for what its buffer of two bursts can
+    // take, and the arbiter caps the windows at 32 beats
+    if (id < 16) begin
+      window_beats += 4;
+      if (read_fill[id] > STREAM_BURSTS)
+        fail($sformatf("%0d read bursts outstanding on window ID %0d, more than its stream buffer holds",
+                       read_fill[id], id));
+      if (window_beats > WINDOW_BEATS)
+        fail($sformatf("%0d window read beats outstanding, more than the arbiter's cap of %0d",
+                       window_beats, WINDOW_BEATS));
     end
     note_event(EVENT_AR, id, 0);
   endfunction
@@ -476,6 +499,8 @@ module axi_memory_model
         id = r_current;
         note_event(EVENT_R, d_rid, read_beat[id]);
         read_beat[id]++;
+        if (id < 16)
+          window_beats--;
         if (read_beat[id] == 4) begin
           read_beat[id] = 0;
           read_head[id] = (read_head[id] + 1) % ID_DEPTH;
@@ -548,8 +573,8 @@ module axi_memory_model
       end
 
       d_arready = reads_outstanding < READS_MAX && !stall();
-      d_awready = aw_fill < AW_DEPTH && !stall();
-      d_wready = w_fill < W_DEPTH && !stall();
+      d_awready = aw_fill < AW_DEPTH && !write_stall();
+      d_wready = w_fill < W_DEPTH && !write_stall();
     end
   end
 

@@ -311,6 +311,16 @@ module mvc_top_tb;
         OP_WRITE:
           ctl_write(arg[1][15:0], arg[2], arg[3][3:0], arg[3][9:8], arg[4], arg[5]);
 
+        OP_READ_RANGE: begin
+          logic [31:0] data;
+          logic [1:0] resp;
+          bit aborted;
+          ctl_read(arg[1][15:0], 0, data, resp, aborted);
+          if (!aborted && (resp != RESP_OKAY || data < arg[2] || data > arg[3]))
+            fail($sformatf("read of 0x%04h: %0d with RRESP %0d, expected %0d to %0d",
+                           arg[1][15:0], data, resp, arg[2], arg[3]));
+        end
+
         OP_READ: begin
           logic [31:0] data;
           logic [1:0] resp;
@@ -481,6 +491,7 @@ module mvc_top_tb;
           u_memory.stall_percent = arg[2];
           u_memory.interleave = arg[3];
           u_host.ready_delay_max = arg[4];
+          u_memory.write_stall_percent = arg[5];
         end
 
         OP_MEMCOUNT:

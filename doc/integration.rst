@@ -1,0 +1,59 @@
+Butwalo-MVC integration notes
+=============================
+
+These notes are for the chip integrator. The ports, registers and reset
+lengths are given in the interface document, the function and the
+implementation plan in the specification.
+
+Clocks
+------
+
+The block needs three clocks: clk_core at 120 MHz from the chip clock
+generator, clk_mem at 100 MHz from the DRAM controller and clk_vout at
+74.25 MHz from the video PLL. clk_ctl (60 MHz) is made inside the block by
+dividing clk_core by two, and leaves on ``clk_ctl_out`` for the control
+master; every ``ctl_`` port is timed against that forwarded clock, with
+6.7 ns of input and output delay. clk_mem and clk_vout are asynchronous to
+clk_core and to each other. In scan shift every clock port runs at 25 MHz
+and the divider is bypassed; in a capture cycle one clock port is pulsed at
+a time.
+
+Resets
+------
+
+Each domain has its own asynchronous active-low reset, and each may be
+asserted alone. Hold each reset for at least its minimum length (interface
+document, Clocks and resets). clk_ctl_out stops low while rst_ctl_n is low,
+and restarts two clk_core cycles after its release; the control master must
+not expect clk_ctl_out during that reset. After rst_mem_n alone, the block
+reports the memory reset in IRQ_STATUS and flags the fields and lines that it
+cut.
+
+Memory
+------
+
+The block is an AXI4 master with 5-bit IDs and four-beat bursts on 64-byte
+boundaries. It never stalls read data while its read FIFO has room, and it
+needs no write response order between IDs. The controller may interleave
+read beats of different IDs; the compositor reads under four IDs (16 to 19)
+so that its bursts are not held behind one window's. Every buffer in DRAM
+(fields, history, output buffers) is allocated by software; the block writes
+only to the output and history buffers that it is given.
+
+Software sequence
+-----------------
+
+For each field of a source: write the window's block (addresses of F(n),
+F(n-1) and F(n-2), history buffers, geometry), then write COMMIT with the
+window's bit, and wait for the window's field-done interrupt before the next
+commit of that window. The window's block is locked from the commit until the
+copy into the window is made. The compositor settings take effect at the next
+output frame.
+
+Hand-off views
+--------------
+
+``make views`` is planned to give, for each level, the GDS, the LEF, the
+Liberty views of the slow, typical and fast corners, the netlist, the SPEF of
+each corner and the SDC of each mode. It is not in place yet: the block has
+been carried through placement only (runs/).

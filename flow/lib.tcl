@@ -1,0 +1,242 @@
+proc mvc_read_libraries {} {
+  define_corners {*}$::env(CORNERS)
+  foreach corner $::env(CORNERS) {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# stage database with Liberty, constraints and wire models
+proc mvc_open {odb {sdc ""}} {
+  mvc_read_libraries
+  read_db $odb
+  if {$sdc ne ""} {
+    mvc_read_sdc $sdc
+  }
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# an unmatched object in the SDC is an error, not a warning
+proc mvc_read_sdc {sdc} {
+  set log [file join $::env(LEVEL_DIR) sdc_check.log]
+  tee -quiet -file $log [list read_sdc $sdc]
+  set stream [open $log]
+  set text [read $stream]
+  close $stream
+  set misses [regexp -all -inline -line {^.*(?:not found|no valid objects|is not a valid (?:start|end) ?point).*$} $text]
+  if {[llength $misses]} {
+    error "constraints name objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+proc mvc_routing_layers {{stage place}} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if {$stage eq "place"} {
+    # the placer reads the adjustments too and inflates cells by them, so it gets the platform's
+    set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+    return
+  }
+  # crowding Metal2 slows detailed routing, so global routing keeps more of it free
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  foreach layer {Metal4 Metal5 TopMetal1} {
+    if {[lsearch $::env(ROUTING_LAYERS) $layer] >= 0} {
+      set_global_routing_layer_adjustment $layer 0.15
+    }
+  }
+}
+
+proc mvc_write {name} {
+  write_db [file join $::env(LEVEL_DIR) $name.odb]
+}
+
+proc mvc_count {} {
+  set cells 0
+  set flops 0
+  set area 0.0
+  set macros 0
+  set macro_area 0.0
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[$master isBlock]} {
+      incr macros
+      set macro_area [expr {$macro_area + $size}]
+      continue
+    }
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + $size}]
+    if {[regexp {^sg13g2_s?df} [$master getName]]} {
+      incr flops
+    }
+  }
+  return [dict create cells $cells flops $flops area $area macros $macros macro_area $macro_area]
+}
+
+# x pitch 0.48 and y pitch 0.42 follow the cells; the platform's own tracks miss them
+proc mvc_make_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+proc mvc_snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc mvc_macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+proc mvc_macro_width {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc mvc_macro_height {inst} {
+  set master [$inst getMaster]
+  return [expr {double([$master getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# cell hops from the ports matching pattern to each instance, nearest first
+proc mvc_rank_by_distance {insts pattern} {
+  set block [ord::get_db_block]
+  set front {}
+  foreach bterm [$block getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend front [$bterm getNet]
+    }
+  }
+  set seen_nets [dict create]
+  set hops [dict create]
+  set depth 0
+  while {[llength $front] && $depth < 64} {
+    incr depth
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL" || [dict exists $seen_nets [$net getId]]} continue
+      dict set seen_nets [$net getId] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        if {[dict exists $hops $name]} continue
+        dict set hops $name $depth
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set ranked {}
+  foreach inst $insts {
+    set name [$inst getName]
+    lappend ranked [list [expr {[dict exists $hops $name] ? [dict get $hops $name] : 999}] $name $inst]
+  }
+  return [lmap entry [lsort -integer -index 0 [lsort -index 1 $ranked]] {lindex $entry 2}]
+}
+
+proc mvc_place_pins {} {
+  place_pins -hor_layers $::env(PIN_LAYERS_HORIZONTAL) -ver_layers $::env(PIN_LAYERS_VERTICAL) \
+    -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
+}
+
+proc mvc_global_connect {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VDD -pin_pattern {^VDD!$}
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VSS -pin_pattern {^VSS!$}
+  global_connect
+}
+
+# every supply pin on its net, and each net one connected grid; before
+# legalization the cells are off their rows, so only the grid itself is traced
+proc mvc_check_supplies {{legal 0}} {
+  set loose {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} continue
+      if {[$iterm getNet] eq "NULL"} {
+        lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $loose]} {
+    error "[llength $loose] unconnected supply pins: [join [lrange $loose 0 9] {, }]"
+  }
+  foreach net {VDD VSS} {
+    if {$legal} {
+      check_power_grid -net $net
+    } else {
+      check_power_grid -net $net -floorplanning
+    }
+  }
+}
+
+# cells that repair added inside a fence belong to no group, and the legalizer
+# will not place them there: they join the fence's group first
+proc mvc_join_fences {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      foreach box [$region getBoundaries] {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          break
+        }
+      }
+    }
+  }
+}
+
+proc mvc_legalize {} {
+  mvc_join_fences
+  set_placement_padding -global -left 0 -right 0
+  detailed_placement
+  optimize_mirroring
+  check_placement -verbose
+  estimate_parasitics -placement
+}
+
+# repair_timing can string rebuffer cells one after another on a side path;
+# each buffer of such a chain that drives only the next one goes
+proc mvc_remove_buffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+    if {[llength $loads] == 1 && [string match rebuffer* [[[lindex $loads 0] getInst] getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  # remove_buffers with no names strips every buffer, the clock tree too
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}

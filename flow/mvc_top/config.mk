@@ -1,0 +1,59 @@
+export DESIGN_NAME = mvc_top
+export DESIGN_NICKNAME = mvc_top
+export PLATFORM = ihp-sg13g2
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export RTL_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+# the window is read from its Liberty view only
+export VERILOG_FILES = $(filter-out %/mvc_window.sv,$(RTL_FILES))
+export SDC_FILE = $(PROJECT_DIR)/constraints/mvc_top_func.sdc
+export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/mvc_top_shift.sdc
+
+# line buffers and the window partition, from its placed database
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
+WINDOW = $(PROJECT_DIR)/build/mvc_window/mvc_window
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(WINDOW).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(WINDOW)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(WINDOW)_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(WINDOW)_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export CORE_MARGIN = 20.0
+export PARTITION_CHANNEL = 30
+export MACRO_CHANNEL = 40
+export STRIP_HEIGHT = 640
+export COLUMN_WIDTH = 450
+export LINE_BUFFER_CHANNEL = 80
+export KEEPOUT = 250
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export ROUTING_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+export PIN_LAYERS_VERTICAL = Metal2 Metal4
+export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
+export SCAN_CHAINS = 24
+export SCAN_CHAIN_MAX = 600
+export SCAN_DOMAIN_ORDER = clk_mem clk_core u_clock_reset.u_ctl_divider.u_clock_mux clk_vout
+
+# placement and repair
+export CORNERS = slow fast
+export PLACE_DENSITY = 0.60
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+# the RTL leaves paths about 3 ns too long (compositor addresses, register read
+# data) that repair cannot close, so only the worst fifth of the endpoints is worked on
+export TNS_END_PERCENT = 20
+
+# clock tree, for the stages after placement: IHP's fanout limit of 8 binds it too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1

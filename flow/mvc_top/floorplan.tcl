@@ -1,0 +1,100 @@
+source $::env(PROJECT_DIR)/flow/lib.tcl
+mvc_open [file join $::env(LEVEL_DIR) synth.odb]
+
+set block [ord::get_db_block]
+set counts [mvc_count]
+set site_width 0.48
+set row_height 3.78
+set margin_x [mvc_snap $::env(CORE_MARGIN) $site_width]
+set margin_y [mvc_snap $::env(CORE_MARGIN) $row_height]
+set channel $::env(PARTITION_CHANNEL)
+
+set windows [mvc_macros_of mvc_window]
+set buffers [mvc_macros_of RM_IHPSG13_2P_512x32_c2_bm_bist]
+if {[llength $windows] != 4 || [llength $buffers] != 4} {
+  error "expected four windows and four line buffers, found [llength $windows] and [llength $buffers]"
+}
+set window_width [mvc_macro_width [lindex $windows 0]]
+set window_height [mvc_macro_height [lindex $windows 0]]
+set buffer_width [mvc_macro_width [lindex $buffers 0]]
+set buffer_height [mvc_macro_height [lindex $buffers 0]]
+
+# the partitions' row and the east column set the width; the strip then grows
+# until the die is square
+set row_width [expr {4 * $window_width + 3 * $channel}]
+set core_width [mvc_snap [expr {$row_width + $channel + $::env(COLUMN_WIDTH)}] $site_width]
+set core_height [expr {max($window_height + $channel + $::env(STRIP_HEIGHT), $core_width)}]
+set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+mvc_make_tracks
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set left [expr {double([$core xMin]) / $micron}]
+set bottom [expr {double([$core yMin]) / $micron}]
+set right [expr {double([$core xMax]) / $micron}]
+set top [expr {double([$core yMax]) / $micron}]
+set strip_top [expr {$top - $window_height - $channel}]
+puts [format "floorplan: core %.2f x %.2f um, strip %.2f um tall, %.0f um2 of own cells" \
+  [expr {$right - $left}] [expr {$top - $bottom}] [expr {$strip_top - $bottom}] [dict get $counts area]]
+
+# partitions in one row at the north-west, pins down towards the strip
+set x $left
+foreach window $windows {
+  place_macro -macro_name [$window getName] -location [list $x [expr {$top - $window_height}]] -orientation R0 -exact
+  $window setPlacementStatus FIRM
+  set x [expr {$x + $window_width + $channel}]
+}
+
+# line buffers at the strip's east end: the lower pair mirrored, so both
+# pairs face one shared channel
+set halo $::env(MACRO_CHANNEL)
+set shared $::env(LINE_BUFFER_CHANNEL)
+set lower [mvc_snap [expr {$bottom + $halo}] $row_height]
+set upper [expr {$lower + $buffer_height + $shared}]
+set east [expr {$right - $halo - $buffer_width}]
+set west [expr {$east - $halo - $buffer_width}]
+set spots [list [list $west $upper R0] [list $east $upper R0] [list $west $lower MX] [list $east $lower MX]]
+foreach buffer $buffers spot $spots {
+  lassign $spot bx by orientation
+  place_macro -macro_name [$buffer getName] -location [list $bx $by] -orientation $orientation -exact
+  $buffer setPlacementStatus FIRM
+}
+set channel_bottom [expr {$lower + $buffer_height}]
+create_blockage -soft -region [list $west $channel_bottom [expr {$east + $buffer_width}] $upper]
+
+# keep-out at the north-east corner: no cell and no wire
+set keepout $::env(KEEPOUT)
+set box [list [expr {$right - $keepout}] [expr {$top - $keepout}] $right $top]
+create_blockage -region $box
+foreach layer [concat $::env(ROUTING_LAYERS) TopMetal2] {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    {*}[lmap value $box {expr {round($value * $micron)}}]
+}
+
+# the compositor in the east column, between the strip and the keep-out
+set column_left [expr {$left + $row_width + $channel}]
+set region [odb::dbRegion_create $block compositor]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region {*}[lmap value [list $column_left $strip_top $right [expr {$top - $keepout}]] \
+  {expr {round($value * $micron)}}]
+set group [odb::dbGroup_create $region compositor]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_compositor.* [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+puts "floorplan: $members compositor cells fenced in the east column"
+
+cut_rows -halo_width_x 4.8 -halo_width_y 3.78
+
+source $::env(PROJECT_DIR)/flow/mvc_top/pins.tcl
+mvc_place_pins
+mvc_routing_layers
+
+mvc_write floorplan

@@ -1,0 +1,13 @@
+set core [[ord::get_db_block] getCoreArea]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set bottom [expr {double([$core yMin]) / $micron}]
+set top [expr {double([$core yMax]) / $micron}]
+set strip_top [expr {$top - [mvc_macro_height [lindex [mvc_macros_of mvc_window] 0]] - $::env(PARTITION_CHANNEL)}]
+set keepout_bottom [expr {$top - $::env(KEEPOUT) - 10}]
+
+set west [get_ports {ctl_* clk_ctl_out}]
+set east [get_ports {vout_* clk_vout}]
+set south [get_ports {mem_* clk_mem clk_core rst_* scan_* test_mode}]
+set_io_pin_constraint -region left:[expr {$bottom + 10}]-$strip_top -pin_names $west
+set_io_pin_constraint -region right:[expr {$bottom + 10}]-$keepout_bottom -pin_names $east
+set_io_pin_constraint -region bottom:* -pin_names $south
