@@ -26,8 +26,11 @@ First review
      - high
      - Line-start pace register in each window (default 3,400 cycles, see
        DR-1 in the second review).
-     - bench run test=workload: every field line of the four windows on its
-       pace, no output line late
+     - bench run test=workload (four windows at the default pace with the
+       compositor; frames exact, so no output line late); the pace by
+       test=line_cycles (field length within 500 cycles of the paced length
+       at W_PACE 5,000 and 9,000). Each line start is not asserted on its
+       own.
    * - DR-2
      - Compositor reads wait behind accepted window bursts, about 346 cycles
        against a fetch buffer of 32.
@@ -70,12 +73,12 @@ First review
      - Pairing field lines k-1 and k gives a top field 1,079 lines.
      - medium
      - 541 steps for a top field and 540 for a bottom field.
-     - bench run test=fields (both parities against the model)
+     - bench run test=model (both parities against the model)
    * - DR-8
      - Odd edge directions mix Cb and Cr.
      - low
      - Direction on luma; chroma takes the nearest even offset towards zero.
-     - bench run test=fields (diagonal colour edge); model self-test
+     - bench run test=model (diagonal colour edge in each direction); model self-test
    * - DR-9
      - SRAM access rates misstated in the plan.
      - low

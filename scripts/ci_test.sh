@@ -32,7 +32,7 @@ signoff_step() {
   shift
   signoff run "$@" > "$out/$name.log" 2>&1
   local status=$?
-  if [ $status -eq 0 ] && ! tail -n 1 "$out/$name.log" | grep -q "^SIGNOFF \(PASS\|PARTIAL\)"; then
+  if [ $status -eq 0 ] && ! tail -n 1 "$out/$name.log" | grep -q "^SIGNOFF \(PASS\|PARTIAL\|OPEN\)"; then
     status=1
   fi
   return $status

@@ -3,32 +3,61 @@
 Butwalo-MVC is a quad-window multiviewer compositor with motion-adaptive
 deinterlacing for a broadcast monitoring chip, in IHP SG13G2 at 120 MHz. Four
 copies of the window partition `mvc_window` each deinterlace and scale one
-1080i source from DRAM; the top level `mvc_top` arbitrates the AXI4 memory
-port, holds the AXI4-Lite registers and composes the four windows into one
-1080p60 output.
+1080i source read from DRAM; the top level `mvc_top` arbitrates the AXI4
+memory port, holds the AXI4-Lite registers and composes the four windows
+into one 1080p60 output.
+
+![placed top level](runs/mvc_top_placed.png)
+
+The placed top (run place-2): four partitions in a row at the north-west,
+the strip with the line buffers at the south, the keep-out at the north-east.
 
 The specification is doc/specification.rst, the ports and registers are in
-doc/interface.rst and the plan's review is doc/design_review.rst.
+doc/interface.rst, the plan's review is doc/design_review.rst and the
+integration notes are doc/integration.rst. The runs are recorded in runs/.
 
 ## Status
 
-Work in progress: this is the trial netlist stage. See "Targets and results"
-and runs/ for what has been run.
+Trial netlist stage: the full-size RTL of both levels passes its bench, and
+both levels are placed. Nothing is routed, no clock tree is built, and the
+design is not signed off.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| partition starting utilization | 52% | not yet measured | |
+| bench, both levels | every run passes | 12 of 12 runs pass | signoff design,bench, f94f67f |
+| window line cycles (960 pixels, least pace) | at most 2,000 | 1,931 | bench test=line_cycles, f94f67f |
+| compose line cycles (1,920 pixels) | at most 1,000 | 960 | bench test=workload, f94f67f |
+| mutants, window | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, f94f67f working tree |
+| coverage, both levels | 90% lines and branches | passed | signoff coverage, ba192ba |
+| partition cells | 17,000 (estimate), 34,000 locked | 25,176 at EDGE_DIRECTIONS 5; about 24,400 at 3 | place-2 (ba192ba); scratch synthesis |
+| top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 39,896 (open, signoff/pending) | place-2, ba192ba |
+| partition starting utilization | 52% | 52%, outline 691.2 x 2,052.5 um | place-2, ba192ba |
+| placed setup, slow corner, func | within 0.42 ns | window +0.004 ns; top -3.47 ns (open) | place-2, ba192ba |
+| placed hold, fast corner | met | window +0.059 ns; top +0.069 ns | place-2, ba192ba |
+| die | near square | 3,375.4 x 3,375.5 um | place-2, ba192ba |
+| skew, insertion, IR drop, DRC, LVS, routing | specification | not run | |
+
+The top's long paths (compositor address adders, register read mux, W strobe
+load) were restructured in f94f67f; that RTL has not been placed yet.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command,
-which judges every check of the design), OpenROAD-flow-scripts with
-OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
+which judges every check of the design; only SIGNOFF PASS is signed off),
+OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, KLayout, Python 3
+with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-## Test
+## Building
 
-    make test
+    make place-window        # synthesis to placement of the partition
+    make place-top           # the top, with the partition's abstract
+    make test                # what CI runs (.ci/run calls it)
 
-runs what CI runs (`.ci/run` calls it).
+`make test` runs the model's self-test, checks that the committed bench
+cases equal the generated ones, the floorplan check on a bad input,
+`signoff run --only lock,design,bench,mutants` at both levels, the partition
+flow through global placement with its constraint, macro and supply checks
+and the floorplan check, `signoff run --early` on the placed partition and
+on the synthesised top, and prints the number of steps passed and failed.
