@@ -157,6 +157,9 @@ class Program:
     def wait_irq(self, bits, timeout_ns, clear=True, note=""):
         self.op(OP_WAIT_IRQ, bits, int(timeout_ns), 1 if clear else 0, note=note)
 
+    def wait_irq_line(self, timeout_ns, note=""):
+        self.op(OP_WAIT_IRQ, 0, int(timeout_ns), 2, note=note)
+
     def delay(self, count, clock=CORE, note=""):
         self.op(OP_DELAY, int(count), clock, note=note)
 
@@ -649,6 +652,25 @@ class Case:
         if wait:
             p.vwait(int((frames + 2) * self.raster.frame_ns()) + 20000, note="video done")
 
+    def compose_cycles_check(self, again=True):
+        """COMPOSE_CYCLES lies between the words of a line and a line period,
+        reads zero after a write while the compositor idles, and is measured
+        again in the next frame."""
+        p = self.program
+        v = self.raster
+        least = v.h_active
+        most = int(v.h_total * VOUT_NS / CORE_NS)
+        p.read_range(COMPOSE_CYCLES, least, most, note="COMPOSE_CYCLES within a line period")
+        if not again:
+            return
+        # between the last active line and the request for line 0 no line
+        # is composed, so the cleared value must stay zero
+        p.wait_raster(v.v_active - 1, 0, 3 * v.frame_ns(), note="compositor idle")
+        p.write(COMPOSE_CYCLES, 0xFFFF, note="clear COMPOSE_CYCLES")
+        p.read(COMPOSE_CYCLES, 0, 0xFFFF, note="cleared")
+        p.wait_raster(0, 0, 3 * v.frame_ns(), note="line 0 composed")
+        p.read_range(COMPOSE_CYCLES, least, most, note="COMPOSE_CYCLES measured again")
+
     def enable_compositor(self):
         self.set_global(CONTROL, 1, note="compositor on")
 
@@ -728,6 +750,7 @@ def case_workload():
         c.commit(wins)
     p.vwait(5 * c.raster.frame_ns(), note="video done")
     p.figure(COMPOSE_CYCLES, 1, "compose_line_cycles")
+    c.compose_cycles_check()
     return c
 
 
@@ -768,6 +791,28 @@ def case_line_cycles():
     least = (ahead.steps() - 1) * ahead.pace + 2 * ahead.width
     p.read_range(wreg(0, W_FIELD_CYCLES), least, 0xFFFFFFFF, note="steps at least a pace apart")
     p.memcfg(note="normal memory")
+
+    # the last step of a top field interpolates a missing line alone; its
+    # output must be in memory when field done is seen
+    p.part(3, note="field done after the last write")
+    last = c.new_window(0, 512, 2, height=4, scale=4096, parity=0)
+    # one buffer behind all three bases, so that it is known without a read
+    last.out_bases = (last.out_bases[0],) * 3
+    c.program_window(last)
+    p.write(IRQ_STATUS, IRQ_ALL, note="clear IRQ_STATUS")
+    c.commit([last])
+    p.wait_irq_line(c.field_timeout_ns([last]), note="ctl_irq")
+    out_lines, complete = c.run_field(last)
+    assert complete
+    c.images[0] = (last, out_lines)
+    offset = c.add_expect(c.out_image_words(last, out_lines))
+    p.memcheck(last.out_bases[0], last.out_pitch, last.out_words(), last.height, offset,
+               note="output in memory at the interrupt")
+    p.wait_irq(1, 100000, note="field done")
+    p.read(IRQ_STATUS, 0, IRQ_ERROR, note="no field error")
+    offset = c.add_expect(c.hist_image_words(last))
+    p.memcheck(last.hist_wr, last.hist_pitch, last.hist_words(), last.lines, offset,
+               note="window 0 history")
     return c
 
 
@@ -883,6 +928,21 @@ def case_model():
         turn.fields = sources[k % 3:] + sources[:k % 3]
         c.program_window(turn, note=f"field {k}")
         c.run_fields([turn])
+
+    # the same steps in windows 1 and 2 together, so that the history and
+    # output writes of both compete behind held write data
+    p.part(6, note="scaled fields in windows 1 and 2")
+    pair = [c.new_window(1, 64, 6, scale=5000, parity=1, position=(64, 0)),
+            c.new_window(2, 64, 6, scale=6144, parity=0, position=(0, 8))]
+    for k, memory in enumerate((held, late)):
+        p.memcfg(**memory)
+        for win in pair:
+            if k:
+                win.parity ^= 1
+                win.fields = win.fields[1:] + win.fields[:1]
+            c.program_window(win, note=f"field {k}")
+        c.run_fields(pair)
+    p.memcfg(**normal)
     return c
 
 
@@ -964,6 +1024,7 @@ def case_stress():
     p.vwait(3 * c.raster.frame_ns(), note="video done")
     p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line")
     p.op(OP_FIGURE, COMPOSE_CYCLES, 1, 0, 1, note="compose cycles as information")
+    c.compose_cycles_check(again=False)
     return c
 
 
@@ -1143,6 +1204,22 @@ def case_reset_mem():
     c.run_fields([good])
     c.show([good])
     c.check_frames(1)
+
+    # SLVERR on the compositor's reads of one window: the lines that it
+    # covers go out black and count as late
+    p.part(5, note="error responses to the compositor")
+    dark = c.new_window(3, 32, 4, height=8, scale=4096, position=(32, 0))
+    for base in dark.out_bases:
+        c.memory.regions.insert(0, (base, dark.out_stride(), 1 | 4, 0x10 | (0x1C << 8)))
+    c.program_window(dark)
+    c.run_fields([dark])
+    c.show([dark])
+    p.write(IRQ_STATUS, IRQ_ALL, note="clear IRQ_STATUS")
+    picture = c.picture()
+    for y in range(dark.position[1], dark.position[1] + dark.height):
+        picture[y] = [compositor.BLACK] * (2 * c.raster.h_active)
+    c.check_frames(1, picture=picture)
+    p.read(IRQ_STATUS, IRQ_LATE, IRQ_LATE, note="late line")
     return c
 
 
@@ -1234,6 +1311,22 @@ def case_reset_ctl():
     c.show()
     c.enable_compositor()
     c.check_frames(1)
+
+    # copies of windows 2 and 3 cut by rst_ctl_n, each followed by a field
+    # of every window
+    p.part(5, note="rst_ctl_n in a copy of window 2 or 3")
+    quad = [c.new_window(w, 32, 2, height=4, scale=4096, parity=w % 2, position=(32 * w, 12))
+            for w in range(4)]
+    restore(c, quad)
+    for k in range(0, 36, 7):
+        target = quad[2 + k % 2]
+        c.commit([target], note=f"COMMIT of window {target.index}, reset {k} cycles later")
+        p.delay(k)
+        c.reset(RESET_CTL, clock=NS, note="rst_ctl_n")
+        p.poll(STATUS, 0, 0xCC, c.field_timeout_ns([target]), note="windows 2 and 3 idle")
+        restore(c, quad)
+        p.write(IRQ_STATUS, IRQ_ALL, note="clear IRQ_STATUS")
+        c.run_fields(quad)
     return c
 
 
@@ -1335,6 +1428,21 @@ def case_reset_min():
             if k % 2 == 1:
                 c.run_fields([w0])
     c.show()
+    c.check_frames(1)
+
+    # traffic of all four windows at once after the shortest rst_mem_n
+    # and rst_core_n, then after rst_mem_n alone while the compositor
+    # fetches the fields of the first
+    p.part(4, note="traffic at once after the shortest resets")
+    w2 = c.new_window(2, 32, 2, height=4, scale=4096, parity=1, position=(96, 0))
+    w3 = c.new_window(3, 32, 4, height=8, scale=4096, parity=0, position=(64, 8))
+    quad = [w0, w1, w2, w3]
+    for win in (w2, w3):
+        c.program_window(win)
+    for mask, phase in ((RESET_CORE | RESET_MEM, 0), (RESET_MEM, RANDOM_PHASE)):
+        c.reset(mask, phase=phase, clock=MEM, note=f"resets 0x{mask:x}, minimum length")
+        c.run_fields(quad)
+        c.show()
     c.check_frames(1)
     return c
 
@@ -1527,6 +1635,22 @@ def case_regmap():
     c.show()
     c.enable_compositor()
     c.check_frames(1)
+
+    # a commit of a disabled window starts nothing
+    p.part(5, note="disabled window")
+    idle = c.new_window(2, 32, 2, height=4, scale=4096, parity=0, position=(0, 8), enable=0)
+    c.program_window(idle)
+    p.memcount(EVENT_AW, 0x1F, 0x08, note="count output bursts of window 2")
+    c.commit([idle], resp=ANY)
+    p.read(STATUS, 0, 0x4, note="window 2 not busy")
+    p.delay(1000)
+    p.read(STATUS, 0, 0x00040044, note="window 2 idle, no commit pending, no buffer")
+    p.read(IRQ_STATUS, 0, 0x44, note="no field done or error of window 2")
+    p.memcount_check(0, 0, note="no output burst of window 2")
+    p.write(IRQ_STATUS, IRQ_ALL, note="clear IRQ_STATUS")
+    idle.enable = 1
+    p.write(wreg(2, W_CONTROL), idle.enable | (idle.parity << 1), note="window 2 enabled")
+    c.run_fields([idle])
     return c
 
 

@@ -359,6 +359,14 @@ module mvc_top_tb;
           bit aborted;
           realtime start;
           start = $realtime;
+          // the line alone, so that the next operation acts in the cycle
+          // that the interrupt is seen, before any register transfer
+          if (arg[3][1]) begin
+            while (!u_host.p_irq && $realtime - start <= arg[2])
+              @(posedge clk_ctl_out);
+            if (!u_host.p_irq)
+              fail($sformatf("ctl_irq low after %0d ns", arg[2]));
+          end else
           forever begin
             while (!u_host.p_irq && $realtime - start <= arg[2])
               @(posedge clk_ctl_out or negedge rst_ctl_n);

@@ -29,7 +29,8 @@ design is not signed off.
 | bench, both levels | every run passes | 12 of 12 runs pass | signoff design,bench, f94f67f |
 | window line cycles (960 pixels, least pace) | at most 2,000 | 1,931 | bench test=line_cycles, f94f67f |
 | compose line cycles (1,920 pixels) | at most 1,000 | 960 | bench test=workload, f94f67f |
-| mutants, window | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, f94f67f working tree |
+| mutants, window | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, CI rehearsal of f94f67f |
+| mutants, top | 26 of 30, 14 of 20 | passed (26 of 30 and 15 of 20 in the run before the last bench change) | signoff mutants, final commit of this stage |
 | coverage, both levels | 90% lines and branches | passed | signoff coverage, ba192ba |
 | partition cells | 17,000 (estimate), 34,000 locked | 25,176 at EDGE_DIRECTIONS 5; about 24,400 at 3 | place-2 (ba192ba); scratch synthesis |
 | top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 39,896 (open, signoff/pending) | place-2, ba192ba |
