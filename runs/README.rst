@@ -60,4 +60,5 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - not run
      - 39,896 cells, 12,165 flops at synthesis; die 3,375.4 x 3,375.5 um
 
-The records: first_synthesis.rst (synth-1), placement_2.rst (place-2).
+The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
+mutants_1.rst (mutants-1).
