@@ -192,28 +192,7 @@ proc mvc_check_supplies {{legal 0}} {
   }
 }
 
-# cells that repair added inside a fence belong to no group, and the legalizer
-# will not place them there: they join the fence's group first
-proc mvc_join_fences {} {
-  set block [ord::get_db_block]
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} continue
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x y
-      foreach box [$region getBoundaries] {
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-          break
-        }
-      }
-    }
-  }
-}
-
 proc mvc_legalize {} {
-  mvc_join_fences
   set_placement_padding -global -left 0 -right 0
   detailed_placement
   optimize_mirroring

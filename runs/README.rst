@@ -59,6 +59,26 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - not routed
      - not run
      - 39,896 cells, 12,165 flops at synthesis; die 3,375.4 x 3,375.5 um
+   * - place-3
+     - mvc_window
+     - f94f67f
+     - placement, timing repair
+     - -0.008
+     - -0.016
+     - +0.056
+     - 435 at global route (no repair after it)
+     - not run
+     - 24,433 cells, 7,577 flops at synthesis; die 684.0 x 2,029.9 um
+   * - place-3
+     - mvc_top
+     - f94f67f
+     - placement, timing repair
+     - +0.003
+     - 0.000
+     - +0.058
+     - none at global route
+     - not run
+     - 42,151 cells, 12,256 flops at synthesis; die 3,346.6 x 3,345.3 um
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
-mutants_1.rst (mutants-1).
+mutants_1.rst (mutants-1), placement_3.rst (place-3).

@@ -49,9 +49,7 @@ export CORNERS = slow fast
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
-# the RTL leaves paths about 3 ns too long (compositor addresses, register read
-# data) that repair cannot close, so only the worst fifth of the endpoints is worked on
-export TNS_END_PERCENT = 20
+export TNS_END_PERCENT = 100
 
 # clock tree, for the stages after placement: IHP's fanout limit of 8 binds it too
 export CTS_CLUSTER_SIZE = 8

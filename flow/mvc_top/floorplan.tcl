@@ -75,22 +75,6 @@ foreach layer [concat $::env(ROUTING_LAYERS) TopMetal2] {
     {*}[lmap value $box {expr {round($value * $micron)}}]
 }
 
-# the compositor in the east column, between the strip and the keep-out
-set column_left [expr {$left + $row_width + $channel}]
-set region [odb::dbRegion_create $block compositor]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region {*}[lmap value [list $column_left $strip_top $right [expr {$top - $keepout}]] \
-  {expr {round($value * $micron)}}]
-set group [odb::dbGroup_create $region compositor]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_compositor.* [$inst getName]]} {
-    $group addInst $inst
-    incr members
-  }
-}
-puts "floorplan: $members compositor cells fenced in the east column"
-
 cut_rows -halo_width_x 4.8 -halo_width_y 3.78
 
 source $::env(PROJECT_DIR)/flow/mvc_top/pins.tcl

@@ -9,7 +9,7 @@ into one 1080p60 output.
 
 ![placed top level](runs/mvc_top_placed.png)
 
-The placed top (run place-2): four partitions in a row at the north-west,
+The placed top (run place-3): four partitions in a row at the north-west,
 the strip with the line buffers at the south, the keep-out at the north-east.
 
 The specification is doc/specification.rst, the ports and registers are in
@@ -32,16 +32,18 @@ design is not signed off.
 | mutants, window | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, CI rehearsal of f94f67f |
 | mutants, top | 26 of 30, 14 of 20 | passed (26 of 30 and 15 of 20 in the run before the last bench change) | signoff mutants, final commit of this stage |
 | coverage, both levels | 90% lines and branches | passed | signoff coverage, ba192ba |
-| partition cells | 17,000 (estimate), 34,000 locked | 25,176 at EDGE_DIRECTIONS 5; about 24,400 at 3 | place-2 (ba192ba); scratch synthesis |
-| top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 39,896 (open, signoff/pending) | place-2, ba192ba |
-| partition starting utilization | 52% | 52%, outline 691.2 x 2,052.5 um | place-2, ba192ba |
-| placed setup, slow corner, func | within 0.42 ns | window +0.004 ns; top -3.47 ns (open) | place-2, ba192ba |
-| placed hold, fast corner | met | window +0.059 ns; top +0.069 ns | place-2, ba192ba |
-| die | near square | 3,375.4 x 3,375.5 um | place-2, ba192ba |
+| partition cells | 17,000 (estimate), 34,000 locked | 24,433 at EDGE_DIRECTIONS 3 | place-3, f94f67f |
+| top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 42,151 (open, signoff/pending) | place-3, f94f67f |
+| partition starting utilization | 52% | 52%, outline 684.0 x 2,029.9 um | place-3, f94f67f |
+| placed setup, slow corner, func | within 0.42 ns | window -0.008 ns; top +0.003 ns | place-3, f94f67f |
+| placed setup, slow corner, shift | met | window +21.49 ns; top -19.74 ns on clk_ctl_out (open) | place-3, f94f67f |
+| placed hold, fast corner | met | window +0.056 ns; top +0.058 ns | place-3, f94f67f |
+| die | near square | 3,346.6 x 3,345.3 um | place-3, f94f67f |
 | skew, insertion, IR drop, DRC, LVS, routing | specification | not run | |
 
-The top's long paths (compositor address adders, register read mux, W strobe
-load) were restructured in f94f67f; that RTL has not been placed yet.
+The compositor sits in the strip, not in the east column of the planned
+floorplan: fenced there it missed by 3.47 ns with 255,327 global-route
+overflows (runs/placement_3.rst).
 
 ## Tools
 
