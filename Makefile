@@ -8,7 +8,7 @@ RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-window floorplan-window scan-window pdn-window global-place-window place-window \
   synth-top floorplan-top scan-top pdn-top global-place-top place-top abstract-window \
-  global-route-window global-route-top \
+  cts-window cts-top global-route-window global-route-top route-window route-top final-window final-top \
   ci-window check-floorplan check-floorplan-fails images timing-window timing-top \
   clean-window clean-top
 
@@ -68,9 +68,36 @@ build/$(1)/abstract.done: build/$(1)/abstract.hash
 	$(call stage,$(1),flow/abstract.tcl,abstract_typ) CORNERS=typ
 	sha256sum build/$(1)/$(1).lef build/$(1)/$(1)_*.lib > $$@
 
-$(eval $(call stamp,$(1),global_route,build/$(1)/place.odb $$($(1)_config) flow/global_route.tcl constraints/$(1)_func.sdc))
+$(1)_late = $$($(1)_config) flow/$(1)/route.mk constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+
+$(eval $(call stamp,$(1),cts,build/$(1)/place.odb $$($(1)_late) flow/cts.tcl flow/cts_shift.tcl))
+build/$(1)/cts.odb: build/$(1)/cts.hash
+	$(call stage,$(1),flow/cts.tcl,cts)
+	$(call stage,$(1),flow/cts_shift.tcl,cts_shift)
+
+$(eval $(call stamp,$(1),global_route,build/$(1)/cts.odb $$($(1)_late) flow/global_route.tcl))
 build/$(1)/global_route.odb: build/$(1)/global_route.hash
 	$(call stage,$(1),flow/global_route.tcl,global_route)
+
+$(eval $(call stamp,$(1),route,build/$(1)/global_route.odb $$($(1)_late) flow/detail_route.tcl))
+build/$(1)/route.odb: build/$(1)/route.hash
+	$(call stage,$(1),flow/detail_route.tcl,detail_route)
+
+# final database, netlist and GDS where signoff/$(1).toml reads them
+$(eval $(call stamp,$(1),final,build/$(1)/route.odb $$($(1)_late) flow/final.tcl $(4)))
+build/$(1)/final/6_final.gds: build/$(1)/final.hash
+	$(call stage,$(1),flow/final.tcl,final)
+	$(call orfs,$(1)) do-gds
+	mkdir -p build/$(1)/final
+	cp $(foreach f,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds,build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/$(f)) build/$(1)/final/
+
+# timing views and abstract of the routed level, one corner in each session
+$(eval $(call stamp,$(1),views,build/$(1)/final/6_final.gds $$($(1)_late) flow/views.tcl))
+build/$(1)/final/views.done: build/$(1)/views.hash
+	$(call stage,$(1),flow/views.tcl,views_slow) CORNERS=slow
+	$(call stage,$(1),flow/views.tcl,views_fast) CORNERS=fast
+	$(call stage,$(1),flow/views.tcl,views_typ) CORNERS=typ
+	sha256sum build/$(1)/final/$(1).lef build/$(1)/final/$(1)_*.lib > $$@
 
 synth-$(2): build/$(1)/synth.odb
 floorplan-$(2): build/$(1)/floorplan.odb
@@ -78,7 +105,11 @@ scan-$(2): build/$(1)/scan.odb
 pdn-$(2): build/$(1)/pdn.odb
 global-place-$(2): build/$(1)/global_place.odb
 place-$(2): build/$(1)/place.odb
+cts-$(2): build/$(1)/cts.odb
 global-route-$(2): build/$(1)/global_route.odb
+route-$(2): build/$(1)/route.odb
+final-$(2): build/$(1)/final/6_final.gds
+views-$(2): build/$(1)/final/views.done
 clean-$(2):
 	rm -rf build/$(1)
 endef

@@ -2,6 +2,7 @@
   "top": "mvc_window",
   "files": [
     "rtl/mvc_clock_gate.sv",
+    "rtl/mvc_reset_sync.sv",
     "rtl/mvc_sram_1p_512x32.sv",
     "rtl/mvc_sram_1p_256x16.sv",
     "rtl/gated_register.sv",
@@ -31,7 +32,6 @@
     "top": "mvc_top_tb",
     "files": [
       "rtl/mvc_sync.sv",
-      "rtl/mvc_reset_sync.sv",
       "rtl/mvc_clock_divider.sv",
       "rtl/mvc_sram_2p_512x32.sv",
       "rtl/mvc_async_fifo.sv",

@@ -1,11 +1,42 @@
 source $::env(PROJECT_DIR)/flow/lib.tcl
-mvc_open [file join $::env(LEVEL_DIR) place.odb] $::env(SDC_FILE)
+set ::clock_tree_built 1
+mvc_open [file join $::env(LEVEL_DIR) cts.odb] $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
 mvc_routing_layers route
+set_dont_use $::env(DONT_USE_CELLS)
 
-# an estimate of the routing to come, so ten rounds of rip-up are enough
-global_route -congestion_report_file [file join $::env(LEVEL_DIR) congestion.rpt] -allow_congestion \
-  -congestion_iterations 10 -verbose
+global_route -congestion_report_file [file join $::env(LEVEL_DIR) congestion.rpt] \
+  -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+
+# repairs on global-route parasitics, each followed by legalization and rerouting of what moved
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(LEVEL_DIR) congestion_repair_design.rpt]
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+puts "global_route: [mvc_remove_buffer_chains] chained rebuffer cells removed"
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $::env(LEVEL_DIR) congestion_repair_timing.rpt]
+
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_placement -verbose
+check_antennas
+
+# fill before detailed routing, so the router sees it; no decap cells
+filler_placement $::env(FILL_MASTERS)
+check_placement -verbose
+mvc_global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_guides [file join $::env(LEVEL_DIR) route.guide]
 mvc_write global_route

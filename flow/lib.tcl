@@ -15,6 +15,8 @@ proc mvc_open {odb {sdc ""}} {
     mvc_read_sdc $sdc
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+  # clock nets are routed on the middle layers, so their estimate follows them
+  set_wire_rc -clock -layers $::env(MVC_CLOCK_RC_LAYERS)
 }
 
 # an unmatched object in the SDC is an error, not a warning
@@ -31,7 +33,7 @@ proc mvc_read_sdc {sdc} {
 }
 
 proc mvc_routing_layers {{stage place}} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MVC_CLOCK_LAYERS)
   if {$stage eq "place"} {
     # the placer reads the adjustments too and inflates cells by them, so it gets the platform's
     set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05

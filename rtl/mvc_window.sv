@@ -44,6 +44,18 @@ module mvc_window #(
   // chains are stitched in the layout
   assign scan_out = '0;
 
+  // local reset release
+  // rst_core_n reaches every flop of the partition, too many for what is left
+  // of the input budget, so its release is retimed here; it still asserts at once.
+  logic reset_n;
+
+  mvc_reset_sync u_reset_sync (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_n),
+    .test_mode (test_mode),
+    .rst_out_n (reset_n)
+  );
+
   always_ff @(posedge clk_core) begin
     assert ((EDGE_DIRECTIONS == 3) || (EDGE_DIRECTIONS == 5) || (EDGE_DIRECTIONS == 7))
       else $error("EDGE_DIRECTIONS must be 3, 5 or 7");
@@ -101,7 +113,7 @@ module mvc_window #(
     .EDGE_DIRECTIONS (EDGE_DIRECTIONS)
   ) u_control (
     .clk_core          (clk_core),
-    .rst_core_n        (rst_core_n),
+    .rst_core_n        (reset_n),
     .cfg_valid         (cfg_valid),
     .cfg_ready         (cfg_ready),
     .cfg_addr          (cfg_addr),
@@ -161,7 +173,7 @@ module mvc_window #(
 
   window_fetch u_fetch (
     .clk_core             (clk_core),
-    .rst_core_n           (rst_core_n),
+    .rst_core_n           (reset_n),
     .test_mode            (test_mode),
     .field_start          (field_start),
     .width_bursts         (width_bursts),
@@ -257,7 +269,7 @@ module mvc_window #(
     .EDGE_DIRECTIONS (EDGE_DIRECTIONS)
   ) u_edge (
     .clk_core        (clk_core),
-    .rst_core_n      (rst_core_n),
+    .rst_core_n      (reset_n),
     .test_mode       (test_mode),
     .advance         (advance),
     .token           (token),
@@ -310,7 +322,7 @@ module mvc_window #(
 
   motion_blend u_blend (
     .clk_core     (clk_core),
-    .rst_core_n   (rst_core_n),
+    .rst_core_n   (reset_n),
     .test_mode    (test_mode),
     .advance      (advance),
     .in_token     (edge_token),
@@ -345,7 +357,7 @@ module mvc_window #(
 
   vertical_scaler u_scaler (
     .clk_core           (clk_core),
-    .rst_core_n         (rst_core_n),
+    .rst_core_n         (reset_n),
     .test_mode          (test_mode),
     .advance            (advance),
     .field_start        (field_start),
@@ -391,7 +403,7 @@ module mvc_window #(
   // writes
   window_writeback u_writeback (
     .clk_core             (clk_core),
-    .rst_core_n           (rst_core_n),
+    .rst_core_n           (reset_n),
     .test_mode            (test_mode),
     .advance              (advance),
     .field_start          (field_start),

@@ -61,6 +61,30 @@ module window_control #(
 
   localparam int SPAN = (EDGE_DIRECTIONS - 1) / 2;
 
+  // configuration word register
+  // The port's word is decoded a cycle after it is taken, so the 15-way
+  // decode and its 380 enables are not on the input budget.
+  logic        word_valid;
+  logic [3:0]  word_addr;
+  logic [31:0] word_data;
+  logic        taking_last;
+
+  assign taking_last = cfg_valid && cfg_ready && (cfg_addr == 4'd14);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      word_valid <= 1'b0;
+      word_addr  <= '0;
+      word_data  <= '0;
+    end else begin
+      word_valid <= cfg_valid && cfg_ready;
+      if (cfg_valid && cfg_ready) begin
+        word_addr <= cfg_addr;
+        word_data <= cfg_data;
+      end
+    end
+  end
+
   // configuration words
   logic        enable;
   logic [15:0] pace;
@@ -86,33 +110,33 @@ module window_control #(
       motion_shift     <= '0;
       motion_decay     <= '0;
       out_base         <= '0;
-    end else if (cfg_valid && cfg_ready) begin
-      case (cfg_addr)
+    end else if (word_valid) begin
+      case (word_addr)
         4'd0: begin
-          enable <= cfg_data[0];
-          parity <= cfg_data[1];
+          enable <= word_data[0];
+          parity <= word_data[1];
         end
         4'd1: begin
-          width_bursts <= cfg_data[10:5];
-          out_height   <= cfg_data[26:16];
+          width_bursts <= word_data[10:5];
+          out_height   <= word_data[26:16];
         end
-        4'd2: field_lines <= cfg_data[9:0];
-        4'd3: scale_step <= cfg_data[15:0];
-        4'd4: pace <= cfg_data[15:0];
-        4'd5: field_base0 <= cfg_data[31:6];
-        4'd6: field_base1 <= cfg_data[31:6];
-        4'd7: field_base2 <= cfg_data[31:6];
-        4'd8: field_pitch <= cfg_data[31:6];
-        4'd9: hist_rd_base <= cfg_data[31:6];
-        4'd10: hist_wr_base <= cfg_data[31:6];
-        4'd11: hist_pitch <= cfg_data[31:6];
-        4'd12: out_pitch <= cfg_data[31:6];
+        4'd2: field_lines <= word_data[9:0];
+        4'd3: scale_step <= word_data[15:0];
+        4'd4: pace <= word_data[15:0];
+        4'd5: field_base0 <= word_data[31:6];
+        4'd6: field_base1 <= word_data[31:6];
+        4'd7: field_base2 <= word_data[31:6];
+        4'd8: field_pitch <= word_data[31:6];
+        4'd9: hist_rd_base <= word_data[31:6];
+        4'd10: hist_wr_base <= word_data[31:6];
+        4'd11: hist_pitch <= word_data[31:6];
+        4'd12: out_pitch <= word_data[31:6];
         4'd13: begin
-          motion_threshold <= cfg_data[7:0];
-          motion_shift     <= cfg_data[9:8];
-          motion_decay     <= cfg_data[19:16];
+          motion_threshold <= word_data[7:0];
+          motion_shift     <= word_data[9:8];
+          motion_decay     <= word_data[19:16];
         end
-        4'd14: out_base <= cfg_data[31:6];
+        4'd14: out_base <= word_data[31:6];
         default: ;
       endcase
     end
@@ -125,7 +149,7 @@ module window_control #(
   logic       error;
   logic       last_word_taken;
 
-  assign last_word_taken = cfg_valid && cfg_ready && (cfg_addr == 4'd14);
+  assign last_word_taken = word_valid && (word_addr == 4'd14);
 
   // a width beyond 31 bursts or no lines at all would overrun the line
   // counters, so such a set ends at once with an error
@@ -147,7 +171,7 @@ module window_control #(
       end else if (finish) begin
         status_busy <= 1'b0;
       end
-      cfg_ready <= !(status_busy || (last_word_taken && enable)) || finish;
+      cfg_ready <= !(status_busy || ((taking_last || last_word_taken) && enable)) || finish;
       if (start_cycle) begin
         error <= geometry_bad;
       end else if (fetch_error || write_error || (finish && output_short)) begin

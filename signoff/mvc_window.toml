@@ -2,7 +2,7 @@ include = "signoff/mvc_window.limits.toml"
 design = "designs/mvc_window.json"
 
 [files]
-synth = "build/mvc_window/synth/1_2_yosys.v"
+synth = "build/mvc_window/synth.v"
 odb = "build/mvc_window/final/6_final.odb"
 gds = "build/mvc_window/final/6_final.gds"
 

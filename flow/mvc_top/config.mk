@@ -38,6 +38,9 @@ export KEEPOUT = 250
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export ROUTING_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+# clock nets keep off Metal2, whose resistance is four times that of Metal4
+export MVC_CLOCK_LAYERS = Metal3-TopMetal1
+export MVC_CLOCK_RC_LAYERS = Metal3 Metal4 Metal5
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
 export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
 export SCAN_CHAINS = 24
@@ -51,7 +54,5 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
-# clock tree, for the stages after placement: IHP's fanout limit of 8 binds it too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
+# settings of the stages after placement, hashed by those stages only
+include $(dir $(DESIGN_CONFIG))route.mk

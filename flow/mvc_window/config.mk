@@ -27,7 +27,9 @@ export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 export CORE_UTILIZATION_TARGET = 0.52
-export MACRO_CHANNEL = 40
+# the field and scaler lines share one channel, so it carries both pin edges
+export MACRO_CHANNEL = 60
+export WINDOW_STACK = motion_below
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
@@ -36,6 +38,9 @@ export PIN_LAYERS_HORIZONTAL = Metal3
 # overflows, mostly Metal4); 3.0 left one
 export WINDOW_ASPECT = 3.0
 export ROUTING_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
+# clock nets keep off Metal2, whose resistance is four times that of Metal4
+export MVC_CLOCK_LAYERS = Metal3-Metal5
+export MVC_CLOCK_RC_LAYERS = Metal3 Metal4 Metal5
 export SCAN_CHAINS = 16
 export SCAN_CHAIN_MAX = 600
 
@@ -46,7 +51,5 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 export TNS_END_PERCENT = 100
 
-# clock tree, for the stages after placement: IHP's fanout limit of 8 binds it too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
+# settings of the stages after placement, hashed by those stages only
+include $(dir $(DESIGN_CONFIG))route.mk

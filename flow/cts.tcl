@@ -1,0 +1,34 @@
+source $::env(PROJECT_DIR)/flow/lib.tcl
+mvc_open [file join $::env(LEVEL_DIR) place.odb] $::env(SDC_FILE)
+mvc_routing_layers
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# leaves of eight at most, for the Liberty fanout limit of 8
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -buf_list $::env(MVC_CTS_BUFFERS) -root_buf $::env(MVC_CTS_ROOT_BUFFER) \
+  -balance_levels -repair_clock_nets -apply_ndr none
+mvc_legalize
+
+# port budgets follow the tree, so the constraints are read again with it built
+set ::clock_tree_built 1
+mvc_read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+puts "cts: [mvc_remove_buffer_chains] chained rebuffer cells removed"
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+mvc_legalize
+
+report_worst_slack -max
+report_worst_slack -min
+mvc_write cts_func

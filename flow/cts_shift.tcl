@@ -1,0 +1,15 @@
+source $::env(PROJECT_DIR)/flow/lib.tcl
+set ::clock_tree_built 1
+mvc_open [file join $::env(LEVEL_DIR) cts_func.odb] $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+mvc_routing_layers
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+
+# shift and capture paths at 25 MHz only want hold
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+mvc_legalize
+
+report_worst_slack -max
+report_worst_slack -min
+mvc_write cts

@@ -1,0 +1,10 @@
+# clock tree, for the stages after placement: IHP's fanout limit of 8 binds it too
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_CLUSTER_DIAMETER = 60
+export MVC_CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export MVC_CTS_ROOT_BUFFER = sg13g2_buf_8
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# routing: fill without decap cells
+export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
