@@ -30,6 +30,19 @@ build/$(1)/$(2).hash: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+view_source_place = place.odb
+view_source_cts = cts.odb
+view_source_final = final/6_final.gds
+
+define views
+$(eval $(call stamp,$(1),views_$(2),build/$(1)/$(view_source_$(2)) $$($(1)_late) flow/abstract.tcl))
+build/$(1)/$(2)/views.done: build/$(1)/views_$(2).hash
+	$(call stage,$(1),flow/abstract.tcl,views_$(2)_slow) CORNERS=slow VIEW_STAGE=$(2)
+	$(call stage,$(1),flow/abstract.tcl,views_$(2)_fast) CORNERS=fast VIEW_STAGE=$(2)
+	$(call stage,$(1),flow/abstract.tcl,views_$(2)_typ) CORNERS=typ VIEW_STAGE=$(2)
+	sha256sum build/$(1)/$(2)/$(1).lef build/$(1)/$(2)/$(1)_*.lib > $$@
+endef
+
 define level
 $(1)_config = flow/$(1)/config.mk flow/lib.tcl
 
@@ -61,13 +74,6 @@ build/$(1)/place.odb: build/$(1)/place.hash
 	$(call stage,$(1),flow/place.tcl,place)
 	$(call stage,$(1),flow/place_shift.tcl,place_shift)
 
-$(eval $(call stamp,$(1),abstract,build/$(1)/place.odb $$($(1)_config) flow/abstract.tcl constraints/$(1)_func.sdc))
-build/$(1)/abstract.done: build/$(1)/abstract.hash
-	$(call stage,$(1),flow/abstract.tcl,abstract_slow) CORNERS=slow
-	$(call stage,$(1),flow/abstract.tcl,abstract_fast) CORNERS=fast
-	$(call stage,$(1),flow/abstract.tcl,abstract_typ) CORNERS=typ
-	sha256sum build/$(1)/$(1).lef build/$(1)/$(1)_*.lib > $$@
-
 $(1)_late = $$($(1)_config) flow/$(1)/route.mk constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
 
 $(eval $(call stamp,$(1),cts,build/$(1)/place.odb $$($(1)_late) flow/cts.tcl flow/cts_shift.tcl))
@@ -75,7 +81,7 @@ build/$(1)/cts.odb: build/$(1)/cts.hash
 	$(call stage,$(1),flow/cts.tcl,cts)
 	$(call stage,$(1),flow/cts_shift.tcl,cts_shift)
 
-$(eval $(call stamp,$(1),global_route,build/$(1)/cts.odb $$($(1)_late) flow/global_route.tcl))
+$(eval $(call stamp,$(1),global_route,build/$(1)/cts.odb $$($(1)_late) flow/global_route.tcl $(wildcard flow/$(1)/antenna_guard.tcl)))
 build/$(1)/global_route.odb: build/$(1)/global_route.hash
 	$(call stage,$(1),flow/global_route.tcl,global_route)
 
@@ -90,14 +96,6 @@ build/$(1)/final/6_final.gds: build/$(1)/final.hash
 	$(call orfs,$(1)) do-gds
 	mkdir -p build/$(1)/final
 	cp $(foreach f,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds,build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/$(f)) build/$(1)/final/
-
-# timing views and abstract of the routed level, one corner in each session
-$(eval $(call stamp,$(1),views,build/$(1)/final/6_final.gds $$($(1)_late) flow/views.tcl))
-build/$(1)/final/views.done: build/$(1)/views.hash
-	$(call stage,$(1),flow/views.tcl,views_slow) CORNERS=slow
-	$(call stage,$(1),flow/views.tcl,views_fast) CORNERS=fast
-	$(call stage,$(1),flow/views.tcl,views_typ) CORNERS=typ
-	sha256sum build/$(1)/final/$(1).lef build/$(1)/final/$(1)_*.lib > $$@
 
 synth-$(2): build/$(1)/synth.odb
 floorplan-$(2): build/$(1)/floorplan.odb
@@ -115,9 +113,19 @@ clean-$(2):
 endef
 
 $(eval $(call level,mvc_window,window))
-$(eval $(call level,mvc_top,top,build/mvc_window/abstract.done))
+# the top reads the partition's routed views, or for an early look those of
+# its placed (place) or clock-tree (cts) database
+WINDOW_VIEWS ?= final
+export WINDOW_VIEWS
+window_views = build/mvc_window/$(WINDOW_VIEWS)/views.done
+$(eval $(call level,mvc_top,top,$(window_views)))
 
-abstract-window: build/mvc_window/abstract.done
+# timing views and abstract of a placed, clock-tree or routed level, one corner
+# in each session, so that the fast view keeps its own clock-to-output
+$(foreach stage,place cts final,$(eval $(call views,mvc_window,$(stage))))
+$(eval $(call views,mvc_top,final))
+
+abstract-window: build/mvc_window/place/views.done
 
 REPORT_INPUTS = flow/lib.tcl flow/%/config.mk constraints/%_func.sdc constraints/%_shift.sdc
 
@@ -165,6 +173,148 @@ runs/%_placed.png: build/%/place.odb flow/image.tcl flow/image.py
 	klayout -zz -r flow/image.py -rd layout_file=build/$*/place.def -rd out=$@ \
 	  -rd lefs="$$($(call orfs,$*) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"
 images: runs/mvc_window_placed.png runs/mvc_top_placed.png
+
+# gate-level checks of the final netlists, after the sign-off command
+WINDOW_NETLIST ?= build/mvc_window/final/6_final.v
+TOP_NETLIST ?= build/mvc_top/final/6_final.v
+WINDOW_FOR_TOP = --window-netlist $(WINDOW_NETLIST)
+
+.PHONY: scan-shift-window scan-shift-top xcheck-reset-window xcheck-reset-top gate-checks \
+  check-scan-fails check-xreset-fails
+
+scan-shift-window:
+	$(PYTHON) scripts/scan_shift.py --level mvc_window --netlist $(WINDOW_NETLIST)
+scan-shift-top:
+	$(PYTHON) scripts/scan_shift.py --level mvc_top --netlist $(TOP_NETLIST) $(WINDOW_FOR_TOP)
+xcheck-reset-window:
+	$(PYTHON) scripts/xcheck_reset.py --level mvc_window --netlist $(WINDOW_NETLIST)
+xcheck-reset-top:
+	$(PYTHON) scripts/xcheck_reset.py --level mvc_top --netlist $(TOP_NETLIST) $(WINDOW_FOR_TOP)
+
+# every check runs even after one has failed
+gate-checks:
+	@status=0; for check in scan-shift-window scan-shift-top xcheck-reset-window xcheck-reset-top; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# the scan check must reject a copy of the window with chains 0 and 1 crossed and chain 2 cut
+check-scan-fails:
+	@out=$$($(PYTHON) scripts/scan_shift.py --level mvc_window --netlist $(WINDOW_NETLIST) --mutate); status=$$?; \
+	echo "$$out"; \
+	test $$status -eq 1 && \
+	echo "$$out" | grep -q "^chain 0 .* FAIL: .*repeats scan_in\[1\] delayed" && \
+	echo "$$out" | grep -q "^chain 1 .* FAIL: .*repeats scan_in\[0\] delayed" && \
+	echo "$$out" | grep -Eq "^chain 2 .* FAIL: .*(stuck at|repeats no scan_in)" && \
+	echo "$$out" | grep -q "^SCAN FAIL mvc_window: 3 of [0-9]* chains failed (chain 0, chain 1, chain 2)$$" && \
+	echo "check-scan-fails: rejected as expected"
+
+# the X check must reject a copy of the window whose reset port drives nothing
+check-xreset-fails:
+	@out=$$($(PYTHON) scripts/xcheck_reset.py --level mvc_window --netlist $(WINDOW_NETLIST) --mutate-reset rst_core_n); status=$$?; \
+	echo "$$out"; \
+	test $$status -eq 1 && \
+	echo "$$out" | grep -q "^mutation: rst_core_n disconnected" && \
+	echo "$$out" | grep -q "^phase rst_core_n .* X or Z on .*cfg_ready" && \
+	echo "$$out" | grep -q "^XCHECK FAIL mvc_window: .*rd_req_valid" && \
+	echo "check-xreset-fails: rejected as expected"
+
+# checks that follow the sign-off runs of both levels, on what the command does not measure
+.PHONY: signoff-scripts signoff-flat signoff-skew signoff-hold signoff-ir signoff-floorplan \
+  check-signoff-scripts-fails check-flat-fails check-skew-fails check-hold-fails check-ir-fails \
+  check-floorplan-targets-fails
+
+SIGNOFF_RUNS = build/signoff
+FLAT_OUT = build/flat_timing
+FLAT_JOBS ?= 4
+BAD_OUT = build/signoff_bad
+BAD_CASES = tests/cases/signoff_bad
+OPENROAD_PYTHON = $(OPENROAD_EXE) -python -no_splash -exit
+
+signoff-scripts: signoff-flat signoff-skew signoff-hold signoff-ir signoff-floorplan
+
+# flat sessions, one sta session per mode and corner, one thread each
+$(FLAT_OUT)/sessions.done: $(SIGNOFF_RUNS)/mvc_window/report.json $(SIGNOFF_RUNS)/mvc_top/report.json \
+  constraints/mvc_top_func.sdc constraints/mvc_top_shift.sdc scripts/flat_timing.tcl scripts/flat_timing.py
+	$(PYTHON) scripts/flat_timing.py --sessions-only --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
+	touch $@
+
+signoff-flat: $(FLAT_OUT)/sessions.done
+	$(PYTHON) scripts/flat_timing.py --judge-only --out $(FLAT_OUT)
+
+signoff-skew: $(FLAT_OUT)/sessions.done
+	$(PYTHON) scripts/clock_tree.py --results $(FLAT_OUT)
+
+signoff-hold:
+	$(OPENROAD_PYTHON) scripts/hold_area.py
+
+signoff-ir:
+	$(PYTHON) scripts/ir_budget.py --runs $(SIGNOFF_RUNS)
+
+signoff-floorplan:
+	$(OPENROAD_PYTHON) scripts/floorplan_targets.py
+
+check-signoff-scripts-fails: check-flat-fails check-skew-fails check-hold-fails check-ir-fails \
+  check-floorplan-targets-fails
+
+# a missing partition run, an exception on a pin that is not there, then 9 ns of
+# clk_core uncertainty on the real runs at typical
+check-flat-fails:
+	@mkdir -p $(BAD_OUT)
+	@out=$$($(PYTHON) scripts/flat_timing.py --window-run $(BAD_OUT)/no_run --out $(BAD_OUT)/flat_missing \
+	  --modes func --corners typ_1p20V_25C); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "cannot read .*no_run/layout/final.v" && \
+	echo "check-flat-fails: missing run rejected as expected"
+	@out=$$($(PYTHON) scripts/flat_timing.py --sdc $(BAD_CASES)/flat_unknown_pin.sdc --out $(BAD_OUT)/flat_unknown_pin \
+	  --modes func --corners typ_1p20V_25C); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "constraints name objects that the flat netlist lacks" && \
+	echo "check-flat-fails: unmatched constraint rejected as expected"
+	@out=$$($(PYTHON) scripts/flat_timing.py --sdc $(BAD_CASES)/flat_uncertainty.sdc --out $(BAD_OUT)/flat_uncertainty \
+	  --modes func --corners typ_1p20V_25C); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "setup WNS -" && echo "$$out" | grep -q "hold WNS -" && \
+	echo "check-flat-fails: negative slack rejected as expected"
+
+# a partition register at 5.3 ns, 2.8 ns of clk_core skew and a register with no clock
+check-skew-fails:
+	@out=$$($(PYTHON) scripts/clock_tree.py --results $(BAD_CASES)/latency_over --modes func \
+	  --corners typ_1p20V_25C); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && \
+	echo "$$out" | grep -q "clk_core insertion 5.300 ns at partition" && \
+	echo "$$out" | grep -q "clk_core skew 2.800 ns" && \
+	echo "$$out" | grep -q "registers without a clock: 1," && \
+	echo "check-skew-fails: rejected as expected"
+
+# hold buffers added to the partition's final database up to 12% of its cell area, then no database
+HOLD_BAD_SOURCE ?= build/mvc_window/final/6_final.odb
+check-hold-fails:
+	@mkdir -p $(BAD_OUT)
+	$(OPENROAD_PYTHON) $(BAD_CASES)/add_hold_buffers.py $(HOLD_BAD_SOURCE) $(BAD_OUT)/hold_window.odb
+	@out=$$($(OPENROAD_PYTHON) scripts/hold_area.py mvc_window=$(BAD_OUT)/hold_window.odb 2>&1); status=$$?; \
+	echo "$$out"; test $$status -eq 1 && echo "$$out" | grep -q "hold buffers are 12.00% of the cell area" && \
+	echo "check-hold-fails: hold area rejected as expected"
+	@out=$$($(OPENROAD_PYTHON) scripts/hold_area.py mvc_top=$(BAD_OUT)/no_database.odb 2>&1); status=$$?; \
+	echo "$$out"; test $$status -eq 1 && echo "$$out" | grep -q "cannot measure (no database" && \
+	echo "check-hold-fails: missing database rejected as expected"
+
+# 3.1% on VDD over both levels, then a partition report with no IR figure
+check-ir-fails:
+	@out=$$($(PYTHON) scripts/ir_budget.py --runs $(BAD_CASES)/ir_over); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "VDD: 3.100% over both levels" && \
+	! echo "$$out" | grep -q "VSS: .* over both levels" && \
+	echo "check-ir-fails: drop over budget rejected as expected"
+	@out=$$($(PYTHON) scripts/ir_budget.py --runs $(BAD_CASES)/ir_missing); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "gives no figure ir_drop_pct" && \
+	echo "check-ir-fails: missing figure rejected as expected"
+
+# a partition floorplan with a tenth of its cells removed and a top with 42 um channels
+FLOORPLAN_BAD_WINDOW ?= build/mvc_window/floorplan.odb
+FLOORPLAN_BAD_TOP ?= build/mvc_top/final/6_final.odb
+check-floorplan-targets-fails:
+	@mkdir -p $(BAD_OUT)
+	$(OPENROAD_PYTHON) $(BAD_CASES)/spread_floorplan.py $(FLOORPLAN_BAD_WINDOW) $(FLOORPLAN_BAD_TOP) $(BAD_OUT)/floorplan
+	@out=$$($(OPENROAD_PYTHON) scripts/floorplan_targets.py --window $(BAD_OUT)/floorplan/mvc_window_floorplan.odb \
+	  --top $(BAD_OUT)/floorplan/mvc_top_final.odb 2>&1); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "mvc_window starts at .*, not 52" && \
+	test $$(echo "$$out" | grep -c "42.00 um between u_window. and u_window.,.*at most 30 um") -eq 3 && \
+	echo "check-floorplan-targets-fails: rejected as expected"
 
 # what CI runs on every landing
 .PHONY: test

@@ -1,12 +1,27 @@
 source $::env(PROJECT_DIR)/flow/lib.tcl
 set corner $::env(CORNERS)
+set stage $::env(VIEW_STAGE)
 set ::mvc_view 1
-mvc_open [file join $::env(LEVEL_DIR) place.odb] $::env(SDC_FILE)
-estimate_parasitics -placement
+set database [dict get {place place.odb cts cts.odb final final/6_final.odb} $stage]
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
+mvc_open [file join $::env(LEVEL_DIR) $database] $::env(SDC_FILE)
+if {$stage eq "final"} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  if {$stage eq "cts"} {
+    set_propagated_clock [all_clocks]
+  }
+  estimate_parasitics -placement
+}
 
 # one corner in each session, or the fast view takes the slow clock-to-output
+set views [file join $::env(LEVEL_DIR) $stage]
+file mkdir $views
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
-  [file join $::env(LEVEL_DIR) $::env(DESIGN_NAME)_$corner.lib]
+  [file join $views $::env(DESIGN_NAME)_$corner.lib]
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers [file join $::env(LEVEL_DIR) $::env(DESIGN_NAME).lef]
+  write_abstract_lef -bloat_occupied_layers [file join $views $::env(DESIGN_NAME).lef]
 }

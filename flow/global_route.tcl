@@ -5,6 +5,11 @@ set_propagated_clock [all_clocks]
 mvc_routing_layers route
 set_dont_use $::env(DONT_USE_CELLS)
 
+set guard [file join $::env(PROJECT_DIR) flow $::env(DESIGN_NAME) antenna_guard.tcl]
+if {[file exists $guard]} {
+  source $guard
+}
+
 global_route -congestion_report_file [file join $::env(LEVEL_DIR) congestion.rpt] \
   -congestion_iterations 50 -verbose
 estimate_parasitics -global_routing

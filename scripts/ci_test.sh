@@ -46,7 +46,7 @@ signoff_step() {
 python3 -m pytest model -q > "$out/model.log" 2>&1
 record model $?
 
-python3 model/generate_cases.py --out "$out/cases" > "$out/cases.log" 2>&1 && diff -r tests/cases "$out/cases" -x '*.json' >> "$out/cases.log" 2>&1
+python3 model/generate_cases.py --out "$out/cases" > "$out/cases.log" 2>&1 && diff -r tests/cases "$out/cases" -x '*.json' -x signoff_bad >> "$out/cases.log" 2>&1
 record cases $?
 
 make --no-print-directory check-floorplan-fails > "$out/floorplan_bad_input.log" 2>&1
@@ -65,9 +65,9 @@ else
   record window_early 1
 fi
 
-make --no-print-directory NUM_CORES=8 synth-top > "$out/synth_top.log" 2>&1
+make --no-print-directory NUM_CORES=8 WINDOW_VIEWS=place synth-top > "$out/synth_top.log" 2>&1
 record synth_top $?
-signoff_step top_early signoff/mvc_top.toml --early build/mvc_top/synth.v -j 8 --out "$out/so_top_early"
+signoff_step top_early signoff/mvc_top.toml --early build/mvc_top/synth.v -D window_views=place -j 8 --out "$out/so_top_early"
 record top_early $?
 
 echo

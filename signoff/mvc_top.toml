@@ -2,6 +2,10 @@ include = "signoff/mvc_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# the partition's routed views; -D window_views=place (or cts) for an early look
+[vars]
+window_views = "final"
+
 [files]
 synth = "build/mvc_top/synth.v"
 odb = "build/mvc_top/final/6_final.odb"
@@ -26,9 +30,9 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "mvc_window"
-lef = "build/mvc_window/final/mvc_window.lef"
+lef = "build/mvc_window/$window_views/mvc_window.lef"
 gds = "build/mvc_window/final/6_final.gds"
-lib = { slow = "build/mvc_window/final/mvc_window_slow.lib", typical = "build/mvc_window/final/mvc_window_typ.lib", fast = "build/mvc_window/final/mvc_window_fast.lib" }
+lib = { slow = "build/mvc_window/$window_views/mvc_window_slow.lib", typical = "build/mvc_window/$window_views/mvc_window_typ.lib", fast = "build/mvc_window/$window_views/mvc_window_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -9,16 +9,18 @@ export VERILOG_FILES = $(filter-out %/mvc_window.sv,$(RTL_FILES))
 export SDC_FILE = $(PROJECT_DIR)/constraints/mvc_top_func.sdc
 export SHIFT_SDC_FILE = $(PROJECT_DIR)/constraints/mvc_top_shift.sdc
 
-# line buffers and the window partition, from its placed database
+# line buffers and the window partition, from its routed database (or the
+# views of its placed or clock-tree database, for an early look)
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_512x32_c2_bm_bist
-WINDOW = $(PROJECT_DIR)/build/mvc_window/mvc_window
+WINDOW_VIEWS ?= final
+WINDOW = $(PROJECT_DIR)/build/mvc_window/$(WINDOW_VIEWS)/mvc_window
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(WINDOW).lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(WINDOW)_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(WINDOW)_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(WINDOW)_typ.lib
 export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(PROJECT_DIR)/build/mvc_window/final/6_final.gds
 
 # synthesis
 export SYNTH_HDL_FRONTEND = slang

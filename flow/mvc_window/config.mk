@@ -27,16 +27,15 @@ export REMOVE_ABC_BUFFERS = 1
 
 # floorplan
 export CORE_UTILIZATION_TARGET = 0.52
-# the field and scaler lines share one channel, so it carries both pin edges
-export MACRO_CHANNEL = 60
-export WINDOW_STACK = motion_below
+export MACRO_CHANNEL = 40
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
 export PIN_LAYERS_HORIZONTAL = Metal3
-# at 3.4 the corridor beside the SRAMs overflowed global routing (1,614
-# overflows, mostly Metal4); 3.0 left one
-export WINDOW_ASPECT = 3.0
+# the corridor beside a 416 um SRAM carries every wire between the logic
+# above and below it: at 3.0 global routing after the clock tree left 759
+# overflows there, at 2.6 1,107 and at 2.2 none
+export WINDOW_ASPECT = 2.2
 export ROUTING_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5
 # clock nets keep off Metal2, whose resistance is four times that of Metal4
 export MVC_CLOCK_LAYERS = Metal3-Metal5

@@ -1,0 +1,219 @@
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc capture {script} {
+  sta::redirect_string_begin
+  set code [catch {uplevel 1 $script} result]
+  set text [sta::redirect_string_end]
+  if {$code} {
+    error $result
+  }
+  return $text
+}
+
+proc require {path} {
+  if {![file readable $path]} {
+    error "cannot read $path"
+  }
+  return $path
+}
+
+set root [file normalize [file join [file dirname [info script]] ..]]
+set mode [setting FLAT_MODE func]
+set corner [setting FLAT_CORNER slow_1p08V_125C]
+set window_run [file normalize [setting WINDOW_RUN $root/build/signoff/mvc_window]]
+set top_run [file normalize [setting TOP_RUN $root/build/signoff/mvc_top]]
+set sdc [file normalize [setting FLAT_SDC $root/constraints/mvc_top_$mode.sdc]]
+set out [file normalize [setting FLAT_OUT $root/build/flat_timing]/$mode/$corner]
+set path_count [setting FLAT_PATHS 10]
+
+set status [catch {
+  file mkdir $out
+  file delete -force {*}[glob -nocomplain $out/*.tsv $out/*.txt]
+
+  # liberty views of the corner
+  # the SRAMs have no -40 C view, so the fast corner reads their -55 C one
+  set views {
+    slow_1p08V_125C {slow_1p08V_125C slow_1p08V_125C}
+    typ_1p20V_25C {typ_1p20V_25C typ_1p20V_25C}
+    fast_1p32V_m40C {fast_1p32V_m40C fast_1p32V_m55C}
+  }
+  if {![dict exists $views $corner]} {
+    error "unknown corner $corner"
+  }
+  lassign [dict get $views $corner] cell_view sram_view
+  set flow_home [setting FLOW_HOME /opt/orfs/flow]
+  set pdk_root [setting PDK_ROOT /opt/pdk]
+  read_liberty [require $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_view.lib]
+  foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist} {
+    read_liberty [require $pdk_root/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${sram}_$sram_view.lib]
+  }
+
+  # netlists, the partition as a module and not its timing view
+  read_verilog [require $window_run/layout/final.v]
+  read_verilog [require $top_run/layout/final.v]
+  link_design mvc_top
+  set copies [lsort [lmap cell [get_cells -quiet *] {
+    if {[get_property $cell ref_name] ne "mvc_window"} continue
+    if {![get_property $cell is_hierarchical]} {
+      error "[get_full_name $cell] is linked as a leaf cell"
+    }
+    get_full_name $cell
+  }]]
+  if {[llength $copies] != 4} {
+    error "found [llength $copies] copies of mvc_window ([join $copies {, }]), not 4"
+  }
+
+  # parasitics
+  # the top is read first: OpenSTA adds a copy's port nets to the top net already there,
+  # while a top-level read replaces the net and would drop the copy's part
+  read_spef [require $top_run/parasitics/$corner.spef]
+  foreach copy $copies {
+    read_spef -path $copy [require $window_run/parasitics/$corner.spef]
+  }
+  set annotation [capture { report_parasitic_annotation -report_unannotated }]
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "cannot read report_parasitic_annotation:\n$annotation"
+  }
+
+  # constraints, with the tree built so that the port budgets count from it
+  set ::clock_tree_built 1
+  set said [capture { read_sdc [require $sdc] }]
+  puts -nonewline $said
+  set unmatched [regexp -all -inline -line {^.*(?:not found|no valid objects|is not a valid (?:start|end) ?point).*$} $said]
+  if {[llength $unmatched]} {
+    error "the constraints name objects that the flat netlist lacks: [join $unmatched {; }]"
+  }
+  set_propagated_clock [all_clocks]
+
+  set setup_wns [worst_slack -max]
+  set setup_tns [total_negative_slack -max]
+  set hold_wns [worst_slack -min]
+  set hold_tns [total_negative_slack -min]
+  foreach value [list $setup_wns $setup_tns $hold_wns $hold_tns] {
+    if {![string is double -strict $value]} {
+      error "slack is not a number ($value); nothing may be constrained"
+    }
+  }
+
+  # worst paths
+  foreach {side name} {max setup min hold} {
+    set stream [open $out/${name}_paths.txt w]
+    puts $stream [capture { report_checks -path_delay $side -group_path_count $path_count -format end -digits 3 }]
+    puts $stream [capture { report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 3 }]
+    close $stream
+  }
+  set stream [open $out/unannotated.txt w]
+  puts $stream $annotation
+  close $stream
+
+  # clock latency at every register clock pin
+  # latency is taken on the register's active edge, from the clock's own edge, and midway
+  # between the early and the late path so that the 5% derates cancel; SRAM clock pins and
+  # registers whose output is a clock (the clk_ctl divider, clock gates) are no tree sinks
+  proc active_edge {vertex} {
+    set active ""
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} {
+      set edge [$edges next]
+      if {[$edge role] ni {"Reg Clk to Q" "Latch En to Q"}} continue
+      if {[sta::is_clock [$edge to_pin]]} {
+        set active ""
+        break
+      }
+      set active [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+    $edges finish
+    return $active
+  }
+
+  proc arrivals {vertex edge side} {
+    set found {}
+    set paths [$vertex path_iterator $edge $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock mark]} continue
+      set origin [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+      set latency [expr {([$path arrival] - $origin) * 1e9}]
+      if {![dict exists $found $clock] || ($side eq "max") == ($latency > [dict get $found $clock])} {
+        dict set found $clock $latency
+      }
+    }
+    $paths finish
+    return $found
+  }
+
+  set stream [open $out/latency.tsv w]
+  puts $stream "clock\tlevel\tpin\tearly_ns\tlate_ns"
+  set unclocked 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_property [$pin instance] liberty_cell] is_memory]} continue
+    set vertex [lindex [$pin vertices] 0]
+    set edge [active_edge $vertex]
+    if {$edge eq ""} continue
+    set name [get_full_name $pin]
+    set level top
+    foreach copy $copies {
+      if {[string first $copy/ $name] == 0} {
+        set level partition
+      }
+    }
+    set early [arrivals $vertex $edge min]
+    set late [arrivals $vertex $edge max]
+    if {![dict size $late]} {
+      puts $stream "-\t$level\t$name\t-\t-"
+      incr unclocked
+      continue
+    }
+    dict for {clock time} $late {
+      puts $stream [format "%s\t%s\t%s\t%.4f\t%.4f" $clock $level $name [dict get $early $clock] $time]
+    }
+  }
+  close $stream
+
+  # figures for the driver, complete only when the last line is there
+  set stream [open $out/slack.tsv w]
+  puts $stream "mode\t$mode"
+  puts $stream "corner\t$corner"
+  puts $stream "window_netlist\t$window_run/layout/final.v"
+  puts $stream "top_netlist\t$top_run/layout/final.v"
+  puts $stream "sdc\t$sdc"
+  puts $stream "copies\t[join $copies ,]"
+  puts $stream [format "setup_wns_ns\t%.4f" $setup_wns]
+  puts $stream [format "setup_tns_ns\t%.4f" $setup_tns]
+  puts $stream [format "hold_wns_ns\t%.4f" $hold_wns]
+  puts $stream [format "hold_tns_ns\t%.4f" $hold_tns]
+  puts $stream "unannotated_drivers\t$unannotated"
+  puts $stream "partially_unannotated_drivers\t$partial"
+  puts $stream "unclocked_registers\t$unclocked"
+  puts $stream "complete\t1"
+  close $stream
+} message]
+
+if {$status} {
+  puts "flat_timing: ERROR $mode $corner: $message"
+  exit 2
+}
+
+set misses {}
+if {$setup_wns < 0} {
+  lappend misses setup
+}
+if {$hold_wns < 0} {
+  lappend misses hold
+}
+if {$unannotated + $partial} {
+  lappend misses "[expr {$unannotated + $partial}] drivers without full parasitics"
+}
+set figures [format "setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $setup_wns $setup_tns $hold_wns $hold_tns]
+if {[llength $misses]} {
+  puts "flat_timing: FAIL $mode $corner: $figures; missed [join $misses {, }]"
+  exit 1
+}
+puts "flat_timing: PASS $mode $corner: $figures"
+exit 0
