@@ -122,7 +122,7 @@ $(eval $(call level,mvc_top,top,$(window_views)))
 
 # timing views and abstract of a placed, clock-tree or routed level, one corner
 # in each session, so that the fast view keeps its own clock-to-output
-$(foreach stage,place cts final,$(eval $(call views,mvc_window,$(stage))))
+$(foreach view,place cts final,$(eval $(call views,mvc_window,$(view))))
 $(eval $(call views,mvc_top,final))
 
 abstract-window: build/mvc_window/place/views.done

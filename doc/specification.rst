@@ -496,7 +496,10 @@ Floorplan
 ---------
 
 The die is near square and sized from the first synthesis. Each partition's
-core is (standard cells + macros) / 0.52. The partitions stand in one row at
+core is (standard cells + macros) / 0.52, at an aspect of 2.2 (789 x 1,735 um
+from the 711,606 um2 of cells and macros of RTL 1a16f70). The corridor beside
+the 416 um scaler line carries every wire between the logic above and below
+it, and it routes only from that width on (run floorplan-4). The partitions stand in one row at
 the north-west with 30 um channels, all in R0 with their pins on the south
 edge, so that every window has a whole edge on the memory fabric. Below them a
 strip runs the full width of the die; east of the row a column reaches from
@@ -509,9 +512,10 @@ the strip to the north edge and holds the 250 x 250 um keep-out at its top.
      - contents
      - pins
    * - partition
-     - the three SRAMs at the west edge of the lower half, R0 and MX so that
-       each pin edge faces a channel of at least 40 um, with a corridor to the
-       east; fetch and writeback next to the south pins
+     - the field line (R0) and the motion line (R0) in the two north corners,
+       the scaler line (R0) at the west edge a third of the way up, every pin
+       edge facing open logic and no macro facing another; fetch and writeback
+       next to the south pins
      - south edge, Metal2 and Metal4
    * - strip, west end
      - control_registers, configuration sequencer, clock divider
@@ -527,7 +531,7 @@ the strip to the north edge and holds the 250 x 250 um keep-out at its top.
        halos
      - ``vout_`` and ``clk_vout`` on the east edge
    * - east column
-     - compositor
+     - the keep-out; the compositor is placed in the strip
      - none
 
 Partitions route Metal1 to Metal5. Their grid is Metal1 rails and TopMetal1

@@ -3,8 +3,7 @@ mvc_open [file join $::env(LEVEL_DIR) global_route.odb]
 mvc_routing_layers route
 
 set drc_report [file join $::env(LEVEL_DIR) route_drc.rpt]
-set route_args [list -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) -droute_end_iter 64 -verbose 1]
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # antennas that the router left, up to three rounds of diodes and rerouting

@@ -45,3 +45,9 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 # the top's line buffers, for the bench that tests the window where it stands
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[allow]]
+what = "constant_output"
+names = ["rd_req_addr[0]", "rd_req_addr[1]", "rd_req_addr[2]", "rd_req_addr[3]", "rd_req_addr[4]", "rd_req_addr[5]",
+         "wr_req_addr[0]", "wr_req_addr[1]", "wr_req_addr[2]", "wr_req_addr[3]", "wr_req_addr[4]", "wr_req_addr[5]"]
+reason = "bursts are 64 bytes and aligned, so the six low address bits are always zero"
