@@ -11,6 +11,22 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -buf_list $::env(MVC_CTS_BUFFERS) -root_buf $::env(MVC_CTS_ROOT_BUFFER) \
   -balance_levels -repair_clock_nets -apply_ndr none
+
+# Registers that make a divided clock are clocked from the root net, ahead of
+# the tree, so that the divided clock's own tree starts as early as the
+# undivided one and the two stay within the hold window of their crossing.
+set block [ord::get_db_block]
+set root [[$block findBTerm $::env(MVC_ROOT_CLOCK)] getNet]
+foreach inst [$block getInsts] {
+  foreach pattern $::env(MVC_ROOT_CLOCKED) {
+    if {![string match $pattern [$inst getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set leaf [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $root
+    puts "cts: [$inst getName] clocked from [$root getName], not [$leaf getName]"
+  }
+}
 mvc_legalize
 
 # port budgets follow the tree, so the constraints are read again with it built

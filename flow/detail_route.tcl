@@ -9,7 +9,12 @@ detailed_route {*}$route_args
 # antennas that the router left, up to three rounds of diodes and rerouting
 set round 0
 while {[check_antennas] && $round < 3} {
+  # the diodes need room, so the fill comes out around the repair
+  remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  filler_placement $::env(FILL_MASTERS)
+  check_placement -verbose
+  mvc_global_connect
   detailed_route {*}$route_args
   incr round
 }
