@@ -1586,6 +1586,7 @@ def case_regmap():
         p.read(addr, value, note="unchanged")
     p.write(COMPOSE_CYCLES, 0x1234, note="clears")
     p.read(COMPOSE_CYCLES, 0, 0xFFFF, note="cleared")
+    p.read(COMMIT, 0, note="write only, reads zero")
 
     # byte strobes
     p.part(3, note="byte strobes")

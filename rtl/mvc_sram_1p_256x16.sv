@@ -27,4 +27,23 @@ module mvc_sram_1p_256x16 (
     .A_BIST_BM   (16'd0)
   );
 
+`ifndef SYNTHESIS
+  // access spacing
+  // a word holds four pixels of two cycles each, so the pixel schedule reads at most one
+  // word and writes at most one in any eight cycles; stalls only stretch the spacing
+  logic [6:0] recent_reads = '0;
+  logic [6:0] recent_writes = '0;
+
+  always_ff @(posedge clk) begin
+    recent_reads  <= {recent_reads[5:0], enable && !write};
+    recent_writes <= {recent_writes[5:0], enable && write};
+  end
+
+  read_spacing: assert property (@(posedge clk) !(enable && !write && (recent_reads != '0)))
+    else $error("%m: two reads within eight cycles");
+
+  write_spacing: assert property (@(posedge clk) !(enable && write && (recent_writes != '0)))
+    else $error("%m: two writes within eight cycles");
+`endif
+
 endmodule

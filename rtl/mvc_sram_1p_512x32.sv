@@ -28,4 +28,23 @@ module mvc_sram_1p_512x32 (
     .A_BIST_BM   (32'd0)
   );
 
+`ifndef SYNTHESIS
+  // access spacing
+  // a word holds two pixels of two cycles each, so the pixel schedule reads at most one
+  // word and writes at most one in any four cycles; stalls only stretch the spacing
+  logic [2:0] recent_reads = '0;
+  logic [2:0] recent_writes = '0;
+
+  always_ff @(posedge clk) begin
+    recent_reads  <= {recent_reads[1:0], enable && !write};
+    recent_writes <= {recent_writes[1:0], enable && write};
+  end
+
+  read_spacing: assert property (@(posedge clk) !(enable && !write && (recent_reads != '0)))
+    else $error("%m: two reads within four cycles");
+
+  write_spacing: assert property (@(posedge clk) !(enable && write && (recent_writes != '0)))
+    else $error("%m: two writes within four cycles");
+`endif
+
 endmodule

@@ -49,4 +49,33 @@ module mvc_sram_2p_512x32 (
     .B_BIST_BM   (32'd0)
   );
 
+`ifndef SYNTHESIS
+  // read and write collisions
+  // the macro has no conflict handling, and the line halves alternate so that a word is
+  // never read while it is written; each port checks the other's last access and the one
+  // it presents now, a window of one cycle of the other clock on either side
+  logic       write_last = 1'b0;
+  logic [8:0] write_last_addr = '0;
+  logic       read_last = 1'b0;
+  logic [8:0] read_last_addr = '0;
+
+  always_ff @(posedge write_clk) begin
+    write_last      <= write_enable;
+    write_last_addr <= write_addr;
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_last      <= read_enable;
+    read_last_addr <= read_addr;
+  end
+
+  read_collision: assert property (@(posedge read_clk) !(read_enable
+      && ((write_last && (write_last_addr == read_addr)) || (write_enable && (write_addr == read_addr)))))
+    else $error("%m: word %0d read while it is written", read_addr);
+
+  write_collision: assert property (@(posedge write_clk) !(write_enable
+      && ((read_last && (read_last_addr == write_addr)) || (read_enable && (read_addr == write_addr)))))
+    else $error("%m: word %0d written while it is read", write_addr);
+`endif
+
 endmodule
