@@ -89,8 +89,14 @@ $(eval $(call stamp,$(1),route,build/$(1)/global_route.odb $$($(1)_late) flow/de
 build/$(1)/route.odb: build/$(1)/route.hash
 	$(call stage,$(1),flow/detail_route.tcl,detail_route)
 
+# repair of the last slew, capacitance, fanout and timing misses on the
+# routed database, with extracted wires
+$(eval $(call stamp,$(1),eco,build/$(1)/route.odb $$($(1)_late) flow/eco.tcl))
+build/$(1)/eco.odb: build/$(1)/eco.hash
+	$(call stage,$(1),flow/eco.tcl,eco)
+
 # final database, netlist and GDS where signoff/$(1).toml reads them
-$(eval $(call stamp,$(1),final,build/$(1)/route.odb $$($(1)_late) flow/final.tcl $(4)))
+$(eval $(call stamp,$(1),final,build/$(1)/eco.odb $$($(1)_late) flow/final.tcl $(4)))
 build/$(1)/final/6_final.gds: build/$(1)/final.hash
 	$(call stage,$(1),flow/final.tcl,final)
 	$(call orfs,$(1)) do-gds
@@ -106,6 +112,7 @@ place-$(2): build/$(1)/place.odb
 cts-$(2): build/$(1)/cts.odb
 global-route-$(2): build/$(1)/global_route.odb
 route-$(2): build/$(1)/route.odb
+eco-$(2): build/$(1)/eco.odb
 final-$(2): build/$(1)/final/6_final.gds
 views-$(2): build/$(1)/final/views.done
 clean-$(2):

@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
   foreach pattern $::env(MVC_ROOT_CLOCKED) {
     if {![string match $pattern [$inst getName]]} continue
     set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
     set leaf [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $root

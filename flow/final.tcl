@@ -1,6 +1,6 @@
 source $::env(PROJECT_DIR)/flow/lib.tcl
 set ::clock_tree_built 1
-mvc_open [file join $::env(LEVEL_DIR) route.odb] $::env(SDC_FILE)
+mvc_open [file join $::env(LEVEL_DIR) eco.odb] $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 mvc_check_supplies 1
 

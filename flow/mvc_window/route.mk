@@ -12,3 +12,7 @@ export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # no register is clocked from the root
 export MVC_ROOT_CLOCK = clk_core
 export MVC_ROOT_CLOCKED =
+
+# the repair on the routed database aims a little past sign-off
+export ECO_SETUP_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.05

@@ -1,0 +1,102 @@
+source $::env(PROJECT_DIR)/flow/lib.tcl
+set ::clock_tree_built 1
+mvc_open [file join $::env(LEVEL_DIR) route.odb] $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+mvc_routing_layers route
+set_dont_use $::env(DONT_USE_CELLS)
+
+# extracted wires, with the rules' capacitance scaled by 1.12 at the slow
+# corner and 0.88 at the fast one, as sign-off reads them
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef [file join $::env(LEVEL_DIR) eco_$corner.spef]
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner [file join $::env(LEVEL_DIR) eco_$corner.spef]
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# slew, capacitance and fanout on the extracted wires
+repair_design -slew_margin 10 -cap_margin 10
+
+# clock nets over the Liberty fanout limit: the loads beyond eight go to a
+# new buffer beside the driver
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= 8} continue
+  set moved [lrange $loads 8 end]
+  set names [lmap iterm $moved {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_clock_split
+  puts "eco: [$net getName] had [llength $loads] loads, [llength $moved] moved to a new buffer"
+}
+
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# nets of every new, resized or moved cell are routed again
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+puts "eco: wires of $touched nets taken up"
+global_route -end_incremental -congestion_report_file [file join $::env(LEVEL_DIR) congestion_eco.rpt]
+
+filler_placement $::env(FILL_MASTERS)
+check_placement -verbose
+mvc_global_connect
+
+set drc_report [file join $::env(LEVEL_DIR) eco_drc.rpt]
+set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+  filler_placement $::env(FILL_MASTERS)
+  check_placement -verbose
+  mvc_global_connect
+  detailed_route {*}$route_args
+  incr round
+}
+check_antennas -report_file [file join $::env(LEVEL_DIR) eco_antennas.rpt]
+mvc_global_connect
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+mvc_write eco
