@@ -83,7 +83,9 @@ First review
      - SRAM access rates misstated in the plan.
      - low
      - Pixel schedule stated once in the specification.
-     - SRAM wrapper assertions in every bench run
+     - the SRAM wrappers assert the schedule's spacing (reads and writes of
+       the line SRAMs at least 4 cycles apart, 8 for the motion line, no
+       line-buffer word read and written within a cycle) in every bench run
    * - DR-10
      - Buffers against the cell estimates, the outline and the chains.
      - high
@@ -100,9 +102,11 @@ First review
      - Two-port SRAM pairs do not fit a 540 um strip, and SRAM pin edges
        face other macros in a narrow partition.
      - medium
-     - Strip at least 600 um tall, partition SRAMs in R0 and MX with pin
-       channels of at least 40 um.
-     - floorplan check in CI (scripts/check_floorplan.py)
+     - Strip at least 600 um tall. In the partition no SRAM faces another:
+       field and motion lines in the north corners, scaler line at the west
+       edge, all R0, at an aspect of 2.2.
+     - floorplan check in CI (scripts/check_floorplan.py); global-route
+       congestion after the clock tree in run floorplan-4
 
 Second review
 -------------

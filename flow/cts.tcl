@@ -29,6 +29,7 @@ foreach inst [$block getInsts] {
   }
 }
 mvc_legalize
+mvc_write cts_tree
 
 # port budgets follow the tree, so the constraints are read again with it built
 set ::clock_tree_built 1
@@ -43,7 +44,9 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 puts "cts: [mvc_remove_buffer_chains] chained rebuffer cells removed"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$::env(MVC_REPAIR_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose
+}
 mvc_legalize
 
 report_worst_slack -max

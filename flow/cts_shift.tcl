@@ -7,7 +7,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # shift and capture paths at 25 MHz only want hold
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$::env(MVC_REPAIR_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose
+}
 mvc_legalize
 
 report_worst_slack -max

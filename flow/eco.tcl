@@ -20,13 +20,7 @@ report_worst_slack -min
 report_tns
 
 set block [ord::get_db_block]
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
 remove_fillers
-global_route -start_incremental
 
 # slew, capacitance and fanout on the extracted wires
 repair_design -slew_margin 10 -cap_margin 10
@@ -53,29 +47,30 @@ foreach net [$block getNets] {
   puts "eco: [$net getName] had [llength $loads] loads, [llength $moved] moved to a new buffer"
 }
 
+# long clock wires get buffers, for the clock-pin slew
+repair_clock_nets
+
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if {$::env(MVC_REPAIR_HOLD)} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose
+}
 detailed_placement
 check_placement -verbose
 
-# nets of every new, resized or moved cell are routed again
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
+# Every signal wire is routed again: an incremental detailed route over the
+# old wires stopped on non-orthogonal segments (DRT-1010) left at moved pins.
+set taken 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr taken
   }
 }
-puts "eco: wires of $touched nets taken up"
-global_route -end_incremental -congestion_report_file [file join $::env(LEVEL_DIR) congestion_eco.rpt]
+puts "eco: wires of $taken nets taken up"
+global_route -congestion_report_file [file join $::env(LEVEL_DIR) congestion_eco.rpt] \
+  -congestion_iterations 50 -verbose
 
 filler_placement $::env(FILL_MASTERS)
 check_placement -verbose

@@ -25,7 +25,9 @@ global_route -end_incremental -congestion_report_file [file join $::env(LEVEL_DI
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 puts "global_route: [mvc_remove_buffer_chains] chained rebuffer cells removed"
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {$::env(MVC_REPAIR_HOLD)} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(LEVEL_DIR) congestion_repair_timing.rpt]

@@ -16,3 +16,7 @@ export MVC_ROOT_CLOCKED =
 # the repair on the routed database aims a little past sign-off
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
+
+# hold buffers, in percent of the cells, that one repair may add
+export MVC_HOLD_BUFFER_PERCENT = 10
+export MVC_REPAIR_HOLD = 1
