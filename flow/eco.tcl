@@ -1,4 +1,10 @@
 source $::env(PROJECT_DIR)/flow/lib.tcl
+if {!$::env(MVC_ECO)} {
+  read_db [file join $::env(LEVEL_DIR) route.odb]
+  mvc_write eco
+  puts "eco: none at this level, the routed database goes on as it is"
+  exit
+}
 set ::clock_tree_built 1
 mvc_open [file join $::env(LEVEL_DIR) route.odb] $::env(SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -19,8 +19,12 @@ export ECO_HOLD_MARGIN = 0.05
 
 # hold buffers, in percent of the cells, that one repair may add
 export MVC_HOLD_BUFFER_PERCENT = 3
+
 # The clk_ctl tree comes out of the tree builder with its gated and plain
 # branches 4 ns apart, and hold repair does not converge on it (2.9 ns left
 # after 1,100 rounds), so the top is routed without hold repair until the
 # tree is balanced.
 export MVC_REPAIR_HOLD = 0
+
+# no ECO at the top until its clock tree is balanced and hold repaired
+export MVC_ECO = 0

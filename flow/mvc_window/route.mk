@@ -20,3 +20,6 @@ export ECO_HOLD_MARGIN = 0.05
 # hold buffers, in percent of the cells, that one repair may add
 export MVC_HOLD_BUFFER_PERCENT = 10
 export MVC_REPAIR_HOLD = 1
+
+# the routed database gets the ECO stage
+export MVC_ECO = 1
