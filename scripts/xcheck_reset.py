@@ -158,7 +158,7 @@ def control_bits(module, level):
 
 
 def run(args):
-    work = Path(args.work)
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     models = kit_modules(gn.STDCELL_VERILOG / "sg13g2_stdcell.v")
     udp = gn.require(gn.STDCELL_VERILOG / "sg13g2_udp.v", "kit primitives")
