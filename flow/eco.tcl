@@ -29,10 +29,10 @@ set block [ord::get_db_block]
 remove_fillers
 
 # slew, capacitance and fanout on the extracted wires
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 
-# clock nets over the Liberty fanout limit: the loads beyond eight go to a
-# new buffer beside the driver
+# clock nets over the Liberty fanout limit: the loads beyond seven go to a
+# new buffer beside the driver, which makes the eighth
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
   set loads {}
@@ -45,7 +45,7 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || [llength $loads] <= 8} continue
-  set moved [lrange $loads 8 end]
+  set moved [lrange $loads 7 end]
   set names [lmap iterm $moved {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
   lassign [$driver getAvgXY] found x y
   insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] \

@@ -16,6 +16,7 @@ export MVC_ROOT_CLOCKED = u_clock_reset.u_ctl_divider.phase*
 # the repair on the routed database aims a little past sign-off
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
+export ECO_ELECTRICAL_MARGIN = 10
 
 # hold buffers, in percent of the cells, that one repair may add
 export MVC_HOLD_BUFFER_PERCENT = 3
