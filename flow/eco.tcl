@@ -53,8 +53,10 @@ foreach net [$block getNets] {
   puts "eco: [$net getName] had [llength $loads] loads, [llength $moved] moved to a new buffer"
 }
 
-# long clock wires get buffers, for the clock-pin slew
-repair_clock_nets
+# Long clock wires get buffers, for the clock-pin slew: a gated branch's
+# last buffer drove seven flops 200 um away through 0.27 pF (410 ps at the
+# typical corner, run route-6).
+repair_clock_nets -max_wire_length $::env(ECO_CLOCK_WIRE)
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 if {$::env(MVC_REPAIR_HOLD)} {

@@ -17,6 +17,7 @@ export MVC_ROOT_CLOCKED = u_clock_reset.u_ctl_divider.phase*
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
 export ECO_ELECTRICAL_MARGIN = 10
+export ECO_CLOCK_WIRE = 150
 
 # hold buffers, in percent of the cells, that one repair may add
 export MVC_HOLD_BUFFER_PERCENT = 3

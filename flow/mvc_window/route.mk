@@ -19,6 +19,7 @@ export MVC_ROOT_CLOCKED =
 export ECO_SETUP_MARGIN = 0.3
 export ECO_HOLD_MARGIN = 0.2
 export ECO_ELECTRICAL_MARGIN = 30
+export ECO_CLOCK_WIRE = 150
 
 # hold buffers, in percent of the cells, that one repair may add
 export MVC_HOLD_BUFFER_PERCENT = 10
