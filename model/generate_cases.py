@@ -25,7 +25,7 @@ VOUT_NS = 13.468
 OP_END, OP_WRITE, OP_READ, OP_POLL, OP_WAIT_IRQ, OP_DELAY, OP_RESET, OP_SYNC = range(8)
 OP_MEMCHECK, OP_MEMCHECK_NEW, OP_VCHECK, OP_VWAIT, OP_FIGURE, OP_WAIT_MEM = range(8, 14)
 OP_MEMCFG, OP_TIMER, OP_WAIT_RASTER, OP_IRQ_PIN, OP_RANDOM_DELAY = range(14, 19)
-OP_WATCHDOG, OP_MEMCOUNT, OP_STEP, OP_READ_RANGE = range(19, 23)
+OP_WATCHDOG, OP_MEMCOUNT, OP_STEP, OP_READ_RANGE, OP_TEST_MODE = range(19, 24)
 
 CORE, CTL, MEM, VOUT, NS = range(5)
 RESET_CORE, RESET_CTL, RESET_MEM, RESET_VOUT = 1, 2, 4, 8
@@ -218,6 +218,9 @@ class Program:
     def part(self, number, note=""):
         self.op(OP_STEP, number, note=note)
 
+    def test_mode(self, level, note=""):
+        self.op(OP_TEST_MODE, level, note=note)
+
     def end(self):
         self.op(OP_END, note="end")
 
@@ -256,13 +259,20 @@ class Memory:
 
     def __init__(self, start=0x1000, size=1 << 20):
         self.words = {}
+        self.image = {}
         self.next = start
         self.size = size
         self.regions = []
 
-    def alloc(self, size):
+    def alloc(self, size, across=0):
+        """A buffer of size bytes, placed across the next multiple of across
+        when that is given, so that its line bases carry into a higher bit."""
         addr = self.next
-        self.next += (size + 63) // 64 * 64
+        if across:
+            addr = (self.next // across + 1) * across - size // 2 // 64 * 64
+            if addr < self.next:
+                addr += across
+        self.next = addr + (size + 63) // 64 * 64
         if self.next > self.size:
             raise ValueError("case does not fit in the memory model")
         return addr
@@ -276,10 +286,14 @@ class Memory:
     def word(self, addr):
         return self.words.get(addr >> 4, 0)
 
-    def put_lines(self, addr, pitch, lines, packer):
+    def put_lines(self, addr, pitch, lines, packer, loaded=True):
+        """Stores lines in the model's memory, and in the image that the
+        memory model loads unless they are the model's own results."""
         for k, line in enumerate(lines):
             for i, w in enumerate(packer(line)):
                 self.words[(addr + k * pitch) // 16 + i] = w
+                if loaded:
+                    self.image[(addr + k * pitch) // 16 + i] = w
 
     def get_pixels(self, addr, pitch, lines, width):
         return [formats.unpack_pixels([self.word(addr + k * pitch + 16 * i)
@@ -298,12 +312,12 @@ class Memory:
     def text(self):
         lines = [HEADER]
         last = None
-        for index in sorted(self.words):
-            if self.words[index] == 0:
+        for index in sorted(self.image):
+            if self.image[index] == 0:
                 continue
             if last is None or index != last + 1:
                 lines.append(f"@{index:x}")
-            lines.append(f"{self.words[index]:032x}")
+            lines.append(f"{self.image[index]:032x}")
             last = index
         return "\n".join(lines) + "\n"
 
@@ -420,20 +434,20 @@ class Case:
     def random_history(self, width, lines):
         return [[self.random.randint(0, 15) for _ in range(width)] for _ in range(lines)]
 
-    def add_field(self, w, pixels, streams=(0, 1, 2)):
+    def add_field(self, w, pixels, streams=(0, 1, 2), across=0):
         """Stores a source field and lets window w read it on the given streams."""
         width = len(pixels[0])
         pitch = (width * 2 + 63) // 64 * 64
-        addr = self.memory.alloc(pitch * len(pixels))
+        addr = self.memory.alloc(pitch * len(pixels), across)
         self.memory.put_lines(addr, pitch, pixels, formats.pack_pixels)
         for s in streams:
             self.memory.region(addr, pitch * len(pixels), read=True, id_value=(w << 2) | s)
         return addr, pitch
 
-    def add_history(self, w, nibbles, read=True, write=True, pitch=None):
+    def add_history(self, w, nibbles, read=True, write=True, pitch=None, across=0):
         width = len(nibbles[0])
         pitch = pitch or (width + 127) // 128 * 64
-        addr = self.memory.alloc(pitch * len(nibbles))
+        addr = self.memory.alloc(pitch * len(nibbles), across)
         self.memory.put_lines(addr, pitch, nibbles, formats.pack_history)
         if read:
             self.memory.region(addr, pitch * len(nibbles), read=True, id_value=(w << 2) | 3)
@@ -455,20 +469,22 @@ class Case:
             self.memory.region(b, size, read=True, id_value=0x10, id_mask=0x1C)
 
     def new_window(self, w, width, lines, height=None, scale=None, parity=0, history=None,
-                   same_history=False, out_extra=0, **settings):
-        """A window with its own fields, history and output buffers."""
+                   same_history=False, out_extra=0, across=(0, 0, 0, 0), **settings):
+        """A window with its own fields, history and output buffers. across
+        places F(n), F(n-1), F(n-2) and the history read buffer over a
+        boundary of that size."""
         if height is None:
             height = 2 * lines if scale is None else (2 * lines * 4096) // scale
         if scale is None:
             scale = (2 * lines * 4096) // height
         fields = []
         pitch = 0
-        for _ in range(3):
-            addr, pitch = self.add_field(w, self.random_field(width, lines))
+        for k in range(3):
+            addr, pitch = self.add_field(w, self.random_field(width, lines), across=across[k])
             fields.append(addr)
         if history is None:
             history = self.random_history(width, lines)
-        hist_rd, hist_pitch = self.add_history(w, history, write=same_history)
+        hist_rd, hist_pitch = self.add_history(w, history, write=same_history, across=across[3])
         if same_history:
             hist_wr = hist_rd
         else:
@@ -507,7 +523,7 @@ class Case:
         out_lines, hist_out, complete = window.process_field(
             fn, fn1, fn2, hist_in, win.parity, win.width, win.lines, win.height, win.scale,
             win.threshold, win.shift, win.decay, EDGE_DIRECTIONS)
-        mem.put_lines(win.hist_wr, win.hist_pitch, hist_out, formats.pack_history)
+        mem.put_lines(win.hist_wr, win.hist_pitch, hist_out, formats.pack_history, loaded=False)
         return out_lines, complete
 
     def out_image_words(self, win, out_lines):
@@ -790,6 +806,17 @@ def case_line_cycles():
     c.run_fields([ahead])
     least = (ahead.steps() - 1) * ahead.pace + 2 * ahead.width
     p.read_range(wreg(0, W_FIELD_CYCLES), least, 0xFFFFFFFF, note="steps at least a pace apart")
+
+    # One history buffer read and written by a 32-pixel window, whose last
+    # history burst of a line has three beats past the line. With late reads
+    # that come in bunches the line is done before those beats arrive, and
+    # its write must still wait for them.
+    narrow = [c.new_window(0, 32, 8, height=16, scale=4096, parity=1, same_history=True),
+              c.new_window(1, 64, 8, height=16, scale=4096, parity=1)]
+    for win in narrow:
+        c.program_window(win)
+    p.memcfg(latency=150, stall=90, interleave=1, note="latency 150, R in bunches")
+    c.run_fields(narrow)
     p.memcfg(note="normal memory")
 
     # the last step of a top field interpolates a missing line alone; its
@@ -1028,10 +1055,10 @@ def case_stress():
     return c
 
 
-def two_windows(c, pace=0):
+def two_windows(c, pace=0, across=(0, 0, 0, 0)):
     w0 = c.new_window(0, 64, 8, height=16, scale=4096, parity=0, pace=pace, position=(0, 0))
     w1 = c.new_window(1, 64, 8, height=8, scale=8192, parity=1, pace=pace, position=(64, 4),
-                      alpha=192, border=border(200, 60, 60, 1))
+                      alpha=192, border=border(200, 60, 60, 1), across=across)
     return w0, w1
 
 
@@ -1334,7 +1361,9 @@ def case_reset_vout():
     c = Case("reset_vout", 109)
     p = c.program
     c.setup(2500)
-    w0, w1 = two_windows(c)
+    # window 1's F(n-1), F(n-2) and history lines cross 256 KB, 512 KB and
+    # 768 KB, so the line bases carry into address bits 18 and 19
+    w0, w1 = two_windows(c, across=(0, 0x40000, 0x80000, 0xC0000))
     for win in (w0, w1):
         c.program_window(win)
     c.run_fields([w0, w1])
@@ -1443,6 +1472,22 @@ def case_reset_min():
         c.reset(mask, phase=phase, clock=MEM, note=f"resets 0x{mask:x}, minimum length")
         c.run_fields(quad)
         c.show()
+    c.check_frames(1)
+
+    # Test mode bypasses the reset synchronizers, so every window leaves
+    # reset with rst_core_n and takes its copy. With every clock gate open
+    # the registers do not keep their values, so only the copies are
+    # checked, while the memory and video sides stay in reset.
+    p.part(5, note="test mode")
+    p.test_mode(1, note="test mode, clk_core and clk_ctl sides out of reset")
+    c.commit(quad, note="COMMIT 0xf in test mode")
+    p.poll(STATUS, 0, 0xF0, 20000, note="every window copied")
+    p.test_mode(0, note="functional mode after every reset")
+    c.core_reset()
+    c.programmed = [False] * 4
+    restore(c, quad)
+    c.run_fields(quad)
+    c.show()
     c.check_frames(1)
     return c
 

@@ -96,6 +96,7 @@ module axi_memory_model
   longint aw_total, w_bursts;
   logic [4:0] aw_log [AW_LOG];
   logic [4:0]  b_id   [B_DEPTH];
+  logic [31:0] b_addr [B_DEPTH];
   logic [1:0]  b_resp [B_DEPTH];
   longint      b_due  [B_DEPTH];
   int b_head, b_fill;
@@ -310,6 +311,26 @@ module axi_memory_model
       fail($sformatf("%s address 0x%08h of ID %0d lies past the memory", channel, addr, id));
   endfunction
 
+  // a read and a write of one 64-byte burst are never outstanding together:
+  // a read from AR to its last R beat, a write from AW to its B
+  function automatic int read_of(input logic [31:0] addr);
+    for (int id = 0; id < IDS; id++)
+      for (int k = 0; k < read_fill[id]; k++)
+        if (read_addr[id][(read_head[id] + k) % ID_DEPTH][31:6] == addr[31:6])
+          return id;
+    return -1;
+  endfunction
+
+  function automatic int write_of(input logic [31:0] addr);
+    for (int k = 0; k < aw_fill; k++)
+      if (aw_addr[(aw_head + k) % AW_DEPTH][31:6] == addr[31:6])
+        return aw_id[(aw_head + k) % AW_DEPTH];
+    for (int k = 0; k < b_fill; k++)
+      if (b_addr[(b_head + k) % B_DEPTH][31:6] == addr[31:6])
+        return b_id[(b_head + k) % B_DEPTH];
+    return -1;
+  endfunction
+
   function automatic void take_read();
     int region;
     logic [4:0] id;
@@ -320,6 +341,9 @@ module axi_memory_model
     region = find_region(s_araddr, id, 0);
     if (region < 0)
       fail($sformatf("read of ID %0d at 0x%08h outside every buffer the case programmed", id, s_araddr));
+    if (write_of(s_araddr) >= 0)
+      fail($sformatf("read of ID %0d at 0x%08h while a write of ID %0d there is outstanding",
+                     id, s_araddr, write_of(s_araddr)));
     if (read_fill[id] == ID_DEPTH) begin
       fail($sformatf("more than %0d reads outstanding on ID %0d", ID_DEPTH, id));
       return;
@@ -358,6 +382,9 @@ module axi_memory_model
     region = find_region(s_awaddr, id, 1);
     if (region < 0)
       fail($sformatf("write of ID %0d at 0x%08h outside every buffer the case programmed", id, s_awaddr));
+    if (read_of(s_awaddr) >= 0)
+      fail($sformatf("write of ID %0d at 0x%08h while a read of ID %0d there has beats to come",
+                     id, s_awaddr, read_of(s_awaddr)));
     if (aw_fill == AW_DEPTH) begin
       fail("AW queue overflow in the memory model");
       return;
@@ -414,6 +441,7 @@ module axi_memory_model
         fail("B queue overflow in the memory model");
       else begin
         b_id[(b_head + b_fill) % B_DEPTH] = aw_id[aw_head];
+        b_addr[(b_head + b_fill) % B_DEPTH] = aw_addr[aw_head];
         b_resp[(b_head + b_fill) % B_DEPTH] = aw_err[aw_head] ? RESP_SLVERR : RESP_OKAY;
         b_due[(b_head + b_fill) % B_DEPTH] = cycle + latency - 1;
         b_fill++;

@@ -4,7 +4,8 @@ module clock_monitor
   import mvc_tb_pkg::*;
 (
   input logic clk_ctl_out,
-  input logic rst_ctl_n
+  input logic rst_ctl_n,
+  input logic test_mode
 );
 
   // the divider must stop within the minimum rst_ctl_n length and restart
@@ -38,8 +39,10 @@ module clock_monitor
     resets_seen++;
   end
 
+  // Test mode bypasses the divider, so clk_ctl_out is clk_core and the
+  // phase checks pause until it ends.
   always @(posedge rst_ctl_n) begin
-    if ($realtime - asserted_at >= STOP_CYCLES * core_period && clk_ctl_out !== 1'b0)
+    if (!test_mode && $realtime - asserted_at >= STOP_CYCLES * core_period && clk_ctl_out !== 1'b0)
       fail("clk_ctl_out not stopped low at the end of rst_ctl_n");
     in_reset = 0;
     judged = 1;
@@ -56,15 +59,15 @@ module clock_monitor
   end
 
   function automatic void stopped_check();
-    if (in_reset && resets_seen > 0 && $realtime - asserted_at > STOP_CYCLES * core_period + SLACK)
+    if (!test_mode && in_reset && resets_seen > 0 && $realtime - asserted_at > STOP_CYCLES * core_period + SLACK)
       fail($sformatf("clk_ctl_out toggled %0.3f ns into rst_ctl_n", $realtime - asserted_at));
   endfunction
 
   always @(posedge clk_ctl_out) begin
     stopped_check();
-    if (judged && last_fall >= 0.0 && $realtime - last_fall < core_period - SLACK)
+    if (!test_mode && judged && last_fall >= 0.0 && $realtime - last_fall < core_period - SLACK)
       fail($sformatf("clk_ctl_out low for %0.3f ns", $realtime - last_fall));
-    if (rises_since_release >= 2 && !in_reset && last_fall >= 0.0
+    if (!test_mode && rises_since_release >= 2 && !in_reset && last_fall >= 0.0
         && $realtime - last_fall > core_period + SLACK && asserted_at < last_fall)
       fail($sformatf("clk_ctl_out low for %0.3f ns outside rst_ctl_n", $realtime - last_fall));
     if (first_rise_due && !in_reset) begin
@@ -79,9 +82,9 @@ module clock_monitor
 
   always @(negedge clk_ctl_out) begin
     stopped_check();
-    if (judged && last_rise >= 0.0 && $realtime - last_rise < core_period - SLACK)
+    if (!test_mode && judged && last_rise >= 0.0 && $realtime - last_rise < core_period - SLACK)
       fail($sformatf("clk_ctl_out high for %0.3f ns", $realtime - last_rise));
-    if (!in_reset && rises_since_release >= 1 && $realtime - last_rise > core_period + SLACK
+    if (!test_mode && !in_reset && rises_since_release >= 1 && $realtime - last_rise > core_period + SLACK
         && asserted_at < last_rise)
       fail($sformatf("clk_ctl_out high for %0.3f ns outside rst_ctl_n", $realtime - last_rise));
     last_fall = $realtime;

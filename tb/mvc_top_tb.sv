@@ -124,7 +124,7 @@ module mvc_top_tb;
   );
 
   clock_monitor u_clock (
-    .clk_ctl_out(clk_ctl_out), .rst_ctl_n(rst_ctl_n)
+    .clk_ctl_out(clk_ctl_out), .rst_ctl_n(rst_ctl_n), .test_mode(test_mode)
   );
 
   // clocks, with unrelated phases
@@ -222,6 +222,29 @@ module mvc_top_tb;
     join_none
     #0;
     wait (resets_pending == 0);
+  endtask
+
+  // Test mode is entered and left with every reset low and clk_core low, so
+  // that the clk_ctl mux switches without an edge. In test mode the clk_core
+  // and clk_ctl sides are released straight from the ports, and the memory
+  // and video sides stay in reset. Leaving it resets everything.
+  task automatic set_test_mode(input bit level);
+    rst_core_n = 0;
+    rst_ctl_n = 0;
+    rst_mem_n = 0;
+    rst_vout_n = 0;
+    repeat (24) @(posedge clk_core);
+    @(negedge clk_core);
+    #(core_period / 4.0);
+    test_mode = level;
+    if (level) begin
+      repeat (4) @(posedge clk_core);
+      #(core_period / 8.0);
+      rst_core_n = 1;
+      rst_ctl_n = 1;
+      repeat (4) @(posedge clk_core);
+    end else
+      power_on();
   endtask
 
   // register shadows for the video monitor
@@ -546,6 +569,9 @@ module mvc_top_tb;
 
         OP_STEP:
           $display("INFO %s part %0d at %s", test_name, arg[1], now());
+
+        OP_TEST_MODE:
+          set_test_mode(arg[1][0]);
 
         default: begin
           fail($sformatf("unknown program operation %0d", op));
