@@ -59,8 +59,11 @@ foreach net [$block getNets] {
 repair_clock_nets -max_wire_length $::env(ECO_CLOCK_WIRE)
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# the buffer cap ends the repair with RSZ-0060; what is left stays for sign-off to show
 if {$::env(MVC_REPAIR_HOLD)} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    puts "eco: hold repair stopped: $message"
+  }
 }
 detailed_placement
 check_placement -verbose

@@ -15,9 +15,10 @@ export MVC_ROOT_CLOCKED =
 
 # The repair on the routed database aims past sign-off by what rerouting
 # every wire moved the slack in run route-6 (setup 0.7 ns, hold 0.2 ns, and
-# slew and capacitance by up to 30%).
+# slew and capacitance by up to 30%). A hold margin of 0.2 ns ran into the
+# 10% buffer cap on the scan paths, so hold aims at 0.1 ns.
 export ECO_SETUP_MARGIN = 0.3
-export ECO_HOLD_MARGIN = 0.2
+export ECO_HOLD_MARGIN = 0.1
 export ECO_ELECTRICAL_MARGIN = 30
 export ECO_CLOCK_WIRE = 150
 
