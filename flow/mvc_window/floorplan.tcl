@@ -40,7 +40,8 @@ set core_top [expr {$margin_y + $core_height}]
 set core_right [expr {$margin_x + $core_width}]
 set field_y [expr {floor(($core_top - [mvc_macro_height $field]) / $row_height) * $row_height}]
 place_macro -macro_name [$field getName] -location [list $margin_x $field_y] -orientation R0
-set motion_x [expr {floor(($core_right - [mvc_macro_width $motion]) / $site_width) * $site_width}]
+# one site back from the edge, since the macro's outline sits 0.42 um right of its origin
+set motion_x [expr {floor(($core_right - [mvc_macro_width $motion]) / $site_width) * $site_width - $site_width}]
 set motion_y [expr {floor(($core_top - [mvc_macro_height $motion]) / $row_height) * $row_height}]
 place_macro -macro_name [$motion getName] -location [list $motion_x $motion_y] -orientation R0
 set scaler_y [mvc_snap [expr {$margin_y + $core_height / 3.0}] $row_height]
