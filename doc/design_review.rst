@@ -96,8 +96,11 @@ First review
      - Insertion targets of 5.1 and 3.0 ns conflict with a 0.6 ns skew.
      - medium
      - Both are maxima; clk_core is balanced across the levels.
-     - not run yet: flat timing and the skew script come with the clock
-       trees
+     - scripts/clock_tree.py and scripts/flat_timing.tcl (make
+       signoff-skew, signoff-flat), seen to fail on a bad input, not yet run
+       on both final databases. Not met in route-6 and route-t1: partition
+       flops 2.9 ns from their pin (the command's figure), top clk_core flops
+       up to 6.2 ns before repair.
    * - DR-12
      - Two-port SRAM pairs do not fit a 540 um strip, and SRAM pin edges
        face other macros in a narrow partition.

@@ -79,6 +79,50 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - none at global route
      - not run
      - 42,151 cells, 12,256 flops at synthesis; die 3,346.6 x 3,345.3 um
+   * - floorplan-4
+     - mvc_window
+     - 1a16f70
+     - global route after the clock tree, seven macro arrangements
+     -
+     -
+     -
+     - 602 (plan's stack) to 9,212; none for the chosen one at aspect 2.2
+     - not run
+     - core 789.1 x 1,735.0 um for the chosen one
+   * - route-5
+     - mvc_window
+     - 331e4fa (synthesis unchanged to 2ae4f2e)
+     - routed, full sign-off
+     - -0.756
+     - -55.6
+     - -0.107
+     - none
+     - 0
+     - 40,364 cells, 805,454 um2; die 798.7 x 1,742.6 um
+   * - route-6
+     - mvc_window
+     - ab35b70 (the layout of route-5 after the ECO)
+     - ECO, full sign-off, recorded
+     - -0.712
+     - -11.9
+     - -0.159
+     - none
+     - 0
+     - 40,639 cells, 808,379 um2
+   * - route-t1
+     - mvc_top
+     - 23ca924 (window views from its clock-tree database)
+     - routed without hold repair, final, full sign-off started
+     - -1.51 at global route
+     - -4.9 at global route
+     - -4.41 at global route (not repaired)
+     - none
+     - see runs/top_route_t1.rst
+     - core 3,765.1 x 3,768.7 um
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
-mutants_1.rst (mutants-1), placement_3.rst (place-3).
+mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
+(floorplan-4), window_signoff_5.rst (route-5), window_eco_6.rst (route-6),
+top_route_t1.rst (route-t1). Figures of route-5 on are the sign-off
+command's (slow, typical and fast corners with extracted wires); earlier
+ones are the flow's own.

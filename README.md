@@ -7,10 +7,11 @@ copies of the window partition `mvc_window` each deinterlace and scale one
 memory port, holds the AXI4-Lite registers and composes the four windows
 into one 1080p60 output.
 
-![placed top level](runs/mvc_top_placed.png)
+![routed partition](runs/mvc_window_routed.png)
 
-The placed top (run place-3): four partitions in a row at the north-west,
-the strip with the line buffers at the south, the keep-out at the north-east.
+The routed partition (run route-6): field and motion lines in the north
+corners, the scaler line at the west edge, pins on the south edge. The
+routed top is in runs/mvc_top_routed.png.
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the plan's review is doc/design_review.rst and the
@@ -18,32 +19,55 @@ integration notes are doc/integration.rst. The runs are recorded in runs/.
 
 ## Status
 
-Trial netlist stage: the full-size RTL of both levels passes its bench, and
-both levels are placed. Nothing is routed, no clock tree is built, and the
-design is not signed off.
+First full pass. Both levels are routed to GDS and have had a full
+`signoff run`. The design is not signed off: the partition misses setup,
+hold, clock-pin slew and a few slew and capacitance limits after one ECO
+round (route-6), and the top is routed without hold repair on a clock tree
+whose clk_ctl branches lie 4 ns apart (route-t1). Every miss stands in
+signoff/pending. The RTL is not frozen.
 
 ## Targets and results
 
+Figures from route-5 on are the sign-off command's, at the slow, typical and
+fast corners with extracted wires.
+
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| bench, both levels | every run passes | 12 of 12 runs pass | signoff design,bench, f94f67f |
-| window line cycles (960 pixels, least pace) | at most 2,000 | 1,931 | bench test=line_cycles, f94f67f |
-| compose line cycles (1,920 pixels) | at most 1,000 | 960 | bench test=workload, f94f67f |
-| mutants, window | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | signoff mutants, CI rehearsal of f94f67f |
-| mutants, top | 26 of 30, 14 of 20 | passed (26 of 30 and 15 of 20 in the run before the last bench change) | signoff mutants, final commit of this stage |
-| coverage, both levels | 90% lines and branches | passed | signoff coverage, ba192ba |
-| partition cells | 17,000 (estimate), 34,000 locked | 24,433 at EDGE_DIRECTIONS 3 | place-3, f94f67f |
-| top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 42,151 (open, signoff/pending) | place-3, f94f67f |
-| partition starting utilization | 52% | 52%, outline 684.0 x 2,029.9 um | place-3, f94f67f |
-| placed setup, slow corner, func | within 0.42 ns | window -0.008 ns; top +0.003 ns | place-3, f94f67f |
-| placed setup, slow corner, shift | met | window +21.49 ns; top -19.74 ns on clk_ctl_out (open) | place-3, f94f67f |
-| placed hold, fast corner | met | window +0.056 ns; top +0.058 ns | place-3, f94f67f |
-| die | near square | 3,346.6 x 3,345.3 um | place-3, f94f67f |
-| skew, insertion, IR drop, DRC, LVS, routing | specification | not run | |
+| bench, both levels | every run passes | 12 of 12 runs pass | signoff design,bench, 2ae4f2e |
+| window line cycles (960 pixels, least pace) | at most 2,000 | 1,931 | bench test=line_cycles, route-6 |
+| compose line cycles (1,920 pixels) | at most 1,000 | 960 | bench test=workload, route-6 |
+| mutants, window | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 (90%, 75%) | route-6 |
+| mutants, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | signoff mutants, 2ae4f2e |
+| coverage, window | 90% lines and branches | 98.6% lines, 96.6% branches | route-6 |
+| partition cells | 17,000 (estimate), 34,000 locked | 24,644 logic cells (26,540 with buffers) | route-6 |
+| top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 42,149 (open, signoff/pending) | route-t1 |
+| partition starting utilization | 52% | 52%, core 789.1 x 1,735.0 um | floorplan-4 |
+| partition setup, slow corner, func | met | -0.712 ns (67 endpoints) | route-6 (open) |
+| partition hold, every corner, both modes | met | slow -0.046, typical -0.136, fast -0.159 ns | route-6 (open) |
+| partition clock-pin slew at typical | at most 150 ps | 409.7 ps on 47 pins | route-6 (open) |
+| partition DRC, LVS, antennas, router | clean | 0, clean, clean, 0 | route-6 |
+| partition static IR drop | 1.5% of the 3% | 0.115% | route-6 |
+| partition power (workload) | reported | 24.2 mW | route-6 |
+| skew and insertion across the levels | 0.6 ns, 5.1 and 3.0 ns | not met: window 2.9 ns, top flops up to 6.2 ns before repair; the project's script not yet run on the final databases | route-6, route-t1 |
+| top timing, DRC, LVS | met, clean | see runs/top_route_t1.rst | route-t1 |
+| die | near square | 3,805 x 3,809 um (the partitions' row at aspect 2.2) | route-t1 |
 
-The compositor sits in the strip, not in the east column of the planned
-floorplan: fenced there it missed by 3.47 ns with 255,327 global-route
-overflows (runs/placement_3.rst).
+## Open items
+
+- Top clock tree: the tree builder leaves the clk_ctl gated and plain
+  branches about 4 ns apart, so hold repair does not converge; the top is
+  routed without it and without an ECO.
+- The top was laid out with the partition's clock-tree views; its routed
+  views differ in the abstract's obstruction edge, so the top must be
+  rebuilt on the routed views (`WINDOW_VIEWS=final`, the default).
+- Partition: a second ECO round with the margins in flow/mvc_window/route.mk
+  was run (eco.odb) but not yet signed off.
+- The project's own make-signoff scripts (flat timing, skew and insertion,
+  hold-buffer area, IR budget, floorplan targets, scan shift and reset X
+  check) exist and have each been seen to fail on a bad input. Scan shift
+  and the reset X check pass on the routed partition; the others have not
+  yet run on both levels' final data.
+- RTL freeze and coverage in CI are not declared.
 
 ## Tools
 
@@ -54,9 +78,14 @@ with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Building
 
-    make place-window        # synthesis to placement of the partition
-    make place-top           # the top, with the partition's abstract
-    make test                # what CI runs (.ci/run calls it)
+    make final-window views-window   # the partition to GDS and its views
+    make final-top                   # the top, on the partition's routed views
+    make gate-checks signoff-scripts # the project's own checks after signoff run
+    make test                        # what CI runs (.ci/run calls it)
+
+Stages save a database each (build/LEVEL/STAGE.odb) and rerun when the
+content of their inputs changes. `WINDOW_VIEWS=place` or `cts` lets the top
+start on the partition's placed or clock-tree views.
 
 `make test` runs the model's self-test, checks that the committed bench
 cases equal the generated ones, the floorplan check on a bad input,
