@@ -87,22 +87,5 @@ filler_placement $::env(FILL_MASTERS)
 check_placement -verbose
 mvc_global_connect
 
-set drc_report [file join $::env(LEVEL_DIR) eco_drc.rpt]
-set route_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas] && $round < 3} {
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
-  filler_placement $::env(FILL_MASTERS)
-  check_placement -verbose
-  mvc_global_connect
-  detailed_route {*}$route_args
-  incr round
-}
-check_antennas -report_file [file join $::env(LEVEL_DIR) eco_antennas.rpt]
-mvc_global_connect
-if {![design_is_routed]} {
-  error "unrouted nets remain"
-}
+mvc_detailed_route eco
 mvc_write eco

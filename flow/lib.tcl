@@ -221,3 +221,25 @@ proc mvc_remove_buffer_chains {} {
   }
   return [llength $names]
 }
+
+# detailed routing, then up to three rounds of diodes for the antennas the
+# router left; the diodes need room, so the fill comes out around each repair
+proc mvc_detailed_route {name} {
+  set route_args [list -output_drc [file join $::env(LEVEL_DIR) ${name}_drc.rpt] -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    remove_fillers
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    filler_placement $::env(FILL_MASTERS)
+    check_placement -verbose
+    mvc_global_connect
+    detailed_route {*}$route_args
+    incr round
+  }
+  check_antennas -report_file [file join $::env(LEVEL_DIR) ${name}_antennas.rpt]
+  mvc_global_connect
+  if {![design_is_routed]} {
+    error "unrouted nets remain"
+  }
+}
