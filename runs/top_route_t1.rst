@@ -33,6 +33,8 @@ Sign-off (report in the run's folder; the lines that failed)::
   FAIL  antenna     net5232 on Metal4 at fanout5254/A (ratio 349.33, at most 200.00)
   FAIL  electrical  slew 107 pins over (3.377 ns at antenna_guard_279/A), capacitance 12 pins
   FAIL  crossings   clocked/func: scan_lockup_3 takes no clock of the SDC
+  FAIL  clocks      slew/typ 238.15 ps on 16 pins (at most 150); port_skew/shift/slow
+                    6.0256 ns, the divider at 0.25 ns against a mean of 6.28 ns
   OPEN  slack       setup/func/slow -1.1467 ns (97 endpoints, scan_in[2] to u_fifo_r SCD);
                     hold/func/slow -3.9627 ns (1,740 endpoints), fast -1.8141 ns;
                     hold/shift up to -5.0741 ns; output hold -0.572 ns on scan_out[21]
@@ -40,7 +42,9 @@ Sign-off (report in the run's folder; the lines that failed)::
 Shift-mode setup is met: the forwarded clock clk_ctl_out, -19.74 ns at
 placement when the clock reached the port as data through the unbuffered
 clk_core net, is cleared by the tree. Passed so far: lock, design, bench,
-structure, equiv, placement, coverage, parasitics, corners, grid.
+structure, equiv, placement, coverage, parasitics, corners, grid,
+power, exceptions, constrained, sdc. The rest had not ended when these
+lines were written; the run's folder holds them.
 
 Next: balance the clk_ctl tree (its gated branches given their depth, or a
 trim of the plain branch's root), repair hold, and rebuild the top on the
