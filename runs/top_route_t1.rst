@@ -35,6 +35,9 @@ Sign-off (report in the run's folder; the lines that failed)::
   FAIL  crossings   clocked/func: scan_lockup_3 takes no clock of the SDC
   FAIL  clocks      slew/typ 238.15 ps on 16 pins (at most 150); port_skew/shift/slow
                     6.0256 ns, the divider at 0.25 ns against a mean of 6.28 ns
+  FAIL  rtl         53 of 12275 registers' next states differ, around the FIFO pointer
+                    synchronizers (14 RTL registers such as u_fifo_b...u_wr_gray_sync.async_in
+                    have no partner)
   OPEN  slack       setup/func/slow -1.1467 ns (97 endpoints, scan_in[2] to u_fifo_r SCD);
                     hold/func/slow -3.9627 ns (1,740 endpoints), fast -1.8141 ns;
                     hold/shift up to -5.0741 ns; output hold -0.572 ns on scan_out[21]
@@ -43,7 +46,7 @@ Shift-mode setup is met: the forwarded clock clk_ctl_out, -19.74 ns at
 placement when the clock reached the port as data through the unbuffered
 clk_core net, is cleared by the tree. Passed so far: lock, design, bench,
 structure, equiv, placement, coverage, parasitics, corners, grid,
-power, exceptions, constrained, sdc. The rest had not ended when these
+power, exceptions, constrained, sdc, macros, routing, gatesim, ir. The rest had not ended when these
 lines were written; the run's folder holds them.
 
 Next: balance the clk_ctl tree (its gated branches given their depth, or a
