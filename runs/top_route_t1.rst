@@ -38,6 +38,8 @@ Sign-off (report in the run's folder; the lines that failed)::
   FAIL  rtl         53 of 12275 registers' next states differ, around the FIFO pointer
                     synchronizers (14 RTL registers such as u_fifo_b...u_wr_gray_sync.async_in
                     have no partner)
+  ERROR lvs         11 of 12 items passed; inside/mvc_window: nothing shows that this
+                    macro is clean until the partition is signed off
   OPEN  slack       setup/func/slow -1.1467 ns (97 endpoints, scan_in[2] to u_fifo_r SCD);
                     hold/func/slow -3.9627 ns (1,740 endpoints), fast -1.8141 ns;
                     hold/shift up to -5.0741 ns; output hold -0.572 ns on scan_out[21]
@@ -46,7 +48,7 @@ Shift-mode setup is met: the forwarded clock clk_ctl_out, -19.74 ns at
 placement when the clock reached the port as data through the unbuffered
 clk_core net, is cleared by the tree. Passed so far: lock, design, bench,
 structure, equiv, placement, coverage, parasitics, corners, grid,
-power, exceptions, constrained, sdc, macros, routing, gatesim, ir. The rest had not ended when these
+power, exceptions, constrained, sdc, macros, routing, gatesim, ir, mutants. The rest had not ended when these
 lines were written; the run's folder holds them.
 
 Next: balance the clk_ctl tree (its gated branches given their depth, or a
