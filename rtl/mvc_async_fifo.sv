@@ -28,6 +28,7 @@ module mvc_async_fifo #(
 
   logic [POINTER_BITS-1:0] wr_binary;
   logic [POINTER_BITS-1:0] wr_binary_step;
+  logic [POINTER_BITS-2:0] wr_gray_low;
   logic [POINTER_BITS-1:0] wr_gray;
   logic [POINTER_BITS-1:0] wr_gray_step;
   logic [POINTER_BITS-1:0] rd_gray_seen;
@@ -38,6 +39,7 @@ module mvc_async_fifo #(
 
   logic [POINTER_BITS-1:0] rd_binary;
   logic [POINTER_BITS-1:0] rd_binary_step;
+  logic [POINTER_BITS-2:0] rd_gray_low;
   logic [POINTER_BITS-1:0] rd_gray;
   logic [POINTER_BITS-1:0] rd_gray_step;
   logic [POINTER_BITS-1:0] wr_gray_seen;
@@ -45,6 +47,12 @@ module mvc_async_fifo #(
   logic                    rd_filled_hold;
   logic                    rd_filled_step;
   logic                    rd_filled_clear;
+
+  // A Gray count's top bit equals the binary count's, so only the binary
+  // register holds it. Synthesis would merge two copies into one register
+  // and the synchronizer's source would lose its name.
+  assign wr_gray = {wr_binary[POINTER_BITS-1], wr_gray_low};
+  assign rd_gray = {rd_binary[POINTER_BITS-1], rd_gray_low};
 
   // write side
 
@@ -61,15 +69,15 @@ module mvc_async_fifo #(
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
       wr_binary <= '0;
-      wr_gray   <= '0;
+      wr_gray_low <= '0;
       wr_ready  <= 1'b0;
     end else if (wr_clear) begin
       wr_binary <= '0;
-      wr_gray   <= '0;
+      wr_gray_low <= '0;
       wr_ready  <= wr_drop || wr_room_clear;
     end else if (wr_store) begin
       wr_binary <= wr_binary_step;
-      wr_gray   <= wr_gray_step;
+      wr_gray_low <= wr_gray_step[POINTER_BITS-2:0];
       wr_ready  <= wr_drop || wr_room_step;
     end else begin
       wr_ready  <= wr_drop || wr_room_hold;
@@ -125,15 +133,15 @@ module mvc_async_fifo #(
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       rd_binary <= '0;
-      rd_gray   <= '0;
+      rd_gray_low <= '0;
       rd_valid  <= 1'b0;
     end else if (rd_clear) begin
       rd_binary <= '0;
-      rd_gray   <= '0;
+      rd_gray_low <= '0;
       rd_valid  <= rd_filled_clear;
     end else if (rd_take) begin
       rd_binary <= rd_binary_step;
-      rd_gray   <= rd_gray_step;
+      rd_gray_low <= rd_gray_step[POINTER_BITS-2:0];
       rd_valid  <= rd_filled_step;
     end else begin
       rd_valid  <= rd_filled_hold;

@@ -174,7 +174,7 @@ module video_output (
   logic [2:0]   hsync_delay;
   logic [2:0]   vsync_delay;
   logic [2:0]   show_delay;
-  logic [1:0]   select_delay [3];
+  logic [5:0]   select_delay;
   logic [31:0]  read_word [4];
 
   always_ff @(posedge clk_vout or negedge rst_vout_sync_n) begin
@@ -198,9 +198,7 @@ module video_output (
 
   always_ff @(posedge clk_vout) begin
     lb_read_addr <= h[8:0];
-    select_delay[0] <= select_now;
-    select_delay[1] <= select_delay[0];
-    select_delay[2] <= select_delay[1];
+    select_delay <= {select_delay[3:0], select_now};
   end
 
   // every SRAM output is registered at its pins before the select
@@ -222,8 +220,8 @@ module video_output (
       vout_hsync <= hsync_delay[2];
       vout_vsync <= vsync_delay[2];
       if (show_delay[2]) begin
-        vout_pixel0 <= read_word[select_delay[2]][15:0];
-        vout_pixel1 <= read_word[select_delay[2]][31:16];
+        vout_pixel0 <= read_word[select_delay[5:4]][15:0];
+        vout_pixel1 <= read_word[select_delay[5:4]][31:16];
       end else begin
         vout_pixel0 <= BLACK;
         vout_pixel1 <= BLACK;

@@ -79,9 +79,9 @@ reason = "test_mode bypasses the reset synchronizers, so each reset port drives 
 # crossing FIFOs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_arbiter.u_fifo_*.wr_gray", "u_arbiter.u_fifo_*.rd_gray", "u_arbiter.u_fifo_*.wr_binary", "u_arbiter.u_fifo_*.rd_binary"]
+from = ["u_arbiter.u_fifo_*.wr_gray_low", "u_arbiter.u_fifo_*.rd_gray_low", "u_arbiter.u_fifo_*.wr_binary", "u_arbiter.u_fifo_*.rd_binary"]
 to = ["u_arbiter.u_fifo_*.g_pointer_sync[*].u_*_gray_sync.stage1"]
-reason = "Gray pointers, one two-stage synchronizer a bit. Synthesis merges the top bit of each pointer with that of its binary count."
+reason = "Gray pointers, one two-stage synchronizer a bit. The top bit of each Gray pointer is the top bit of its binary count, which is the only register that holds it."
 
 [[crossing]]
 scheme = "qualified"
