@@ -4,6 +4,32 @@ mvc_routing_layers
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
+# The divider's clock pins stay off the tree while it is built: through the
+# mux's bypass input the builder would take the clk_ctl registers for clk_core
+# sinks without timing paths (CTS-0179) and balance clk_core against them.
+set block [ord::get_db_block]
+set root [[$block findBTerm $::env(MVC_ROOT_CLOCK)] getNet]
+set tapped {}
+foreach pattern $::env(MVC_ROOT_CLOCKED) {
+  set pin_name [file tail $pattern]
+  set inst_pattern [file dirname $pattern]
+  foreach inst [$block getInsts] {
+    if {![string match $inst_pattern [$inst getName]]} continue
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "cts: $pattern matches [$inst getName], whose $pin_name is not connected"
+    }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $inst setDoNotTouch $kept
+    lappend tapped $iterm
+  }
+}
+if {[llength $tapped] != [llength $::env(MVC_ROOT_CLOCKED)]} {
+  error "cts: [llength $tapped] pins for the patterns $::env(MVC_ROOT_CLOCKED)"
+}
+
 # leaves of eight at most, for the Liberty fanout limit of 8
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -12,21 +38,92 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CL
   -buf_list $::env(MVC_CTS_BUFFERS) -root_buf $::env(MVC_CTS_ROOT_BUFFER) \
   -balance_levels -repair_clock_nets -apply_ndr none
 
-# Registers that make a divided clock are clocked from the root net, ahead of
-# the tree, so that the divided clock's own tree starts as early as the
-# undivided one and the two stay within the hold window of their crossing.
-set block [ord::get_db_block]
-set root [[$block findBTerm $::env(MVC_ROOT_CLOCK)] getNet]
-foreach inst [$block getInsts] {
-  foreach pattern $::env(MVC_ROOT_CLOCKED) {
-    if {![string match $pattern [$inst getName]]} continue
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} continue
-    set leaf [$clock_pin getNet]
-    $clock_pin disconnect
-    $clock_pin connect $root
-    puts "cts: [$inst getName] clocked from [$root getName], not [$leaf getName]"
+proc mvc_connect_tapped {tapped net} {
+  foreach iterm $tapped {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+    $inst setDoNotTouch $kept
   }
+}
+
+# mean late arrival at the clock pins of a clock's own flops, macros left out
+proc mvc_mean_latency {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "cts: no flop of $clock"
+  }
+  return [expr {$sum / $count}]
+}
+
+# The divider is first clocked from the root, ahead of the tree, and then
+# hung on the tap of the undivided clock's tree whose late arrival brings the
+# divided clock's flops nearest the mean of the undivided clock's flops,
+# so that the two stay within the hold window of their crossing.
+mvc_connect_tapped $tapped $root
+if {[llength $tapped]} {
+  set ::clock_tree_built 1
+  mvc_read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  lassign $::env(MVC_TAP_CLOCKS) divided reference
+  set reference_mean [mvc_mean_latency $reference]
+  set divided_mean [mvc_mean_latency $divided]
+  set first [lindex $tapped 0]
+  set root_arrival [get_property [get_pins [[$first getInst] getName]/[[$first getMTerm] getName]] arrival_max_rise]
+  set target [expr {$root_arrival + $reference_mean - $divided_mean}]
+  puts [format "cts: %s flops at %.3f ns, %s flops at %.3f ns from the root, tap wanted at %.3f ns" \
+    $reference $reference_mean $divided $divided_mean $target]
+
+  # taps: the root, and the outputs of the reference tree's buffers with room
+  # for two more loads within reach of the divider
+  set micron [$block getDbUnitsPerMicron]
+  lassign [[$first getInst] getLocation] divider_x divider_y
+  set reach [expr {$::env(MVC_TAP_REACH) * $micron}]
+  set best $root
+  set best_arrival $root_arrival
+  set best_error [expr {abs($root_arrival - $target)}]
+  set nets [list $root]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm X]
+      set out_net [$output getNet]
+      if {$out_net eq "NULL" || [dict exists $seen [$out_net getName]]} continue
+      dict set seen [$out_net getName] 1
+      lappend nets $out_net
+      set loads [expr {[llength [$out_net getITerms]] - 1}]
+      if {$loads + [llength $tapped] > $::env(CTS_CLUSTER_SIZE)} continue
+      lassign [$inst getLocation] x y
+      if {abs($x - $divider_x) + abs($y - $divider_y) > $reach} continue
+      set pin [get_pins -quiet [$inst getName]/X]
+      if {$pin eq ""} continue
+      set arrival [get_property $pin arrival_max_rise]
+      set error [expr {abs($arrival - $target)}]
+      if {$error < $best_error} {
+        set best $out_net
+        set best_error $error
+        set best_arrival $arrival
+      }
+    }
+  }
+  mvc_connect_tapped $tapped $best
+  puts [format "cts: divider on %s, %.3f ns" [$best getName] $best_arrival]
 }
 mvc_legalize
 mvc_write cts_tree

@@ -31,32 +31,79 @@ remove_fillers
 # slew, capacitance and fanout on the extracted wires
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 
-# clock nets over the Liberty fanout limit: the loads beyond seven go to a
-# new buffer beside the driver, which makes the eighth
+# Clock leaves (nets that drive no clock buffer) whose loads lie far from
+# their buffer get a buffer of their own at the loads' centre: a gated
+# branch's last buffer drove seven flops 200 um away through 0.27 pF (410 ps
+# at the typical corner, run route-6).
+# Clock nets over the Liberty fanout limit hand their loads, in groups of
+# eight at most and ordered by position, to new buffers beside them.
+proc mvc_clock_buffer {iterms name} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set count [llength $iterms]
+  set names [lmap iterm $iterms {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] \
+    -location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]] -buffer_name $name
+}
+
+set micron [$block getDbUnitsPerMicron]
+set reach [expr {$::env(ECO_CLOCK_WIRE) * $micron}]
+set clock_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
+  if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+    lappend clock_nets [$net getName]
+  }
+}
+foreach name $clock_nets {
+  set net [$block findNet $name]
   set loads {}
   set driver ""
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
     } else {
-      lappend loads $iterm
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
     }
   }
-  if {$driver eq "" || [llength $loads] <= 8} continue
-  set moved [lrange $loads 7 end]
-  set names [lmap iterm $moved {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  lassign [$driver getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_clock_split
-  puts "eco: [$net getName] had [llength $loads] loads, [llength $moved] moved to a new buffer"
+  if {$driver eq "" || [llength $loads] == 0} continue
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far 0
+  foreach load $loads {
+    lassign $load x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+      incr far
+    }
+  }
+  set leaf 1
+  foreach load $loads {
+    if {[string match sg13g2_buf_* [[[[lindex $load 2] getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf && $far > 0 && [llength $loads] > 1 && [llength $loads] <= 8} {
+    mvc_clock_buffer [lmap load $loads {lindex $load 2}] eco_clock_leaf
+    puts "eco: $name had $far of [llength $loads] loads beyond $::env(ECO_CLOCK_WIRE) um, all moved to a buffer at their centre"
+    continue
+  }
+  set loads [lsort -integer -index 0 $loads]
+  set groups 0
+  while {[llength $loads] > 8} {
+    set count [expr {min(8, [llength $loads] - 7)}]
+    mvc_clock_buffer [lmap load [lrange $loads end-[expr {$count - 1}] end] {lindex $load 2}] eco_clock_split
+    set loads [lrange $loads 0 end-$count]
+    set loads [linsert $loads 0 {0 0 ""}]
+    incr groups
+  }
+  if {$groups} {
+    puts "eco: $name over the fanout limit, $groups groups moved to new buffers"
+  }
 }
-
-# Long clock wires get buffers, for the clock-pin slew: a gated branch's
-# last buffer drove seven flops 200 um away through 0.27 pF (410 ps at the
-# typical corner, run route-6).
-repair_clock_nets -max_wire_length $::env(ECO_CLOCK_WIRE)
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 # the buffer cap ends the repair with RSZ-0060; what is left stays for sign-off to show

@@ -50,6 +50,7 @@ export SCAN_CHAIN_MAX = 600
 export SCAN_DOMAIN_ORDER = clk_mem clk_core u_clock_reset.u_ctl_divider.u_clock_mux clk_vout
 
 # placement and repair
+export MVC_DONT_TOUCH = u_clock_reset.u_ctl_divider.u_clock_mux u_clock_reset.u_ctl_divider.phase*
 export CORNERS = slow fast
 export PLACE_DENSITY = 0.60
 export HOLD_SLACK_MARGIN = 0.05

@@ -77,13 +77,6 @@ foreach layer [concat $::env(ROUTING_LAYERS) TopMetal2] {
 
 cut_rows -halo_width_x 4.8 -halo_width_y 3.78
 
-# Timing repair once cloned the clock mux for a far lockup latch, and the
-# clone's output carried no clock of the constraints, so the mux
-# is never resized or cloned.
-foreach name {u_clock_reset.u_ctl_divider.u_clock_mux} {
-  [$block findInst $name] setDoNotTouch 1
-}
-
 source $::env(PROJECT_DIR)/flow/mvc_top/pins.tcl
 mvc_place_pins
 mvc_routing_layers

@@ -9,9 +9,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # routing: fill without decap cells
 export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# the clk_ctl divider is clocked from the clk_core root, ahead of the tree
+# the clk_ctl divider and its bypass are hung on the clk_core tree after it is
+# built, at the tap that brings clk_ctl's flops to the mean of clk_core's
 export MVC_ROOT_CLOCK = clk_core
-export MVC_ROOT_CLOCKED = u_clock_reset.u_ctl_divider.phase*
+export MVC_ROOT_CLOCKED = u_clock_reset.u_ctl_divider.phase*/CLK u_clock_reset.u_ctl_divider.u_clock_mux/A1
+export MVC_TAP_CLOCKS = clk_ctl clk_core
+export MVC_TAP_REACH = 500
 
 # the repair on the routed database aims a little past sign-off
 export ECO_SETUP_MARGIN = 0.05
@@ -22,11 +25,8 @@ export ECO_CLOCK_WIRE = 150
 # hold buffers, in percent of the cells, that one repair may add
 export MVC_HOLD_BUFFER_PERCENT = 3
 
-# The clk_ctl tree comes out of the tree builder with its gated and plain
-# branches 4 ns apart, and hold repair does not converge on it (2.9 ns left
-# after 1,100 rounds), so the top is routed without hold repair until the
-# tree is balanced.
-export MVC_REPAIR_HOLD = 0
+# hold is repaired once the divider hangs on its tap of the clk_core tree
+export MVC_REPAIR_HOLD = 1
 
 # no ECO at the top until its clock tree is balanced and hold repaired
 export MVC_ECO = 0
