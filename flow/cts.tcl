@@ -16,7 +16,9 @@ foreach pattern $::env(MVC_ROOT_CLOCKED) {
   foreach inst [$block getInsts] {
     if {![string match $inst_pattern [$inst getName]]} continue
     set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    # tie cells take their load's name, so a pattern can match one
+    if {$iterm eq "NULL"} continue
+    if {[$iterm getNet] eq "NULL"} {
       error "cts: $pattern matches [$inst getName], whose $pin_name is not connected"
     }
     set kept [$inst isDoNotTouch]

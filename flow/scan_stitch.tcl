@@ -174,7 +174,9 @@ proc scan_stitch {chains max_length} {
           [$latch findITerm GATE_N] connect [[$previous findITerm CLK] getNet]
           [$latch findITerm D] connect $source
           [$latch findITerm Q] connect $out
-          lassign [scan_center $inst] x y
+          # beside the last flop of the launching domain, whose clock it takes,
+          # so that it is no far sink of that clock's tree
+          lassign [scan_center $previous] x y
           foreach cell [list $latch $tie] {
             $cell setLocation $x $y
             $cell setPlacementStatus PLACED
