@@ -457,7 +457,8 @@ Test
 
 Every flip-flop is a scan flip-flop. Chains hold at most 600 flip-flops, cross
 a clock domain only through a lockup latch (sg13g2_dllrq_1), and never end on
-a synchronizer's first stage. The chain counts (16 in a window, 24 at the top)
+a synchronizer's first stage. A lockup latch stands beside the last flop of
+the launching domain, whose clock it takes. The chain counts (16 in a window, 24 at the top)
 follow from the flip-flop counts of the first synthesis.
 
 Memories
@@ -548,9 +549,11 @@ and skew within a domain at most 0.6 ns. clk_core is balanced across both
 levels, so partition flops land within 0.6 ns of the top's clk_core flops;
 that leaves about 2 ns for a partition's own tree below its clock pin, and
 the top's tree is built with each partition's clock-pin latency from its
-timing view. The clk_ctl divider is clocked from the clk_core root, ahead of
-the tree, so that its clock-to-output replaces tree levels and clk_ctl lands
-within the hold window of clk_core at the 2:1 crossing. SRAM clock pins are
+timing view. The clk_ctl divider and its test bypass stay off the clk_core
+tree while it is built, and are then hung on the tap of that tree whose
+arrival brings the clk_ctl flops to the mean arrival of the clk_core flops,
+so that its clock-to-output replaces tree levels and clk_ctl lands within the
+hold window of clk_core at the 2:1 crossing. SRAM clock pins are
 balanced against the flops that drive their inputs. Leaves are clustered 8 at
 most (the Liberty fanout limit).
 

@@ -119,10 +119,41 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - none
      - see runs/top_route_t1.rst
      - core 3,765.1 x 3,768.7 um
+   * - eco-7
+     - mvc_window
+     - ab35b70 (the layout of route-5, second ECO form)
+     - ECO, full sign-off (failed: clock tree damaged)
+     - -1.928
+     - -62.6
+     - -0.950
+     - none
+     - 0
+     - 42,824 cells, 840,207 um2
+   * - eco-8
+     - mvc_window
+     - ab35b70 (the layout of route-5, ECO of 1c79fab)
+     - ECO, full sign-off
+     - -0.485
+     - -5.8
+     - -0.160
+     - none
+     - 0
+     - 41,251 cells, 818,231 um2
+   * - cts-t2
+     - mvc_top
+     - 5eb98d3 (window views of eco-8)
+     - clock tree, hold repair stopped at -3.07 ns
+     - -0.01 at placement, -6.55 after the tree
+     -
+     - +0.05 at placement, -3.74 after the tree
+     - not routed
+     - not run
+     - 41,858 cells, 12,256 flops at synthesis
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
 (floorplan-4), window_signoff_5.rst (route-5), window_eco_6.rst (route-6),
-top_route_t1.rst (route-t1). Figures of route-5 on are the sign-off
+top_route_t1.rst (route-t1), window_eco_7.rst (eco-7),
+window_eco_8.rst (eco-8), top_cts_t2.rst (cts-t2). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

@@ -9,7 +9,7 @@ into one 1080p60 output.
 
 ![routed partition](runs/mvc_window_routed.png)
 
-The routed partition (run route-6): field and motion lines in the north
+The routed partition (run route-6; the ECO of eco-8 kept its layout): field and motion lines in the north
 corners, the scaler line at the west edge, pins on the south edge. The
 routed top is in runs/mvc_top_routed.png.
 
@@ -21,10 +21,11 @@ integration notes are doc/integration.rst. The runs are recorded in runs/.
 
 First full pass. Both levels are routed to GDS and have had a full
 `signoff run`. The design is not signed off: the partition misses setup,
-hold, clock-pin slew and a few slew and capacitance limits after one ECO
-round (route-6), and the top is routed without hold repair on a clock tree
-whose clk_ctl branches lie 4 ns apart (route-t1). Every miss stands in
-signoff/pending. The RTL is not frozen.
+hold, clock-pin slew and a few slew and capacitance limits after its ECO
+(eco-8), and the top is routed without hold repair (route-t1). A top rebuilt
+on the partition's eco-8 views stopped at its clock tree, where clk_ctl came
+out 0.93 ns after clk_core behind a cloned clock mux (cts-t2). Every miss
+stands in signoff/pending. The RTL is not frozen.
 
 ## Targets and results
 
@@ -42,26 +43,28 @@ fast corners with extracted wires.
 | partition cells | 17,000 (estimate), 34,000 locked | 24,644 logic cells (26,540 with buffers) | route-6 |
 | top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 42,149 (open, signoff/pending) | route-t1 |
 | partition starting utilization | 52% | 52%, core 789.1 x 1,735.0 um | floorplan-4 |
-| partition setup, slow corner, func | met | -0.712 ns (67 endpoints) | route-6 (open) |
-| partition hold, every corner, both modes | met | slow -0.046, typical -0.136, fast -0.159 ns | route-6 (open) |
-| partition clock-pin slew at typical | at most 150 ps | 409.7 ps on 47 pins | route-6 (open) |
-| partition DRC, LVS, antennas, router | clean | 0, clean, clean, 0 | route-6 |
-| partition static IR drop | 1.5% of the 3% | 0.115% | route-6 |
-| partition power (workload) | reported | 24.2 mW | route-6 |
-| skew and insertion across the levels | 0.6 ns, 5.1 and 3.0 ns | not met: window 2.9 ns, top flops up to 6.2 ns before repair; the project's script not yet run on the final databases | route-6, route-t1 |
+| partition setup, slow corner, func | met | -0.485 ns (35 endpoints) | eco-8 (open) |
+| partition hold, every corner, both modes | met | slow -0.126, typical -0.146, fast -0.160 ns | eco-8 (open) |
+| partition clock-pin slew at typical | at most 150 ps | 341.9 ps on 46 pins | eco-8 (open) |
+| partition DRC, LVS, antennas, router | clean | 0, clean, clean, 0 | eco-8 |
+| partition static IR drop | 1.5% of the 3% | 0.108% | eco-8 |
+| partition power (workload) | reported | 25.0 mW | eco-8 |
+| skew and insertion across the levels | 0.6 ns, 5.1 and 3.0 ns | not met: window flops 3.05 ns after their pin, top clk_core flops 5.77 ns mean; the project's script not yet run on the final databases | eco-8, cts-t2 |
 | top timing, DRC, LVS | met, clean | see runs/top_route_t1.rst | route-t1 |
 | die | near square | 3,805 x 3,809 um (the partitions' row at aspect 2.2) | route-t1 |
 
 ## Open items
 
-- Top clock tree: the tree builder leaves the clk_ctl gated and plain
-  branches about 4 ns apart, so hold repair does not converge; the top is
-  routed without it and without an ECO.
-- The top was laid out with the partition's clock-tree views; its routed
-  views differ in the abstract's obstruction edge, so the top must be
-  rebuilt on the routed views (`WINDOW_VIEWS=final`, the default).
-- Partition: a second ECO round with the margins in flow/mvc_window/route.mk
-  was run (eco.odb) but not yet signed off.
+- Top clock tree: the tree builder cloned the clk_ctl mux towards the far
+  lockup latch of chain 23, which loads the divider's flop with 0.55 pF and
+  puts clk_ctl 0.93 ns after clk_core, so hold repair does not converge
+  (cts-t2). Lockups now stand beside the launching domain's last flop; the
+  top must start again from global placement with it. The routed top is
+  still route-t1, laid out on the partition's clock-tree views.
+- Partition: the narrowed clock-leaf rule of the ECO stage has not run yet.
+  The partition's own stage stamps were held at eco-8 while the top ran,
+  since a change to top-only RTL also changes the partition's synthesis
+  stamp.
 - The project's own make-signoff scripts (flat timing, skew and insertion,
   hold-buffer area, IR budget, floorplan targets, scan shift and reset X
   check) exist and have each been seen to fail on a bad input. Scan shift
