@@ -144,7 +144,10 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 puts "cts: [mvc_remove_buffer_chains] chained rebuffer cells removed"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -verbose
 if {$::env(MVC_REPAIR_HOLD)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose
+  # the buffer cap ends the repair with RSZ-0060; what is left stays for sign-off to show
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    puts "cts: hold repair stopped: $message"
+  }
 }
 mvc_legalize
 

@@ -8,7 +8,10 @@ estimate_parasitics -placement
 
 # shift and capture paths at 25 MHz only want hold
 if {$::env(MVC_REPAIR_HOLD)} {
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose
+  # the buffer cap ends the repair with RSZ-0060; what is left stays for sign-off to show
+  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    puts "cts_shift: hold repair stopped: $message"
+  }
 }
 mvc_legalize
 

@@ -150,10 +150,22 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - not run
      - 41,858 cells, 12,256 flops at synthesis
 
+   * - cts-t3
+     - mvc_top
+     - 5eb98d3 (flow of e0eadd1, window views of eco-8)
+     - clock tree, hold repair at its 3% cap
+     - -0.01 at placement, -2.19 after the tree
+     -
+     - +0.05 at placement, -1.554 after 2,062 hold buffers
+     - not routed
+     - not run
+     - as cts-t2
+
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
 (floorplan-4), window_signoff_5.rst (route-5), window_eco_6.rst (route-6),
 top_route_t1.rst (route-t1), window_eco_7.rst (eco-7),
-window_eco_8.rst (eco-8), top_cts_t2.rst (cts-t2). Figures of route-5 on are the sign-off
+window_eco_8.rst (eco-8), top_cts_t2.rst (cts-t2),
+top_cts_t3.rst (cts-t3). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

@@ -23,8 +23,8 @@ First full pass. Both levels are routed to GDS and have had a full
 `signoff run`. The design is not signed off: the partition misses setup,
 hold, clock-pin slew and a few slew and capacitance limits after its ECO
 (eco-8), and the top is routed without hold repair (route-t1). A top rebuilt
-on the partition's eco-8 views stopped at its clock tree, where clk_ctl came
-out 0.93 ns after clk_core behind a cloned clock mux (cts-t2). Every miss
+on the partition's eco-8 views stopped at its clock tree, where hold repair
+reached its buffer cap (cts-t3). Every miss
 stands in signoff/pending. The RTL is not frozen.
 
 ## Targets and results
@@ -55,11 +55,12 @@ fast corners with extracted wires.
 
 ## Open items
 
-- Top clock tree: the tree builder cloned the clk_ctl mux towards the far
-  lockup latch of chain 23, which loads the divider's flop with 0.55 pF and
-  puts clk_ctl 0.93 ns after clk_core, so hold repair does not converge
-  (cts-t2). Lockups now stand beside the launching domain's last flop; the
-  top must start again from global placement with it. The routed top is
+- Top clock tree: the tree builder cloned the clk_ctl mux towards a far
+  lockup latch (cts-t2). With lockups beside the launching domain's last
+  flop it clones nothing, but hold repair still stops at its 3% cap with
+  -1.554 ns left (cts-t3): the divider's flop, clocked from the root, sits
+  in a scan chain without a lockup after it, and no tap of the clk_core
+  tree near the divider arrives when clk_ctl needs it. The routed top is
   still route-t1, laid out on the partition's clock-tree views.
 - Partition: the narrowed clock-leaf rule of the ECO stage has not run yet.
   The partition's own stage stamps were held at eco-8 while the top ran,
