@@ -98,9 +98,9 @@ First review
      - Both are maxima; clk_core is balanced across the levels.
      - scripts/clock_tree.py and scripts/flat_timing.tcl (make
        signoff-skew, signoff-flat), seen to fail on a bad input, not yet run
-       on both final databases. Not met in eco-8 and cts-t2: partition
+       on both final databases. Not met in eco-8 and cts-t3: partition
        flops 3.05 ns from their pin with 1.17 ns of skew (the command's
-       figure), top clk_core flops 5.77 ns from the top's pin on average,
+       figure), top clk_core flops 5.21 ns from the top's pin on average,
        balanced to the partitions' flops.
    * - DR-12
      - Two-port SRAM pairs do not fit a 540 um strip, and SRAM pin edges

@@ -49,7 +49,7 @@ fast corners with extracted wires.
 | partition DRC, LVS, antennas, router | clean | 0, clean, clean, 0 | eco-8 |
 | partition static IR drop | 1.5% of the 3% | 0.108% | eco-8 |
 | partition power (workload) | reported | 25.0 mW | eco-8 |
-| skew and insertion across the levels | 0.6 ns, 5.1 and 3.0 ns | not met: window flops 3.05 ns after their pin, top clk_core flops 5.77 ns mean; the project's script not yet run on the final databases | eco-8, cts-t2 |
+| skew and insertion across the levels | 0.6 ns, 5.1 and 3.0 ns | not met: window flops 3.05 ns after their pin, top clk_core flops 5.21 ns mean; the project's script not yet run on the final databases | eco-8, cts-t3 |
 | top timing, DRC, LVS | met, clean | see runs/top_route_t1.rst | route-t1 |
 | die | near square | 3,805 x 3,809 um (the partitions' row at aspect 2.2) | route-t1 |
 
