@@ -37,5 +37,8 @@ ns of hold delay. Two causes are left:
   near a trunk buffer of that arrival.
 
 The hold repair of the clock-tree stage now ends at the cap with a message,
-as the ECO's does, instead of stopping the flow. Not done in this run: the
-rest of the clock-tree stage, routing and sign-off.
+as the ECO's does, instead of stopping the flow. The stage was run again
+from the same placement with that change and ended with the flow's own
+figures of setup -1.10 ns and hold -1.59 ns in func mode, and setup +9.83
+ns and hold -2.14 ns in shift mode, where the cap left no buffer for hold.
+Not done in this run: detailed routing and sign-off.
