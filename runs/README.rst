@@ -153,11 +153,11 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
    * - cts-t3
      - mvc_top
      - 5eb98d3 (flow of e0eadd1, window views of eco-8)
-     - clock tree, hold repair at its 3% cap
-     - -0.01 at placement, -2.19 after the tree
+     - clock tree, hold repair at its 3% cap; global route, stopped in hold repair
+     - -0.01 at placement, -2.19 after the tree, -1.509 at global route after repair
      -
      - +0.05 at placement, -1.554 after 2,062 hold buffers
-     - not routed
+     - none
      - not run
      - as cts-t2
 

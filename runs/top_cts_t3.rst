@@ -41,4 +41,14 @@ as the ECO's does, instead of stopping the flow. The stage was run again
 from the same placement with that change and ended with the flow's own
 figures of setup -1.10 ns and hold -1.59 ns in func mode, and setup +9.83
 ns and hold -2.14 ns in shift mode, where the cap left no buffer for hold.
-Not done in this run: detailed routing and sign-off.
+
+Global routing of that database (the antenna guard put 1,673 diodes at the
+partitions' pins and their loads) left no overflow on any layer (Metal2 at
+27% of its resource, 8.73 m of wire). Before repair the flow's timing read
+setup -3.95 ns and hold -0.98 ns. Setup repair ended at -1.509 ns (85.0 ns
+in all), worst at the scan input of u_clock_reset.u_mem_reset.stage1, and
+hold repair had reached -1.094 ns (1,024 buffers, worst into
+u_sequencer.data, clk_core flops loaded from clk_ctl registers that are
+clocked 0.79 ns early) when the run was stopped at the end of the session's
+time for runs. Not done: the end of that stage, detailed routing and
+sign-off.
