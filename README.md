@@ -23,8 +23,9 @@ First full pass. Both levels are routed to GDS and have had a full
 `signoff run`. The design is not signed off: the partition misses setup,
 hold, clock-pin slew and a few slew and capacitance limits after its ECO
 (eco-8), and the top is routed without hold repair (route-t1). A top rebuilt
-on the partition's eco-8 views stopped at its clock tree, where hold repair
-reached its buffer cap (cts-t3). Every miss
+on the partition's eco-8 views was taken to global route (no overflow,
+setup -1.509 ns) with hold repair at its buffer cap after the clock tree
+(cts-t3). Every miss
 stands in signoff/pending. The RTL is not frozen.
 
 ## Targets and results
