@@ -32,6 +32,20 @@ if {[llength $tapped] != [llength $::env(MVC_ROOT_CLOCKED)]} {
   error "cts: [llength $tapped] pins for the patterns $::env(MVC_ROOT_CLOCKED)"
 }
 
+# a scan lockup latch after such a flop is clocked with it
+foreach iterm $tapped {
+  set output [[$iterm getInst] findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  foreach load [[$output getNet] getITerms] {
+    set latch [$load getInst]
+    if {![string match sg13g2_dllrq* [[$latch getMaster] getName]] || [[$load getMTerm] getName] ne "D"} continue
+    set gate [$latch findITerm GATE_N]
+    $gate disconnect
+    lappend tapped $gate
+    puts "cts: lockup [$latch getName] is clocked with [[$iterm getInst] getName]"
+  }
+}
+
 # leaves of eight at most, for the Liberty fanout limit of 8
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
@@ -126,6 +140,28 @@ if {[llength $tapped]} {
   }
   mvc_connect_tapped $tapped $best
   puts [format "cts: divider on %s, %.3f ns" [$best getName] $best_arrival]
+
+  # Where no tap arrives late enough, buffers beside the divider make up the
+  # rest, one at a time, until the next would overshoot by more than half.
+  set names [lmap iterm $tapped {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  set first_pin [get_pins [lindex $names 0]]
+  set location [list [expr {$divider_x / double($micron)}] [expr {$divider_y / double($micron)}]]
+  set arrival $best_arrival
+  set step 0.0
+  set count 0
+  while {$target - $arrival > $step / 2 && $count < $::env(MVC_TAP_CHAIN_MAX)} {
+    insert_buffer -buffer_cell $::env(MVC_TAP_BUFFER) -load_pins [get_pins $names] \
+      -location $location -buffer_name clk_ctl_tap_$count
+    incr count
+    estimate_parasitics -placement
+    set next [get_property $first_pin arrival_max_rise]
+    set step [expr {$next - $arrival}]
+    set arrival $next
+    if {$step <= 0.0} {
+      error "cts: a tap buffer added no delay"
+    }
+  }
+  puts [format "cts: %d tap buffers, divider at %.3f ns against %.3f ns wanted" $count $arrival $target]
 }
 mvc_legalize
 mvc_write cts_tree

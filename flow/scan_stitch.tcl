@@ -104,6 +104,7 @@ proc scan_stitch {chains max_length} {
     dict set partners $name $partner
     dict set taken [$partner getName] 1
   }
+  set own [expr {[info exists ::env(SCAN_OWN_DOMAINS)] ? $::env(SCAN_OWN_DOMAINS) : {}}]
   set units {}
   dict for {name inst} $flops {
     if {[dict exists $taken $name]} continue
@@ -113,6 +114,12 @@ proc scan_stitch {chains max_length} {
     }
     dict set taken $name 1
     set domain [scan_domain [$inst findITerm CLK]]
+    # a flop clocked apart from its domain's tree takes a lockup on each side
+    foreach pattern $own {
+      if {[string match $pattern $name]} {
+        set domain $pattern
+      }
+    }
     lassign [scan_center $inst] x y
     set row [expr {$y / $band}]
     set key [expr {($row % 2) ? -$x : $x}]

@@ -47,7 +47,9 @@ export PIN_LAYERS_VERTICAL = Metal2 Metal4
 export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
 export SCAN_CHAINS = 24
 export SCAN_CHAIN_MAX = 600
-export SCAN_DOMAIN_ORDER = clk_mem clk_core u_clock_reset.u_ctl_divider.u_clock_mux clk_vout
+# the divider's flop is clocked ahead of the clk_core tree, so lockups stand on both sides of it
+export SCAN_OWN_DOMAINS = u_clock_reset.u_ctl_divider.phase*
+export SCAN_DOMAIN_ORDER = clk_mem u_clock_reset.u_ctl_divider.phase* clk_core u_clock_reset.u_ctl_divider.u_clock_mux clk_vout
 
 # placement and repair
 export MVC_DONT_TOUCH = u_clock_reset.u_ctl_divider.u_clock_mux u_clock_reset.u_ctl_divider.phase*

@@ -15,6 +15,8 @@ export MVC_ROOT_CLOCK = clk_core
 export MVC_ROOT_CLOCKED = u_clock_reset.u_ctl_divider.phase*/CLK u_clock_reset.u_ctl_divider.u_clock_mux/A1
 export MVC_TAP_CLOCKS = clk_ctl clk_core
 export MVC_TAP_REACH = 500
+export MVC_TAP_BUFFER = sg13g2_buf_2
+export MVC_TAP_CHAIN_MAX = 16
 
 # the repair on the routed database aims a little past sign-off
 export ECO_SETUP_MARGIN = 0.05
