@@ -5,6 +5,13 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 
+# each level's own RTL, so that a change to the other level's leaves its stamps alone
+window_modules = mvc_window window_control window_fetch window_writeback motion_detector motion_blend \
+  edge_interpolator vertical_scaler mvc_sram_1p_512x32 mvc_sram_1p_256x16
+shared_modules = gated_register mvc_clock_gate mvc_reset_sync
+mvc_window_rtl = $(filter $(foreach module,$(window_modules) $(shared_modules),%/$(module).sv),$(RTL_FILES))
+mvc_top_rtl = $(filter-out $(foreach module,$(window_modules),%/$(module).sv),$(RTL_FILES))
+
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth-window floorplan-window scan-window pdn-window global-place-window place-window \
   synth-top floorplan-top scan-top pdn-top global-place-top place-top abstract-window \
@@ -16,7 +23,7 @@ RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/build/$(1)/orfs \
   PROJECT_DIR=$(CURDIR) LEVEL_DIR=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) \
-  OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) RTL_FILES="$(RTL_FILES)"
+  OPENROAD_EXE=$(OPENROAD_EXE) YOSYS_EXE=$(YOSYS_EXE) RTL_FILES="$($(1)_rtl)"
 
 # own Tcl stage in an ORFS session: $(1) level, $(2) script, $(3) log name
 stage = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
@@ -46,7 +53,7 @@ endef
 define level
 $(1)_config = flow/$(1)/config.mk flow/lib.tcl
 
-$(eval $(call stamp,$(1),synth,$$(RTL_FILES) $$($(1)_config) flow/synth.tcl $(3),$$(RTL_FILES)))
+$(eval $(call stamp,$(1),synth,$$($(1)_rtl) $$($(1)_config) flow/synth.tcl $(3),$$($(1)_rtl)))
 build/$(1)/synth.odb: build/$(1)/synth.hash
 	$(call orfs,$(1)) clean_synth
 	$(call orfs,$(1)) synth
@@ -322,6 +329,36 @@ check-floorplan-targets-fails:
 	test $$status -eq 1 && echo "$$out" | grep -q "mvc_window starts at .*, not 52" && \
 	test $$(echo "$$out" | grep -c "42.00 um between u_window. and u_window.,.*at most 30 um") -eq 3 && \
 	echo "check-floorplan-targets-fails: rejected as expected"
+
+# hand-off views of both levels: GDS, LEF, Liberty and SPEF for each corner,
+# netlist and the constraints of each mode
+HANDOFF = build/handoff
+.PHONY: views signoff signoff-runs
+views: build/mvc_window/final/views.done build/mvc_top/final/views.done
+	@for level in mvc_window mvc_top; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp build/$$level/final/6_final.gds $(HANDOFF)/$$level/$$level.gds && \
+	  cp build/$$level/final/6_final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/$$level/final/$$level.lef $(HANDOFF)/$$level/ && \
+	  for corner in slow typ fast; do \
+	    cp build/$$level/final/$${level}_$$corner.lib build/$$level/final/$${level}_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
+	  done && \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/ || exit 1; \
+	done
+	@echo "views: $(HANDOFF)/mvc_window and $(HANDOFF)/mvc_top"
+
+# every level rebuilt to GDS, the sign-off command on each, then the project's
+# own checks; every step runs even after one has failed, and any failure fails
+signoff-runs: views
+	@status=0; for level in mvc_window mvc_top; do \
+	  signoff run signoff/$$level.toml || status=1; done; exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-runs || status=1; \
+	$(MAKE) --no-print-directory gate-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-scripts || status=1; \
+	exit $$status
 
 # what CI runs on every landing
 .PHONY: test
