@@ -1,6 +1,8 @@
 # clock tree, for the stages after placement: IHP's fanout limit of 8 binds it too
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# buffers 200 um apart on the tree's trunks: at 100 um the flops sat 0.4 ns
+# later for 700 more clock buffers, and 300 or 500 um gained nothing more
+export CTS_BUF_DISTANCE = 200
 export CTS_CLUSTER_DIAMETER = 60
 export MVC_CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export MVC_CTS_ROOT_BUFFER = sg13g2_buf_8
