@@ -143,15 +143,22 @@ if {[llength $tapped]} {
 
   # Where no tap arrives late enough, buffers beside the divider make up the
   # rest, one at a time, until the next would overshoot by more than half.
-  set names [lmap iterm $tapped {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  set first_pin [get_pins [lindex $names 0]]
-  set location [list [expr {$divider_x / double($micron)}] [expr {$divider_y / double($micron)}]]
+  set master [[ord::get_db] findMaster $::env(MVC_TAP_BUFFER)]
+  set first_pin [get_pins [[$first getInst] getName]/[[$first getMTerm] getName]]
+  set net $best
   set arrival $best_arrival
   set step 0.0
   set count 0
   while {$target - $arrival > $step / 2 && $count < $::env(MVC_TAP_CHAIN_MAX)} {
-    insert_buffer -buffer_cell $::env(MVC_TAP_BUFFER) -load_pins [get_pins $names] \
-      -location $location -buffer_name clk_ctl_tap_$count
+    set buffer [odb::dbInst_create $block $master clk_ctl_tap_$count]
+    set out [odb::dbNet_create $block clk_ctl_tap_$count]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    $buffer setLocation $divider_x $divider_y
+    $buffer setPlacementStatus PLACED
+    mvc_connect_tapped $tapped $out
+    set net $out
     incr count
     estimate_parasitics -placement
     set next [get_property $first_pin arrival_max_rise]
