@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/lib.tcl
+mvc_session_corners setup
 mvc_open [file join $::env(LEVEL_DIR) place.odb] $::env(SDC_FILE)
 mvc_routing_layers
 set_dont_use $::env(DONT_USE_CELLS)
@@ -30,6 +31,21 @@ foreach pattern $::env(MVC_ROOT_CLOCKED) {
 }
 if {[llength $tapped] != [llength $::env(MVC_ROOT_CLOCKED)]} {
   error "cts: [llength $tapped] pins for the patterns $::env(MVC_ROOT_CLOCKED)"
+}
+
+# Cells that the divider's flop drives stand beside it: placed 500 um away,
+# the clock mux loaded the flop's output and its tap with 0.11 pF each.
+if {[llength $tapped]} {
+  lassign [[[lindex $tapped 0] getInst] getLocation] anchor_x anchor_y
+  foreach name $::env(MVC_BESIDE_ROOT_CLOCKED) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "cts: no instance $name to stand beside the divider"
+    }
+    $inst setLocation $anchor_x $anchor_y
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
 }
 
 # a scan lockup latch after such a flop is clocked with it
@@ -186,7 +202,7 @@ report_worst_slack -min
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 puts "cts: [mvc_remove_buffer_chains] chained rebuffer cells removed"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -skip_buffering -verbose
-if {$::env(MVC_REPAIR_HOLD)} {
+if {$::env(MVC_REPAIR_HOLD) && ![mvc_hold_apart]} {
   # the buffer cap ends the repair with RSZ-0060; what is left stays for sign-off to show
   if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose} message]} {
     puts "cts: hold repair stopped: $message"

@@ -1,4 +1,5 @@
 source $::env(PROJECT_DIR)/flow/lib.tcl
+mvc_session_corners setup
 set ::clock_tree_built 1
 mvc_open [file join $::env(LEVEL_DIR) cts.odb] $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -25,7 +26,8 @@ global_route -end_incremental -congestion_report_file [file join $::env(LEVEL_DI
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
 puts "global_route: [mvc_remove_buffer_chains] chained rebuffer cells removed"
-if {$::env(MVC_REPAIR_HOLD)} {
+# where hold is repaired apart, the clock-tree stage's repair stands until the ECO
+if {$::env(MVC_REPAIR_HOLD) && ![mvc_hold_apart]} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose
 }
 global_route -start_incremental

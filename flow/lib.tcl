@@ -7,6 +7,21 @@ proc mvc_read_libraries {} {
   }
 }
 
+# With several corners in one session, a divided clock takes the slow
+# corner's latency up to its divider at the fast corner too. A level with
+# such a clock repairs setup with MVC_SETUP_CORNERS loaded and hold in a
+# session of its own with MVC_HOLD_CORNERS.
+proc mvc_session_corners {kind} {
+  set name MVC_[string toupper $kind]_CORNERS
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set ::env(CORNERS) $::env($name)
+  }
+}
+
+proc mvc_hold_apart {} {
+  return [expr {[info exists ::env(MVC_HOLD_CORNERS)] && $::env(MVC_HOLD_CORNERS) ne ""}]
+}
+
 # stage database with Liberty, constraints and wire models
 proc mvc_open {odb {sdc ""}} {
   mvc_read_libraries

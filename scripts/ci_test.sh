@@ -39,8 +39,8 @@ signoff_step() {
 }
 
 # the sign-off command's function checks and the flow run side by side
-( signoff_step window_function signoff/mvc_window.toml --only lock,design,bench,mutants -j 4 --out "$out/so_window_function"; echo $? > "$out/window_function.status" ) &
-( signoff_step top_function signoff/mvc_top.toml --only lock,design,bench,mutants -j 4 --out "$out/so_top_function"; echo $? > "$out/top_function.status" ) &
+( signoff_step window_function signoff/mvc_window.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/so_window_function"; echo $? > "$out/window_function.status" ) &
+( signoff_step top_function signoff/mvc_top.toml --only lock,design,bench,coverage,mutants -j 4 --out "$out/so_top_function"; echo $? > "$out/top_function.status" ) &
 ( make --no-print-directory NUM_CORES=6 ci-window > "$out/flow_window.log" 2>&1; echo $? > "$out/flow_window.status" ) &
 
 python3 -m pytest model -q > "$out/model.log" 2>&1

@@ -14,6 +14,7 @@ export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export MVC_ROOT_CLOCK = clk_core
 export MVC_ROOT_CLOCKED = u_clock_reset.u_ctl_divider.phase*/CLK u_clock_reset.u_ctl_divider.u_clock_mux/A1
 export MVC_TAP_CLOCKS = clk_ctl clk_core
+export MVC_BESIDE_ROOT_CLOCKED = u_clock_reset.u_ctl_divider.u_clock_mux
 export MVC_TAP_REACH = 500
 export MVC_TAP_BUFFER = sg13g2_buf_2
 export MVC_TAP_CHAIN_MAX = 16
@@ -29,6 +30,15 @@ export MVC_HOLD_BUFFER_PERCENT = 3
 
 # hold is repaired once the divider hangs on its tap of the clk_core tree
 export MVC_REPAIR_HOLD = 1
+
+# With both corners loaded, clk_ctl took the slow latency up to its divider
+# at the fast corner too: after the tree the flow read setup -1.75 ns (at
+# ctl_bvalid) and hold -3.00 ns, where sessions of one corner read +8.12 ns
+# there and hold -0.47 ns slow, -0.24 ns fast (run cts-t4). Setup is
+# repaired at the slow corner, and hold at the fast corner and then at the
+# slow one, each corner in a session of its own.
+export MVC_SETUP_CORNERS = slow
+export MVC_HOLD_CORNERS = fast slow
 
 # no ECO at the top until its clock tree is balanced and hold repaired
 export MVC_ECO = 0

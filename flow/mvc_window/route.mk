@@ -14,6 +14,7 @@ export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # no register is clocked from the root
 export MVC_ROOT_CLOCK = clk_core
 export MVC_ROOT_CLOCKED =
+export MVC_BESIDE_ROOT_CLOCKED =
 
 # The repair on the routed database aims past sign-off by what rerouting
 # every wire moved the slack in run route-6 (setup 0.7 ns, hold 0.2 ns, and
