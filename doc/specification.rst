@@ -458,7 +458,9 @@ Test
 Every flip-flop is a scan flip-flop. Chains hold at most 600 flip-flops, cross
 a clock domain only through a lockup latch (sg13g2_dllrq_1), and never end on
 a synchronizer's first stage. A lockup latch stands beside the last flop of
-the launching domain, whose clock it takes. The chain counts (16 in a window, 24 at the top)
+the launching domain, whose clock it takes. The clk_ctl divider's flop is
+clocked ahead of the clk_core tree, so it stands in its chain as a domain of
+its own, with a lockup latch on each side. The chain counts (16 in a window, 24 at the top)
 follow from the flip-flop counts of the first synthesis.
 
 Memories
@@ -553,9 +555,17 @@ timing view. The clk_ctl divider and its test bypass stay off the clk_core
 tree while it is built, and are then hung on the tap of that tree whose
 arrival brings the clk_ctl flops to the mean arrival of the clk_core flops,
 so that its clock-to-output replaces tree levels and clk_ctl lands within the
-hold window of clk_core at the 2:1 crossing. SRAM clock pins are
+hold window of clk_core at the 2:1 crossing. Where no tap near the divider
+arrives late enough, a chain of sg13g2_buf_2 beside it makes up the
+difference. The clock mux stands beside the divider's flop. SRAM clock pins are
 balanced against the flops that drive their inputs. Leaves are clustered 8 at
 most (the Liberty fanout limit).
+
+With several corners loaded in one session, the timer gives clk_ctl the slow
+corner's latency up to its divider at the fast corner too. The top's flow
+therefore repairs setup with the slow corner alone and hold with the fast and
+then the slow corner alone, each in a session of its own, as sign-off times
+them.
 
 Size
 ----

@@ -1,10 +1,5 @@
 source $::env(PROJECT_DIR)/flow/lib.tcl
-set ::clock_tree_built 1
-mvc_open [file join $::env(LEVEL_DIR) cts_func.odb] $::env(SHIFT_SDC_FILE)
-set_propagated_clock [all_clocks]
-mvc_routing_layers
-set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
+mvc_open_built [file join $::env(LEVEL_DIR) cts_func.odb] $::env(SHIFT_SDC_FILE)
 
 # shift and capture paths at 25 MHz only want hold
 if {$::env(MVC_REPAIR_HOLD)} {

@@ -11,12 +11,7 @@ if {$corner eq ""} {
   exit
 }
 set ::env(CORNERS) $corner
-set ::clock_tree_built 1
-mvc_open [file join $::env(LEVEL_DIR) cts_func.odb] $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-mvc_routing_layers
-set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
+mvc_open_built [file join $::env(LEVEL_DIR) cts_func.odb] $::env(SDC_FILE)
 report_worst_slack -max
 report_worst_slack -min
 

@@ -34,6 +34,16 @@ proc mvc_open {odb {sdc ""}} {
   set_wire_rc -clock -layers $::env(MVC_CLOCK_RC_LAYERS)
 }
 
+# a database whose clock tree is built, with propagated clocks and placement wires
+proc mvc_open_built {odb sdc} {
+  set ::clock_tree_built 1
+  mvc_open $odb $sdc
+  set_propagated_clock [all_clocks]
+  mvc_routing_layers
+  set_dont_use $::env(DONT_USE_CELLS)
+  estimate_parasitics -placement
+}
+
 # an unmatched object in the SDC is an error, not a warning
 proc mvc_read_sdc {sdc} {
   set log [file join $::env(LEVEL_DIR) sdc_check.log]
