@@ -100,9 +100,10 @@ build/$(1)/route.odb: build/$(1)/route.hash
 
 # repair of the last slew, capacitance, fanout and timing misses on the
 # routed database, with extracted wires
-$(eval $(call stamp,$(1),eco,build/$(1)/route.odb $$($(1)_late) flow/eco.tcl))
+$(eval $(call stamp,$(1),eco,build/$(1)/route.odb $$($(1)_late) flow/eco.tcl flow/eco_round.tcl))
 build/$(1)/eco.odb: build/$(1)/eco.hash
 	$(call stage,$(1),flow/eco.tcl,eco)
+	$(call stage,$(1),flow/eco_round.tcl,eco_round)
 
 # final database, netlist and GDS where signoff/$(1).toml reads them
 $(eval $(call stamp,$(1),final,build/$(1)/eco.odb $$($(1)_late) flow/final.tcl $(4)))

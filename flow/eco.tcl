@@ -11,16 +11,7 @@ set_propagated_clock [all_clocks]
 mvc_routing_layers route
 set_dont_use $::env(DONT_USE_CELLS)
 
-# extracted wires, with the rules' capacitance scaled by 1.12 at the slow
-# corner and 0.88 at the fast one, as sign-off reads them
-foreach {corner factor} {slow 1.12 fast 0.88} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor $factor -gndc_factor $factor
-  write_spef [file join $::env(LEVEL_DIR) eco_$corner.spef]
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner [file join $::env(LEVEL_DIR) eco_$corner.spef]
-}
+mvc_read_extracted eco
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -31,36 +22,77 @@ remove_fillers
 # slew, capacitance and fanout on the extracted wires
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 
-# Clock leaves (nets that drive no clock buffer) whose loads lie far from
-# their buffer get a buffer of their own at the loads' centre: a gated
-# branch's last buffer drove seven flops 200 um away through 0.27 pF (410 ps
-# at the typical corner, run route-6).
-# Clock nets over the Liberty fanout limit hand their loads, in groups of
-# eight at most and ordered by position, to new buffers beside them.
-proc mvc_clock_buffer {iterms name} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found load_x load_y
-    incr x $load_x
-    incr y $load_y
-  }
-  set count [llength $iterms]
-  set names [lmap iterm $iterms {format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $names] \
-    -location [list [expr {$x / $count / 1000.0}] [expr {$y / $count / 1000.0}]] -buffer_name $name
-}
-
+# Clock sinks far from their buffer get a buffer of their own beside them,
+# one for each group of sinks that lie within ECO_CLOCK_WIRE of each other:
+# a gated branch's last buffer drove seven flops spread over 220 x 370 um
+# (341 ps of clock-pin slew at the typical corner, run cts-c10), and a trunk
+# buffer drove one flop 800 um away. Clock nets over the Liberty fanout limit
+# hand their loads, in groups of eight at most ordered by position, to new
+# buffers beside them. The cells are made by odb: get_pins finds no pin whose
+# name holds an escaped bracket, and insert_buffer then did nothing
+# (RSZ-3015, runs eco-8 and eco-9).
 set micron [$block getDbUnitsPerMicron]
 set reach [expr {$::env(ECO_CLOCK_WIRE) * $micron}]
-set clock_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
-    lappend clock_nets [$net getName]
+set ::mvc_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ::mvc_clock_buffers 0
+
+proc mvc_clock_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" || [string match clknet* [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
+proc mvc_clock_buffer {loads name} {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach load $loads {
+    incr x [lindex $load 0]
+    incr y [lindex $load 1]
+  }
+  set count [llength $loads]
+  set source [[lindex $loads 0 2] getNet]
+  incr ::mvc_clock_buffers
+  set buffer [odb::dbInst_create $block $::mvc_buffer_master ${name}_$::mvc_clock_buffers]
+  set net [odb::dbNet_create $block ${name}_$::mvc_clock_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm X] connect $net
+  foreach load $loads {
+    set iterm [lindex $load 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $buffer setPlacementStatus PLACED
+  if {[llength [$net getITerms]] != $count + 1} {
+    error "eco: [$buffer getName] took [expr {[llength [$net getITerms]] - 1}] of $count loads"
   }
 }
-foreach name $clock_nets {
-  set net [$block findNet $name]
+
+# loads {x y iterm} split at the median of the longer side until each group
+# spans at most the reach
+proc mvc_clock_groups {loads reach} {
+  set xs [lmap load $loads {lindex $load 0}]
+  set ys [lmap load $loads {lindex $load 1}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $loads] == 1 || $width + $height <= $reach} {
+    return [list $loads]
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [mvc_clock_groups [lrange $sorted 0 [expr {$half - 1}]] $reach] \
+    [mvc_clock_groups [lrange $sorted $half end] $reach]]
+}
+
+set clock_nets [mvc_clock_nets]
+set moved 0
+foreach net $clock_nets {
   set loads {}
   set driver ""
   foreach iterm [$net getITerms] {
@@ -73,36 +105,44 @@ foreach name $clock_nets {
   }
   if {$driver eq "" || [llength $loads] == 0} continue
   lassign [$driver getAvgXY] found driver_x driver_y
-  set far 0
+  set far {}
   foreach load $loads {
-    lassign $load x y
+    lassign $load x y iterm
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
     if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-      incr far
+      lappend far $load
     }
   }
-  set leaf 1
-  foreach load $loads {
-    if {[string match sg13g2_buf_* [[[[lindex $load 2] getInst] getMaster] getName]]} {
-      set leaf 0
+  if {[llength $far]} {
+    set groups [mvc_clock_groups $far $reach]
+    foreach group $groups {
+      mvc_clock_buffer $group eco_clock_leaf
+    }
+    incr moved [llength $far]
+    puts "eco: [$net getName] had [llength $far] of [llength $loads] loads beyond $::env(ECO_CLOCK_WIRE) um, moved to [llength $groups] buffers beside them"
+  }
+}
+puts "eco: $moved far clock sinks moved to $::mvc_clock_buffers buffers"
+
+set clock_nets [mvc_clock_nets]
+foreach net $clock_nets {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
     }
   }
-  if {$leaf && $far > 0 && [llength $loads] > 1 && [llength $loads] <= 8} {
-    mvc_clock_buffer [lmap load $loads {lindex $load 2}] eco_clock_leaf
-    puts "eco: $name had $far of [llength $loads] loads beyond $::env(ECO_CLOCK_WIRE) um, all moved to a buffer at their centre"
-    continue
-  }
+  if {[llength $loads] <= 8} continue
   set loads [lsort -integer -index 0 $loads]
   set groups 0
   while {[llength $loads] > 8} {
     set count [expr {min(8, [llength $loads] - 7)}]
-    mvc_clock_buffer [lmap load [lrange $loads end-[expr {$count - 1}] end] {lindex $load 2}] eco_clock_split
-    set loads [lrange $loads 0 end-$count]
-    set loads [linsert $loads 0 {0 0 ""}]
+    mvc_clock_buffer [lrange $loads end-[expr {$count - 1}] end] eco_clock_split
+    set loads [linsert [lrange $loads 0 end-$count] 0 {0 0 ""}]
     incr groups
   }
-  if {$groups} {
-    puts "eco: $name over the fanout limit, $groups groups moved to new buffers"
-  }
+  puts "eco: [$net getName] over the fanout limit, $groups groups moved to new buffers"
 }
 
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose

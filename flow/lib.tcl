@@ -44,6 +44,19 @@ proc mvc_open_built {odb sdc} {
   estimate_parasitics -placement
 }
 
+# extracted wires, with the rules' capacitance scaled by 1.12 at the slow
+# corner and 0.88 at the fast one, as sign-off reads them
+proc mvc_read_extracted {name} {
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef [file join $::env(LEVEL_DIR) ${name}_$corner.spef]
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file join $::env(LEVEL_DIR) ${name}_$corner.spef]
+  }
+}
+
 # an unmatched object in the SDC is an error, not a warning
 proc mvc_read_sdc {sdc} {
   set log [file join $::env(LEVEL_DIR) sdc_check.log]
