@@ -15,8 +15,11 @@ The stage's own lines::
   [INFO RSZ-0046] Found 572 endpoints with hold violations.
   [INFO RSZ-0032] Inserted 561 hold buffers.
 
-The far-load rule was applied to 263 clock nets, trunk nets among them
-(clknet_2_* above). A trunk net's loads are the next buffers, which stand
+The far-load rule named 263 clock nets, trunk nets among them
+(clknet_2_* above), but changed only 58: for 205 the log shows RSZ-3015
+(no loads specified), since get_pins found no pin whose name holds an
+escaped bracket, and the stage printed its line regardless (found in
+eco-9). A trunk net's loads are the next buffers, which stand
 far from their driver by design, so the rule was narrowed afterwards to
 leaves, nets that drive no clock buffer. That narrowed form has not run yet.
 

@@ -11,7 +11,12 @@ own lines::
   [INFO RSZ-0046] Found 457 endpoints with hold violations.
   [INFO RSZ-0032] Inserted 402 hold buffers.
 
-The rule now touched 134 nets, against 263 in eco-8, and no trunk net.
+The rule named 134 nets, against 263 in eco-8, and no trunk net. Only 4 of
+them were changed: for the other 130 the log shows RSZ-3015
+(insertBufferBeforeLoads: no loads specified), because get_pins found no
+pin whose name holds an escaped bracket (STA-0363), and the stage printed
+its line all the same. In eco-8 the same happened to 205 of 263 nets, so
+its 58 changed nets were mostly trunk nets, whose pins have plain names.
 
 .. list-table::
    :header-rows: 1
@@ -47,9 +52,10 @@ The rule now touched 134 nets, against 263 in eco-8, and no trunk net.
      - 0.108%, 25.03 mW
      - 0.113%, 24.29 mW
 
-DRC, LVS and antennas stayed clean, and 26 checks passed as before. The
-narrower rule took 0.2 ns of latency and 0.4 ns of skew off the tree and
-left a quarter of the hold misses, but setup got worse. Its worst path,
+DRC, LVS and antennas stayed clean, and 26 checks passed as before.
+Without eco-8's trunk buffers the tree kept 0.2 ns less latency and 0.4 ns
+less skew, and a quarter of the hold misses were left, but setup got
+worse. Its worst path,
 u_scaler.u_stage2.q[27] to u_fetch.reserved[11], runs through a
 sg13g2_nand4_1 that drives 106 fF of rerouted wire (1.89 ns of slew,
 1.56 ns of delay)::
@@ -58,5 +64,9 @@ sg13g2_nand4_1 that drives 106 fF of rerouted wire (1.89 ns of slew,
 
 The ECO repairs on the wires of the routed database and then routes every
 signal net again, so a repaired net can come back longer than it was
-repaired for. The database stays as a record; the partition that the top
-reads is still eco-8. Not done: a repair round on the rerouted wires.
+repaired for. The top kept reading eco-8's views.
+
+Fixes (commit 4aeadce): the clock buffers are made by odb with a check that
+every load moved, far sinks are grouped by position, and a second ECO
+session repairs on the rerouted wires and routes again only the nets of
+new, moved or resized cells.
