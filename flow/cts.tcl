@@ -165,14 +165,24 @@ if {[llength $tapped]} {
   set arrival $best_arrival
   set step 0.0
   set count 0
+  # Each buffer stands 10 um from the next, the last nearest the divider:
+  # abutted, their pins met without a wire, and the nets between them had
+  # no parasitics (run top-t4).
+  set spacing [expr {10 * $micron}]
+  set chain {}
   while {$target - $arrival > $step / 2 && $count < $::env(MVC_TAP_CHAIN_MAX)} {
     set buffer [odb::dbInst_create $block $master clk_ctl_tap_$count]
-    set out [odb::dbNet_create $block clk_ctl_tap_$count]
+    set out [odb::dbNet_create $block clk_ctl_tap_net_$count]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $out
-    $buffer setLocation $divider_x $divider_y
+    foreach earlier $chain {
+      lassign [$earlier getLocation] x y
+      $earlier setLocation [expr {$x + $spacing}] $y
+    }
+    $buffer setLocation [expr {$divider_x + $spacing}] $divider_y
     $buffer setPlacementStatus PLACED
+    lappend chain $buffer
     mvc_connect_tapped $tapped $out
     set net $out
     incr count

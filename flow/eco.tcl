@@ -5,16 +5,7 @@ if {!$::env(MVC_ECO)} {
   puts "eco: none at this level, the routed database goes on as it is"
   exit
 }
-set ::clock_tree_built 1
-mvc_open [file join $::env(LEVEL_DIR) route.odb] $::env(SDC_FILE)
-set_propagated_clock [all_clocks]
-mvc_routing_layers route
-set_dont_use $::env(DONT_USE_CELLS)
-
-mvc_read_extracted eco
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+mvc_open_extracted [file join $::env(LEVEL_DIR) route.odb] eco
 
 set block [ord::get_db_block]
 remove_fillers
@@ -58,7 +49,7 @@ proc mvc_clock_buffer {loads name} {
   set source [[lindex $loads 0 2] getNet]
   incr ::mvc_clock_buffers
   set buffer [odb::dbInst_create $block $::mvc_buffer_master ${name}_$::mvc_clock_buffers]
-  set net [odb::dbNet_create $block ${name}_$::mvc_clock_buffers]
+  set net [odb::dbNet_create $block ${name}_net_$::mvc_clock_buffers]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $net
@@ -145,34 +136,10 @@ foreach net $clock_nets {
   puts "eco: [$net getName] over the fanout limit, $groups groups moved to new buffers"
 }
 
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-# the buffer cap ends the repair with RSZ-0060; what is left stays for sign-off to show
-if {$::env(MVC_REPAIR_HOLD)} {
-  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose} message]} {
-    puts "eco: hold repair stopped: $message"
-  }
-}
+mvc_eco_timing eco
 detailed_placement
 check_placement -verbose
 
-# Every signal wire is routed again: an incremental detailed route over the
-# old wires stopped on non-orthogonal segments (DRT-1010) left at moved pins.
-set taken 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr taken
-  }
-}
-puts "eco: wires of $taken nets taken up"
-global_route -congestion_report_file [file join $::env(LEVEL_DIR) congestion_eco.rpt] \
-  -congestion_iterations 50 -verbose
-
-filler_placement $::env(FILL_MASTERS)
-check_placement -verbose
-mvc_global_connect
-
+mvc_route_again eco
 mvc_detailed_route eco
 mvc_write eco

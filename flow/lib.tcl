@@ -44,6 +44,19 @@ proc mvc_open_built {odb sdc} {
   estimate_parasitics -placement
 }
 
+# a routed database with propagated clocks and extracted wires
+proc mvc_open_extracted {odb name} {
+  set ::clock_tree_built 1
+  mvc_open $odb $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  mvc_routing_layers route
+  set_dont_use $::env(DONT_USE_CELLS)
+  mvc_read_extracted $name
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
 # extracted wires, with the rules' capacitance scaled by 1.12 at the slow
 # corner and 0.88 at the fast one, as sign-off reads them
 proc mvc_read_extracted {name} {
@@ -55,6 +68,40 @@ proc mvc_read_extracted {name} {
   foreach corner {slow fast} {
     read_spef -corner $corner [file join $::env(LEVEL_DIR) ${name}_$corner.spef]
   }
+}
+
+# setup, then hold, on the routed database; the buffer cap ends the hold
+# repair with RSZ-0060, and what is left stays for sign-off to show
+proc mvc_eco_timing {name} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  if {$::env(MVC_REPAIR_HOLD)} {
+    if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose} message]} {
+      puts "$name: hold repair stopped: $message"
+    }
+  }
+}
+
+# Every signal wire is routed again: an incremental detailed route over the
+# old wires stopped on non-orthogonal segments (DRT-1010) at the pins of
+# the block's edge and of the SRAMs.
+proc mvc_route_again {name} {
+  set block [ord::get_db_block]
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr taken
+    }
+  }
+  puts "$name: wires of $taken nets taken up"
+  global_route -congestion_report_file [file join $::env(LEVEL_DIR) congestion_$name.rpt] \
+    -congestion_iterations 50 -verbose
+
+  filler_placement $::env(FILL_MASTERS)
+  check_placement -verbose
+  mvc_global_connect
 }
 
 # an unmatched object in the SDC is an error, not a warning
