@@ -382,9 +382,10 @@ Clocks and modes
      - bypassed to clk_core
      - 0.50 ns
    * - clk_ctl_out
-     - output port clk_ctl_out, forwarded clk_ctl
+     - output port clk_ctl_out, forwarded clk_ctl (clk_core through the
+       bypass in shift)
      - 16.666 ns
-     - n/a
+     - 40 ns
      - 0.50 ns
    * - clk_mem
      - port clk_mem, asynchronous

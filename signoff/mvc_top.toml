@@ -50,6 +50,10 @@ output_ns = [0.0, 3.333]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+[[timing.offset]]
+name = ["u_clock_reset.u_ctl_divider.phase*"]
+reason = "The clk_ctl divider's flop is clocked from a tap near the clk_core root, ahead of the tree, so that its clock-to-output replaces tree levels and clk_ctl lands on the clk_core flops (specification, Clock trees). It is clocked apart from the clk_core flops by design, and its chain neighbours are joined to it through lockup latches."
+
 # scan outputs, ahead of the FIFO words because a chain can end on one
 [[crossing]]
 scheme = "other"
