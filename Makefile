@@ -191,6 +191,13 @@ runs/%_placed.png: build/%/place.odb flow/image.tcl flow/image.py
 	  -rd lefs="$$($(call orfs,$*) print-TECH_LEF print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"
 images: runs/mvc_window_placed.png runs/mvc_top_placed.png
 
+# pictures of the routed levels, from their GDS
+runs/mvc_window_routed.png: build/mvc_window/final/6_final.gds flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$< -rd out=$@ -rd width=500 -rd height=1090
+runs/mvc_top_routed.png: build/mvc_top/final/6_final.gds flow/layout_image.py
+	klayout -zz -r flow/layout_image.py -rd gds=$< -rd out=$@ -rd width=1000 -rd height=1000
+routed-images: runs/mvc_window_routed.png runs/mvc_top_routed.png
+
 # gate-level checks of the final netlists, after the sign-off command
 WINDOW_NETLIST ?= build/mvc_window/final/6_final.v
 TOP_NETLIST ?= build/mvc_top/final/6_final.v

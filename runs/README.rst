@@ -160,12 +160,64 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - none
      - not run
      - as cts-t2
+   * - cts-x1
+     - mvc_window
+     - 3d22696 (placement of route-6)
+     - clock tree alone, eight settings
+     - -1.66 (A) to -1.34 (E) before repair
+     -
+     - -0.81 (D) to -0.11 (B) before repair
+     - not routed
+     - not run
+     - 2,208 to 3,233 clock buffers
+   * - eco-9
+     - mvc_window
+     - 635188e (the layout of route-6, leaf-only rule)
+     - ECO, full sign-off
+     - -1.166
+     - -116
+     - -0.113
+     - none
+     - 0
+     - 40,986 cells, 814,141 um2
+   * - cts-c10
+     - mvc_window
+     - ea185c6 (placement of route-6, trunk buffers 200 um apart)
+     - clock tree to ECO, full sign-off
+     - -0.891
+     - -72.9
+     - +0.033
+     - none
+     - 0
+     - 40,347 cells, 798,017 um2
+   * - cts-c11
+     - mvc_window
+     - 1136d99 (the routing of cts-c10, ECO with two rounds)
+     - ECO, full sign-off
+     - -1.052
+     - -108.9
+     - -0.0003
+     - none
+     - 0
+     - 40,873 cells, 806,782 um2
+   * - top-t4
+     - mvc_top
+     - 5eb98d3 (flow of ea185c6, window views of eco-8)
+     - routed, final, sign-off without drc (stopped)
+     - -1.065
+     - -120.4
+     - -0.075 (slow), -0.052 (fast)
+     - none
+     - not run
+     - see runs/top_cts_t4.rst
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
 (floorplan-4), window_signoff_5.rst (route-5), window_eco_6.rst (route-6),
 top_route_t1.rst (route-t1), window_eco_7.rst (eco-7),
 window_eco_8.rst (eco-8), top_cts_t2.rst (cts-t2),
-top_cts_t3.rst (cts-t3). Figures of route-5 on are the sign-off
+top_cts_t3.rst (cts-t3), window_cts_x1.rst (cts-x1), window_eco_9.rst
+(eco-9), window_cts_c10.rst (cts-c10), window_cts_c11.rst (cts-c11),
+top_cts_t4.rst (top-t4). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.
