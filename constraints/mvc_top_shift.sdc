@@ -1,9 +1,6 @@
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_mem -period 40.0 [get_ports clk_mem]
 create_clock -name clk_vout -period 40.0 [get_ports clk_vout]
-# the forwarded clock carries clk_core through the divider's test bypass
-create_generated_clock -name clk_ctl_out -source [get_pins u_clock_reset.u_ctl_divider.u_clock_mux/X] \
-  -divide_by 1 [get_ports clk_ctl_out]
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -36,12 +33,6 @@ set_output_delay {*}$video -min 0.0 [get_ports vout_*]
 set other_inputs [get_ports * -filter "direction == input && name !~ mem_* && name !~ clk_*"]
 set_input_delay {*}$core -max 10.0 $other_inputs
 set_input_delay {*}$core -min 0.0 $other_inputs
-set other_outputs [get_ports * -filter "direction == output && name !~ mem_* && name !~ vout_* && name != clk_ctl_out"]
+set other_outputs [get_ports * -filter "direction == output && name !~ mem_* && name !~ vout_*"]
 set_output_delay {*}$core -max 10.0 $other_outputs
 set_output_delay {*}$core -min 0.0 $other_outputs
-
-# The forwarded clock's own pin: its edge reaches the pin within the period.
-# Held to the mean arrival of the clk_core flops, the bypassed clock, which
-# leaves the tree near its root, missed hold by 1.5 ns (run top-t4).
-set_output_delay -clock clk_core -max 0.0 [get_ports clk_ctl_out]
-set_output_delay -clock clk_core -min 0.0 [get_ports clk_ctl_out]

@@ -382,10 +382,9 @@ Clocks and modes
      - bypassed to clk_core
      - 0.50 ns
    * - clk_ctl_out
-     - output port clk_ctl_out, forwarded clk_ctl (clk_core through the
-       bypass in shift)
+     - output port clk_ctl_out, forwarded clk_ctl
      - 16.666 ns
-     - 40 ns
+     - n/a
      - 0.50 ns
    * - clk_mem
      - port clk_mem, asynchronous

@@ -74,10 +74,14 @@ of u_registers into u_sequencer.data. The shift-mode port skew failed on
 the divider's flop (1.08 ns against a mean of 4.38 ns at the slow corner),
 which is clocked apart by design; it is now listed under
 [[timing.offset]] with its reason. The output hold of clk_ctl_out in shift
-mode came from the constraints, which held the bypassed clock to the mean
-arrival of the clk_core flops like any data output; the shift constraints
-now give it a generated clock and a 0 ns output delay, as in functional
-mode, and the shift hold repair had spent 2,086 buffers on it.
+mode comes from the constraints, which hold the bypassed clock to the mean
+arrival of the clk_core flops like any data output, and the shift hold
+repair spent 2,086 buffers on it. A generated clock on clk_ctl_out in the
+shift constraints, as in functional mode, was tried with top-t5: the
+sign-off command's shift-mode timing sessions then ran for an hour without
+ending (the clock's source lies behind the test-mode mux ahead of the
+mean-arrival reference pin), and the change was taken back. The miss stays
+listed.
 
 The rtl, structure, equiv, crossings, power, ir and gatesim checks could
 not read the netlist: each tap buffer and its output net had the same name
