@@ -97,11 +97,12 @@ First review
      - medium
      - Both are maxima; clk_core is balanced across the levels.
      - scripts/clock_tree.py and scripts/flat_timing.tcl (make
-       signoff-skew, signoff-flat), seen to fail on a bad input, not yet run
-       on both final databases. Not met in eco-8 and cts-t3: partition
-       flops 3.05 ns from their pin with 1.17 ns of skew (the command's
-       figure), top clk_core flops 5.21 ns from the top's pin on average,
-       balanced to the partitions' flops.
+       signoff-skew, signoff-flat), seen to fail on a bad input, run on the
+       pair cts-c10 and top-t5: not met. Partition flops up to 5.143 ns and
+       top clk_core flops up to 4.080 ns from the top's pin at the slow
+       corner, 4.500 ns of clk_core skew (the divider's lockup latch at
+       0.643 ns); the partition's own tree was cut from 3.05 to 2.32 ns
+       (cts-x1, cts-c10).
    * - DR-12
      - Two-port SRAM pairs do not fit a 540 um strip, and SRAM pin edges
        face other macros in a narrow partition.
