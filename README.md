@@ -56,9 +56,9 @@ with extracted wires, unless marked as a project script's.
 | scan chains | at most 600 flops, lockups between domains | 16 chains of 476 (partition), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | cts-c10, top-t5 |
 | control outputs after reset (Icarus, four-state) | no X or Z | none at either level (scripts/xcheck_reset.py) | cts-c10, top-t5 |
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 5.143 ns and top clk_core flops up to 4.080 ns from the pin, clk_core skew 4.500 ns (the divider's lockup latch at 0.643 ns), clk_ctl 4.279 ns with 0.433 ns of skew, at the slow corner (scripts/clock_tree.py) | top-t5 |
-| static IR drop | 3% over both levels | IRLINE | cts-c10, top-t5 |
+| static IR drop | 3% over both levels | VDD 0.108% + 0.122% = 0.231%, VSS 0.080% + 0.094% = 0.174% (scripts/ir_budget.py) | cts-c10, top-t5 |
 | partition DRC, LVS, antennas | clean | 0, clean, clean | cts-c10 |
-| top DRC, LVS, antennas | clean | TOPDRC | top-t5 |
+| top DRC, LVS, antennas | clean | DRC not finished (a run of its own, started with the rest); LVS clean with the partition judged at its level; antennas clean | top-t5 |
 | die | near square | 3,805 x 3,809 um (the partitions' row at aspect 2.2) | top-t5 |
 
 ## Open items
