@@ -211,6 +211,16 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - not run
      - see runs/top_cts_t4.rst
 
+   * - top-t5
+     - mvc_top
+     - 5eb98d3 (flow of 1136d99, window views of cts-c10, placement of top-t4)
+     - routed, final, sign-off (drc in a run of its own)
+     - -1.145
+     - -88.3
+     - -0.061 (slow), -0.032 (fast)
+     - none
+     - not finished
+     - 41,856 cells, 1,401,192 um2
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
 (floorplan-4), window_signoff_5.rst (route-5), window_eco_6.rst (route-6),
@@ -218,6 +228,6 @@ top_route_t1.rst (route-t1), window_eco_7.rst (eco-7),
 window_eco_8.rst (eco-8), top_cts_t2.rst (cts-t2),
 top_cts_t3.rst (cts-t3), window_cts_x1.rst (cts-x1), window_eco_9.rst
 (eco-9), window_cts_c10.rst (cts-c10), window_cts_c11.rst (cts-c11),
-top_cts_t4.rst (top-t4). Figures of route-5 on are the sign-off
+top_cts_t4.rst (top-t4), top_cts_t5.rst (top-t5). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

@@ -13,3 +13,16 @@ mvc_window,setup_slack_ns,-0.890804
 mvc_window,synth_cells,26540
 mvc_window,timed_endpoints,41484
 mvc_window,wire_length_um,2.51953e+06
+mvc_top,bench_compose_line_cycles,960
+mvc_top,bench_window_line_cycles,1931
+mvc_top,cell_area_um2,1.40119e+06
+mvc_top,core_area_um2,1.41895e+07
+mvc_top,die_area_um2,1.44853e+07
+mvc_top,excepted_endpoints,1042
+mvc_top,exceptions,17
+mvc_top,hold_slack_ns,-1.0924
+mvc_top,max_delays_ns,31.801
+mvc_top,period_ns,8.333
+mvc_top,power_mw,134.874
+mvc_top,setup_slack_ns,-1.14524
+mvc_top,wire_length_um,7.11742e+06
