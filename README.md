@@ -20,8 +20,8 @@ integration notes are doc/integration.rst. The runs are recorded in runs/.
 ## Status
 
 First full pass, not signed off. Both levels are routed to GDS and have had
-`signoff run`: the partition in full (cts-c10), the top in full apart from
-drc, which ran on its own (top-t5). The partition meets hold at every corner
+`signoff run`: the partition in full (cts-c10), the top with every check
+but drc (top-t5), whose own drc run had not finished at this landing. The partition meets hold at every corner
 in both modes and misses setup by 0.89 ns at the slow corner, clock-pin slew
 on 47 pins and a few slew and capacitance limits. The top's figures are in
 the table below. Every miss stands in signoff/pending.
