@@ -5,7 +5,12 @@ The placement of top-t4 taken again through the clock tree, routing and the
 final database with the partition's views of cts-c10 and the flow of
 commit 1136d99 (tap buffers with net names of their own, 10 um apart).
 Then `signoff run signoff/mvc_top.toml` with every check but drc, and drc
-in a run of its own.
+in a run of its own. That run ended in error after 5,857 s, with two of
+three items passed: the kernel stopped one deck's KLayout for memory
+(16 GB resident) while other runs shared the machine::
+
+  ERROR drc          2 of 3 items passed, 5857 s
+          error run: klayout exited with -9: no output
 
 The partition's flops now sit 2.32 ns after its clock pin, against 3.05 ns
 in eco-8, so the top's tree came out shorter::

@@ -21,7 +21,9 @@ integration notes are doc/integration.rst. The runs are recorded in runs/.
 
 First full pass, not signed off. Both levels are routed to GDS and have had
 `signoff run`: the partition in full (cts-c10), the top with every check
-but drc (top-t5), whose own drc run had not finished at this landing. The partition meets hold at every corner
+but drc (top-t5). Its drc run of its own ended in error after 98 minutes: one deck's KLayout
+was stopped by the kernel for memory (16 GB) while other runs shared the
+machine, and two of three items passed. The partition meets hold at every corner
 in both modes and misses setup by 0.89 ns at the slow corner, clock-pin slew
 on 47 pins and a few slew and capacitance limits. The top's figures are in
 the table below. Every miss stands in signoff/pending.
@@ -58,7 +60,7 @@ with extracted wires, unless marked as a project script's.
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 5.143 ns and top clk_core flops up to 4.080 ns from the pin, clk_core skew 4.500 ns (the divider's lockup latch at 0.643 ns), clk_ctl 4.279 ns with 0.433 ns of skew, at the slow corner (scripts/clock_tree.py) | top-t5 |
 | static IR drop | 3% over both levels | VDD 0.108% + 0.122% = 0.231%, VSS 0.080% + 0.094% = 0.174% (scripts/ir_budget.py) | cts-c10, top-t5 |
 | partition DRC, LVS, antennas | clean | 0, clean, clean | cts-c10 |
-| top DRC, LVS, antennas | clean | DRC not finished (a run of its own, started with the rest); LVS clean with the partition judged at its level; antennas clean | top-t5 |
+| top DRC, LVS, antennas | clean | DRC not judged: one deck stopped for memory beside other runs, 2 of 3 items passed; LVS clean with the partition judged at its level; antennas clean | top-t5 |
 | die | near square | 3,805 x 3,809 um (the partitions' row at aspect 2.2) | top-t5 |
 
 ## Open items
@@ -72,8 +74,8 @@ with extracted wires, unless marked as a project script's.
   (cts-c10) predates.
 - Top: setup -1.145 ns in the memory arbiter's W FIFO, small functional hold misses at compositor scan inputs, shift hold into u_arbiter.win_rd_valid, 134 slew pins, and no ECO stage at the top yet. The top kept the placement made on the partition's eco-8 LEF (macros check). The shift constraints hold clk_ctl_out as data (-1.092 ns of output hold); a generated clock there kept the command's shift timing from ending.
 - Skew and insertion across the levels (DR-11) are not met; see the table.
-- The top's DRC and the shift-mode output hold of clk_ctl_out: see
-  runs/top_cts_t5.rst.
+- The top's DRC wants a run alone on the machine. The shift-mode output
+  hold of clk_ctl_out: see runs/top_cts_t4.rst.
 
 ## Tools
 
