@@ -40,5 +40,5 @@ export MVC_REPAIR_HOLD = 1
 export MVC_SETUP_CORNERS = slow
 export MVC_HOLD_CORNERS = fast slow
 
-# no ECO at the top until its clock tree is balanced and hold repaired
-export MVC_ECO = 0
+# the routed database gets the ECO stage
+export MVC_ECO = 1
