@@ -39,6 +39,7 @@ endef
 
 view_source_place = place.odb
 view_source_cts = cts.odb
+view_source_route = route.odb
 view_source_final = final/6_final.gds
 
 define views
@@ -100,10 +101,16 @@ build/$(1)/route.odb: build/$(1)/route.hash
 
 # repair of the last slew, capacitance, fanout and timing misses on the
 # routed database, with extracted wires
-$(eval $(call stamp,$(1),eco,build/$(1)/route.odb $$($(1)_late) flow/eco.tcl flow/eco_round.tcl))
+$(eval $(call stamp,$(1),eco,build/$(1)/route.odb $$($(1)_late) flow/eco_extract.tcl flow/eco.tcl flow/eco_round.tcl flow/eco_route.tcl))
 build/$(1)/eco.odb: build/$(1)/eco.hash
+	rm -f build/$(1)/eco_edit.odb
+	$(call stage,$(1),flow/eco_extract.tcl,eco_extract)
 	$(call stage,$(1),flow/eco.tcl,eco)
-	$(call stage,$(1),flow/eco_round.tcl,eco_round)
+	$(call stage,$(1),flow/eco_route.tcl,eco_route)
+	$(foreach round,1 2 3 4,$(call stage,$(1),flow/eco_extract.tcl,eco_round_$(round)_extract) ECO_ROUND=$(round)
+	$(call stage,$(1),flow/eco_round.tcl,eco_round_$(round)) ECO_ROUND=$(round)
+	$(call stage,$(1),flow/eco_route.tcl,eco_round_$(round)_route) ECO_ROUND=$(round)
+	)
 
 # final database, netlist and GDS where signoff/$(1).toml reads them
 $(eval $(call stamp,$(1),final,build/$(1)/eco.odb $$($(1)_late) flow/final.tcl $(4)))
@@ -130,16 +137,20 @@ clean-$(2):
 endef
 
 $(eval $(call level,mvc_window,window))
-# the top reads the partition's routed views, or for an early look those of
-# its placed (place) or clock-tree (cts) database
+# the top reads the partition's final views, or for an early look those of
+# its placed (place), clock-tree (cts) or routed (route, before the ECO)
+# database; the abstract's obstructions cover the box of the shapes on each
+# layer, which the ECO can widen (by 1.44 um at the west edge in eco-10), so
+# a top placed on the routed views does not carry the final abstract
 WINDOW_VIEWS ?= final
 export WINDOW_VIEWS
 window_views = build/mvc_window/$(WINDOW_VIEWS)/views.done
 $(eval $(call level,mvc_top,top,$(window_views)))
 
-# timing views and abstract of a placed, clock-tree or routed level, one corner
-# in each session, so that the fast view keeps its own clock-to-output
-$(foreach view,place cts final,$(eval $(call views,mvc_window,$(view))))
+# timing views and abstract of a placed, clock-tree, routed (before its ECO)
+# or final level, one corner in each session, so that the fast view keeps its
+# own clock-to-output
+$(foreach view,place cts route final,$(eval $(call views,mvc_window,$(view))))
 $(eval $(call views,mvc_top,final))
 
 abstract-window: build/mvc_window/place/views.done

@@ -2,12 +2,12 @@ source $::env(PROJECT_DIR)/flow/lib.tcl
 set corner $::env(CORNERS)
 set stage $::env(VIEW_STAGE)
 set ::mvc_view 1
-set database [dict get {place place.odb cts cts.odb final final/6_final.odb} $stage]
+set database [dict get {place place.odb cts cts.odb route route.odb final final/6_final.odb} $stage]
 if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
 mvc_open [file join $::env(LEVEL_DIR) $database] $::env(SDC_FILE)
-if {$stage eq "final"} {
+if {$stage in {route final}} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   # the corner's capacitance as sign-off reads it: the rules' values scaled

@@ -5,10 +5,15 @@ if {!$::env(MVC_ECO)} {
   puts "eco: none at this level, the routed database goes on as it is"
   exit
 }
-mvc_open_extracted [file join $::env(LEVEL_DIR) route.odb] eco
+# with a divided clock, setup is repaired with its own corners loaded
+mvc_session_corners setup
+mvc_open_extracted [file join $::env(LEVEL_DIR) route.odb]
 
 set block [ord::get_db_block]
 remove_fillers
+set before [mvc_net_pins]
+set masters [mvc_cell_masters]
+global_route -start_incremental
 
 # slew, capacitance and fanout on the extracted wires
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
@@ -99,7 +104,9 @@ foreach net $clock_nets {
   set far {}
   foreach load $loads {
     lassign $load x y iterm
-    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    # macro clock pins keep the tree builder's balance against their flops
+    set master [[$iterm getInst] getMaster]
+    if {[string match sg13g2_buf_* [$master getName]] || [$master isBlock]} continue
     if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
       lappend far $load
     }
@@ -137,9 +144,7 @@ foreach net $clock_nets {
 }
 
 mvc_eco_timing eco
-detailed_placement
-check_placement -verbose
+mvc_place_changed $masters
 
-mvc_route_again eco
-mvc_detailed_route eco
-mvc_write eco
+mvc_route_changed eco $before
+mvc_write eco_edit

@@ -3,18 +3,41 @@ if {!$::env(MVC_ECO)} {
   puts "eco_round: none at this level"
   exit
 }
-mvc_open_extracted [file join $::env(LEVEL_DIR) eco.odb] eco_round
 
-# A second round on the wires that the first one routed anew: a net that
-# was repaired on its old wire can come back longer (a sg13g2_nand4_1 on
-# 106 fF, 1.56 ns, run eco-9). Routing again only the nets of changed cells
-# stopped on DRT-1010 (run cts-c11), so every wire is routed again.
+set round [mvc_eco_round $::env(ECO_ROUND)]
+if {$round eq ""} {
+  puts "eco_round: no round $::env(ECO_ROUND) at this level"
+  exit
+}
+lassign $round mode corner
+if {$corner ne ""} {
+  set ::env(CORNERS) $corner
+}
+set name eco_round_$::env(ECO_ROUND)
+set sdc [dict get [list func $::env(SDC_FILE) shift $::env(SHIFT_SDC_FILE)] $mode]
+puts "$name: $mode mode, corners $::env(CORNERS)"
+set input [file join $::env(LEVEL_DIR) eco.odb]
+if {[mvc_eco_chained] && [file exists [file join $::env(LEVEL_DIR) eco_edit.odb]]} {
+  set input [file join $::env(LEVEL_DIR) eco_edit.odb]
+}
+mvc_open_extracted $input $sdc
+
 remove_fillers
-repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
-mvc_eco_timing eco_round
-detailed_placement
-check_placement -verbose
+set before [mvc_net_pins]
+set masters [mvc_cell_masters]
+global_route -start_incremental
+# setup is repaired in the functional rounds, or with a divided clock in
+# the functional round of its setup corner
+if {$mode eq "func" && ($corner eq "" || $corner in $::env(MVC_SETUP_CORNERS))} {
+  repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+}
+if {$::env(MVC_REPAIR_HOLD)} {
+  if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose} message]} {
+    puts "$name: hold repair stopped: $message"
+  }
+}
+mvc_place_changed $masters
 
-mvc_route_again eco_round
-mvc_detailed_route eco_round
-mvc_write eco
+mvc_route_changed $name $before
+mvc_write eco_edit

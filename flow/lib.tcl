@@ -44,64 +44,184 @@ proc mvc_open_built {odb sdc} {
   estimate_parasitics -placement
 }
 
-# a routed database with propagated clocks and extracted wires
-proc mvc_open_extracted {odb name} {
+# A routed database with propagated clocks and the wires that a session of
+# its own extracted (flow/eco_extract.tcl): extraction rewrites the wires
+# in the database, so that the detailed router no longer read them as it
+# had left them (DRT-1010, and 375,114 violations where 2,056 were left
+# without it). Placement estimates loaded ahead of the SPEF stop the repair
+# (EST-0104, inconsistent parasitics state).
+proc mvc_open_extracted {odb {sdc ""}} {
   set ::clock_tree_built 1
-  mvc_open $odb $::env(SDC_FILE)
+  if {$sdc eq ""} {
+    set sdc $::env(SDC_FILE)
+  }
+  mvc_open $odb $sdc
   set_propagated_clock [all_clocks]
   mvc_routing_layers route
   set_dont_use $::env(DONT_USE_CELLS)
-  mvc_read_extracted $name
+  # A net that the repair makes has no wire in the session, so it sizes new
+  # buffers for pin loads alone: a sg13g2_buf_1 from repair_design drove
+  # 253 fF once routed (1.26 ns, the worst setup path of run eco-10). The
+  # weakest buffers are barred from the ECO.
+  if {[info exists ::env(ECO_DONT_USE)]} {
+    set_dont_use $::env(ECO_DONT_USE)
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner [file join $::env(LEVEL_DIR) eco_$corner.spef]
+  }
   report_worst_slack -max
   report_worst_slack -min
   report_tns
 }
 
-# extracted wires, with the rules' capacitance scaled by 1.12 at the slow
-# corner and 0.88 at the fast one, as sign-off reads them
-proc mvc_read_extracted {name} {
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    write_spef [file join $::env(LEVEL_DIR) ${name}_$corner.spef]
+# The ECO rounds after the first, each a session of its own on the wires
+# that the rounds before left, as {mode corner}. A level with a divided
+# clock repairs hold one corner at a time, in each mode. Elsewhere a second
+# functional round repairs again where a net came back longer (a
+# sg13g2_nand4_1 on 106 fF, 1.56 ns, run eco-9), and the shift round
+# repairs hold on the scan paths.
+proc mvc_eco_round {round} {
+  if {[mvc_hold_apart]} {
+    set rounds {}
+    foreach mode {func shift} {
+      foreach corner $::env(MVC_HOLD_CORNERS) {
+        lappend rounds [list $mode $corner]
+      }
+    }
+  } else {
+    set rounds {{func ""} {shift ""}}
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner [file join $::env(LEVEL_DIR) ${name}_$corner.spef]
-  }
+  return [lindex $rounds [expr {$round - 1}]]
+}
+
+# With MVC_ECO_CHAIN set, the first session's edit is routed, and the
+# rounds after it edit one after another without a route between them, each
+# reading the wires that the round's extraction saw (new and changed nets
+# have none); the last edit is routed once. A detailed route of the top took
+# half an hour, and five of them would have taken two and a half hours. A
+# repair before each route and another on the routed wires matter: the
+# partition whose three sessions were routed once lost 0.74 ns of setup
+# against the one routed after each (runs eco-11 and eco-10).
+proc mvc_eco_chained {} {
+  return [expr {[info exists ::env(MVC_ECO_CHAIN)] && $::env(MVC_ECO_CHAIN)}]
+}
+
+# whether a round follows the one given (0 for the first ECO session)
+proc mvc_eco_more {round} {
+  return [expr {[mvc_eco_round [expr {$round + 1}]] ne ""}]
 }
 
 # setup, then hold, on the routed database; the buffer cap ends the hold
 # repair with RSZ-0060, and what is left stays for sign-off to show
 proc mvc_eco_timing {name} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
-  if {$::env(MVC_REPAIR_HOLD)} {
+  if {$::env(MVC_REPAIR_HOLD) && ![mvc_hold_apart]} {
     if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose} message]} {
       puts "$name: hold repair stopped: $message"
     }
   }
 }
 
-# Every signal wire is routed again: an incremental detailed route over the
-# old wires stopped on non-orthogonal segments (DRT-1010) at the pins of
-# the block's edge and of the SRAMs.
-proc mvc_route_again {name} {
-  set block [ord::get_db_block]
-  set taken 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr taken
+proc mvc_cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Cells that the ECO left as they were are locked while the new and resized
+# ones are legalized, so that only those move and the wires of the rest
+# stay. Where that finds no room, every cell may move.
+proc mvc_place_changed {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set key [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $key] \
+      && [dict get $masters $key] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-  puts "$name: wires of $taken nets taken up"
-  global_route -congestion_report_file [file join $::env(LEVEL_DIR) congestion_$name.rpt] \
-    -congestion_iterations 50 -verbose
+  set failed [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    puts "ECO legalization with the unchanged cells locked failed ($message), every cell may move"
+    detailed_placement
+  }
+  check_placement -verbose
+}
 
+# each signal net's pins, with the master, place and orientation of their cells
+proc mvc_pins_of {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+proc mvc_net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial]} {
+      dict set pins [$net getName] [mvc_pins_of $net]
+    }
+  }
+  return $pins
+}
+
+# An ECO keeps the wires of every net whose pins stayed as they were, so the
+# repair is judged on the wires that sign-off reads. Nets at the ports and
+# at macro pins are routed again too: their wires end on extended points,
+# which the detailed router refused to read back (DRT-1010, runs eco-6 and
+# cts-c11). The edits come after global_route -start_incremental, and
+# this ends the incremental route.
+# An ECO reroutes every net along the guides it had. A route that kept the
+# wires of unchanged nets, with their guides cleared so that the detailed
+# router left them alone, did not converge: new cells' pins under kept
+# Metal2 wires stayed 358 shorts after eight passes, and with the kept wires
+# over changed cells taken up too (2,393 nets), the router took up 150 other
+# kept wires and, having no guides for them, left those nets unrouted; guides
+# over their pins then stalled at about 100 Metal4 shorts (run eco-10).
+# Unchanged nets therefore keep the guides of the first global route, so
+# that their new wires follow the old ones, and nets that the repair made or
+# changed get guides from the incremental global route. The edits come after
+# global_route -start_incremental, and this ends the incremental route.
+proc mvc_route_changed {name before} {
+  set changed 0
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set key [$net getName]
+    if {![dict exists $before $key] || [dict get $before $key] ne [mvc_pins_of $net]} {
+      incr changed
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr nets
+    }
+  }
+  puts "$name: $changed nets changed, the wires of all $nets routed nets taken up"
+  global_route -end_incremental -allow_congestion -congestion_report_file [file join $::env(LEVEL_DIR) congestion_$name.rpt]
+  set unguided 0
+  foreach net [mvc_unwired_nets] {
+    if {[llength [$net getGuides]] == 0} {
+      incr unguided
+      puts "$name: [$net getName] has no guides"
+    }
+  }
+  if {$unguided > 0} {
+    error "$name: $unguided nets without guides"
+  }
   filler_placement $::env(FILL_MASTERS)
   check_placement -verbose
   mvc_global_connect
+  return $changed
 }
 
 # an unmatched object in the SDC is an error, not a warning
@@ -325,6 +445,19 @@ proc mvc_detailed_route {name} {
   check_antennas -report_file [file join $::env(LEVEL_DIR) ${name}_antennas.rpt]
   mvc_global_connect
   if {![design_is_routed]} {
+    design_is_routed -verbose
     error "unrouted nets remain"
   }
+}
+
+# signal nets of more than one pin without a wire
+proc mvc_unwired_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }

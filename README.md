@@ -94,8 +94,11 @@ with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
     make test                        # what CI runs (.ci/run calls it)
 
 Stages save a database each (build/LEVEL/STAGE.odb) and rerun when the
-content of their inputs changes. `WINDOW_VIEWS=place` or `cts` lets the top
-start on the partition's placed or clock-tree views.
+content of their inputs changes. `WINDOW_VIEWS=place`, `cts` or `route` lets
+the top start on the partition's placed, clock-tree or routed views (`route`:
+before the partition's ECO) for an early look. The abstract's obstructions
+follow the box of the shapes, which the ECO can widen, so a top to be signed
+off is placed on the partition's final views, which it reads by default.
 
 `make test` runs the model's self-test, checks that the committed bench
 cases equal the generated ones, the floorplan check on a bad input,
