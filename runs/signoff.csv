@@ -1,18 +1,4 @@
 name,figure,value
-mvc_window,bench_compose_line_cycles,960
-mvc_window,bench_window_line_cycles,1931
-mvc_window,cell_area_um2,798017
-mvc_window,core_area_um2,1.36914e+06
-mvc_window,die_area_um2,1.39183e+06
-mvc_window,excepted_endpoints,0
-mvc_window,exceptions,3
-mvc_window,hold_slack_ns,0.033186
-mvc_window,period_ns,8.333
-mvc_window,power_mw,23.6138
-mvc_window,setup_slack_ns,-0.890804
-mvc_window,synth_cells,26540
-mvc_window,timed_endpoints,41484
-mvc_window,wire_length_um,2.51953e+06
 mvc_top,bench_compose_line_cycles,960
 mvc_top,bench_window_line_cycles,1931
 mvc_top,cell_area_um2,1.40119e+06
@@ -26,3 +12,17 @@ mvc_top,period_ns,8.333
 mvc_top,power_mw,134.874
 mvc_top,setup_slack_ns,-1.14524
 mvc_top,wire_length_um,7.11742e+06
+mvc_window,bench_compose_line_cycles,960
+mvc_window,bench_window_line_cycles,1931
+mvc_window,cell_area_um2,803852
+mvc_window,core_area_um2,1.36914e+06
+mvc_window,die_area_um2,1.39183e+06
+mvc_window,excepted_endpoints,0
+mvc_window,exceptions,3
+mvc_window,hold_slack_ns,0.018399
+mvc_window,period_ns,8.333
+mvc_window,power_mw,23.9516
+mvc_window,setup_slack_ns,-0.30272
+mvc_window,synth_cells,26540
+mvc_window,timed_endpoints,41484
+mvc_window,wire_length_um,2.53485e+06
