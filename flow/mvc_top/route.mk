@@ -42,3 +42,8 @@ export MVC_HOLD_CORNERS = fast slow
 
 # the routed database gets the ECO stage
 export MVC_ECO = 1
+
+# the ECO rounds edit one after another and are routed once at the end
+export MVC_ECO_CHAIN = 1
+# the weakest buffers are barred from the ECO (flow/lib.tcl)
+export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
