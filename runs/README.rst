@@ -221,6 +221,47 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - none
      - not finished
      - 41,856 cells, 1,401,192 um2
+   * - eco-10
+     - mvc_window
+     - 5eb98d3 (flow of b96cb46, built from an empty folder)
+     - ECO (reroute along the old guides, three sessions), full sign-off
+     - -0.303
+     - -1.006
+     - +0.018
+     - none
+     - 0
+     - 40,631 cells, 803,852 um2
+   * - eco-11
+     - mvc_window
+     - 5eb98d3 (routing of eco-10; ECO chained, weak buffers barred)
+     - ECO only; the flow's own extraction
+     - -1.04
+     - -29.55
+     - -0.07 (slow and fast loaded)
+     - none
+     - not run
+     - not signed off
+   * - top-t6a
+     - mvc_top
+     - 5eb98d3 (partition views of eco-10's routed database, before its ECO)
+     - ECO, stopped: placed on an abstract that differs from the final one
+     - not run
+     - not run
+     - not run
+     - none
+     - not run
+     - see runs/top_t6.rst
+   * - top-t6
+     - mvc_top
+     - 5eb98d3 (flow of 825ea4e, partition views of eco-10)
+     - routed, ECO, final, sign-off without drc (drc in a run of its own)
+     - -1.584
+     - -155.5
+     - +0.091 (slow), +0.018 (fast, shift)
+     - none
+     - DRC_ROW
+     - 41,856 cells, 1,420,183 um2
+
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
 (floorplan-4), window_signoff_5.rst (route-5), window_eco_6.rst (route-6),
@@ -228,6 +269,7 @@ top_route_t1.rst (route-t1), window_eco_7.rst (eco-7),
 window_eco_8.rst (eco-8), top_cts_t2.rst (cts-t2),
 top_cts_t3.rst (cts-t3), window_cts_x1.rst (cts-x1), window_eco_9.rst
 (eco-9), window_cts_c10.rst (cts-c10), window_cts_c11.rst (cts-c11),
-top_cts_t4.rst (top-t4), top_cts_t5.rst (top-t5). Figures of route-5 on are the sign-off
+top_cts_t4.rst (top-t4), top_cts_t5.rst (top-t5), window_eco_10.rst (eco-10,
+eco-11), top_t6.rst (top-t6a, top-t6). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.
