@@ -19,17 +19,18 @@ integration notes are doc/integration.rst. The runs are recorded in runs/.
 
 ## Status
 
-First full pass, not signed off. Both levels are routed to GDS and have had
-`signoff run`: the partition in full (cts-c10), the top with every check
-but drc (top-t5). Its drc run of its own ended in error after 98 minutes: one deck's KLayout
-was stopped by the kernel for memory (16 GB) while other runs shared the
-machine, and two of three items passed. The partition meets hold at every corner
-in both modes and misses setup by 0.89 ns at the slow corner, clock-pin slew
-on 47 pins and a few slew and capacitance limits. The top's figures are in
-the table below. Every miss stands in signoff/pending.
+First full pass, not signed off. Both levels were rebuilt from an empty
+build folder on the flow of this landing and have had `signoff run`: the
+partition in full (eco-10: OPEN), the top with every check but drc (top-t6:
+FAIL on the sdc port budget of clk_ctl_out in shift and a pending row that
+no longer fails), and the top's drc in a run of its own (DRC_STATUS). Hold
+is met at every corner in both modes at both levels. The partition misses
+setup by 0.30 ns on 8 endpoints, the top by 1.58 ns; clock-pin slew is over
+on one and two pins, and a few slew and capacitance limits are over. The
+figures are in the table below. Every miss stands in signoff/pending.
 
 RTL freeze: the RTL is frozen at commit 5eb98d3, the last RTL change (the
-top's rtl check asked for it and passes on it in top-t5). Coverage runs in CI
+top's rtl check asked for it and passes on it in top-t5 and top-t6). Coverage runs in CI
 at both levels from this landing on. Later RTL changes name the report,
 review finding or failing test that calls for them.
 
@@ -40,42 +41,54 @@ with extracted wires, unless marked as a project script's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, both levels | every run passes | 12 of 12 (partition), 17 of 17 (top) | cts-c10, top-t5 |
-| window line cycles (960 pixels, least pace) | at most 2,000 | 1,931 | cts-c10 |
-| compose line cycles (1,920 pixels) | at most 1,000 | 960 | cts-c10 |
-| coverage, lines and branches | 90% | partition 98.6%, 96.6%; top 99.3%, 98.3% | CI rehearsal of dacd1e6 |
-| mutants (all, control) | 26 of 30, 14 of 20 | partition 90%, 75%; top 90%, 85% | CI rehearsal of dacd1e6 |
-| partition cells | 17,000 (estimate), 34,000 locked | 24,644 logic cells at synthesis, 40,347 placed with buffers | cts-c10 |
-| top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 41,856 (open, signoff/pending) | top-t5 |
-| partition starting utilization | 52% | 51.97% (scripts/floorplan_targets.py) | floorplan-4 |
-| channels between partitions | at most 30 um | 30.00 um (scripts/floorplan_targets.py) | top-t5 |
-| partition setup, slow, func | met | -0.891 ns (193 endpoints) | cts-c10 (open) |
-| partition hold, every corner, both modes | met | +0.264 / +0.131 / +0.033 ns slow / typ / fast | cts-c10 |
-| partition clock-pin slew at typical | at most 150 ps | 341.4 ps on 47 pins; 155.1 ps on 1 pin in cts-c11 | cts-c10 (open) |
-| top setup, slow, func | met | -1.145 ns (302 endpoints); flat -2.253 ns at W FIFO clock-gate enables (scripts/flat_timing.py) | top-t5 |
-| top hold, every corner, both modes | met | func -0.061 / -0.016 / -0.032 ns, shift -0.578 / -0.381 / -0.289 ns slow / typ / fast; flat func -0.061 / -0.020 / -0.108, shift -1.642 / -1.133 / -0.837 ns | top-t5 |
-| hold buffers, each level | under 10% of cell area | partition 1.78%, top 2.71% (scripts/hold_area.py) | cts-c10, top-t5 |
-| scan chains | at most 600 flops, lockups between domains | 16 chains of 476 (partition), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | cts-c10, top-t5 |
-| control outputs after reset (Icarus, four-state) | no X or Z | none at either level (scripts/xcheck_reset.py) | cts-c10, top-t5 |
-| skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 5.143 ns and top clk_core flops up to 4.080 ns from the pin, clk_core skew 4.500 ns (the divider's lockup latch at 0.643 ns), clk_ctl 4.279 ns with 0.433 ns of skew, at the slow corner (scripts/clock_tree.py) | top-t5 |
-| static IR drop | 3% over both levels | VDD 0.108% + 0.122% = 0.231%, VSS 0.080% + 0.094% = 0.174% (scripts/ir_budget.py) | cts-c10, top-t5 |
-| partition DRC, LVS, antennas | clean | 0, clean, clean | cts-c10 |
-| top DRC, LVS, antennas | clean | DRC not judged: one deck stopped for memory beside other runs, 2 of 3 items passed; LVS clean with the partition judged at its level; antennas clean | top-t5 |
-| die | near square | 3,805 x 3,809 um (the partitions' row at aspect 2.2) | top-t5 |
+| bench, both levels | every run passes | 15 of 15 items (partition), 17 of 17 (top) | eco-10, top-t6 |
+| window line cycles (960 pixels, least pace) | at most 2,000 | 1,931 | eco-10 |
+| compose line cycles (1,920 pixels) | at most 1,000 | 960 | eco-10 |
+| coverage, lines and branches | 90% | partition 98.6%, 96.6%; top 99.3%, 98.3% | eco-10, top-t6 |
+| mutants (all, control) | 26 of 30, 14 of 20 | partition 90%, 75%; top 90%, 85% | eco-10, top-t6 |
+| partition cells | 17,000 (estimate), 34,000 locked | 24,644 logic cells at synthesis, 40,631 placed with buffers | eco-10 |
+| top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 41,856 (open, signoff/pending); 73,246 placed | top-t6 |
+| partition starting utilization | 52% | 51.97% (scripts/floorplan_targets.py) | eco-10 |
+| channels between partitions | at most 30 um | 30.00 um (scripts/floorplan_targets.py) | top-t6 |
+| partition setup, slow, func | met | -0.303 ns (8 endpoints, 1.006 ns in all) | eco-10 (open) |
+| partition hold, every corner, both modes | met | +0.197 / +0.132 / +0.018 ns slow / typ / fast | eco-10 |
+| partition clock-pin slew at typical | at most 150 ps | 170.5 ps on 1 pin | eco-10 (open) |
+| top setup, slow, func | met | -1.584 ns (157 endpoints, 155.5 ns); flat -1.806 ns, TNS -180.5 ns, at u_sequencer.data[15] (scripts/flat_timing.py, FAIL) | top-t6 (open) |
+| top hold, every corner, both modes | met | func +0.091 / +0.060 / +0.038 ns, shift +0.091 / +0.044 / +0.018 ns slow / typ / fast; flat func -0.191 / -0.118 / -0.106 ns, shift -0.191 / -0.118 / -0.136 ns, into arbiter write-slot scan inputs and a partition status register; 1,091 drivers, the ports and SRAM outputs, lacked full parasitics in every flat session | top-t6 |
+| top clock-pin slew at typical | at most 150 ps | 181.5 ps on 2 pins (scan_lockup_2) | top-t6 (open) |
+| hold buffers, each level | under 10% of cell area | partition 2.02%, top 3.02% (scripts/hold_area.py) | eco-10, top-t6 |
+| scan chains | at most 600 flops, lockups between domains | 16 chains of 476 (partition), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | eco-10, top-t6 |
+| control outputs after reset (Icarus, four-state) | no X or Z | none at either level (scripts/xcheck_reset.py) | eco-10, top-t6 |
+| skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 5.499 ns and top clk_core flops up to 4.673 ns from the pin, clk_core skew 4.442 ns (from scan_lockup_2 at 1.057 ns), clk_ctl flops up to 4.645 ns with 0.402 ns of skew, at the slow corner (scripts/clock_tree.py) | eco-10, top-t6 |
+| static IR drop | 3% over both levels | VDD 0.106% + 0.108% = 0.214%, VSS 0.110% + 0.095% = 0.205% (scripts/ir_budget.py) | eco-10, top-t6 |
+| partition DRC, LVS, antennas | clean | 0, clean, clean | eco-10 |
+| top DRC, LVS, antennas | clean | DRC_TABLE; LVS clean with the partition judged at its level; antennas clean | top-t6 |
+| die | near square | 3,805 x 3,806 um (the partitions' row at aspect 2.2); partition 798.7 x 1,742.6 um | top-t6, eco-10 |
 
 ## Open items
 
-- Partition setup: each ECO round repairs on the wires it has and then routes
-  every net again, which undoes part of the repair (cts-c11). A route that
-  keeps unchanged wires stopped on DRT-1010 at the block's edge and SRAM
-  pins.
-- Partition clock-pin slew is fixed by the ECO clock rule of 1136d99
-  (cts-c11: one pin 5 ps over), which the partition that the top reads
-  (cts-c10) predates.
-- Top: setup -1.145 ns in the memory arbiter's W FIFO, small functional hold misses at compositor scan inputs, shift hold into u_arbiter.win_rd_valid, 134 slew pins, and no ECO stage at the top yet. The top kept the placement made on the partition's eco-8 LEF (macros check). The shift constraints hold clk_ctl_out as data (-1.092 ns of output hold); a generated clock there kept the command's shift timing from ending.
+- Every ECO route takes up every wire and reroutes along the first global
+  route's guides: routes that kept the unchanged wires did not converge
+  (runs/window_eco_10.rst). Each reroute loses part of the repair, and a
+  repair round on the routed wires wins most of it back; the partition,
+  routed after each of its three sessions, reached -0.303 ns.
+- Top setup -1.584 ns: with sg13g2_buf_1 and _2 barred from the ECO,
+  repair_design used sg13g2_dlygate4sd3_1 delay cells as buffers (29 in
+  the final top, 2.65 ns on the worst path). The next run keeps the delay
+  cells out of repair_design and setup repair, or lifts the bar; the top's
+  hold rounds are chained and routed once, which also leaves no repair on
+  the last route's wires.
+- The top's shift constraint on clk_ctl_out meets its hold but breaks the
+  shift port budget, measured from the mean clock arrival (sdc check);
+  against the mean arrival the bypassed clock missed output hold by 1.09 ns
+  (top-t5). Not settled.
+- Partition slew: 13 pins around _30659_ (sg13g2_nand3_1) at 3.05 ns, which
+  the ECO's repair_design left; not looked into.
+- The partition's abstract obstructs the box of its shapes on each layer,
+  which its ECO widened by 1.44 um, so the top cannot start on the routed
+  views and keep its placement (top-t6a). An abstract that obstructs the
+  whole outline would not change with the ECO; not made.
 - Skew and insertion across the levels (DR-11) are not met; see the table.
-- The top's DRC wants a run alone on the machine. The shift-mode output
-  hold of clk_ctl_out: see runs/top_cts_t4.rst.
 
 ## Tools
 
