@@ -259,7 +259,7 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - -155.5
      - +0.091 (slow), +0.018 (fast, shift)
      - none
-     - DRC_ROW
+     - not ended
      - 41,856 cells, 1,420,183 um2
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),

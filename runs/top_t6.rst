@@ -109,7 +109,7 @@ beside it::
      - clean, clean, pass, pass, pass, pass
    * - DRC
      - not judged (a deck stopped for memory)
-     - DRC_RESULT
+     - not judged: the drc run of its own had not ended after 70 minutes at this landing; of its KLayout decks that had ended, one reported five marks of rule M4.d and the others none
 
 Hold is met at every corner in both modes, for the first time at the top,
 and slew and capacitance fell from 141 pins to 10. Setup got worse. Its

@@ -23,7 +23,7 @@ First full pass, not signed off. Both levels were rebuilt from an empty
 build folder on the flow of this landing and have had `signoff run`: the
 partition in full (eco-10: OPEN), the top with every check but drc (top-t6:
 FAIL on the sdc port budget of clk_ctl_out in shift and a pending row that
-no longer fails), and the top's drc in a run of its own (DRC_STATUS). Hold
+no longer fails), and the top's drc in a run of its own (not ended at this landing). Hold
 is met at every corner in both modes at both levels. The partition misses
 setup by 0.30 ns on 8 endpoints, the top by 1.58 ns; clock-pin slew is over
 on one and two pins, and a few slew and capacitance limits are over. The
@@ -62,7 +62,7 @@ with extracted wires, unless marked as a project script's.
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 5.499 ns and top clk_core flops up to 4.673 ns from the pin, clk_core skew 4.442 ns (from scan_lockup_2 at 1.057 ns), clk_ctl flops up to 4.645 ns with 0.402 ns of skew, at the slow corner (scripts/clock_tree.py) | eco-10, top-t6 |
 | static IR drop | 3% over both levels | VDD 0.106% + 0.108% = 0.214%, VSS 0.110% + 0.095% = 0.205% (scripts/ir_budget.py) | eco-10, top-t6 |
 | partition DRC, LVS, antennas | clean | 0, clean, clean | eco-10 |
-| top DRC, LVS, antennas | clean | DRC_TABLE; LVS clean with the partition judged at its level; antennas clean | top-t6 |
+| top DRC, LVS, antennas | clean | DRC not judged: the run of its own had not ended at this landing (of the KLayout decks that had, one reported five M4.d marks); LVS clean with the partition judged at its level; antennas clean | top-t6 |
 | die | near square | 3,805 x 3,806 um (the partitions' row at aspect 2.2); partition 798.7 x 1,742.6 um | top-t6, eco-10 |
 
 ## Open items
