@@ -33,13 +33,11 @@ set_output_delay {*}$video -min 0.0 [get_ports vout_*]
 set other_inputs [get_ports * -filter "direction == input && name !~ mem_* && name !~ clk_*"]
 set_input_delay {*}$core -max 10.0 $other_inputs
 set_input_delay {*}$core -min 0.0 $other_inputs
-set other_outputs [get_ports * -filter "direction == output && name !~ mem_* && name !~ vout_* && name != clk_ctl_out"]
+
+# The bypassed clk_ctl leaves on clk_ctl_out within the same budget as any
+# output, so it is taken from a clk_ctl leaf near its port (flow/eco.tcl):
+# from the middle of the tree it left 1.40 ns before the registers' mean
+# arrival at the slow corner and missed output hold (run top-t6).
+set other_outputs [get_ports * -filter "direction == output && name !~ mem_* && name !~ vout_*"]
 set_output_delay {*}$core -max 10.0 $other_outputs
 set_output_delay {*}$core -min 0.0 $other_outputs
-
-# The bypassed clk_ctl leaves on clk_ctl_out as a clock, so it is timed
-# against clk_core at its port, as in func against clk_ctl. Against a
-# register's mean arrival the clock path read as data missed hold by
-# 1.09 ns (run top-t5).
-set_output_delay -clock clk_core -max 10.0 [get_ports clk_ctl_out]
-set_output_delay -clock clk_core -min 0.0 [get_ports clk_ctl_out]

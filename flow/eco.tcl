@@ -42,7 +42,7 @@ proc mvc_clock_nets {} {
   return $nets
 }
 
-proc mvc_clock_buffer {loads name} {
+proc mvc_clock_buffer {loads name {beside ""}} {
   set block [ord::get_db_block]
   set x 0
   set y 0
@@ -51,6 +51,11 @@ proc mvc_clock_buffer {loads name} {
     incr y [lindex $load 1]
   }
   set count [llength $loads]
+  if {$beside ne ""} {
+    lassign $beside x y
+    set x [expr {$x * $count}]
+    set y [expr {$y * $count}]
+  }
   set source [[lindex $loads 0 2] getNet]
   incr ::mvc_clock_buffers
   set buffer [odb::dbInst_create $block $::mvc_buffer_master ${name}_$::mvc_clock_buffers]
@@ -113,8 +118,17 @@ foreach net $clock_nets {
   }
   if {[llength $far]} {
     set groups [mvc_clock_groups $far $reach]
+    # A weak driver keeps its own net short: the new buffer stands beside it
+    # and drives the long wire. The last clk_ctl tap buffer (sg13g2_buf_2)
+    # drove 680 um to a buffer beside the clock mux, and the lockup and
+    # divider flop on that net saw 181.5 ps of clock-pin slew at the typical
+    # corner (run top-t6).
+    set beside ""
+    if {[[[$driver getInst] getMaster] getName] in [mvc_env_list ECO_WEAK_CLOCK_DRIVERS]} {
+      set beside [list $driver_x $driver_y]
+    }
     foreach group $groups {
-      mvc_clock_buffer $group eco_clock_leaf
+      mvc_clock_buffer $group eco_clock_leaf $beside
     }
     incr moved [llength $far]
     puts "eco: [$net getName] had [llength $far] of [llength $loads] loads beyond $::env(ECO_CLOCK_WIRE) um, moved to [llength $groups] buffers beside them"
@@ -141,6 +155,87 @@ foreach net $clock_nets {
     incr groups
   }
   puts "eco: [$net getName] over the fanout limit, $groups groups moved to new buffers"
+}
+
+# A forwarded clock leaves from a leaf of its own tree near its port, so
+# that its edge follows the registers' mean arrival and not the middle of
+# the tree: taken from the fourth level of the clk_ctl tree across 750 um,
+# clk_ctl_out left 1.40 ns before the clk_core registers' mean arrival in
+# shift mode at the slow corner (run top-t6).
+proc mvc_tree_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  set seen [dict create]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set flops 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        set next [[[$iterm getInst] findITerm X] getNet]
+        if {$next ne "NULL" && ![dict exists $seen [$next getName]]} {
+          dict set seen [$next getName] 1
+          lappend nets $next
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        incr flops
+      }
+    }
+    if {$flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach name [mvc_env_list ECO_FORWARDED_CLOCKS] {
+  set port_net [[$block findBTerm $name] getNet]
+  set buffer ""
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set buffer [$iterm getInst]
+    }
+  }
+  if {$buffer eq "" || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} {
+    error "eco: $name is not driven by a buffer"
+  }
+  # up the tree to the first driver that is not a buffer
+  set root [[$buffer findITerm A] getNet]
+  while {1} {
+    set driver ""
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} break
+    set root [[$driver findITerm A] getNet]
+  }
+  lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+  set best ""
+  set best_distance 0
+  foreach leaf [mvc_tree_leaves $root] {
+    if {[llength [$leaf getITerms]] > 8} continue
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no leaf of [$root getName] with room for $name"
+  }
+  set input [$buffer findITerm A]
+  puts "eco: $name taken from [[$input getNet] getName] to the leaf [$best getName], [expr {$best_distance / $micron}] um from its buffer"
+  $input disconnect
+  $input connect $best
 }
 
 mvc_eco_timing eco

@@ -30,9 +30,13 @@ global_route -start_incremental
 # the functional round of its setup corner
 if {$mode eq "func" && ($corner eq "" || $corner in $::env(MVC_SETUP_CORNERS))} {
   repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+  if {[mvc_env_list ECO_REPAIR_VIOLATORS] eq "1"} {
+    mvc_repair_violators $name
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 }
 if {$::env(MVC_REPAIR_HOLD)} {
+  mvc_free_delay_cells
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose} message]} {
     puts "$name: hold repair stopped: $message"
   }

@@ -18,6 +18,14 @@ proc mvc_session_corners {kind} {
   }
 }
 
+# a list from the environment, empty where the level does not set it
+proc mvc_env_list {name} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return {}
+}
+
 proc mvc_hold_apart {} {
   return [expr {[info exists ::env(MVC_HOLD_CORNERS)] && $::env(MVC_HOLD_CORNERS) ne ""}]
 }
@@ -66,12 +74,132 @@ proc mvc_open_extracted {odb {sdc ""}} {
   if {[info exists ::env(ECO_DONT_USE)]} {
     set_dont_use $::env(ECO_DONT_USE)
   }
+  mvc_bar_delay_cells
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner [file join $::env(LEVEL_DIR) eco_$corner.spef]
   }
   report_worst_slack -max
   report_worst_slack -min
   report_tns
+}
+
+# With the weakest buffers barred, repair_design took sg13g2_dlygate4sd3_1
+# as its smallest buffer: two of them on one fanout split cost 2.65 ns, and
+# the top missed setup by 1.584 ns there (run top-t6). The delay cells are
+# barred from electrical and setup repair and freed for hold repair.
+proc mvc_bar_delay_cells {} {
+  set cells [mvc_env_list ECO_DELAY_CELLS]
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}
+
+proc mvc_free_delay_cells {} {
+  set cells [mvc_env_list ECO_DELAY_CELLS]
+  if {[llength $cells]} {
+    unset_dont_use $cells
+  }
+}
+
+# repair_design sizes against its own wire estimate, which a session on
+# extracted wires lacks (EST-0027), so drivers over their limits on the
+# extracted wires can stay as they were: a sg13g2_nand3_1 placed 380 um
+# from its fan-in and its load kept 3.05 ns of slew on 225 fF (run eco-10).
+# Each driver that the timer still finds over its slew or capacitance limit
+# takes the next stronger size of its cell; one that has none, or a macro
+# pin, hands its loads to a sg13g2_buf_4 beside it.
+proc mvc_violating_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    if {[get_ports -quiet $name] ne ""} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      error "electrical violator $name is not a pin"
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set net [get_nets -quiet -of_objects $pin]
+      set pin ""
+      if {$net ne ""} {
+        foreach other [get_pins -quiet -of_objects $net] {
+          if {[get_property $other direction] eq "output"} {
+            set pin $other
+          }
+        }
+      }
+      if {$pin eq ""} continue
+    }
+    dict set drivers [get_full_name $pin] 1
+  }
+  return [dict keys $drivers]
+}
+
+proc mvc_stronger_cell {master} {
+  if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} $master -> base drive]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib_cell [get_lib_cells -quiet ${base}_*] {
+    set other [get_name $lib_cell]
+    if {![regexp "^${base}_(\[0-9\]+)\$" $other -> other_drive]} continue
+    if {[get_property $lib_cell dont_use]} continue
+    if {$other_drive > $drive && ($best eq "" || $other_drive < $best_drive)} {
+      set best $other
+      set best_drive $other_drive
+    }
+  }
+  return $best
+}
+
+proc mvc_repair_violators {name} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set resized 0
+  set buffered 0
+  foreach pin_name [mvc_violating_drivers] {
+    set pin [get_pins $pin_name]
+    set cell [get_cells -of_objects $pin]
+    set inst [$block findInst [get_full_name $cell]]
+    set stronger [mvc_stronger_cell [get_property $cell ref_name]]
+    if {$stronger ne "" && ![$inst isDoNotTouch]} {
+      replace_cell $cell $stronger
+      incr resized
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {[$net getSigType] eq "CLOCK"} {
+      puts "$name: clock net [$net getName] left to the clock tree"
+      continue
+    }
+    incr buffered
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_electrical_$buffered]
+    set out [odb::dbNet_create $block ${name}_electrical_net_$buffered]
+    set loads {}
+    foreach load [$net getITerms] {
+      if {![$load isOutputSignal]} {
+        lappend loads $load
+      }
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $out
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $out
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    lassign [$iterm getAvgXY] found x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  puts "$name: of the drivers over a slew or capacitance limit, $resized sized up and $buffered buffered"
 }
 
 # The ECO rounds after the first, each a session of its own on the wires
@@ -116,6 +244,7 @@ proc mvc_eco_more {round} {
 proc mvc_eco_timing {name} {
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
   if {$::env(MVC_REPAIR_HOLD) && ![mvc_hold_apart]} {
+    mvc_free_delay_cells
     if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose} message]} {
       puts "$name: hold repair stopped: $message"
     }

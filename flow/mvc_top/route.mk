@@ -22,7 +22,9 @@ export MVC_TAP_CHAIN_MAX = 16
 # the repair on the routed database aims a little past sign-off
 export ECO_SETUP_MARGIN = 0.05
 export ECO_HOLD_MARGIN = 0.05
-export ECO_ELECTRICAL_MARGIN = 10
+# the final route raised a line buffer's B_DOUT load to 78.5 fF against its
+# 64 fF limit, 23% over what the last repair had seen (run top-t6)
+export ECO_ELECTRICAL_MARGIN = 25
 export ECO_CLOCK_WIRE = 150
 
 # hold buffers, in percent of the cells, that one repair may add
@@ -47,3 +49,10 @@ export MVC_ECO = 1
 export MVC_ECO_CHAIN = 1
 # the weakest buffers are barred from the ECO (flow/lib.tcl)
 export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
+export ECO_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+# drivers that repair_design leaves over their limits are sized up or buffered
+export ECO_REPAIR_VIOLATORS = 1
+
+# far clock sinks of the tap buffers get their new buffer beside the tap
+export ECO_WEAK_CLOCK_DRIVERS = sg13g2_buf_2
+export ECO_FORWARDED_CLOCKS = clk_ctl_out
