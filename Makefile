@@ -253,7 +253,7 @@ check-xreset-fails:
 	echo "check-xreset-fails: rejected as expected"
 
 # checks that follow the sign-off runs of both levels, on what the command does not measure
-.PHONY: signoff-scripts signoff-flat signoff-skew signoff-hold signoff-ir signoff-floorplan \
+.PHONY: signoff-scripts signoff-flat signoff-skew signoff-hold signoff-ir signoff-floorplan signoff-drc-edges check-drc-edges-fails \
   check-signoff-scripts-fails check-flat-fails check-skew-fails check-hold-fails check-ir-fails \
   check-floorplan-targets-fails
 
@@ -264,7 +264,7 @@ BAD_OUT = build/signoff_bad
 BAD_CASES = tests/cases/signoff_bad
 OPENROAD_PYTHON = $(OPENROAD_EXE) -python -no_splash -exit
 
-signoff-scripts: signoff-flat signoff-skew signoff-hold signoff-ir signoff-floorplan
+signoff-scripts: signoff-flat signoff-skew signoff-hold signoff-ir signoff-floorplan signoff-drc-edges
 
 # flat sessions, one sta session per mode and corner, one thread each
 $(FLAT_OUT)/sessions.done: $(SIGNOFF_RUNS)/mvc_window/report.json $(SIGNOFF_RUNS)/mvc_top/report.json \
@@ -287,8 +287,22 @@ signoff-ir:
 signoff-floorplan:
 	$(OPENROAD_PYTHON) scripts/floorplan_targets.py
 
+# the top's drc markers inside a partition, measured again on the full layout
+signoff-drc-edges:
+	$(PYTHON) scripts/drc_partition_edges.py --gds build/mvc_top/final/6_final.gds --drc $(SIGNOFF_RUNS)/mvc_top/drc
+
 check-signoff-scripts-fails: check-flat-fails check-skew-fails check-hold-fails check-ir-fails \
-  check-floorplan-targets-fails
+  check-floorplan-targets-fails check-drc-edges-fails
+
+# a lone patch, a marker outside the partition and a spacing marker
+check-drc-edges-fails:
+	@mkdir -p $(BAD_OUT)
+	$(PYTHON) $(BAD_CASES)/drc_markers/make_layout.py $(BAD_OUT)/drc_edges.gds
+	@out=$$($(PYTHON) scripts/drc_partition_edges.py --gds $(BAD_OUT)/drc_edges.gds --drc $(BAD_CASES)/drc_markers); \
+	status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "FAIL M4.d at (70.000, 70.000) .*0.1140 um2" && \
+	echo "$$out" | grep -q "pass M4.d at (80.000, 70.000)" && echo "$$out" | grep -q "outside every mvc_window" && \
+	echo "$$out" | grep -q "3 not explained" && echo "check-drc-edges-fails: rejected as expected"
 
 # a missing partition run, an exception on a pin that is not there, then 9 ns of
 # clk_core uncertainty on the real runs at typical

@@ -116,7 +116,10 @@ proc mvc_violating_drivers {} {
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
     if {[get_ports -quiet $name] ne ""} continue
-    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # brackets in the instance's name are escaped, a macro's bus bit is not
+    set split [string last / $name]
+    set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$split - 1}]]]
+    set pin [get_pins -quiet $inst_name/[string range $name [expr {$split + 1}] end]]
     if {$pin eq ""} {
       error "electrical violator $name is not a pin"
     }
@@ -132,9 +135,9 @@ proc mvc_violating_drivers {} {
       }
       if {$pin eq ""} continue
     }
-    dict set drivers [get_full_name $pin] 1
+    dict set drivers [get_full_name $pin] $pin
   }
-  return [dict keys $drivers]
+  return [dict values $drivers]
 }
 
 proc mvc_stronger_cell {master} {
@@ -160,17 +163,16 @@ proc mvc_repair_violators {name} {
   set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
   set resized 0
   set buffered 0
-  foreach pin_name [mvc_violating_drivers] {
-    set pin [get_pins $pin_name]
+  foreach pin [mvc_violating_drivers] {
     set cell [get_cells -of_objects $pin]
-    set inst [$block findInst [get_full_name $cell]]
+    set inst [sta::sta_to_db_inst $cell]
     set stronger [mvc_stronger_cell [get_property $cell ref_name]]
     if {$stronger ne "" && ![$inst isDoNotTouch]} {
       replace_cell $cell $stronger
       incr resized
       continue
     }
-    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set iterm [sta::sta_to_db_pin $pin]
     set net [$iterm getNet]
     if {[$net getSigType] eq "CLOCK"} {
       puts "$name: clock net [$net getName] left to the clock tree"
