@@ -13,7 +13,9 @@ generator, clk_mem at 100 MHz from the DRAM controller and clk_vout at
 74.25 MHz from the video PLL. clk_ctl (60 MHz) is made inside the block by
 dividing clk_core by two, and leaves on ``clk_ctl_out`` for the control
 master; every ``ctl_`` port is timed against that forwarded clock, with
-6.7 ns of input and output delay. clk_mem and clk_vout are asynchronous to
+6.7 ns of input and output delay. clk_ctl_out is taken from a leaf of the
+clk_ctl tree near its pin, so its edge leaves at about the insertion delay
+of the clk_ctl registers. clk_mem and clk_vout are asynchronous to
 clk_core and to each other. In scan shift every clock port runs at 25 MHz
 and the divider is bypassed; in a capture cycle one clock port is pulsed at
 a time.

@@ -236,6 +236,27 @@ foreach name [mvc_env_list ECO_FORWARDED_CLOCKS] {
   puts "eco: $name taken from [[$input getNet] getName] to the leaf [$best getName], [expr {$best_distance / $micron}] um from its buffer"
   $input disconnect
   $input connect $best
+
+  # delay cells ahead of the port's buffer, beside it
+  set net $best
+  set count 0
+  lassign [$buffer getLocation] buffer_x buffer_y
+  foreach master_name [mvc_env_list ECO_FORWARDED_CLOCK_DELAY] {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] eco_${name}_delay_$count]
+    set out [odb::dbNet_create $block eco_${name}_delay_net_$count]
+    $out setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $out
+    $delay setLocation $buffer_x $buffer_y
+    $delay setPlacementStatus PLACED
+    set net $out
+    incr count
+  }
+  if {$count} {
+    $input disconnect
+    $input connect $net
+    puts "eco: $name leaves through $count delay cells"
+  }
 }
 
 mvc_eco_timing eco

@@ -34,11 +34,16 @@ if {$mode eq "func" && ($corner eq "" || $corner in $::env(MVC_SETUP_CORNERS))} 
     mvc_repair_violators $name
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  mvc_write_setup_nets $name
 }
 if {$::env(MVC_REPAIR_HOLD)} {
   mvc_free_delay_cells
+  set protected [expr {$mode eq "shift" ? [mvc_protect_setup_nets $name 1] : 0}]
   if {[catch {repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_buffer_percent $::env(MVC_HOLD_BUFFER_PERCENT) -verbose} message]} {
     puts "$name: hold repair stopped: $message"
+  }
+  if {$protected} {
+    mvc_protect_setup_nets $name 0
   }
 }
 mvc_place_changed $masters

@@ -204,6 +204,65 @@ proc mvc_repair_violators {name} {
   puts "$name: of the drivers over a slew or capacitance limit, $resized sized up and $buffered buffered"
 }
 
+# The shift rounds repair hold with only the shift constraints loaded, so
+# they cannot see functional setup: four delay cells that the shift round at
+# the fast corner put on a path into u_sequencer.data[21] cost it 2.68 ns,
+# and the top missed setup by 1.333 ns there (run top-t7). The functional
+# setup round lists the nets of its paths with less than
+# ECO_PROTECT_SETUP_SLACK of slack, and the later hold rounds leave them
+# alone.
+proc mvc_protected_nets_file {} {
+  return [file join $::env(LEVEL_DIR) eco_setup_nets.txt]
+}
+
+proc mvc_write_setup_nets {name} {
+  set limit [mvc_env_list ECO_PROTECT_SETUP_SLACK]
+  if {$limit eq ""} return
+  set nets [dict create]
+  set paths [find_timing_paths -path_delay max -slack_max $limit -group_path_count 100000 -endpoint_path_count 1]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set db_net [sta::sta_to_db_net $net]
+      if {$db_net ne "NULL" && $db_net ne ""} {
+        dict set nets [$db_net getName] 1
+      }
+    }
+  }
+  set stream [open [mvc_protected_nets_file] w]
+  puts $stream [join [dict keys $nets] \n]
+  close $stream
+  puts "$name: [dict size $nets] nets on [llength $paths] paths within $limit ns of setup kept from the hold rounds"
+}
+
+# dont_touch on the listed nets, or off again; returns how many were found
+proc mvc_protect_setup_nets {name on} {
+  set file [mvc_protected_nets_file]
+  if {[mvc_env_list ECO_PROTECT_SETUP_SLACK] eq ""} {
+    return 0
+  }
+  if {![file exists $file]} {
+    error "$name: no list of setup nets ($file)"
+  }
+  set stream [open $file]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  set block [ord::get_db_block]
+  set found 0
+  foreach net_name $names {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} continue
+    $net setDoNotTouch $on
+    incr found
+  }
+  if {$on} {
+    puts "$name: $found of [llength $names] setup nets kept from hold repair"
+  }
+  return $found
+}
+
 # The ECO rounds after the first, each a session of its own on the wires
 # that the rounds before left, as {mode corner}. A level with a divided
 # clock repairs hold one corner at a time, in each mode. Elsewhere a second

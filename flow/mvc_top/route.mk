@@ -56,3 +56,12 @@ export ECO_REPAIR_VIOLATORS = 1
 # far clock sinks of the tap buffers get their new buffer beside the tap
 export ECO_WEAK_CLOCK_DRIVERS = sg13g2_buf_2
 export ECO_FORWARDED_CLOCKS = clk_ctl_out
+# Taken from the leaf, clk_ctl_out still left before the clk_core registers'
+# mean arrival in shift and missed output hold by 0.325, 0.237 and 0.174 ns
+# at the slow, typical and fast corners (run top-t7). The two cells add about
+# 0.69, 0.44 and 0.30 ns there with the early derate.
+export ECO_FORWARDED_CLOCK_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
+
+# nets of functional paths this close to setup are kept from the shift
+# rounds' hold repair (flow/lib.tcl)
+export ECO_PROTECT_SETUP_SLACK = 0.5
