@@ -157,6 +157,42 @@ foreach net $clock_nets {
   puts "eco: [$net getName] over the fanout limit, $groups groups moved to new buffers"
 }
 
+# The divider's bypass input gets delay cells beside the mux. In shift the
+# bypass skipped the divider flop's clock-to-output and its wire, so the
+# clk_ctl registers were clocked 0.45 ns ahead of the clk_core registers at
+# the fast corner, and the shift hold repair put four delay cells (2.68 ns
+# at the slow corner) on the functional setup path into u_sequencer.data
+# (run top-t8).
+set bypass [mvc_env_list ECO_BYPASS_PIN]
+if {$bypass ne ""} {
+  lassign [split $bypass /] inst_name pin_name
+  set mux [$block findInst $inst_name]
+  if {$mux eq "NULL"} {
+    error "eco: no instance $inst_name for the bypass delay"
+  }
+  set input [$mux findITerm $pin_name]
+  set net [$input getNet]
+  lassign [$mux getLocation] mux_x mux_y
+  set count 0
+  foreach master_name [mvc_env_list ECO_BYPASS_DELAY] {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] eco_bypass_delay_$count]
+    set out [odb::dbNet_create $block eco_bypass_delay_net_$count]
+    $out setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $out
+    $delay setLocation $mux_x $mux_y
+    $delay setPlacementStatus PLACED
+    set net $out
+    incr count
+  }
+  set kept [$mux isDoNotTouch]
+  $mux setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  $mux setDoNotTouch $kept
+  puts "eco: $bypass reached through $count delay cells"
+}
+
 # A forwarded clock leaves from a leaf of its own tree near its port, so
 # that its edge follows the registers' mean arrival and not the middle of
 # the tree: taken from the fourth level of the clk_ctl tree across 750 um,

@@ -58,9 +58,16 @@ export ECO_WEAK_CLOCK_DRIVERS = sg13g2_buf_2
 export ECO_FORWARDED_CLOCKS = clk_ctl_out
 # Taken from the leaf, clk_ctl_out still left before the clk_core registers'
 # mean arrival in shift and missed output hold by 0.325, 0.237 and 0.174 ns
-# at the slow, typical and fast corners (run top-t7). The two cells add about
-# 0.69, 0.44 and 0.30 ns there with the early derate.
-export ECO_FORWARDED_CLOCK_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
+# at the slow, typical and fast corners (run top-t7). The bypass delay below
+# brings most of that; one cell more keeps a margin. Two cells here (0.69 ns
+# at the slow corner) broke functional output hold at ctl_rdata by 0.059 ns
+# at the fast corner (run top-t8).
+export ECO_FORWARDED_CLOCK_DELAY = sg13g2_dlygate4sd1_1
+
+# the divider's bypass takes about the divider flop's clock-to-output and
+# wire: 0.32 ns at the fast corner and 0.72 ns at the slow one (flow/eco.tcl)
+export ECO_BYPASS_PIN = u_clock_reset.u_ctl_divider.u_clock_mux/A1
+export ECO_BYPASS_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 
 # nets of functional paths this close to setup are kept from the shift
 # rounds' hold repair (flow/lib.tcl)

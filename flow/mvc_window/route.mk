@@ -19,8 +19,11 @@ export MVC_BESIDE_ROOT_CLOCKED =
 # The repair on the routed database aims past sign-off by what rerouting
 # every wire moved the slack in run route-6 (setup 0.7 ns, hold 0.2 ns, and
 # slew and capacitance by up to 30%). A hold margin of 0.2 ns ran into the
-# 10% buffer cap on the scan paths, so hold aims at 0.1 ns.
-export ECO_SETUP_MARGIN = 0.3
+# 10% buffer cap on the scan paths, so hold aims at 0.1 ns. The setup
+# margin was raised to 0.7 ns after eco-10 lost 0.6 to 0.9 ns at each
+# reroute; the repair stopped short of it and the result was no better
+# (run eco-12).
+export ECO_SETUP_MARGIN = 0.7
 export ECO_HOLD_MARGIN = 0.1
 export ECO_ELECTRICAL_MARGIN = 30
 export ECO_CLOCK_WIRE = 150
@@ -31,3 +34,10 @@ export MVC_REPAIR_HOLD = 1
 
 # the routed database gets the ECO stage
 export MVC_ECO = 1
+
+# the weakest buffer and the delay cells are barred from electrical and
+# setup repair, and drivers that repair_design leaves over their limits are
+# sized up or buffered (flow/lib.tcl)
+export ECO_DONT_USE = sg13g2_buf_1
+export ECO_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export ECO_REPAIR_VIOLATORS = 1
