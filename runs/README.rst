@@ -261,6 +261,36 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - none
      - not ended
      - 41,856 cells, 1,420,183 um2
+   * - top-t7
+     - mvc_top
+     - 5eb98d3 (flow of 7839538, partition views of eco-10)
+     - ECO again from top-t6's routed database, final, sign-off without drc (drc in a run of its own)
+     - -1.333
+     - -48.6
+     - -0.325 (slow, shift, clk_ctl_out); +0.079 (slow, func)
+     - none
+     - see runs/top_t7.rst
+     - 41,856 cells, 1,424,993 um2
+   * - eco-12
+     - mvc_window
+     - 5eb98d3 (flow of 7839538 with the partition's own ECO settings)
+     - ECO again from eco-10's routed database, final, full sign-off
+     - -0.287
+     - -2.04
+     - met
+     - none
+     - 0
+     - 40,649 placed cells, 805,062 um2
+   * - top-t8
+     - mvc_top
+     - 5eb98d3 (flow of 13a33f0, partition views of eco-10)
+     - ECO again from top-t6's routed database, final, sign-off without drc (drc in a run of its own)
+     - -1.414
+     - -41.3
+     - -0.059 (fast, func, ctl_rdata); -0.021 (fast, shift)
+     - none
+     - see runs/top_t8.rst
+     - 41,856 cells, 1,426,458 um2
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
@@ -270,6 +300,7 @@ window_eco_8.rst (eco-8), top_cts_t2.rst (cts-t2),
 top_cts_t3.rst (cts-t3), window_cts_x1.rst (cts-x1), window_eco_9.rst
 (eco-9), window_cts_c10.rst (cts-c10), window_cts_c11.rst (cts-c11),
 top_cts_t4.rst (top-t4), top_cts_t5.rst (top-t5), window_eco_10.rst (eco-10,
-eco-11), top_t6.rst (top-t6a, top-t6). Figures of route-5 on are the sign-off
+eco-11), top_t6.rst (top-t6a, top-t6), top_t7.rst (top-t7), window_eco_12.rst
+(eco-12), top_t8.rst (top-t8). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.
