@@ -98,10 +98,10 @@ First review
      - Both are maxima; clk_core is balanced across the levels.
      - scripts/clock_tree.py and scripts/flat_timing.tcl (make
        signoff-skew, signoff-flat), seen to fail on a bad input, run on the
-       pair eco-10 and top-t6: not met. Partition flops up to 5.499 ns and
-       top clk_core flops up to 4.673 ns from the top's pin at the slow
-       corner, 4.442 ns of clk_core skew (scan_lockup_2 at 1.057 ns); on
-       cts-c10 with top-t5 it was 5.143 and 4.080 ns with 4.500 ns of skew.
+       pair eco-10 and top-t8: not met. Partition flops up to 5.535 ns and
+       top clk_core flops up to 4.687 ns from the top's pin at the slow
+       corner, 4.621 ns of clk_core skew (scan_lockup_2 at 0.914 ns); with
+       top-t6 it was 5.499 and 4.673 ns with 4.442 ns of skew.
        The partition's own tree was cut from 3.05 to 2.32 ns (cts-x1,
        cts-c10) and is 2.48 ns in eco-10.
    * - DR-12

@@ -83,4 +83,13 @@ every clk_ctl to clk_core path needs hold delay in shift that functional
 mode does not. The next run (top-t9) puts the delay on the bypass input
 instead and keeps one delay cell on clk_ctl_out.
 
-drc ran in a run of its own on this GDS (below).
+The project's own checks on eco-10 with top-t8 (make signoff-flat
+signoff-skew signoff-hold signoff-ir signoff-floorplan)::
+
+  flat_timing: FAIL, 6 of 6 sessions read; worst setup -2.166 ns (func slow_1p08V_125C), worst hold -0.232 ns (func slow_1p08V_125C)
+  clock_tree: FAIL; worst skew 4.621 ns (clk_core, func slow_1p08V_125C)
+  hold_area: PASS, hold buffers within 10% of the cell area; mvc_top 3.17%, mvc_window 2.02%
+  ir_budget: PASS, every rail within 3%; VDD 0.214%, VSS 0.205%
+  floorplan_targets: PASS; utilization 51.97%, channels 30.00 to 30.00 um
+
+drc ran in a run of its own on this GDS (runs/top_t9.rst gives its end).
