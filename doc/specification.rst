@@ -557,7 +557,13 @@ arrival brings the clk_ctl flops to the mean arrival of the clk_core flops,
 so that its clock-to-output replaces tree levels and clk_ctl lands within the
 hold window of clk_core at the 2:1 crossing. Where no tap near the divider
 arrives late enough, a chain of sg13g2_buf_2 beside it makes up the
-difference. The clock mux stands beside the divider's flop. SRAM clock pins are
+difference. The clock mux is placed beside the divider's flop before the
+tree is built; the tree builder moved it about 680 um away in the top's
+build of runs top-t6 to top-t9, which is not yet corrected. The test bypass
+input of the mux takes delay cells equal to the divider flop's
+clock-to-output and wire, so that clk_ctl keeps the same place against
+clk_core in shift as in functional mode, and clk_ctl_out is taken from a
+clk_ctl leaf near its pin through one delay cell. SRAM clock pins are
 balanced against the flops that drive their inputs. Leaves are clustered 8 at
 most (the Liberty fanout limit).
 

@@ -38,10 +38,12 @@ Sign-off
         fail pending/*: nothing fails under the pending row mvc_top:clocks: remove the row
   FAIL  sdc          22 of 23 items passed
         fail pending/*: nothing fails under the pending row mvc_top:sdc: remove the row
-  VERDICT
+  SIGNOFF FAIL mvc_top (not signed off): 23 passed; failed: clocks, electrical, sdc; open: size, slack, levels; not applicable: frozen, rebuilt, faults, record; not run: drc
 
-The three failures are pending rows that no longer fail; they are removed
-with this record, which leaves size, slack and levels open.
+The three failures are pending rows that no longer fail (the run read the
+pending list of top-t8); they are removed with this record, which leaves
+size, slack and levels open. LVS is clean, and bench, coverage (99.3% and
+98.3%), gatesim, rtl, equiv and crossings pass.
 
 .. list-table::
    :header-rows: 1
@@ -57,31 +59,31 @@ with this record, which leaves size, slack and levels open.
    * - setup, func, typ / fast
      - +1.895 / +2.793 ns
      - +1.900 / +2.702 ns
-     - SETUPTF
+     - +1.900 / +2.707 ns
    * - hold, func, slow / typ / fast
      - +0.091 / +0.060 / +0.038 ns
      - +0.046 / -0.002 / -0.059 ns
-     - HOLDF
+     - +0.123 / +0.020 / -0.040 ns (ctl_rdata outputs)
    * - hold, shift, slow / typ / fast
      - +0.091 / +0.044 / +0.018 ns
      - +0.110 / +0.045 / -0.021 ns
-     - HOLDS
+     - +0.123 / +0.076 / +0.027 ns
    * - clock-pin slew at typical; slew and capacitance
      - 181.5 ps on 2 pins; 4 and 6 pins over
      - 134.3 ps; none over
-     - SLEW; none over
+     - 129.7 ps; none over
    * - clock latency, skew, port skew
      - 4.38, 3.62, 0.61 ns
      - 4.16, 3.71, 0.76 ns
-     - CLOCKS
+     - 4.19, 3.73, 0.73 ns
    * - placed cells, cell area, hold cells in the ECO's shift rounds
      - 73,246, 1,420,183 um2, 141
      - 73,628, 1,426,458 um2, 295
-     - CELLS, 30
+     - 73,324, 1,421,601 um2, 30
    * - IR drop, power, mutants
      - 0.109%, 137.6 mW, 90% and 85%
      - 0.108%, 137.6 mW, 90% and 85%
-     - IRPOWER
+     - 0.108%, 137.6 mW, 90% and 85%
 
 The worst setup path has no hold cell on it. It ends on a sg13g2_nor4_2 that
 drives 109 fF of wire to the a21oi beside the flop (1.29 ns)::

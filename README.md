@@ -50,23 +50,24 @@ with extracted wires, unless marked as a project script's.
 | coverage, lines and branches | 90% | partition 98.6%, 96.6%; top 99.3%, 98.3% | eco-12, TOPRUN |
 | mutants (all, control) | 26 of 30, 14 of 20 | partition 90%, 75%; top 90%, 85% | eco-12, TOPRUN |
 | partition cells | 17,000 (estimate), 34,000 locked | 24,644 logic cells at synthesis, 40,649 placed with buffers | eco-12 |
-| top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 41,856 (open, signoff/pending); 73,246 placed | top-t6 |
+| top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 41,856 (open, signoff/pending); 73,324 placed | top-t9 |
 | partition starting utilization | 52% | 51.97% (scripts/floorplan_targets.py) | eco-10 |
-| channels between partitions | at most 30 um | 30.00 um (scripts/floorplan_targets.py) | top-t6 |
+| channels between partitions | at most 30 um | 30.00 um (scripts/floorplan_targets.py) | top-t8 |
 | partition setup, slow, func | met | -0.287 ns (11 endpoints, 2.038 ns in all) | eco-12 (open) |
 | partition hold, every corner, both modes | met | +0.225 / +0.156 / +0.045 ns slow / typ / fast | eco-12 |
 | partition clock-pin slew at typical | at most 150 ps | 163.7 ps on 2 pins | eco-12 (open) |
 | partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over | eco-12 |
-| top setup, slow, func | met | -1.584 ns (157 endpoints, 155.5 ns); flat -1.806 ns, TNS -180.5 ns, at u_sequencer.data[15] (scripts/flat_timing.py, FAIL) | top-t6 (open) |
-| top hold, every corner, both modes | met | func +0.091 / +0.060 / +0.038 ns, shift +0.091 / +0.044 / +0.018 ns slow / typ / fast; flat func -0.191 / -0.118 / -0.106 ns, shift -0.191 / -0.118 / -0.136 ns, into arbiter write-slot scan inputs and a partition status register; 1,091 drivers, the ports and SRAM outputs, lacked full parasitics in every flat session | top-t6 |
-| top clock-pin slew at typical | at most 150 ps | 181.5 ps on 2 pins (scan_lockup_2) | top-t6 (open) |
-| hold buffers, each level | under 10% of cell area | partition 2.02%, top 3.02% (scripts/hold_area.py) | eco-10, top-t6 |
+| top setup, slow, func | met | -0.380 ns (40 endpoints, 5.13 ns in all); flat, on top-t8, -2.166 ns at u_sequencer.data[21] (scripts/flat_timing.py, FAIL) | top-t9 (open), top-t8 |
+| top hold, every corner, both modes | met | func +0.123 / +0.020 / -0.040 ns (5 ctl_rdata outputs at fast), shift +0.123 / +0.076 / +0.027 ns slow / typ / fast; flat, on top-t8, func -0.232 / -0.133 / -0.122 ns, shift -0.232 / -0.147 / -0.124 ns; 1,091 drivers, the ports and SRAM outputs, lacked full parasitics in every flat session | top-t9 (open), top-t8 |
+| top clock-pin slew at typical | at most 150 ps | 129.7 ps | top-t9 |
+| top slew, capacitance, fanout | Liberty's and the SDC's limits | none over | top-t9 |
+| hold buffers, each level | under 10% of cell area | partition 2.02%, top 3.17% (scripts/hold_area.py) | eco-10, top-t8 |
 | scan chains | at most 600 flops, lockups between domains | 16 chains of 476 (partition), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | eco-10, top-t6 |
 | control outputs after reset (Icarus, four-state) | no X or Z | none at either level (scripts/xcheck_reset.py) | eco-10, top-t6 |
-| skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 5.499 ns and top clk_core flops up to 4.673 ns from the pin, clk_core skew 4.442 ns (from scan_lockup_2 at 1.057 ns), clk_ctl flops up to 4.645 ns with 0.402 ns of skew, at the slow corner (scripts/clock_tree.py) | eco-10, top-t6 |
-| static IR drop | 3% over both levels | VDD 0.106% + 0.108% = 0.214%, VSS 0.110% + 0.095% = 0.205% (scripts/ir_budget.py) | eco-10, top-t6 |
+| skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 5.535 ns and top clk_core flops up to 4.687 ns from the pin, clk_core skew 4.621 ns (from scan_lockup_2 at 0.914 ns), clk_ctl flops up to 4.397 ns, at the slow corner (scripts/clock_tree.py) | eco-10, top-t8 |
+| static IR drop | 3% over both levels | VDD 0.106% + 0.108% = 0.214%, VSS 0.110% + 0.095% = 0.205% (scripts/ir_budget.py) | eco-10, top-t8 |
 | partition DRC, LVS, antennas | clean | 0, clean, clean | eco-12 |
-| top DRC, LVS, antennas | clean | DRC not judged: the run of its own had not ended at this landing (of the KLayout decks that had, one reported five M4.d marks); LVS clean with the partition judged at its level; antennas clean | top-t6 |
+| top DRC, LVS, antennas | clean | DRC on top-t8: four M3.d and M4.d marks on patches inside the partitions, a fault of the command (scripts/drc_partition_edges.py passes them), every other ended deck clean, the latch-up deck not ended after 2 hours; not run on top-t9. LVS clean with the partition judged at its level; antennas clean | top-t8, top-t9 |
 | die | near square | 3,805 x 3,806 um (the partitions' row at aspect 2.2); partition 798.7 x 1,742.6 um | top-t6, eco-10 |
 
 ## Open items
