@@ -157,6 +157,25 @@ foreach net $clock_nets {
   puts "eco: [$net getName] over the fanout limit, $groups groups moved to new buffers"
 }
 
+# a chain of the given cells from net, beside inst; returns its last net
+proc mvc_delay_chain {net masters inst prefix} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set count 0
+  foreach master_name $masters {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$count]
+    set out [odb::dbNet_create $block ${prefix}_net_$count]
+    $out setSigType CLOCK
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $out
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    set net $out
+    incr count
+  }
+  return $net
+}
+
 # The divider's bypass input gets delay cells beside the mux. In shift the
 # bypass skipped the divider flop's clock-to-output and its wire, so the
 # clk_ctl registers were clocked 0.45 ns ahead of the clk_core registers at
@@ -171,20 +190,9 @@ if {$bypass ne ""} {
     error "eco: no instance $inst_name for the bypass delay"
   }
   set input [$mux findITerm $pin_name]
-  set net [$input getNet]
-  lassign [$mux getLocation] mux_x mux_y
-  set count 0
-  foreach master_name [mvc_env_list ECO_BYPASS_DELAY] {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] eco_bypass_delay_$count]
-    set out [odb::dbNet_create $block eco_bypass_delay_net_$count]
-    $out setSigType CLOCK
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $out
-    $delay setLocation $mux_x $mux_y
-    $delay setPlacementStatus PLACED
-    set net $out
-    incr count
-  }
+  set masters [mvc_env_list ECO_BYPASS_DELAY]
+  set net [mvc_delay_chain [$input getNet] $masters $mux eco_bypass_delay]
+  set count [llength $masters]
   set kept [$mux isDoNotTouch]
   $mux setDoNotTouch 0
   $input disconnect
@@ -274,20 +282,9 @@ foreach name [mvc_env_list ECO_FORWARDED_CLOCKS] {
   $input connect $best
 
   # delay cells ahead of the port's buffer, beside it
-  set net $best
-  set count 0
-  lassign [$buffer getLocation] buffer_x buffer_y
-  foreach master_name [mvc_env_list ECO_FORWARDED_CLOCK_DELAY] {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] eco_${name}_delay_$count]
-    set out [odb::dbNet_create $block eco_${name}_delay_net_$count]
-    $out setSigType CLOCK
-    [$delay findITerm A] connect $net
-    [$delay findITerm X] connect $out
-    $delay setLocation $buffer_x $buffer_y
-    $delay setPlacementStatus PLACED
-    set net $out
-    incr count
-  }
+  set masters [mvc_env_list ECO_FORWARDED_CLOCK_DELAY]
+  set net [mvc_delay_chain $best $masters $buffer eco_${name}_delay]
+  set count [llength $masters]
   if {$count} {
     $input disconnect
     $input connect $net
