@@ -115,3 +115,10 @@ the full GDS::
 The same check passed top-t6's five marks and top-t7's one, whose number
 changes from run to run while the partition's layout does not. This is
 listed as a fault of the command (signoff/pending, mvc_top:drc).
+
+The scan shift and the four-state reset check ran on top-t9's netlist with
+eco-10's partition netlist::
+
+  SCAN PASS mvc_top: 88 of 88 chains shift with their lengths from scan_chains.txt
+  XCHECK PASS mvc_top: no X or Z on 15 control outputs after power-on and each reset
+

@@ -62,8 +62,8 @@ with extracted wires, unless marked as a project script's.
 | top clock-pin slew at typical | at most 150 ps | 129.7 ps | top-t9 |
 | top slew, capacitance, fanout | Liberty's and the SDC's limits | none over | top-t9 |
 | hold buffers, each level | under 10% of cell area | partition 2.02%, top 3.17% (scripts/hold_area.py) | eco-10, top-t8 |
-| scan chains | at most 600 flops, lockups between domains | 16 chains of 476 (partition), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | eco-10, top-t6 |
-| control outputs after reset (Icarus, four-state) | no X or Z | none at either level (scripts/xcheck_reset.py) | eco-10, top-t6 |
+| scan chains | at most 600 flops, lockups between domains | 16 chains of 476 (partition), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | eco-10, top-t6; top-t9 (top with eco-10) |
+| control outputs after reset (Icarus, four-state) | no X or Z | none at either level (scripts/xcheck_reset.py) | eco-10, top-t6; top-t9 (top with eco-10) |
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 5.535 ns and top clk_core flops up to 4.687 ns from the pin, clk_core skew 4.621 ns (from scan_lockup_2 at 0.914 ns), clk_ctl flops up to 4.397 ns, at the slow corner (scripts/clock_tree.py) | eco-10, top-t8 |
 | static IR drop | 3% over both levels | VDD 0.106% + 0.108% = 0.214%, VSS 0.110% + 0.095% = 0.205% (scripts/ir_budget.py) | eco-10, top-t8 |
 | partition DRC, LVS, antennas | clean | 0, clean, clean | eco-12 |
