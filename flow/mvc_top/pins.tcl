@@ -7,7 +7,17 @@ set keepout_bottom [expr {$top - $::env(KEEPOUT) - 10}]
 
 set west [get_ports {ctl_* clk_ctl_out}]
 set east [get_ports {vout_* clk_vout}]
-set south [get_ports {mem_* clk_mem clk_core rst_* scan_* test_mode}]
+set south [get_ports {mem_* clk_mem rst_* scan_* test_mode}]
+# clk_core enters the south edge below the middle of the partitions' clock
+# pins, so that its tree reaches the four alike
+set xs {}
+foreach window [mvc_macros_of mvc_window] {
+  set box [[$window findITerm clk_core] getBBox]
+  lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+}
+set xs [lsort -real $xs]
+set clock_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2.0}]
+set_io_pin_constraint -region bottom:[expr {$clock_x - 5}]-[expr {$clock_x + 5}] -pin_names [get_ports clk_core]
 set_io_pin_constraint -region left:[expr {$bottom + 10}]-$strip_top -pin_names $west
 set_io_pin_constraint -region right:[expr {$bottom + 10}]-$keepout_bottom -pin_names $east
 set_io_pin_constraint -region bottom:* -pin_names $south

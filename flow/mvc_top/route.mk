@@ -1,6 +1,8 @@
 # clock tree, for the stages after placement: IHP's fanout limit of 8 binds it too
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# buffers 200 um apart on the trunk: at 100 um the top's clk_core flops sat
+# 0.34 ns further from the root (probe-1a on top-t11's placement)
+export CTS_BUF_DISTANCE = 200
 export CTS_CLUSTER_DIAMETER = 60
 export MVC_CTS_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export MVC_CTS_ROOT_BUFFER = sg13g2_buf_8
