@@ -43,7 +43,7 @@ view_source_route = route.odb
 view_source_final = final/6_final.gds
 
 define views
-$(eval $(call stamp,$(1),views_$(2),build/$(1)/$(view_source_$(2)) $$($(1)_late) flow/abstract.tcl))
+$(eval $(call stamp,$(1),views_$(2),build/$(1)/$(view_source_$(2)) $$($(1)_late) flow/abstract.tcl flow/view_derates.tcl))
 build/$(1)/$(2)/views.done: build/$(1)/views_$(2).hash
 	$(call stage,$(1),flow/abstract.tcl,views_$(2)_slow) CORNERS=slow VIEW_STAGE=$(2)
 	$(call stage,$(1),flow/abstract.tcl,views_$(2)_fast) CORNERS=fast VIEW_STAGE=$(2)
