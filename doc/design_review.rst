@@ -97,17 +97,22 @@ First review
      - medium
      - Both are maxima; clk_core is balanced across the levels.
      - scripts/clock_tree.py and scripts/flat_timing.tcl (make
-       signoff-skew, signoff-flat), seen to fail on a bad input, run on the
-       pair eco-10 and top-t8: not met. Partition flops up to 5.535 ns and
-       top clk_core flops up to 4.687 ns from the top's pin at the slow
-       corner, 4.621 ns of clk_core skew (scan_lockup_2 at 0.914 ns); with
-       top-t6 it was 5.499 and 4.673 ns with 4.442 ns of skew.
-       The partition's own tree was cut from 3.05 to 2.32 ns (cts-x1,
-       cts-c10) and is 2.48 ns in eco-10. Probes of the trees alone
-       (probe-1, unrouted): the top's clk_core flops came from 5.081 to
-       4.259 ns with buffers 200 um apart and clk_core below the middle of
-       the partitions' clock pins, which would put the partition's flops
-       near 5.0 ns; 3.0 ns at top flops is not in reach of those changes.
+       signoff-skew, signoff-flat), seen to fail on a bad input. Not met.
+       On the pair eco-17 and top-t14, at the slow corner: partition flops
+       up to 5.244 ns and top clk_core flops up to 5.993 ns from the top's
+       pin, 4.068 ns of clk_core skew (scan_lockup_2 at 1.925 ns); with
+       top-t12 it was 5.362, 4.380 and 4.909 ns, and on eco-10 with top-t8
+       5.535, 4.687 and 4.621 ns. top-t14 is the first top built on
+       partition views that carry the partition's wires, and its tree
+       balances the top's flops against the partitions' insertion. top-t12 took
+       clk_core in below the middle of the partitions' clock pins with
+       trunk buffers 200 um apart (probe-1, runs/clock_probe_1.rst). The
+       partition's own tree was cut from 3.05 to 2.32 ns (cts-x1, cts-c10)
+       and is 2.51 ns in eco-17. 3.0 ns at top flops is not in reach of
+       these changes. Flat timing misses setup by 1.196 ns and hold by
+       0.480 ns with top-t12, closed on partition views written without
+       wires (runs/view_accuracy.rst), and by 0.476 and 1.242 ns with
+       top-t14 (runs/top_t14.rst).
    * - DR-12
      - Two-port SRAM pairs do not fit a 540 um strip, and SRAM pin edges
        face other macros in a narrow partition.

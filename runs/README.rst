@@ -361,6 +361,46 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      -
      -
      - see runs/clock_probe_1.rst
+   * - top-t12
+     - mvc_top
+     - 5eb98d3 (flow of 68b830b, partition views of eco-17 without wires)
+     - synthesis to final, sign-off without drc; drc apart
+     - -0.179
+     - -0.25
+     - -0.015 (fast, func)
+     - 0
+     - 0
+     - 41,856 cells, 1,416,508 um2
+   * - top-t13
+     - mvc_top
+     - 5eb98d3 (flow of 091d7ff, partition views of eco-17 without wires)
+     - detailed route, stopped; judged at the tree and global route
+     - -0.43 (flow, global route)
+     -
+     - -0.18 (flow, slow)
+     - 0
+     -
+     - see runs/top_t12.rst
+   * - view-1
+     - mvc_window, mvc_top
+     - 5eb98d3 (eco-14 with top-t11)
+     - timing views against flat timing, no layout
+     -
+     -
+     -
+     -
+     -
+     - see runs/view_accuracy.rst
+   * - top-t14
+     - mvc_top
+     - 5eb98d3 (flow of 345ae67, partition views of eco-17 with wires)
+     - synthesis to final, sign-off without drc
+     - -1.351
+     - -5.00
+     - -1.242 (slow, shift)
+     - 0
+     - not ended
+     - 41,856 cells, 1,459,672 um2
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
@@ -373,6 +413,7 @@ top_cts_t4.rst (top-t4), top_cts_t5.rst (top-t5), window_eco_10.rst (eco-10,
 eco-11), top_t6.rst (top-t6a, top-t6), top_t7.rst (top-t7), window_eco_12.rst
 (eco-12), top_t8.rst (top-t8), top_t9.rst (top-t9), top_t10.rst (the probe on
 top-t9, top-t10), window_eco_14.rst (eco-14 to eco-17), top_t11.rst
-(top-t11), clock_probe_1.rst (probe-1). Figures of route-5 on are the sign-off
+(top-t11), clock_probe_1.rst (probe-1), top_t12.rst (top-t12, top-t13),
+view_accuracy.rst (view-1), top_t14.rst (top-t14). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.
