@@ -284,6 +284,9 @@ foreach name [mvc_env_list ECO_FORWARDED_CLOCKS] {
 }
 
 mvc_eco_timing eco
+# the first hold round, at the fast corner, keeps the nets of this session's
+# paths near setup at the slow corner (flow/lib.tcl)
+mvc_write_setup_nets eco
 mvc_place_changed $masters
 
 mvc_route_changed eco $before

@@ -50,7 +50,10 @@ if {$mode eq "shift" && [mvc_env_list ECO_SHIFT_ELECTRICAL] eq "1"} {
 }
 if {$::env(MVC_REPAIR_HOLD)} {
   mvc_free_delay_cells
-  set protected [expr {$mode eq "shift" ? [mvc_protect_setup_nets $name 1] : 0}]
+  # the shift rounds, and the functional rounds of a corner that sees no
+  # setup, keep the nets of paths near setup (flow/lib.tcl)
+  set blind [expr {$mode eq "shift" || ($corner ne "" && $corner ni $::env(MVC_SETUP_CORNERS))}]
+  set protected [expr {$blind ? [mvc_protect_setup_nets $name 1] : 0}]
   if {$mode eq "func"} {
     mvc_hold_uncertainty $name
   }
@@ -58,6 +61,7 @@ if {$::env(MVC_REPAIR_HOLD)} {
     puts "$name: hold repair stopped: $message"
   }
   if {$protected} {
+    mvc_hold_on_branches $name
     mvc_protect_setup_nets $name 0
   }
 }

@@ -321,6 +321,75 @@ proc mvc_protect_setup_nets {name on} {
   return $found
 }
 
+# A hold round of one corner cannot see setup at another: the functional
+# hold round at the fast corner put two sg13g2_dlygate4sd3_1 (1.48 ns at the
+# slow corner) on the shared end of the paths into u_sequencer.data, and
+# setup missed there by 0.413 ns (run top-t15). Those rounds keep the nets
+# listed by the last setup repair, and each hold path still short is given
+# ECO_BRANCH_HOLD_CELL on the last net of the path that is not kept, before
+# its load on the path only: no path within ECO_PROTECT_SETUP_SLACK of setup
+# runs through that net, so none of them is slowed.
+proc mvc_hold_on_branches {name} {
+  set master_name [mvc_env_list ECO_BRANCH_HOLD_CELL]
+  if {$master_name eq ""} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "$name: no cell $master_name for hold on branches"
+  }
+  set block [ord::get_db_block]
+  set paths [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]
+  set loads [dict create]
+  set unreached 0
+  foreach path $paths {
+    set found ""
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [$net getSigType] eq "CLOCK"} continue
+      if {[mvc_net_at_edge $net] && [llength [$net getBTerms]]} continue
+      set found $iterm
+      break
+    }
+    if {$found eq ""} {
+      incr unreached
+      puts [format "%s: hold %.3f ns at %s, every net of the path kept" $name \
+        [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+      continue
+    }
+    set key "[[$found getInst] getName]/[[$found getMTerm] getName]"
+    if {![dict exists $loads $key]} {
+      dict set loads $key $found
+      puts [format "%s: hold %.3f ns at %s, %s before %s" $name [get_property $path slack] \
+        [get_full_name [get_property $path endpoint]] $master_name $key]
+    }
+  }
+  set count 0
+  foreach iterm [dict values $loads] {
+    incr count
+    set net [$iterm getNet]
+    set cell [odb::dbInst_create $block $master ${name}_branch_hold_$count]
+    set out [odb::dbNet_create $block ${name}_branch_hold_net_$count]
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $out
+    $inst setDoNotTouch $kept
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $out
+    lassign [$iterm getAvgXY] - x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  puts "$name: [llength $paths] hold paths short after the repair, $count branch cells, $unreached paths with every net kept"
+  return $count
+}
+
 # The ECO rounds after the first, each a session of its own on the wires
 # that the rounds before left, as {mode corner}. A level with a divided
 # clock repairs hold one corner at a time, in each mode. Elsewhere a second

@@ -114,3 +114,9 @@ export ECO_BYPASS_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 # nets of functional paths this close to setup are kept from the shift
 # rounds' hold repair (flow/lib.tcl)
 export ECO_PROTECT_SETUP_SLACK = 0.5
+# and the functional hold round at the fast corner keeps them too; a hold
+# path still short gets this cell on its last net that is kept from no path
+# near setup (flow/lib.tcl; top-t15 missed setup by 0.413 ns through two
+# delay cells that the fast round put on the shared end of the paths into
+# u_sequencer.data)
+export ECO_BRANCH_HOLD_CELL = sg13g2_dlygate4sd1_1
