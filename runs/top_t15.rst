@@ -111,3 +111,25 @@ balanced at the slow corner).
    * - IR drop, power
      - 0.152%, 138.9 mW
      - 0.153%, 139.0 mW
+
+drc, stopped at the landing
+---------------------------
+
+The drc run of its own (``--only drc -j 3``) was stopped by the session's
+end after 2 h 30 min. Of its decks, the four extra runsets that ended found
+nothing, and the maximal runset ended with five marks, all of one rule::
+
+  Rule M4.d: 5 error(s)
+
+The front-end and well decks had not ended, so the run gave no verdict.
+The five marks lie at y = 2046.1 to 2047.9 um, inside the partitions' outlines
+and ``scripts/drc_partition_edges.py`` measured each again on the
+full GDS::
+
+  drc_partition_edges: pass M4.d at (2283.260, 2047.350) in extra5.lyrdb: 0.1459 um2 in the full layout (at least 0.144)
+  ...
+  drc_partition_edges: 5 markers in 5 files, 0 not explained
+
+They are the class that top-t8 showed: router patches within the band of
+the partition's metal that the command keeps, without the via cells whose
+pads make each patch 0.1459 um2 in the full layout.

@@ -85,10 +85,12 @@ export MVC_ECO_KEEP_WIRES = 1
 # before the setup repair (flow/lib.tcl)
 export ECO_SETUP_BUFFER_SLEW = 0.5
 export ECO_SETUP_BUFFER = sg13g2_buf_8
-# functional hold is repaired against 0.15 ns of uncertainty on the
-# forwarded clock, the SDC's 0.05 ns and 0.1 ns for the port nets that are
-# routed again after the repair (flow/lib.tcl)
-export ECO_HOLD_UNCERTAINTY = clk_ctl_out 0.15
+# functional hold is repaired against 0.2 ns of uncertainty on the
+# forwarded clock, the SDC's 0.05 ns and 0.15 ns for the port nets that are
+# routed again after the repair (flow/lib.tcl); with 0.1 ns for the route,
+# output hold at ctl_rdata[15] still missed by 0.016 ns at the fast corner
+# (run top-t15)
+export ECO_HOLD_UNCERTAINTY = clk_ctl_out 0.2
 # the weakest buffers are barred from the ECO (flow/lib.tcl)
 export ECO_DONT_USE = sg13g2_buf_1 sg13g2_buf_2
 export ECO_DELAY_CELLS = sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
