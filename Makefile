@@ -101,7 +101,7 @@ build/$(1)/route.odb: build/$(1)/route.hash
 
 # repair of the last slew, capacitance, fanout and timing misses on the
 # routed database, with extracted wires
-$(eval $(call stamp,$(1),eco,build/$(1)/route.odb $$($(1)_late) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_round.tcl flow/eco_route.tcl))
+$(eval $(call stamp,$(1),eco,build/$(1)/route.odb $$($(1)_late) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_clean.tcl))
 build/$(1)/eco.odb: build/$(1)/eco.hash
 	rm -f build/$(1)/eco_edit.odb build/$(1)/eco_setup_nets.txt
 	$(call stage,$(1),flow/eco_extract.tcl,eco_extract)
@@ -111,6 +111,8 @@ build/$(1)/eco.odb: build/$(1)/eco.hash
 	$(call stage,$(1),flow/eco_round.tcl,eco_round_$(round)) ECO_ROUND=$(round)
 	$(call stage,$(1),flow/eco_route.tcl,eco_round_$(round)_route) ECO_ROUND=$(round)
 	)
+	$(call stage,$(1),flow/eco_clean.tcl,eco_clean)
+	$(call stage,$(1),flow/eco_route.tcl,eco_clean_route) ECO_CLEAN=1
 
 # final database, netlist and GDS where signoff/$(1).toml reads them
 $(eval $(call stamp,$(1),final,build/$(1)/eco.odb $$($(1)_late) flow/final.tcl $(4)))

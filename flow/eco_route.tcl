@@ -9,6 +9,10 @@ if {[info exists ::env(ECO_ROUND)]} {
   set name eco_round_$::env(ECO_ROUND)_route
   set round $::env(ECO_ROUND)
 }
+# the route after flow/eco_clean.tcl
+if {[info exists ::env(ECO_CLEAN)]} {
+  set name eco_clean_route
+}
 if {[mvc_eco_chained] && $round > 0 && [mvc_eco_more $round] && ![mvc_eco_before_last $round]} {
   puts "$name: the next round edits on, the last one is routed"
   exit

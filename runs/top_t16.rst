@@ -55,3 +55,25 @@ and the top's flops reach 4.0 ns: the levels overlap, the partition meets
 5.1 ns, and the top's flops stay about 1 ns over 3.0 ns. That is arithmetic
 on the views, not the project's skew script, which needs a signed-off
 pair.
+
+ECO continued, then stopped for top-t17
+---------------------------------------
+
+The ECO was run again on top-t16's routed database with the flow of
+commit 4282b68 (7 threads; the stages up to detailed routing kept, since
+that commit touched the ECO and the scan data inputs only), and stopped in
+its fourth round to give its threads to top-t17. The rounds' own lines, at
+the corner of each round::
+
+  eco:          setup opened at -0.68 ns (slow); after the repair  0.016 ns
+  eco_round_1:  func, fast: 1041 endpoints with hold violations repaired
+  eco_round_2:  func, slow: worst slack max -1.92 ns at the start; -0.004 ns after the setup repair
+  eco_round_3:  shift, fast: 1575 setup nets kept, 404 hold buffers
+  eco_round_4:  shift, slow: no hold violations found
+
+The functional hold round at the fast corner, which sees no slow-corner
+setup, took 1.9 ns of setup at the slow corner, as it did on top-t15's
+paths into u_sequencer.data. The next round's setup repair won it back
+here by resizing, but the delay cells stayed. Commit f5dfabe keeps the
+nets near setup from that round as well and places hold delay only on
+branches (top-t17).
