@@ -72,5 +72,14 @@ if {![mvc_eco_more $::env(ECO_ROUND)]} {
 }
 mvc_place_changed $masters
 
+# The last round may keep the wires of the nets it left alone
+# (ECO_LAST_KEEP_WIRES): the partition's rounds route every wire again, and
+# after its last one, a shift round, eco-19 missed setup by 0.071 ns on a
+# path that the functional round had left 0.49 ns clear.
+if {![mvc_eco_more $::env(ECO_ROUND)] && [mvc_env_list MVC_ECO_LAST_ROUND] ne "" \
+  && [mvc_env_list ECO_LAST_KEEP_WIRES] eq "1"} {
+  set ::env(MVC_ECO_KEEP_WIRES) 1
+  puts "$name: the last round keeps the wires of unchanged nets"
+}
 mvc_route_changed $name $before
 mvc_write eco_edit

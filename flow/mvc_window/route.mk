@@ -53,3 +53,17 @@ export ECO_REPAIR_VIOLATORS = 1
 # slew and capacitance are repaired in the shift round too, for the nets
 # that only shift times (flow/eco_round.tcl)
 export ECO_SHIFT_ELECTRICAL = 1
+
+# drivers with over 0.5 ns of slew on paths short of setup are buffered
+# before the setup repair (flow/lib.tcl): eco-18 missed setup by 0.10 ns
+# through a sg13g2_o21ai_1 on 102 fF of wire (1.54 ns of slew)
+export ECO_SETUP_BUFFER_SLEW = 0.5
+export ECO_SETUP_BUFFER = sg13g2_buf_8
+
+# a last functional round repairs setup and hold on the wires that the
+# shift round's route left, and keeps the wires of the nets it does not
+# change (flow/eco_round.tcl): eco-19 missed setup by 0.071 ns at
+# rd_stream[1] after the shift round's route, where the functional round
+# had left 0.49 ns
+export MVC_ECO_LAST_ROUND = func
+export ECO_LAST_KEEP_WIRES = 1
