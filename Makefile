@@ -255,7 +255,7 @@ check-xreset-fails:
 	echo "check-xreset-fails: rejected as expected"
 
 # checks that follow the sign-off runs of both levels, on what the command does not measure
-.PHONY: signoff-scripts signoff-flat signoff-skew signoff-hold signoff-ir signoff-floorplan signoff-drc-edges check-drc-edges-fails \
+.PHONY: signoff-scripts signoff-flat signoff-skew signoff-hold signoff-ir signoff-floorplan signoff-drc-edges check-drc-edges-fails check-abstract-fails \
   check-signoff-scripts-fails check-flat-fails check-skew-fails check-hold-fails check-ir-fails \
   check-floorplan-targets-fails
 
@@ -294,7 +294,7 @@ signoff-drc-edges:
 	$(PYTHON) scripts/drc_partition_edges.py --gds build/mvc_top/final/6_final.gds --drc $(SIGNOFF_RUNS)/mvc_top/drc
 
 check-signoff-scripts-fails: check-flat-fails check-skew-fails check-hold-fails check-ir-fails \
-  check-floorplan-targets-fails check-drc-edges-fails
+  check-floorplan-targets-fails check-drc-edges-fails check-abstract-fails
 
 # a lone patch, a marker outside the partition and a spacing marker
 check-drc-edges-fails:
@@ -305,6 +305,15 @@ check-drc-edges-fails:
 	test $$status -eq 1 && echo "$$out" | grep -q "FAIL M4.d at (70.000, 70.000) .*0.1140 um2" && \
 	echo "$$out" | grep -q "pass M4.d at (80.000, 70.000)" && echo "$$out" | grep -q "outside every mvc_window" && \
 	echo "$$out" | grep -q "3 not explained" && echo "check-drc-edges-fails: rejected as expected"
+
+# a new abstract whose pin moved and whose Metal2 obstruction grew must not
+# be read into a layout made with the old one; one that shrank may
+check-abstract-fails:
+	@$(PYTHON) scripts/abstract_within.py $(BAD_CASES)/abstract/old.lef $(BAD_CASES)/abstract/shrunk.lef
+	@out=$$($(PYTHON) scripts/abstract_within.py $(BAD_CASES)/abstract/old.lef $(BAD_CASES)/abstract/grown.lef); \
+	status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "pin clk_core differs" && \
+	echo "$$out" | grep -q "on Metal2 is not inside" && echo "check-abstract-fails: rejected as expected"
 
 # a missing partition run, an exception on a pin that is not there, then 9 ns of
 # clk_core uncertainty on the real runs at typical

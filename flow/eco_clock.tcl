@@ -26,8 +26,9 @@ proc mvc_clock_buffer {loads name {beside ""}} {
   }
   set source [[lindex $loads 0 2] getNet]
   incr ::mvc_clock_buffers
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${name}_$::mvc_clock_buffers]
-  set net [odb::dbNet_create $block ${name}_net_$::mvc_clock_buffers]
+  lassign [mvc_free_names ${name}_$::mvc_clock_buffers ${name}_net_$::mvc_clock_buffers] inst_name net_name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $inst_name]
+  set net [odb::dbNet_create $block $net_name]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $source
   [$buffer findITerm X] connect $net
@@ -107,8 +108,9 @@ proc mvc_balance_clock {net clock reference masters location prefix {probe ""}} 
     set last [expr {$master_name eq [lindex $masters end]}]
     set step [expr {$last ? 0.0 : $::env(ECO_BALANCE_COARSE_STEP)}]
     while {$target - $mean > ($last ? $step / 2 : $step) && $count < $::env(ECO_BALANCE_CELLS_MAX)} {
-      set cell [odb::dbInst_create $block $master ${prefix}_$count]
-      set out [odb::dbNet_create $block ${prefix}_net_$count]
+      lassign [mvc_free_names ${prefix}_$count ${prefix}_net_$count] inst_name net_name
+      set cell [odb::dbInst_create $block $master $inst_name]
+      set out [odb::dbNet_create $block $net_name]
       $out setSigType CLOCK
       mvc_move_sinks $net $out
       [$cell findITerm A] connect $net

@@ -159,8 +159,24 @@ proc mvc_stronger_cell {master} {
 }
 
 # a buffer beside a driver takes over all its loads; returns the buffer
+# a name for a new instance and its net that neither holds yet: a round run
+# again on its own edit found its names taken (ODB-0440, run top-t17b)
+proc mvc_free_names {inst_name net_name} {
+  set block [ord::get_db_block]
+  set base_inst $inst_name
+  set base_net $net_name
+  set count 0
+  while {[$block findInst $inst_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
+    incr count
+    set inst_name ${base_inst}_$count
+    set net_name ${base_net}_$count
+  }
+  return [list $inst_name $net_name]
+}
+
 proc mvc_buffer_beside {iterm master inst_name net_name} {
   set block [ord::get_db_block]
+  lassign [mvc_free_names $inst_name $net_name] inst_name net_name
   set net [$iterm getNet]
   set buffer [odb::dbInst_create $block $master $inst_name]
   set out [odb::dbNet_create $block $net_name]
@@ -372,8 +388,9 @@ proc mvc_hold_on_branches {name} {
   foreach iterm [dict values $loads] {
     incr count
     set net [$iterm getNet]
-    set cell [odb::dbInst_create $block $master ${name}_branch_hold_$count]
-    set out [odb::dbNet_create $block ${name}_branch_hold_net_$count]
+    lassign [mvc_free_names ${name}_branch_hold_$count ${name}_branch_hold_net_$count] inst_name net_name
+    set cell [odb::dbInst_create $block $master $inst_name]
+    set out [odb::dbNet_create $block $net_name]
     set inst [$iterm getInst]
     set kept [$inst isDoNotTouch]
     $inst setDoNotTouch 0

@@ -55,6 +55,9 @@ record floorplan_bad_input $?
 make --no-print-directory BAD_OUT="$out/bad" check-drc-edges-fails > "$out/drc_edges_bad_input.log" 2>&1
 record drc_edges_bad_input $?
 
+make --no-print-directory check-abstract-fails > "$out/abstract_bad_input.log" 2>&1
+record abstract_bad_input $?
+
 wait
 for name in window_function top_function flow_window; do
   record "$name" "$(cat "$out/$name.status" 2>/dev/null || echo 1)"

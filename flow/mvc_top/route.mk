@@ -113,6 +113,11 @@ export ECO_FORWARDED_CLOCK_DELAY = sg13g2_dlygate4sd1_1
 export ECO_BYPASS_PIN = u_clock_reset.u_ctl_divider.u_clock_mux/A1
 export ECO_BYPASS_DELAY = sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1
 
+# slew and capacitance are repaired in the shift rounds too, for the nets
+# that only shift times (flow/eco_round.tcl): a fanout buffer drove 334.4 fF
+# in shift at the slow corner, 300 fF allowed (run top-t17)
+export ECO_SHIFT_ELECTRICAL = 1
+
 # nets of functional paths this close to setup are kept from the shift
 # rounds' hold repair (flow/lib.tcl)
 export ECO_PROTECT_SETUP_SLACK = 0.5
