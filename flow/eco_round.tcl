@@ -35,7 +35,15 @@ if {$mode eq "func" && ($corner eq "" || $corner in $::env(MVC_SETUP_CORNERS))} 
     mvc_repair_violators $name
   }
   mvc_buffer_setup_drivers $name
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  # The last round's route moves the slack it leaves: at the top setup came
+  # back 0.076 and 0.078 ns lower than the repair left it (runs top-t17 and
+  # top-t17b), so that round may aim further (ECO_LAST_SETUP_MARGIN).
+  set margin $::env(ECO_SETUP_MARGIN)
+  if {![mvc_eco_more $::env(ECO_ROUND)] && [mvc_env_list ECO_LAST_SETUP_MARGIN] ne ""} {
+    set margin $::env(ECO_LAST_SETUP_MARGIN)
+    puts "$name: setup repaired with $margin ns of margin"
+  }
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -verbose
   mvc_write_setup_nets $name
 }
 # Nets that only shift times (the scan enable's fanout is held constant in

@@ -451,6 +451,16 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - 0
      -
      - see runs/top_t16.rst
+   * - eco-19
+     - mvc_window
+     - 5eb98d3 (eco-18's routed database)
+     - ECO to final, sign-off: SIGNOFF PASS
+     - +0.482
+     - 0.00
+     - +0.080
+     - 0
+     - 0
+     - 40,803 placed cells, 808,901 um2
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
@@ -466,6 +476,7 @@ top-t9, top-t10), window_eco_14.rst (eco-14 to eco-17), top_t11.rst
 (top-t11), clock_probe_1.rst (probe-1), top_t12.rst (top-t12, top-t13),
 view_accuracy.rst (view-1), top_t14.rst (top-t14), top_t15.rst (top-t15),
 window_cts_probe_2.rst (probe-2), window_eco_18.rst (eco-18),
-top_clock_probe_3.rst (probe-3), top_t16.rst (top-t16). Figures of route-5 on are the sign-off
+top_clock_probe_3.rst (probe-3), top_t16.rst (top-t16), window_eco_19.rst
+(eco-19), top_t17.rst (top-t17, top-t17b, top-t17c). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

@@ -79,6 +79,8 @@ export MVC_ECO_CHAIN = 1
 # the wires extracted from that route (the last route of top-t9 lost 0.2 ns
 # of setup that no round saw)
 export MVC_ECO_LAST_ROUND = func slow
+# and aims past the route's loss there (flow/eco_round.tcl)
+export ECO_LAST_SETUP_MARGIN = 0.2
 # the ECO's routes keep the wires of nets whose pins stayed (flow/lib.tcl)
 export MVC_ECO_KEEP_WIRES = 1
 # drivers with more slew than this on paths short of setup are buffered

@@ -9,9 +9,9 @@ into one 1080p60 output.
 
 ![routed partition](runs/mvc_window_routed.png)
 
-The routed partition (run eco-14), drawn from its GDS: field and motion
+The routed partition (run eco-19), drawn from its GDS: field and motion
 lines in the north corners, the scaler line at the west edge, pins on the
-south edge. The routed top (run top-t14) is in runs/mvc_top_routed.png.
+south edge. The routed top (run top-t17c) is in runs/mvc_top_routed.png.
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the plan's review is doc/design_review.rst and the
@@ -20,31 +20,25 @@ integration notes are doc/integration.rst. The runs are recorded in runs/.
 ## Status
 
 First full pass: the partition is signed off, the top is not. The
-partition was signed off as eco-17 by the whole command: SIGNOFF PASS
-mvc_window, 29 checks passed (runs/window_eco_14.rst). The partition flow
-of this landing shortens its clock tree and gives eco-18, which misses
-setup by 0.102 ns; eco-17 stays the signed-off partition and the one that
-top-t15 uses.
+partition is signed off as eco-19 by the whole command: SIGNOFF PASS
+mvc_window, 29 checks passed, setup +0.482 ns and hold +0.080 ns, on the
+shorter clock tree of probe-2 (runs/window_eco_19.rst). Its ECO now
+buffers weak drivers before the setup repair, reroutes the nets that its
+last route left in violation, and ends with a functional round that keeps
+the wires it does not change.
 
-The top's latest run, top-t15, is top-t14's routed database with the ECO
-of this landing, which balances the clocks on the extracted wires: the
-divider's tap chain grows until clk_ctl meets clk_core, and clk_mem and
-clk_vout are delayed at their ports to meet clk_core in scan shift. Signed
-with every check but drc, it is open on size and slack, and the clocks check
-fails only on its pending row, which had nothing left to cover and is
-removed (runs/top_t15.rst). Shift hold, the scan data inputs and the
-clock-pin slew now pass. Setup misses by 0.413 ns into u_sequencer.data,
-where hold delay cells for the clk_ctl registers sit on the path.
-
-The clock tree was then shortened at both levels. In the partition
-(probe-2) the views' clock tree path comes to 2.23 ns against 2.74 ns, and
-eco-18 misses setup by 0.102 ns at 4 endpoints through weak drivers that
-the partition's ECO does not buffer (runs/window_eco_18.rst). At the top
-(probe-3) the partitions' clock pins come to 1.40 to 1.57 ns against 2.03
-to 2.46 ns, routed and extracted, and the top's clk_core flops to at most
-4.00 ns against 6.12 ns; that run, top-t16 on eco-18's views, was stopped
-in its ECO at this landing (runs/top_t16.rst). Every miss of the signed
-runs stands in signoff/pending.
+The top's latest run, top-t17c, is top-t16's routed database (the shorter
+top trunk of probe-3) carried through the ECO of this landing and signed
+with eco-19's views and GDS (runs/top_t17.rst). Signed with every check but
+drc: setup and hold are met at every corner in both modes (setup +0.000,
+hold +0.026 ns at the fast corner), clocks, macros, LVS, routing, IR and
+the bench pass; it fails on electrical, one SRAM output pin of the line
+buffers at 70.94 fF where 64 fF is allowed, and is open on size. Its
+stages up to detailed routing were placed on eco-18's abstract; the final
+database reads eco-19's, whose obstructions lie inside eco-18's
+(scripts/abstract_within.py). No top drc count comes from this landing:
+the runs beside the other jobs were killed for want of memory. Every miss
+of the signed runs stands in signoff/pending.
 
 RTL freeze: the RTL is frozen at commit 5eb98d3, the last RTL change (the
 top's rtl check asked for it and passes on it in top-t5 and top-t6). Coverage runs in CI
