@@ -98,22 +98,20 @@ First review
      - Both are maxima; clk_core is balanced across the levels.
      - scripts/clock_tree.py and scripts/flat_timing.tcl (make
        signoff-skew, signoff-flat), seen to fail on a bad input. Not met.
-       On the pair eco-17 and top-t15, at the slow corner: partition flops
-       up to 5.210 ns and top clk_core flops up to 5.945 ns from the top's
-       pin, 3.765 ns of clk_core skew (the divider flop at 2.179 ns); with
-       top-t14 it was 5.244, 5.993 and 4.068 ns, with top-t12 5.362, 4.380
-       and 4.909 ns. top-t15 delays clk_mem and clk_vout to meet clk_core
-       in shift, so their flops now sit at up to 6.1 ns as well. The tree
-       was then shortened at both levels. In the partition (probe-2,
-       eco-18) the slow view's clock tree path fell from 2.74 to 2.23 ns;
-       at the top (probe-3, top-t16) the partitions' clock pins came from
-       2.03 to 2.46 ns to 1.40 to 1.57 ns, routed and extracted, and the
-       top's clk_core flops from up to 6.12 to up to 4.00 ns. That pair was
-       not finished or signed off, so the script has not measured it; on
-       the views' insertion the levels overlap and the top's flops stay
-       about 1 ns over 3.0 ns. Flat timing misses setup by 0.413 ns and
-       hold by 0.398 ns with top-t15 (runs/top_t15.rst), against 0.476
-       and 1.242 ns with top-t14.
+       On the pair eco-19 and top-t17c, with the shorter trees of probe-2
+       and probe-3, at the slow corner: partition flops up to 3.743 ns from
+       the top's pin (within 5.1 ns), top clk_core flops up to 4.075 ns
+       (over 3.0 ns) and 3.213 ns of clk_core skew, from a scan lockup
+       latch at 0.862 ns; clk_ctl, clk_mem and clk_vout flops up to 4.179,
+       4.124 and 3.819 ns, each domain's own skew within 0.6 ns. With
+       eco-17 and top-t15 it was 5.210, 5.945 and 3.765 ns, with top-t14
+       5.244, 5.993 and 4.068 ns. The top's flops are delayed by the tree
+       builder to meet the partitions' flops, so the 3.0 ns target and the
+       balance across the levels pull apart. Flat timing meets setup and
+       hold in both modes at every corner with top-t17c (setup +0.000 ns,
+       hold +0.016 ns) and fails on 1,158 drivers without full parasitics
+       (runs/top_t17.rst); with top-t15 it missed setup by 0.413 ns and
+       hold by 0.398 ns.
    * - DR-12
      - Two-port SRAM pairs do not fit a 540 um strip, and SRAM pin edges
        face other macros in a narrow partition.

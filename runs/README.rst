@@ -461,6 +461,26 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - 0
      - 0
      - 40,803 placed cells, 808,901 um2
+   * - top-t17
+     - mvc_top
+     - 5eb98d3 (top-t16's routed database; eco-19's views)
+     - ECO to final, sign-off without drc
+     - -0.020
+     - -0.02
+     - +0.024
+     - 0
+     - not run
+     - 41,856 cells, 1,424,825 um2
+   * - top-t17c
+     - mvc_top
+     - 5eb98d3 (top-t17's ECO database; eco-19's abstract read in)
+     - last ECO rounds again, final, sign-off without drc
+     - +0.0004
+     - 0.00
+     - +0.026
+     - 0
+     - not run
+     - 41,856 cells, 1,425,150 um2
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst

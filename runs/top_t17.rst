@@ -165,3 +165,27 @@ No drc count of the top comes from this landing: the last complete one is
 top-t12's (0 violations), and top-t15's unfinished run left five M4.d
 marks that scripts/drc_partition_edges.py explains (runs/top_t15.rst).
 On this machine (47 GB) a top drc run needs the machine to itself.
+
+The project's scripts on eco-19 and top-t17c
+--------------------------------------------
+
+``make -k signoff-flat signoff-skew signoff-hold signoff-ir
+signoff-floorplan gate-checks`` on the two sign-off runs::
+
+  flat_timing: FAIL, 6 of 6 sessions read; worst setup 0.000 ns (func slow_1p08V_125C), worst hold 0.016 ns (shift slow_1p08V_125C)
+               1158 drivers without full parasitics in each session
+  clock_tree:  func slow: clk_core insertion, partition 3.743 ns; top 4.075 ns; skew 3.213 ns
+               clk_ctl 4.179 ns (skew 0.587), clk_mem 4.124 ns (0.571), clk_vout 3.819 ns (0.233)
+               FAIL; worst skew 3.213 ns (clk_core, func slow_1p08V_125C)
+  hold_area:   PASS; mvc_top 3.38%, mvc_window 2.52%
+  ir_budget:   PASS; VDD 0.134% + 0.108% = 0.242%, VSS 0.092% + 0.095% = 0.187%
+  floorplan:   PASS; utilization 51.97%, channels 30.00 to 30.00 um
+  SCAN PASS mvc_window: 16 of 16 chains; SCAN PASS mvc_top: 88 of 88 chains
+  XCHECK PASS mvc_window: 6 control outputs; XCHECK PASS mvc_top: 15 control outputs
+
+Flat timing meets setup and hold in every session for the first time; the
+script fails because the drivers at ports and SRAM outputs have no full
+parasitics, which it counts as a miss. The partition's flops now meet
+5.1 ns; the top's flops are delayed by the tree builder to meet them and
+stay about 1 ns over 3.0 ns, and a scan lockup latch clocked near the root
+sets the 3.2 ns of clk_core skew.

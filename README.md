@@ -30,8 +30,8 @@ the wires it does not change.
 The top's latest run, top-t17c, is top-t16's routed database (the shorter
 top trunk of probe-3) carried through the ECO of this landing and signed
 with eco-19's views and GDS (runs/top_t17.rst). Signed with every check but
-drc: setup and hold are met at every corner in both modes (setup +0.000,
-hold +0.026 ns at the fast corner), clocks, macros, LVS, routing, IR and
+drc: setup and hold are met at every corner in both modes (setup
++0.0004 ns at the slow corner, hold +0.026 ns at the fast corner), clocks, macros, LVS, routing, IR and
 the bench pass; it fails on electrical, one SRAM output pin of the line
 buffers at 70.94 fF where 64 fF is allowed, and is open on size. Its
 stages up to detailed routing were placed on eco-18's abstract; the final
@@ -52,63 +52,63 @@ with extracted wires, unless marked as a project script's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, both levels | every run passes | 15 of 15 items (partition), 17 of 17 (top) | eco-14, top-t15 |
+| bench, both levels | every run passes | 15 of 15 items (partition), 17 of 17 (top) | eco-19, top-t17c |
 | window line cycles (960 pixels, least pace) | at most 2,000 | 1,931 | eco-14 |
 | compose line cycles (1,920 pixels) | at most 1,000 | 960 | eco-14 |
-| coverage, lines and branches | 90% | partition 98.6%, 96.6%; top 99.3%, 98.3% | eco-14, top-t15 |
-| mutants (all, control) | 26 of 30, 14 of 20 | partition 90%, 75%; top 90%, 85% | eco-14, top-t15 |
-| partition cells | 17,000 (estimate), 34,000 locked | 24,644 logic cells at synthesis, 40,625 placed with buffers | eco-17 |
-| top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 41,856 (open, signoff/pending); 76,065 placed | top-t15 |
+| coverage, lines and branches | 90% | partition 98.6%, 96.6%; top 99.3%, 98.3% | eco-19, top-t17c |
+| mutants (all, control) | 26 of 30, 14 of 20 | partition 90%, 75%; top 90%, 85% | eco-19, top-t17c |
+| partition cells | 17,000 (estimate), 34,000 locked | 24,644 logic cells at synthesis, 40,803 placed with buffers | eco-19 |
+| top cells | 12,000 (estimate), 24,000 locked, size check 36,000 | 41,856 (open, signoff/pending); 73,537 placed | top-t17c |
 | partition starting utilization | 52% | 51.97% (scripts/floorplan_targets.py) | eco-10 |
-| channels between partitions | at most 30 um | 30.00 um (scripts/floorplan_targets.py) | top-t15 |
-| partition setup, slow, func | met | +0.332 ns on eco-17; the shorter tree of eco-18 misses by 0.102 ns at 4 endpoints (signoff/pending) | eco-17, eco-18 |
-| partition hold, every corner, both modes | met | +0.203 / +0.139 / +0.077 ns slow / typ / fast | eco-17 |
-| partition clock-pin slew at typical | at most 150 ps | 145.6 ps (eco-18: 103.1 ps) | eco-17 |
-| partition slew, capacitance, fanout | Liberty's and the SDC's limits | eco-14: 1 capacitance pin in shift, 304.7 fF (300 allowed); eco-17: none over | eco-14, eco-17 |
-| top setup, slow, func | met | not met: -0.413 ns into u_sequencer.data from the clk_ctl reset stage, 10 endpoints; flat the same (scripts/flat_timing.py, FAIL). top-t14: -1.351 ns | top-t15 |
-| top hold, every corner, both modes | met | not met: func +0.096 / +0.046 / -0.025 ns, shift +0.065 / +0.021 / -0.001 ns slow / typ / fast, output hold func fast -0.016 ns (ctl_rdata); flat func -0.398 / -0.212 / -0.148 ns, shift -0.375 / -0.199 / -0.140 ns at scan data pins of top flops | top-t15 |
-| top clock-pin slew at typical | at most 150 ps | 117.5 ps (top-t14: 383.5 ps) | top-t15 |
-| top slew, capacitance, fanout | Liberty's and the SDC's limits | none over | top-t15 |
-| hold buffers, each level | under 10% of cell area | partition 2.03%, top 5.64% (scripts/hold_area.py) | eco-17, top-t15 |
-| scan chains | at most 600 flops, lockups between domains | 16 chains of 476 (partition), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | eco-10, top-t6; eco-17 with top-t15 |
-| control outputs after reset (Icarus, four-state) | no X or Z | none at either level (scripts/xcheck_reset.py) | eco-10, top-t6; eco-17 with top-t15 |
-| skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 5.210 ns and top clk_core flops up to 5.945 ns from the pin, clk_core skew 3.765 ns (from the divider flop at 2.179 ns), clk_ctl flops up to 5.599 ns, clk_mem and clk_vout up to 6.134 and 6.046 ns, at the slow corner (scripts/clock_tree.py) | eco-17, top-t15 |
-| static IR drop | 3% over both levels | VDD 0.105% + 0.153% = 0.258%, VSS 0.109% + 0.151% = 0.260% (scripts/ir_budget.py) | eco-17, top-t15 |
-| partition DRC, LVS, antennas | clean | 0, clean, clean | eco-14, eco-17 |
-| top DRC, LVS, antennas | clean | DRC on top-t12: 0 violations (run of its own, 7,109 s); the runs on top-t14 and top-t15 had not ended at their landings. LVS clean with the partition judged at its level; antennas clean | top-t12, top-t15 |
+| channels between partitions | at most 30 um | 30.00 um (scripts/floorplan_targets.py) | top-t17c |
+| partition setup, slow, func | met | +0.482 ns (eco-18: -0.102 ns, eco-17: +0.332 ns) | eco-19 |
+| partition hold, every corner, both modes | met | +0.240 / +0.138 / +0.080 ns slow / typ / fast | eco-19 |
+| partition clock-pin slew at typical | at most 150 ps | 101.3 ps (eco-17: 145.6 ps) | eco-19 |
+| partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over | eco-19 |
+| top setup, slow, func | met | +0.0004 / +2.055 / +2.688 ns slow / typ / fast (top-t15: -0.413 ns) | top-t17c |
+| top hold, every corner, both modes | met | func and shift +0.099 / +0.050 / +0.026 ns slow / typ / fast, output hold met (top-t15: -0.025 ns func fast) | top-t17c |
+| flat timing across the levels | met | setup +0.000 / +2.055 / +2.688 ns func, hold +0.031 / +0.050 / +0.026 ns func and +0.016 / +0.042 / +0.026 ns shift, slow / typ / fast; the script fails because 1,158 drivers (ports and SRAM outputs) lack full parasitics (scripts/flat_timing.py; top-t15: setup -0.413, hold -0.398 ns) | eco-19, top-t17c |
+| top clock-pin slew at typical | at most 150 ps | 100.2 ps (top-t15: 117.5 ps) | top-t17c |
+| top slew, capacitance, fanout | Liberty's and the SDC's limits | not met: u_line_buffer0.u_macro/B_DOUT[22] at 70.94 fF, 64 allowed (signoff/pending) | top-t17c |
+| hold buffers, each level | under 10% of cell area | partition 2.52%, top 3.38% (scripts/hold_area.py) | eco-19, top-t17c |
+| scan chains | at most 600 flops, lockups between domains | 16 chains of 476 (partition), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | eco-10, top-t6; eco-19 with top-t17c |
+| control outputs after reset (Icarus, four-state) | no X or Z | none at either level (scripts/xcheck_reset.py) | eco-10, top-t6; eco-19 with top-t17c |
+| skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.743 ns (met), top clk_core flops up to 4.075 ns, clk_core skew 3.213 ns (from a scan lockup latch at 0.862 ns), clk_ctl, clk_mem and clk_vout flops up to 4.179, 4.124 and 3.819 ns with skews of 0.587, 0.571 and 0.233 ns, at the slow corner (scripts/clock_tree.py; top-t15: 5.210, 5.945 and 3.765 ns) | eco-19, top-t17c |
+| static IR drop | 3% over both levels | VDD 0.134% + 0.108% = 0.242%, VSS 0.092% + 0.095% = 0.187% (scripts/ir_budget.py) | eco-19, top-t17c |
+| partition DRC, LVS, antennas | clean | 0, clean, clean | eco-19 |
+| top DRC, LVS, antennas | clean | DRC not measured on top-t17c: the runs beside other jobs were killed for want of memory (runs/top_t17.rst); the last count is top-t12's, 0 violations, and top-t15's unfinished run left five M4.d marks inside the partitions that scripts/drc_partition_edges.py explains. LVS clean with the partition judged at its level; antennas clean | top-t12, top-t15, top-t17c |
 | die | near square | 3,805 x 3,806 um (the partitions' row at aspect 2.2); partition 798.7 x 1,742.6 um | top-t6, eco-10 |
 
 ## Open items
 
-- The partition's ECO routes take up every wire; each reroute loses part of
-  the repair (runs/window_eco_12.rst). A partition ECO with the top's
-  kept-wire routes (eco-15) met setup by less and left one hold miss, so
-  the partition keeps the full reroute (runs/window_eco_14.rst).
-- Top setup into u_sequencer.data: the hold delay cells that the clk_ctl
-  registers' paths need at the fast corner sit on the setup path from the
-  clk_ctl reset stage. clk_ctl is balanced to clk_core at the slow corner
-  and comes 0.23 ns early at the fast one. The delay belongs on the
-  registers' own branches; not done.
-- The shorter trees of probe-2 and probe-3 have not been carried through
-  a routed pair of levels: top-t16 (eco-18's views) had not finished at
-  this landing. The top's trunk still runs from the south edge to the
-  partitions' pins 2 mm away; a dedicated trunk, and a clock buffer at the
-  partition's clk_core pin, were not tried. clk_mem and clk_vout now follow
-  clk_core's insertion, so they meet 3.0 ns only when clk_core does.
+- Top electrical: the line buffers' SRAM outputs sit close to their 64 fF
+  limit and each last route lengthened one of them past it (top-t17c:
+  B_DOUT[22] at 70.94 fF). The ECO buffers SRAM outputs only where they are
+  over the limit on the wires it extracted; holding them to the cells'
+  electrical margin was not done (signoff/pending).
+- Top drc was not measured on top-t17c: two runs beside other jobs were
+  killed by the kernel for want of memory (12 GB a deck). It needs the
+  machine to itself, for about two and a half hours.
+- top-t17 to top-t17c took over top-t16's stages up to detailed routing,
+  placed on eco-18's abstract; the final database reads eco-19's abstract,
+  whose obstructions lie inside eco-18's (scripts/abstract_within.py,
+  flow/reread_abstract.tcl). A clean rebuild places the top on eco-19's
+  views and needs neither.
+- The functional hold round at the fast corner still costs up to 1.9 ns
+  of setup at the slow corner on paths that were more than 0.5 ns clear
+  when the protected list was made (top-t16, top-t17); the next round's
+  setup repair wins it back, and the pre-ECO hold delay cells on the paths
+  into u_sequencer.data stay.
+- The partition's ECO routes take up every wire in its first two rounds;
+  each reroute loses part of the repair (runs/window_eco_12.rst). The last
+  round now keeps the wires it does not change (eco-19).
 - The placement-parasitics estimate of clock wires read the top's trunk
   0.16 to 0.52 ns late on Metal3 to Metal5; the top now estimates on Metal4
   and Metal5 (probe-3). Some partition leaves were routed partly on Metal2,
   outside the clock layer setting; the cause was not found.
-- top-t15 took over top-t14's stages up to detailed routing: its changes
-  touch the ECO and the scan data inputs only. A clean rebuild places and
-  routes with the new constraints.
 - Top size: 41,856 cells against 36,000 (signoff/pending).
-- The partition's abstract obstructs the box of its shapes on each layer,
-  which its ECO widened by 1.44 um, so the top cannot start on the routed
-  views and keep its placement (top-t6a). An abstract that obstructs the
-  whole outline would not change with the ECO; not made.
-- Skew and insertion across the levels (DR-11) and flat timing are not
-  met; see the table and runs/top_t15.rst.
+- Skew and insertion across the levels (DR-11) and flat timing: see the
+  table and signoff/pending.
 
 ## Tools
 
