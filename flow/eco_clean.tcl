@@ -52,12 +52,7 @@ foreach net_name [dict keys $names] {
   set fresh [odb::dbNet_create $block ${net_name}_eco_clean]
   $fresh setSigType [$net getSigType]
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $fresh
-    $inst setDoNotTouch $kept
+    mvc_reconnect $iterm $fresh
   }
   foreach bterm [$net getBTerms] {
     $bterm disconnect

@@ -174,6 +174,16 @@ proc mvc_free_names {inst_name net_name} {
   return [list $inst_name $net_name]
 }
 
+# an instance's pin moved to another net, past the instance's dont_touch
+proc mvc_reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
 proc mvc_buffer_beside {iterm master inst_name net_name} {
   set block [ord::get_db_block]
   lassign [mvc_free_names $inst_name $net_name] inst_name net_name
@@ -391,12 +401,7 @@ proc mvc_hold_on_branches {name} {
     lassign [mvc_free_names ${name}_branch_hold_$count ${name}_branch_hold_net_$count] inst_name net_name
     set cell [odb::dbInst_create $block $master $inst_name]
     set out [odb::dbNet_create $block $net_name]
-    set inst [$iterm getInst]
-    set kept [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $out
-    $inst setDoNotTouch $kept
+    mvc_reconnect $iterm $out
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $out
     lassign [$iterm getAvgXY] - x y
