@@ -6,8 +6,9 @@ with the shorter top trunk of probe-3; runs/top_t16.rst) carried through
 the ECO of commit dfbeb0e, 7 threads, and signed off with eco-19's views
 and GDS. The partition's views were changed under the run as eco-19 came:
 the first ECO session read eco-18's Liberty, rounds 1 to 4 eco-19's before
-its clean-up route, the last round eco-19's after it, and the final stage
-and sign-off the views and GDS of the signed-off eco-19. eco-19's Liberty
+its clean-up route, the last round eco-19's after the clean-up route and
+before its own last round, and the final stage, the rounds of top-t17b and
+top-t17c and every sign-off the views and GDS of the signed-off eco-19. eco-19's Liberty
 differs from eco-18's by up to 0.80 ns on the constraints of two input
 pins (rd_stream[1], rd_data[66]) at the slow corner.
 
