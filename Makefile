@@ -315,8 +315,9 @@ check-abstract-fails:
 	test $$status -eq 1 && echo "$$out" | grep -q "pin clk_core differs" && \
 	echo "$$out" | grep -q "on Metal2 is not inside" && echo "check-abstract-fails: rejected as expected"
 
-# a missing partition run, an exception on a pin that is not there, then 9 ns of
-# clk_core uncertainty on the real runs at typical
+# a missing partition run, an exception on a pin that is not there, 9 ns of
+# clk_core uncertainty on the real runs at typical, then the partition read
+# without its wires
 check-flat-fails:
 	@mkdir -p $(BAD_OUT)
 	@out=$$($(PYTHON) scripts/flat_timing.py --window-run $(BAD_OUT)/no_run --out $(BAD_OUT)/flat_missing \
@@ -331,6 +332,10 @@ check-flat-fails:
 	  --modes func --corners typ_1p20V_25C); status=$$?; echo "$$out"; \
 	test $$status -eq 1 && echo "$$out" | grep -q "setup WNS -" && echo "$$out" | grep -q "hold WNS -" && \
 	echo "check-flat-fails: negative slack rejected as expected"
+	@out=$$($(PYTHON) scripts/flat_timing.py --window-spef $(BAD_CASES)/flat_no_wires_spef.txt --out $(BAD_OUT)/flat_no_wires \
+	  --modes func --corners typ_1p20V_25C); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "drivers with loads without full parasitics" && \
+	echo "check-flat-fails: partition without parasitics rejected as expected"
 
 # a partition register at 5.3 ns, 2.8 ns of clk_core skew and a register with no clock
 check-skew-fails:

@@ -13,7 +13,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 MODES = ["func", "shift"]
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 NUMBERS = ["setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns",
-           "unannotated_drivers", "partially_unannotated_drivers", "unclocked_registers"]
+           "unannotated_drivers", "unannotated_loaded_drivers", "unannotated_unloaded_drivers",
+           "partially_unannotated_drivers", "unclocked_registers"]
 SHOWN_PATHS = 10
 VIOLATED = re.compile(r"(-?[0-9.]+) \(VIOLATED\)")
 
@@ -25,6 +26,8 @@ def run_session(options, mode, corner):
                        WINDOW_RUN=str(options.window_run), TOP_RUN=str(options.top_run))
     if options.sdc:
         environment["FLAT_SDC"] = str(options.sdc)
+    if options.window_spef:
+        environment["WINDOW_SPEF"] = str(options.window_spef)
     command = [options.sta, "-no_init", "-no_splash", "-threads", "1", "-exit",
                str(ROOT / "scripts" / "flat_timing.tcl")]
     with open(folder / "sta.log", "w") as log:
@@ -95,9 +98,10 @@ def judge(options, outcomes):
                     problems += [f"    {line}" for line in violations(folder, side)]
                 except OSError as error:
                     problems.append(f"{mode} {corner}: cannot read the {side} paths ({error})")
-        missing = figures["unannotated_drivers"] + figures["partially_unannotated_drivers"]
+        # drivers whose nets reach no load time nothing (scripts/flat_timing.tcl)
+        missing = figures["unannotated_loaded_drivers"] + figures["partially_unannotated_drivers"]
         if missing:
-            problems.append(f"{mode} {corner}: {missing:.0f} drivers without full parasitics, "
+            problems.append(f"{mode} {corner}: {missing:.0f} drivers with loads without full parasitics, "
                             f"see {folder / 'unannotated.txt'}")
     return rows, problems
 
@@ -110,6 +114,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=MODES, choices=MODES)
     parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
     parser.add_argument("--sdc", type=pathlib.Path, help="constraints in place of constraints/mvc_top_MODE.sdc")
+    parser.add_argument("--window-spef", type=pathlib.Path,
+                        help="the partition's parasitics at every corner in place of its run's")
     parser.add_argument("--jobs", type=int, default=4, choices=range(1, 5))
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--sta", default=os.environ.get("STA_EXE", "sta"))
@@ -122,6 +128,8 @@ def main():
     options.top_run = options.top_run.resolve()
     if options.sdc:
         options.sdc = options.sdc.resolve()
+    if options.window_spef:
+        options.window_spef = options.window_spef.resolve()
 
     pairs = [(mode, corner) for mode in options.modes for corner in options.corners]
     if options.judge_only:
@@ -145,6 +153,10 @@ def main():
     for mode, corner, figures in rows:
         print(f"{mode:6} {corner:16} {figures['setup_wns_ns']:10.3f} {figures['setup_tns_ns']:11.3f} "
               f"{figures['hold_wns_ns']:10.3f} {figures['hold_tns_ns']:11.3f}")
+    for mode, corner, figures in rows:
+        print(f"flat_timing: {mode} {corner}: {figures['unannotated_drivers']:.0f} drivers without parasitics, "
+              f"{figures['unannotated_unloaded_drivers']:.0f} of them reaching no load "
+              f"(listed in {options.out / mode / corner / 'unannotated.txt'})")
     for problem in problems:
         print(f"flat_timing: {problem}")
     worst = {side: min(rows, key=lambda row: row[2][f"{side}_wns_ns"], default=None) for side in ("setup", "hold")}

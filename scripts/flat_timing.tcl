@@ -72,14 +72,50 @@ set status [catch {
   # the top is read first: OpenSTA adds a copy's port nets to the top net already there,
   # while a top-level read replaces the net and would drop the copy's part
   read_spef [require $top_run/parasitics/$corner.spef]
+  set window_spef [file normalize [setting WINDOW_SPEF $window_run/parasitics/$corner.spef]]
   foreach copy $copies {
-    read_spef -path $copy [require $window_run/parasitics/$corner.spef]
+    read_spef -path $copy [require $window_spef]
   }
   set annotation [capture { report_parasitic_annotation -report_unannotated }]
-  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} \
+          $annotation -> unannotated listed partial]} {
     error "cannot read report_parasitic_annotation:\n$annotation"
   }
+  # An unannotated driver whose net reaches no load (a leaf input or a top
+  # output port) times nothing: an unused input port, an SRAM's unused read
+  # port, a clock tree's dummy load. The others, and every partially
+  # annotated driver, are misses; a name that does not resolve counts as
+  # one with loads.
+  set drivers [lmap line [split [string trim $listed] \n] { string trim $line }]
+  if {[llength $drivers] != $unannotated} {
+    error "report_parasitic_annotation names [llength $drivers] of $unannotated unannotated drivers"
+  }
+  set loaded_drivers {}
+  set unloaded_drivers {}
+  foreach name $drivers {
+    set loads -1
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 && [llength [set port [get_ports -quiet $name]]] == 1} {
+      set pin [sta::get_port_pin $port]
+    }
+    if {[llength $pin] == 1} {
+      set loads 0
+      set iterator [$pin connected_pin_iterator]
+      while {[$iterator has_next]} {
+        if {[[$iterator next] is_load]} {
+          incr loads
+        }
+      }
+      $iterator finish
+    }
+    if {$loads == 0} {
+      lappend unloaded_drivers $name
+    } else {
+      lappend loaded_drivers $name
+    }
+  }
+  set unannotated_loaded [llength $loaded_drivers]
+  set unannotated_unloaded [llength $unloaded_drivers]
 
   # constraints, with the tree built so that the port budgets count from it
   set ::clock_tree_built 1
@@ -110,6 +146,14 @@ set status [catch {
   }
   set stream [open $out/unannotated.txt w]
   puts $stream $annotation
+  puts $stream "Of the unannotated drivers, $unannotated_loaded reach a load:"
+  foreach name $loaded_drivers {
+    puts $stream " $name"
+  }
+  puts $stream "and $unannotated_unloaded reach none:"
+  foreach name $unloaded_drivers {
+    puts $stream " $name"
+  }
   close $stream
 
   # clock latency at every register clock pin
@@ -189,6 +233,8 @@ set status [catch {
   puts $stream [format "hold_wns_ns\t%.4f" $hold_wns]
   puts $stream [format "hold_tns_ns\t%.4f" $hold_tns]
   puts $stream "unannotated_drivers\t$unannotated"
+  puts $stream "unannotated_loaded_drivers\t$unannotated_loaded"
+  puts $stream "unannotated_unloaded_drivers\t$unannotated_unloaded"
   puts $stream "partially_unannotated_drivers\t$partial"
   puts $stream "unclocked_registers\t$unclocked"
   puts $stream "complete\t1"
@@ -207,8 +253,8 @@ if {$setup_wns < 0} {
 if {$hold_wns < 0} {
   lappend misses hold
 }
-if {$unannotated + $partial} {
-  lappend misses "[expr {$unannotated + $partial}] drivers without full parasitics"
+if {$unannotated_loaded + $partial} {
+  lappend misses "[expr {$unannotated_loaded + $partial}] drivers with loads without full parasitics"
 }
 set figures [format "setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $setup_wns $setup_tns $hold_wns $hold_tns]
 if {[llength $misses]} {
