@@ -34,6 +34,7 @@ if {$mode eq "func" && ($corner eq "" || $corner in $::env(MVC_SETUP_CORNERS))} 
   if {[mvc_env_list ECO_REPAIR_VIOLATORS] eq "1"} {
     mvc_repair_violators $name
   }
+  mvc_buffer_macro_outputs $name
   mvc_buffer_setup_drivers $name
   # The last round's route moves the slack it leaves: at the top setup came
   # back 0.076 and 0.078 ns lower than the repair left it (runs top-t17 and

@@ -237,6 +237,48 @@ proc mvc_repair_violators {name} {
   puts "$name: of the drivers over a slew or capacitance limit, $resized sized up and $buffered buffered"
 }
 
+# An SRAM output drives its net alone, and the route after the last repair
+# moves its wire: top-t17c's sign-off read 70.94 fF at a line buffer's
+# B_DOUT[22] (64 fF allowed at the slow corner), whose 67 fF of wire ran to
+# a buffer that repair_design had placed 254 um away, where the ECO's last
+# round, which buffers only drivers over their limits, had seen less. Each
+# output of a macro named in ECO_MACRO_OUTPUT_MASTERS that drives more than
+# ECO_MACRO_OUTPUT_CAP (fF, on the round's extracted wires) hands its loads
+# to an ECO_MACRO_OUTPUT_BUFFER beside the pin.
+proc mvc_buffer_macro_outputs {name} {
+  set limit [mvc_env_list ECO_MACRO_OUTPUT_CAP]
+  if {$limit eq ""} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster [mvc_env_list ECO_MACRO_OUTPUT_BUFFER]]
+  if {$master eq "NULL"} {
+    error "$name: no master [mvc_env_list ECO_MACRO_OUTPUT_BUFFER]"
+  }
+  set scene [sta::cmd_scene]
+  set drivers {}
+  foreach pattern [mvc_env_list ECO_MACRO_OUTPUT_MASTERS] {
+    foreach cell [get_cells -quiet -filter "ref_name =~ $pattern" *] {
+      foreach pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        set load [expr {1000.0 * [sta::capacitance_sta_ui [$net capacitance $scene max]]}]
+        if {$load > $limit} {
+          lappend drivers [list $pin $load]
+        }
+      }
+    }
+  }
+  set count 0
+  foreach driver $drivers {
+    lassign $driver pin load
+    incr count
+    puts [format "%s: %s drives %.2f fF, buffered beside the pin" $name [get_full_name $pin] $load]
+    mvc_buffer_beside [sta::sta_to_db_pin $pin] $master ${name}_macro_out_$count ${name}_macro_out_net_$count
+  }
+  puts "$name: $count macro outputs over $limit fF buffered"
+  return $count
+}
+
 # Setup repair on extracted wires sizes cells but inserts no buffer
 # (RSZ-0075, makeBufferedNet failed), so a weak gate on a long wire stays:
 # the worst path of top-t9 ran through a sg13g2_nor4_2 that drove 109 fF of

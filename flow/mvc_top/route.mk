@@ -38,6 +38,12 @@ export ECO_HOLD_MARGIN = 0.05
 # the final route raised a line buffer's B_DOUT load to 78.5 fF against its
 # 64 fF limit, 23% over what the last repair had seen (run top-t6)
 export ECO_ELECTRICAL_MARGIN = 25
+# SRAM outputs over 48 fF (their 64 fF limit less the same 25%) get a
+# buffer beside the pin in the functional rounds at the slow corner: the
+# last route left 70.94 fF at a line buffer's B_DOUT[22] (run top-t17c)
+export ECO_MACRO_OUTPUT_MASTERS = RM_IHPSG13_*
+export ECO_MACRO_OUTPUT_CAP = 48
+export ECO_MACRO_OUTPUT_BUFFER = sg13g2_buf_4
 export ECO_CLOCK_WIRE = 150
 
 # clock balance on the extracted wires, ahead of the repair (flow/eco.tcl):
