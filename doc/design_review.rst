@@ -98,20 +98,20 @@ First review
      - Both are maxima; clk_core is balanced across the levels.
      - scripts/clock_tree.py and scripts/flat_timing.tcl (make
        signoff-skew, signoff-flat), seen to fail on a bad input. Not met.
-       On the pair eco-19 and top-t17c, with the shorter trees of probe-2
-       and probe-3, at the slow corner: partition flops up to 3.743 ns from
-       the top's pin (within 5.1 ns), top clk_core flops up to 4.075 ns
-       (over 3.0 ns) and 3.213 ns of clk_core skew, from a scan lockup
-       latch at 0.862 ns; clk_ctl, clk_mem and clk_vout flops up to 4.179,
-       4.124 and 3.819 ns, each domain's own skew within 0.6 ns. With
-       eco-17 and top-t15 it was 5.210, 5.945 and 3.765 ns, with top-t14
-       5.244, 5.993 and 4.068 ns. The top's flops are delayed by the tree
-       builder to meet the partitions' flops, so the 3.0 ns target and the
-       balance across the levels pull apart. Flat timing meets setup and
-       hold in both modes at every corner with top-t17c (setup +0.000 ns,
-       hold +0.016 ns) and fails on 1,158 drivers without full parasitics
-       (runs/top_t17.rst); with top-t15 it missed setup by 0.413 ns and
-       hold by 0.398 ns.
+       On the pair eco-19 and top-t18, with the shorter trees of probe-2
+       and probe-3, at the slow corner: partition flops up to 3.742 ns from
+       the top's pin (within 5.1 ns), top clk_core flops up to 4.070 ns
+       (over 3.0 ns) and 3.208 ns of clk_core skew, from a scan lockup
+       latch at 0.862 ns (1.42 ns among the flops alone); clk_ctl, clk_mem
+       and clk_vout flops up to 4.179, 4.124 and 3.840 ns, each domain's
+       own skew within 0.6 ns. With eco-17 and top-t15 it was 5.210, 5.945
+       and 3.765 ns, with top-t14 5.244, 5.993 and 4.068 ns. The top's
+       flops are delayed by the tree builder to meet the partitions' flops,
+       so the 3.0 ns target and the balance across the levels pull apart.
+       Flat timing passes with top-t18: setup and hold met in both modes
+       at every corner (setup +0.140 ns, hold +0.015 ns), every driver
+       without parasitics reaching no load (runs/top_t18.rst); with top-t15
+       it missed setup by 0.413 ns and hold by 0.398 ns.
    * - DR-12
      - Two-port SRAM pairs do not fit a 540 um strip, and SRAM pin edges
        face other macros in a narrow partition.

@@ -24,9 +24,9 @@ Every port budget is given against the mean clock arrival at the block's
 registers, so the clock must reach its port earlier by that insertion
 delay. clk_mem and clk_vout are delayed inside the block to the clk_core
 registers' insertion, so that the scan clocks, which share the tester's
-edge, need no hold delay between the domains. In run top-t17c the mean
+edge, need no hold delay between the domains. In run top-t18 the mean
 insertion at the slow corner was 3.57 ns for clk_core, 3.86 ns for clk_ctl,
-3.90 ns for clk_mem and 3.64 ns for clk_vout (top-t15: 5.48, 5.13, 5.75
+3.90 ns for clk_mem and 3.66 ns for clk_vout (top-t15: 5.48, 5.13, 5.75
 and 5.59 ns).
 
 Resets

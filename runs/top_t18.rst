@@ -1,0 +1,203 @@
+Top with its SRAM outputs buffered (top-t18)
+=============================================
+
+top-t17c's ECO database (runs/top_t17.rst) with the last ECO round run
+again under the flow of commit 65eeda4, 8 threads, then the clean-up route,
+the final stage and eco-19's abstract read in as for top-t17b and top-t17c
+(flow/reread_abstract.tcl). The partition is eco-19, signed off
+(runs/window_eco_19.rst); its views and GDS are the ones of that sign-off.
+
+The miss it was run for
+-----------------------
+
+top-t17c's sign-off read one SRAM output over its limit, at the slow
+corner in both modes::
+
+  FAIL  electrical   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_line_buffer0.u_macro/B_DOUT[22] 70.94 fF (at most 64)
+
+A session on the sign-off's own database and parasitics showed the net::
+
+  Net u_line_buffer0.read_data[22]
+   Pin capacitance: 0.0033-0.0036
+   Wire capacitance: 0.0673-0.0673
+   Driver pins
+    u_line_buffer0.u_macro/B_DOUT[22] output (RM_IHPSG13_2P_512x32_c2_bm_bist) (2858, 360)
+   Load pins
+    wire6259/A input (sg13g2_buf_4) 0.0033-0.0036 (3028, 444)
+
+one load, a buffer that repair_design had placed 254 um from the pin, and
+67 fF of wire. With a limit of 0.030 pF set on the design in the same
+session, 51 SRAM outputs of the four line buffers read over 30 fF (to two
+decimals of a picofarad: one at 0.07, three at 0.06). The last ECO round buffered only the
+drivers over their limits on the wires that it extracted, and the route
+after it moves those wires.
+
+Change (commit 65eeda4)
+-----------------------
+
+In the functional rounds at the slow corner, every output of a macro named
+in ``ECO_MACRO_OUTPUT_MASTERS`` (the SRAMs) that drives more than
+``ECO_MACRO_OUTPUT_CAP`` (48 fF: the SRAMs' 64 fF less the 25% electrical
+margin that the cells get) hands its loads to a sg13g2_buf_4 placed beside
+the pin (``mvc_buffer_macro_outputs`` in flow/lib.tcl). The net left at the
+pin is then a few micrometres long whatever the route does after.
+
+The flow's lines::
+
+  eco_round_5: u_line_buffer0.u_macro/B_DOUT[22] drives 67.64 fF, buffered beside the pin
+  eco_round_5: u_line_buffer1.u_macro/B_DOUT[4] drives 62.90 fF, buffered beside the pin
+  ...
+  eco_round_5: 17 macro outputs over 48 fF buffered
+  eco_round_5: setup repaired with 0.2 ns of margin   (worst slack 0.128 ns after the repair)
+  eco_round_5: 1254 nets on 185 paths within 0.5 ns of setup kept from the hold rounds
+  eco_round_5: 63 nets changed, the wires of 3359 nets taken up and of 68649 kept
+  route:       Number of violations = 0
+  eco_clean:   eco_round_5_route_drc.rpt holds 0 violations on 0 nets
+  clean route: Number of violations = 0; 0 net and 0 pin antenna violations
+  abstract_within: PASS, 432 pins the same, 6 obstructions inside the old ones
+  reread_abstract: 562061 instances, 72218 nets, 72027 with wires
+
+Sign-off of top-t18
+-------------------
+
+A run of slack, electrical and macros first (``--only``, own ``--out``)::
+
+  PASS  macros       11 of 11 items passed
+  FAIL  electrical   19 of 20 items passed
+          fail pending/*: nothing fails under the pending row mvc_top:electrical: remove the row
+  PASS  slack        42 of 42 items passed
+  figures: period_ns=8.333 setup_slack_ns=0.13975 hold_slack_ns=0.026357
+
+The row was removed, and the whole command run, every group, drc
+included, ``signoff run signoff/mvc_top.toml --record -j 3``, with only
+the project's scripts and a CI rehearsal beside it. (A drc run of its own
+on top-t17c's GDS, started before top-t18's ECO, was stopped after 32
+minutes once top-t18's GDS was written; its maximal rule set deck then
+held 25 GB.)::
+
+  PASS  lock         2 of 2 items passed
+  PASS  design       14 of 14 items passed
+  OPEN  size         1 of 2 items passed
+          fail cells: 41856 cells (at most 36000), buffers and ties aside; 24000 planned [open: ... signoff/pending]
+  PASS  structure    7 of 7      PASS  antenna      1 of 1      PASS  crossings    17 of 17
+  PASS  equiv        6 of 6      PASS  placement    3 of 3      PASS  power        5 of 5
+  PASS  lvs          11 of 11    PASS  bench        17 of 17    PASS  coverage     3 of 3
+  PASS  parasitics   3 of 3      PASS  electrical   19 of 19    PASS  slack        42 of 42
+  PASS  corners      12 of 12    PASS  grid         7 of 7      PASS  routing      6 of 6
+  PASS  ir           2 of 2      PASS  exceptions   3 of 3      PASS  clocks       25 of 25
+  PASS  constrained  19 of 19    PASS  sdc          22 of 22    PASS  macros       11 of 11
+  PASS  drc          3 of 3 items passed, 9583 s
+          note: black boxes, not checked inside: mvc_window (passed in .../signoff/mvc_window/report.json)
+          note: black boxes, not checked inside: RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+          note: density was not checked
+  PASS  gatesim      24 of 24    PASS  rtl          7 of 7
+  PASS  mutants      2 of 2 items passed, 10637 s
+          all: 90 % (at least 85), 27 of 30 caught; control: 85 % (at least 70), 17 of 20 caught
+  PASS  levels       1 of 1      PASS  goals        2 of 2
+  figures: ... cell_area_um2=1.4255e+06 wire_length_um=7.2761e+06 power_mw=136.91 period_ns=8.333 setup_slack_ns=0.13975 hold_slack_ns=0.026357 timed_endpoints=68662
+  SIGNOFF OPEN mvc_top (not signed off): 29 passed; open: size; not applicable: frozen, rebuilt, faults, record
+
+(the group lines are the command's, folded three to a line here.) The
+whole run took 2 h 58 min at three jobs; the drc decks were its longest
+part, and none was killed (the maximal rule set's deck reported 5.3 GB in
+its tiled run). Of the nine decks, eight left no marker; the maximal rule
+set left five, one M3.d and four M4.d, at y = 2045.3 to 2047.4 um inside
+the partitions' outlines, and the command passed the group.
+``make signoff-drc-edges`` measured each again on the full GDS::
+
+  drc_partition_edges: pass M3.d at (57.030, 2045.720) in extra5.lyrdb: 0.1459 um2 in the full layout (at least 0.144)
+  drc_partition_edges: pass M4.d at (2273.660, 2047.350) in extra5.lyrdb: 0.1459 um2 in the full layout (at least 0.144)
+  ...
+  drc_partition_edges: 5 markers in 9 files, 0 not explained
+
+The top is not signed off: size stays open. The figures, at the slow /
+typical / fast corners: setup func +0.140 / +2.074 / +2.688 ns, shift
++8.442 / +8.565 / +8.662 ns; hold +0.099 / +0.050 / +0.026 ns in both
+modes; output hold at ctl_rdata +0.045 ns (func fast); clock-pin slew
+100.2 ps; mean clock arrival at the slow corner clk_core 3.57, clk_ctl
+3.86, clk_mem 3.90, clk_vout 3.66 ns; clock skew 3.208 ns and port skew
+0.515 ns (the command's, top registers); 73,563 placed cells,
+1,425,494 um2 of cells on a 14,485,255 um2 die; IR 0.108% (VDD) and
+0.095% (VSS); 136.9 mW with the partitions; coverage 99.3% of lines and
+98.3% of branches. The mutants that survive, as the command printed
+them (no better test was written for them in this landing)::
+
+  survivor 0 (all): rtl/vertical_scaler.sv:212: u_window1.u_scaler.in_has_e stuck at 1 in 'step_existing && in_has_e'
+  survivor 3 (all): rtl/config_sequencer.sv:140: u_sequencer.last_window[1] stuck at 0 in 'end else if (copying && abort) begin'
+  survivor 24 (all): rtl/mvc_window.sv:161: 'edge_busy || blend_busy' stuck at 0, in the logic of u_window0.u_control.pipeline_idle
+  survivor 94 (control): rtl/window_control.sv:92: u_window2.u_control.enable inverted
+  survivor 98 (control): rtl/memory_arbiter.sv:515: u_arbiter.pass_count is never reset
+  survivor 102 (control): rtl/window_writeback.sv:263: the value after 'end else if (choose_pixel) begin' inverted in 'if (choose_hist) begin'
+
+The project's scripts on eco-19 and top-t18
+-------------------------------------------
+
+On the two sign-off runs (flat sessions begun once the top's parasitics
+were written)::
+
+  mode   corner            setup WNS   setup TNS   hold WNS    hold TNS
+  func   slow_1p08V_125C       0.140       0.000      0.031       0.000
+  func   typ_1p20V_25C         2.074       0.000      0.050       0.000
+  func   fast_1p32V_m40C       2.688       0.000      0.026       0.000
+  shift  slow_1p08V_125C       8.077       0.000      0.015       0.000
+  shift  typ_1p20V_25C         8.400       0.000      0.042       0.000
+  shift  fast_1p32V_m40C       8.581       0.000      0.026       0.000
+  flat_timing: func slow_1p08V_125C: 1158 drivers without parasitics, 1158 of them reaching no load
+  flat_timing: PASS, 6 sessions; worst setup 0.140 ns (func slow_1p08V_125C), worst hold 0.015 ns (shift slow_1p08V_125C)
+  clock_tree: func slow_1p08V_125C: clk_core insertion 4.070 ns at top register u_arbiter.g_write_slot[3].u_write_slot.q[11]$_DFF_P_/CLK (at most 3.0 ns)
+  clock_tree: func slow_1p08V_125C: clk_core skew 3.208 ns between scan_lockup_2/GATE_N (0.862) and u_arbiter.g_write_slot[3].u_write_slot.q[11]$_DFF_P_/CLK (4.070) (at most 0.6 ns)
+  clock_tree: func slow_1p08V_125C: clk_ctl insertion 4.179 ns, clk_mem 4.124 ns, clk_vout 3.840 ns at top registers (at most 3.0 ns)
+  clock_tree: FAIL; worst skew 3.208 ns (clk_core, func slow_1p08V_125C)
+  hold_area: PASS, hold buffers within 10% of the cell area; mvc_top 3.38%, mvc_window 2.52%
+  ir_budget: VDD: 0.134% mvc_window + 0.108% mvc_top = 0.242%
+  ir_budget: VSS: 0.092% mvc_window + 0.095% mvc_top = 0.187%
+  ir_budget: PASS, every rail within 3%; VDD 0.242%, VSS 0.187%
+  floorplan_targets: PASS; utilization 51.97%, channels 30.00 to 30.00 um
+  SCAN PASS mvc_window: 16 of 16 chains shift with their lengths from scan_chains.txt
+  SCAN PASS mvc_top: 88 of 88 chains shift with their lengths from scan_chains.txt
+  XCHECK PASS mvc_window: no X or Z on 6 control outputs after power-on and each reset
+  XCHECK PASS mvc_top: no X or Z on 15 control outputs after power-on and each reset
+
+Flat timing now passes. The flat sessions had failed since they were
+written on the drivers that no parasitics annotate; the 1,158 in each
+session are unused input ports (ctl_araddr[1:0], ctl_awaddr[1:0],
+mem_bid[0], mem_bid[1], mem_bid[4], mem_bresp[0], mem_rresp[0]), the line buffers' unused A_DOUT
+ports and the clock trees' dummy loads (clkload*), and every one of them
+drives a net that reaches no load. The script now lists them apart and
+fails on any unannotated driver that reaches a load and on every partially
+annotated one (commit 5af5e67); read with a partition parasitics file that
+holds one net, the session fails on 161,694 such drivers
+(``make check-flat-fails``, bad input tests/cases/signoff_bad/flat_no_wires_spef.txt).
+
+Skew and insertion stay unmet. Without the scan lockup latch and the clk_ctl
+divider's flop, both clocked near the root on purpose, clk_core's flops
+still span 2.650 ns (partition, u_window3) to 4.070 ns (top) at the slow
+corner, 1.42 ns; the partition's mean is 3.087 ns and the top's 3.565 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (the sign-off command's)
+     - top-t17c
+     - top-t18
+   * - setup, func, slow / typ / fast
+     - +0.0004 / +2.055 / +2.688 ns
+     - +0.140 / +2.074 / +2.688 ns
+   * - hold, both modes, slow / typ / fast
+     - +0.099 / +0.050 / +0.026 ns
+     - +0.099 / +0.050 / +0.026 ns
+   * - SRAM output load, worst
+     - 70.94 fF (64 allowed)
+     - under the limit (buffered beside the pin)
+   * - clock-pin slew at typical
+     - 100.2 ps
+     - 100.2 ps
+   * - placed cells, cell area
+     - 73,537, 1,425,150 um2
+     - 73,563, 1,425,494 um2
+   * - IR drop, power (with the partitions)
+     - 0.108%, 136.9 mW
+     - 0.108%, 136.9 mW
+   * - DRC
+     - not run
+     - passed; 5 markers in the partitions' band, explained
