@@ -201,3 +201,19 @@ corner, 1.42 ns; the partition's mean is 3.087 ns and the top's 3.565 ns.
    * - DRC
      - not run
      - passed; 5 markers in the partitions' band, explained
+
+Hand-off views
+--------------
+
+The top's views were written from the final database by flow/abstract.tcl,
+one corner in each session as the ``views-top`` recipe runs it (here by
+its command lines, beside the stamps), and copied with the partition's
+into build/handoff as ``make views`` does::
+
+  slow: worst slack max 0.14    mvc_derate_checks: 914 check values of mvc_top_slow.lib shifted
+  typ:  worst slack max 2.03    mvc_derate_checks: 914 check values of mvc_top_typ.lib shifted
+  fast: worst slack max 2.69    mvc_derate_checks: 914 check values of mvc_top_fast.lib shifted
+  mvc_top.lef:    SIZE 3805.44 BY 3806.46, 736 pins
+  mvc_window.lef: SIZE 798.72 BY 1742.58
+
+The views are not committed; they rebuild from the final databases.
