@@ -174,6 +174,24 @@ divider's flop, both clocked near the root on purpose, clk_core's flops
 still span 2.650 ns (partition, u_window3) to 4.070 ns (top) at the slow
 corner, 1.42 ns; the partition's mean is 3.087 ns and the top's 3.565 ns.
 
+The clk_core arrivals of the flat session at the slow corner (mean of
+early and late), by level::
+
+  level       registers   first    mean    last   (2% / 98%)
+  top              8545   0.862   3.565   4.070   (3.248 / 3.882)
+  u_window0        7616   2.726   3.053   3.627   (2.836 / 3.371)
+  u_window1        7616   2.840   3.168   3.742   (2.950 / 3.486)
+  u_window2        7616   2.823   3.150   3.725   (2.933 / 3.469)
+  u_window3        7616   2.650   2.977   3.552   (2.760 / 3.295)
+
+Each partition's own tree spreads its registers over about 0.9 ns, more
+than the 0.6 ns of skew allowed across the levels, and the top's path to
+u_window3's pin takes 1.37 ns through six buffers. The latest top
+register's clock passes 17 sg13g2_buf_8 delay buffers (1.60 ns) that the
+tree builder added to meet the partitions' registers, then a clock gate.
+Meeting 3.0 ns at the top and 0.6 ns across the levels needs a partition
+tree of less spread and an earlier mean, not more balancing at the top.
+
 .. list-table::
    :header-rows: 1
 
