@@ -83,7 +83,10 @@ with extracted wires, unless marked as a project script's.
   check (signoff/pending); the RTL is frozen.
 - Skew and insertion across the levels (DR-11): top flops up to 4.070 ns
   against 3.0 ns, and 1.42 ns of clk_core skew among the flops (3.208 ns
-  with the scan lockup latch clocked near the root; signoff/pending).
+  with the scan lockup latch clocked near the root; signoff/pending). Each
+  partition's own tree spreads its registers over about 0.9 ns, and the
+  top's registers are delayed by up to 1.6 ns of balancing buffers to meet
+  them (runs/top_t18.rst).
 - top-t17 to top-t18 took over top-t16's stages up to detailed routing,
   placed on eco-18's abstract; the final database reads eco-19's abstract,
   whose obstructions lie inside eco-18's (scripts/abstract_within.py,
