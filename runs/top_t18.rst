@@ -129,6 +129,11 @@ them (no better test was written for them in this landing)::
   survivor 98 (control): rtl/memory_arbiter.sv:515: u_arbiter.pass_count is never reset
   survivor 102 (control): rtl/window_writeback.sv:263: the value after 'end else if (choose_pixel) begin' inverted in 'if (choose_hist) begin'
 
+Survivor 98 cannot be caught by a bench run: pass_count is cleared by
+every write address push, and no write beat passes before the first one,
+because pass_select resets to zero. The command did not prove it
+equivalent, and no other survivor was read.
+
 The project's scripts on eco-19 and top-t18
 -------------------------------------------
 
