@@ -44,3 +44,4 @@ if {$corner eq "slow"} {
 # write_timing_model sets the derates aside and the top derates only delay
 # arcs, so the setup and hold arcs take what the derates add to each margin
 mvc_derate_checks $model
+mvc_output_limits $model

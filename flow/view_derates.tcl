@@ -81,3 +81,96 @@ proc mvc_derate_checks {model} {
   close $stream
   puts "mvc_derate_checks: $changed check values of [file tail $model] shifted"
 }
+
+# A Liberty attribute of one pin of a standard cell, from the session's
+# first corner's Liberty files, or the library's default_NAME; "" if none.
+proc mvc_liberty_pin_attribute {master pin_name attribute} {
+  set corner [lindex $::env(CORNERS) 0]
+  foreach file $::env([string toupper $corner]_LIB_FILES) {
+    if {![info exists ::mvc_liberty_text($file)]} {
+      set stream [open $file]
+      set ::mvc_liberty_text($file) [read $stream]
+      close $stream
+    }
+    set text $::mvc_liberty_text($file)
+    if {![regexp -indices "\\n\\s*cell\\s*\\(\\s*\"?$master\"?\\s*\\)" $text cell]} continue
+    set end [string first "\n  cell" $text [lindex $cell 1]]
+    if {$end < 0} {
+      set end [string length $text]
+    }
+    set body [string range $text [lindex $cell 1] $end]
+    if {[regexp -indices "\\n\\s*pin\\s*\\(\\s*\"?$pin_name\"?\\s*\\)" $body pin]} {
+      set tail [string range $body [lindex $pin 1] end]
+      if {[regexp -indices "\\n\\s*pin\\s*\\(" $tail next]} {
+        set tail [string range $tail 0 [lindex $next 0]]
+      }
+      if {[regexp "\\s$attribute\\s*:\\s*(\[-0-9.eE+\]+)" $tail - value]} {
+        return $value
+      }
+    }
+    if {[regexp "default_$attribute\\s*:\\s*(\[-0-9.eE+\]+)" $text - value]} {
+      return $value
+    }
+    return ""
+  }
+  error "mvc_liberty_pin_attribute: no Liberty file of corner $corner holds $master"
+}
+
+# Each output pin of a written model takes its driver's max_capacitance.
+# write_timing_model writes none, so no repair or check at the top saw a
+# partition output's load: u_window2/cfg_ready, driven by a sg13g2_buf_1
+# (0.3 pF allowed at the slow corner), took 0.46 pF of the top's wire, with
+# 2.91 ns of slew and 4.56 ns from the clock pin (run top-t20, routed).
+proc mvc_output_limits {model} {
+  set limits [dict create]
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set name [$bterm getName]
+    set drivers {}
+    if {[$bterm getNet] ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend drivers $iterm
+        }
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "mvc_output_limits: output $name has [llength $drivers] drivers"
+    }
+    set iterm [lindex $drivers 0]
+    set master [[[$iterm getInst] getMaster] getName]
+    set limit [mvc_liberty_pin_attribute $master [[$iterm getMTerm] getName] max_capacitance]
+    if {$limit eq ""} {
+      error "mvc_output_limits: no max_capacitance for $master, the driver of $name"
+    }
+    dict set limits $name $limit
+  }
+
+  set stream [open $model]
+  set lines [split [read $stream] \n]
+  close $stream
+  set pin ""
+  set out {}
+  set changed 0
+  foreach line $lines {
+    lappend out $line
+    if {[regexp {^\s*bus\(} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\("(.+)"\)\s*\{} $line -> pin]} {
+    } elseif {$pin ne "" && [regexp {^(\s*)direction\s*:\s*output\s*;} $line -> indent]} {
+      if {![dict exists $limits $pin]} {
+        error "mvc_output_limits: [file tail $model] has an output $pin that the design has not"
+      }
+      lappend out "${indent}max_capacitance : [dict get $limits $pin];"
+      incr changed
+      set pin ""
+    }
+  }
+  if {$changed != [dict size $limits]} {
+    error "mvc_output_limits: $changed of [dict size $limits] outputs in [file tail $model] given a limit"
+  }
+  set stream [open $model w]
+  puts -nonewline $stream [join $out \n]
+  close $stream
+  puts "mvc_output_limits: $changed outputs of [file tail $model] given their drivers' max_capacitance"
+}
