@@ -68,6 +68,13 @@ export ECO_SETUP_MARGIN = 0.7
 export ECO_HOLD_MARGIN = 0.1
 export ECO_ELECTRICAL_MARGIN = 30
 export ECO_CLOCK_WIRE = 150
+# SRAM outputs over 48 fF (their 64 fF limit at the slow corner less the
+# electrical margin's 25%) get a buffer beside the pin in the functional
+# rounds, as at the top: window-r2's sign-off read 64.95 fF at a field line
+# buffer's A_DOUT[19], which no repair had looked at
+export ECO_MACRO_OUTPUT_MASTERS = RM_IHPSG13_*
+export ECO_MACRO_OUTPUT_CAP = 48
+export ECO_MACRO_OUTPUT_BUFFER = sg13g2_buf_4
 
 # hold buffers, in percent of the cells, that one repair may add
 export MVC_HOLD_BUFFER_PERCENT = 10
