@@ -1,5 +1,6 @@
 source $::env(PROJECT_DIR)/flow/lib.tcl
 source $::env(PROJECT_DIR)/flow/gate_trees.tcl
+source $::env(PROJECT_DIR)/flow/eco_clock.tcl
 mvc_session_corners setup
 mvc_open [file join $::env(LEVEL_DIR) place.odb] $::env(SDC_FILE)
 mvc_routing_layers
@@ -295,6 +296,19 @@ if {$pin_buffer ne ""} {
     $buffer setPlacementStatus PLACED
   }
   estimate_parasitics -placement
+}
+
+# Clock sinks more than MVC_CTS_CLOCK_WIRE um from their buffer get a
+# buffer beside them, as the ECO gives them (flow/eco.tcl), but ahead of the
+# routes: the builder's leaves under the top's gated clocks drive sinks
+# spread over several hundred um, and on top-t20's routed database the ECO
+# moved 1,555 such sinks to 606 new buffers; with its other changes it took
+# up the wires of 14,881 nets, a route that did not converge in top-t19.
+set clock_wire [mvc_env_list MVC_CTS_CLOCK_WIRE]
+if {$clock_wire ne ""} {
+  set moved [mvc_move_far_clock_sinks $clock_wire cts_clock_leaf cts]
+  estimate_parasitics -placement
+  puts "cts: $moved far clock sinks moved to $::mvc_clock_buffers buffers"
 }
 
 # Buffers on clock nets longer than MVC_CTS_LONG_NET take MVC_CTS_LONG_BUFFER:

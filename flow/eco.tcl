@@ -29,51 +29,7 @@ repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_
 # name holds an escaped bracket, and insert_buffer then did nothing
 # (RSZ-3015, runs eco-8 and eco-9).
 set micron [$block getDbUnitsPerMicron]
-set reach [expr {$::env(ECO_CLOCK_WIRE) * $micron}]
-
-set clock_nets [mvc_clock_nets]
-set moved 0
-foreach net $clock_nets {
-  set loads {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list $x $y $iterm]
-    }
-  }
-  if {$driver eq "" || [llength $loads] == 0} continue
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
-  foreach load $loads {
-    lassign $load x y iterm
-    # macro clock pins keep the tree builder's balance against their flops
-    set master [[$iterm getInst] getMaster]
-    if {[string match sg13g2_buf_* [$master getName]] || [$master isBlock]} continue
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-      lappend far $load
-    }
-  }
-  if {[llength $far]} {
-    set groups [mvc_clock_groups $far $reach]
-    # A weak driver keeps its own net short: the new buffer stands beside it
-    # and drives the long wire. The last clk_ctl tap buffer (sg13g2_buf_2)
-    # drove 680 um to a buffer beside the clock mux, and the lockup and
-    # divider flop on that net saw 181.5 ps of clock-pin slew at the typical
-    # corner (run top-t6).
-    set beside ""
-    if {[[[$driver getInst] getMaster] getName] in [mvc_env_list ECO_WEAK_CLOCK_DRIVERS]} {
-      set beside [list $driver_x $driver_y]
-    }
-    foreach group $groups {
-      mvc_clock_buffer $group eco_clock_leaf $beside
-    }
-    incr moved [llength $far]
-    puts "eco: [$net getName] had [llength $far] of [llength $loads] loads beyond $::env(ECO_CLOCK_WIRE) um, moved to [llength $groups] buffers beside them"
-  }
-}
+set moved [mvc_move_far_clock_sinks $::env(ECO_CLOCK_WIRE) eco_clock_leaf eco]
 puts "eco: $moved far clock sinks moved to $::mvc_clock_buffers buffers"
 
 set clock_nets [mvc_clock_nets]

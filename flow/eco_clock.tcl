@@ -44,6 +44,58 @@ proc mvc_clock_buffer {loads name {beside ""}} {
   }
 }
 
+# Clock sinks more than reach_um from their driver move, in groups that
+# span at most reach_um, to new buffers named prefix_N beside them; loads
+# that are buffers and macro clock pins stay. Returns how many moved.
+proc mvc_move_far_clock_sinks {reach_um prefix name} {
+  set block [ord::get_db_block]
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  set clock_nets [mvc_clock_nets]
+  foreach net $clock_nets {
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $x $y $iterm]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far {}
+    foreach load $loads {
+      lassign $load x y iterm
+      # macro clock pins keep the tree builder's balance against their flops
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]] || [$master isBlock]} continue
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+        lappend far $load
+      }
+    }
+    if {[llength $far]} {
+      set groups [mvc_clock_groups $far $reach]
+      # A weak driver keeps its own net short: the new buffer stands beside it
+      # and drives the long wire. The last clk_ctl tap buffer (sg13g2_buf_2)
+      # drove 680 um to a buffer beside the clock mux, and the lockup and
+      # divider flop on that net saw 181.5 ps of clock-pin slew at the typical
+      # corner (run top-t6).
+      set beside ""
+      if {[[[$driver getInst] getMaster] getName] in [mvc_env_list ECO_WEAK_CLOCK_DRIVERS]} {
+        set beside [list $driver_x $driver_y]
+      }
+      foreach group $groups {
+        mvc_clock_buffer $group $prefix $beside
+      }
+      incr moved [llength $far]
+      puts "$name: [$net getName] had [llength $far] of [llength $loads] loads beyond $reach_um um, moved to [llength $groups] buffers beside them"
+    }
+  }
+  return $moved
+}
+
 # loads {x y iterm} split at the median of the longer side until each group
 # spans at most the reach
 proc mvc_clock_groups {loads reach} {

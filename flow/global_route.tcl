@@ -17,8 +17,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# repairs on global-route parasitics, each followed by legalization and rerouting of what moved
-repair_design -slew_margin 10 -cap_margin 10
+# repairs on global-route parasitics, each followed by legalization and
+# rerouting of what moved; GR_ELECTRICAL_MARGIN (percent, 10 if unset) is
+# the margin on slew and capacitance
+set margin [mvc_env_list GR_ELECTRICAL_MARGIN]
+if {$margin eq ""} {
+  set margin 10
+}
+repair_design -slew_margin $margin -cap_margin $margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $::env(LEVEL_DIR) congestion_repair_design.rpt]

@@ -16,6 +16,14 @@ export MVC_CTS_PIN_BUFFERED = mvc_window clk_core
 export MVC_CTS_SPREAD = 0.25
 export MVC_CTS_SPREAD_MACRO = mvc_window clk_core
 export SKIP_CTS_REPAIR_TIMING = 1
+# clock sinks over 150 um from their buffer get one beside them after the
+# builder's tree, as the ECO's clock wire asks (flow/cts.tcl)
+export MVC_CTS_CLOCK_WIRE = 150
+
+# The global-route repair keeps 25% of slew and capacitance in hand, as
+# the ECO's does: with 10%, top-t20's routed database held 381 slew and 179
+# capacitance violations, whose 427 buffers the ECO then had to route in.
+export GR_ELECTRICAL_MARGIN = 25
 
 # routing: fill without decap cells
 export FILL_MASTERS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
