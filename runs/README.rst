@@ -631,6 +631,16 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - 0
      - 0 router violations after detailed routing and the ECO
      - clk_core sinks 1.362 to 1.684 ns from the pin on the final database; hold buffers 1.46%
+   * - window-r3
+     - mvc_window
+     - 5eb98d3 (window-r2's routed database, ECO with SRAM outputs buffered)
+     - SIGNOFF PASS (recorded)
+     - +0.262
+     -
+     - +0.097
+     - 0
+     - 0
+     - clk_core sinks 1.371 to 1.678 ns from the pin on the final database; hold buffers 1.44%; power 26.59 mW
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
@@ -651,6 +661,6 @@ top_clock_probe_3.rst (probe-3), top_t16.rst (top-t16), window_eco_19.rst
 window_cts_s1.rst (cts-s1), mutants_2.rst (mutants-2),
 top_floorplan_t1.rst (floorplan-t1 to floorplan-t6), window_r1.rst
 (window-r1), window_cts_s2.rst (cts2-a to cts2-e), top_t19.rst (top-t19a,
-top-t19, top-t20), window_r2.rst (window-r2). Figures of route-5 on are the sign-off
+top-t19, top-t20), window_r2.rst (window-r2), window_r3.rst (window-r3). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

@@ -16,15 +16,15 @@ mvc_top,timed_endpoints,68662
 mvc_top,wire_length_um,7.27613e+06
 mvc_window,bench_compose_line_cycles,960
 mvc_window,bench_window_line_cycles,1931
-mvc_window,cell_area_um2,817110
+mvc_window,cell_area_um2,824794
 mvc_window,core_area_um2,1.36914e+06
 mvc_window,die_area_um2,1.39183e+06
 mvc_window,excepted_endpoints,0
 mvc_window,exceptions,3
-mvc_window,hold_slack_ns,0.095019
+mvc_window,hold_slack_ns,0.086274
 mvc_window,period_ns,8.333
-mvc_window,power_mw,26.6908
-mvc_window,setup_slack_ns,0.068237
+mvc_window,power_mw,26.5909
+mvc_window,setup_slack_ns,0.261766
 mvc_window,synth_cells,26540
-mvc_window,timed_endpoints,41484
-mvc_window,wire_length_um,2.50797e+06
+mvc_window,timed_endpoints,42068
+mvc_window,wire_length_um,2.53327e+06
