@@ -9,7 +9,7 @@ into one 1080p60 output.
 
 ![routed partition](runs/mvc_window_routed.png)
 
-The routed partition (run eco-19), drawn from its GDS: field and motion
+The routed partition (run window-r3), drawn from its GDS: field and motion
 lines in the north corners, the scaler line at the west edge, pins on the
 south edge. The routed top (run top-t18, on its earlier 14.49 mm2 die) is in
 runs/mvc_top_routed.png.
@@ -20,35 +20,31 @@ integration notes are doc/integration.rst. The runs are recorded in runs/.
 
 ## Status
 
-The design is not signed off. The partition is signed off as window-r1,
-rebuilt from synthesis with its clock pin in the middle of its south edge
-and its tree built below the clock gates (SIGNOFF PASS mvc_window, 29 checks
-passed, setup +0.068 ns and hold +0.095 ns; runs/window_r1.rst). A clean
-build of the partition from an empty build folder reproduced window-r1's
-databases byte for byte up to detailed routing. The last top that was
-signed off, top-t18, stood on eco-19's views and is open on its die area
-(14.49 mm2 against the 9.0 mm2 that 52% gives the block; SIGNOFF OPEN
-mvc_top, runs/top_t18.rst). Skew and insertion across the levels (DR-11)
-stay unmet.
+The design is not signed off. The partition is signed off as window-r3
+(SIGNOFF PASS mvc_window, 29 checks passed, setup +0.262 ns and hold
++0.097 ns; runs/window_r3.rst): its clock pin in the middle of its south
+edge, each clock gate copied for every cluster of its leaves with a chain of
+buffers from the pin to each top buffer (runs cts2-a and cts2-b,
+runs/window_cts_s2.rst), and SRAM outputs over 48 fF buffered by its ECO.
+Its clk_core sinks sit 1.371 to 1.678 ns from the pin on the final
+database, against the specification's 1.3 to 1.6 ns for this tree (2% of
+them past 1.6 ns). A clean build of the partition from an empty build
+folder reproduced window-r1's databases byte for byte up to detailed
+routing (runs/window_r1.rst). The last top that was signed off, top-t18,
+stood on eco-19's views and is open on its die area (14.49 mm2 against the
+9.0 mm2 that 52% gives the block; SIGNOFF OPEN mvc_top,
+runs/top_t18.rst). Skew and insertion across the levels (DR-11) stay
+unmet.
 
 The top is laid out again on a 3,324.48 x 2,702.70 um die (8.985 mm2): the
 four partitions in one row across the die, the fourth below the keep-out,
 and the line buffers in one row along the south edge (run floorplan-t6,
 runs/top_floorplan_t1.rst; design review FR-1 to FR-18 in
-doc/design_review.rst). On window-r1's views, top-t19 routed it with no
-global-route overflow and no detailed-routing violation, once the clk_ctl
-divider was fixed beside the clk_core port (runs/top_t19.rst). Its ECO and
-sign-off are not finished.
-
-The partition's tree is being rebuilt once more, with each clock gate
-copied for every cluster of its leaves and a chain of buffers from the pin
-to each top buffer (runs cts2-a and cts2-b, runs/window_cts_s2.rst). On
-window-r1's placement this brings every clk_core sink to 1.349 to 1.584 ns
-from the pin at global route, within the specification's 1.3 to 1.6 ns
-(window-r1: 1.749 to 2.119 ns). Built through its ECO as window-r2, its
-sinks sit 1.362 to 1.684 ns from the pin on the final database
-(runs/window_r2.rst). Its sign-off fails on one SRAM output's load
-(64.95 fF against 64 fF), which its ECO does not yet buffer.
+doc/design_review.rst). top-t19 and top-t20 routed it with no global-route
+overflow and no detailed-routing violation (runs/top_t19.rst); top-t21
+builds it with far clock sinks buffered at the clock-tree stage and the
+partition's outputs limited to their drivers' capacitance
+(runs/top_t21.rst).
 
 RTL freeze: the RTL is frozen at commit 5eb98d3, the last RTL change (the
 top's rtl check asked for it and passes on it in top-t5 and top-t6). Coverage runs in CI
@@ -62,30 +58,30 @@ with extracted wires, unless marked as a project script's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, both levels | every run passes | 15 of 15 items (partition), 17 of 17 (top) | eco-19, top-t18 |
+| bench, both levels | every run passes | 15 of 15 items (partition), 17 of 17 (top) | window-r3, top-t18 |
 | window line cycles (960 pixels, least pace) | at most 2,000 | 1,931 | eco-14 |
 | compose line cycles (1,920 pixels) | at most 1,000 | 960 | eco-14 |
-| coverage, lines and branches | 90% | partition 98.6%, 96.6%; top 99.3%, 98.3% | eco-19, top-t18 |
+| coverage, lines and branches | 90% | partition 98.6%, 96.6%; top 99.3%, 98.3% | window-r3, top-t18 |
 | mutants (all, control) | 26 of 30, 14 of 20 | partition 90%, 80%; top 90%, 85% | mutants-2 |
 | partition cells | 17,000 (estimate), 34,000 locked | 24,644 logic cells at synthesis, 41,155 placed with buffers | window-r1 |
 | top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 41,856 (size check passes); 73,563 placed | top-t18 (size check rerun on it at the new limit) |
 | partition starting utilization | 52% | 51.97% (scripts/floorplan_targets.py) | eco-10 |
 | channels between partitions | at most 30 um | 30.00 um (scripts/floorplan_targets.py) | top-t18 |
-| partition setup, slow, func | met | +0.068 / +1.909 / +2.944 ns slow / typ / fast (eco-19: +0.482 ns) | window-r1 |
-| partition hold, every corner, both modes | met | +0.269 / +0.157 / +0.095 ns slow / typ / fast | window-r1 |
-| partition clock-pin slew at typical | at most 150 ps | 47.9 ps (eco-19: 101.3 ps) | window-r1 |
-| partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over | window-r1 |
+| partition setup, slow, func | met | +0.262 / +2.426 / +3.303 ns slow / typ / fast (window-r1: +0.068 ns) | window-r3 |
+| partition hold, every corner, both modes | met | +0.278 / +0.170 / +0.097 ns slow / typ / fast | window-r3 |
+| partition clock-pin slew at typical | at most 150 ps | 46.4 ps (eco-19: 101.3 ps) | window-r3 |
+| partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over; SRAM outputs at most 45.93 fF of 64 (window-r2: 64.95 fF) | window-r3 |
 | top setup, slow, func | met | +0.140 / +2.074 / +2.688 ns slow / typ / fast (top-t17c: +0.0004 ns, top-t15: -0.413 ns) | top-t18 |
 | top hold, every corner, both modes | met | func and shift +0.099 / +0.050 / +0.026 ns slow / typ / fast, output hold met (top-t15: -0.025 ns func fast) | top-t18 |
 | flat timing across the levels | met | met: setup +0.140 / +2.074 / +2.688 ns func, hold +0.031 / +0.050 / +0.026 ns func and +0.015 / +0.042 / +0.026 ns shift, slow / typ / fast, TNS 0 everywhere; the 1,158 drivers without parasitics in each session all reach no load (scripts/flat_timing.py; top-t15: setup -0.413, hold -0.398 ns) | eco-19, top-t18 |
 | top clock-pin slew at typical | at most 150 ps | 100.2 ps (top-t15: 117.5 ps) | top-t18 |
 | top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (top-t17c: u_line_buffer0.u_macro/B_DOUT[22] at 70.94 fF, 64 allowed) | top-t18 |
-| hold buffers, each level | under 10% of cell area | partition 1.45%, top 3.38% (scripts/hold_area.py) | window-r1, top-t18 |
+| hold buffers, each level | under 10% of cell area | partition 1.44%, top 3.38% (scripts/hold_area.py) | window-r3, top-t18 |
 | scan chains | at most 600 flops, lockups between domains | 16 chains of 476 (partition), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | eco-10, top-t6; eco-19 with top-t18 |
 | control outputs after reset (Icarus, four-state) | no X or Z | none at either level (scripts/xcheck_reset.py) | eco-10, top-t6; eco-19 with top-t18 |
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.742 ns (met), top clk_core flops up to 4.070 ns, clk_core skew 1.420 ns over flops and SRAM clock pins (the divider's flop and four scan lockup latches listed apart, scan_lockup_2 at 0.862 ns), clk_ctl, clk_mem and clk_vout flops up to 4.179, 4.124 and 3.840 ns with skews of 0.587, 0.570 and 0.264 ns, at the slow corner (scripts/clock_tree.py; top-t15: 5.210, 5.945 and 3.765 ns). The partition's own tree, from its pin: 1.831 to 2.275 ns on window-r1's final database, 1.349 to 1.584 ns at global route with the tree of cts2-b (budget 1.3 to 1.6 ns) | eco-19, top-t18; window-r1, window-r2 |
 | static IR drop | 3% over both levels | VDD 0.134% + 0.108% = 0.242%, VSS 0.092% + 0.095% = 0.187% (scripts/ir_budget.py) | eco-19, top-t18 |
-| partition DRC, LVS, antennas | clean | 0, clean, clean | window-r1 |
+| partition DRC, LVS, antennas | clean | 0, clean, clean | window-r3 |
 | top DRC, LVS, antennas | clean | drc passes (no marker in eight of its nine decks; five M3.d and M4.d markers of the maximal rule set inside the partitions' band, each 0.1459 um2 in the full layout by scripts/drc_partition_edges.py), LVS clean with the partition judged at its level, antennas clean | top-t18 |
 | die | near square, at most 9.0 mm2 | not signed off: 3,324.48 x 2,702.70 um (8.985 mm2, aspect 1.23) routed with no overflow and no router violation, ECO and sign-off not finished; the last signed top stood on 3,805 x 3,806 um, 14.49 mm2 (signoff/pending); partition 798.7 x 1,742.6 um | top-t19; top-t18 |
 
