@@ -38,8 +38,45 @@ proc mvc_open {odb {sdc ""}} {
     mvc_read_sdc $sdc
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
-  # clock nets are routed on the middle layers, so their estimate follows them
+  # clock nets are routed on the middle layers, so their estimate follows
+  # them, on the platform's values, against which it was measured (probe-3)
   set_wire_rc -clock -layers $::env(MVC_CLOCK_RC_LAYERS)
+  mvc_scale_wire_capacitance
+}
+
+# MVC_WIRE_CAP_SCALE, where a level sets it, multiplies the capacitance that
+# the platform gives the layers of MVC_WIRE_CAP_SCALE_LAYERS (setRC.tcl),
+# which the estimates on global-route wires read; the placement estimate's
+# wire model stays. On top-t21's routed database, nets that the global
+# route estimated at 0.1 to 0.2 pF extracted 1.39 times their estimate at
+# the median and 2.01 times at the 90th percentile, and two-pin nets over
+# 50 fF, which the global route takes up to Metal4 and Metal5, 1.64 times,
+# while nets under 0.1 pF extracted 0.91 to 0.96 times theirs and the
+# placement estimate came within 0.98 times at the median. The repairs on
+# global-route wires therefore left long nets on weak drivers, which the
+# ECO then rebuffered by the hundred (runs/top_t21.rst). Scaling every
+# layer and the placement model by 1.4 instead held the placement repair
+# at -0.67 ns on paths that top-t21 had closed there.
+proc mvc_scale_wire_capacitance {} {
+  set scale [mvc_env_list MVC_WIRE_CAP_SCALE]
+  if {$scale eq ""} {
+    return
+  }
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $stream]
+  close $stream
+  set scaled {}
+  foreach layer [mvc_env_list MVC_WIRE_CAP_SCALE_LAYERS] {
+    if {![regexp "set_layer_rc -layer $layer -resistance (\\S+) -capacitance (\\S+)" $text - resistance capacitance]} {
+      error "mvc_scale_wire_capacitance: setRC.tcl gives no capacitance for $layer"
+    }
+    set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    lappend scaled $layer
+  }
+  if {![llength $scaled]} {
+    error "mvc_scale_wire_capacitance: MVC_WIRE_CAP_SCALE_LAYERS names no layer"
+  }
+  puts "mvc_scale_wire_capacitance: [join $scaled {, }] at $scale times setRC.tcl's capacitance"
 }
 
 # a database whose clock tree is built, with propagated clocks and placement wires

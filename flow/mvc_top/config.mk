@@ -48,6 +48,12 @@ export MVC_CLOCK_LAYERS = Metal3-TopMetal1
 # it came within 0.013 ns of the extracted arrival at three partition clock
 # pins, where Metal3 to Metal5 read 0.16 to 0.52 ns late (probe-3).
 export MVC_CLOCK_RC_LAYERS = Metal4 Metal5
+# Estimates on global-route wires take 1.6 times the platform's capacitance
+# on Metal4 and Metal5 (flow/lib.tcl, mvc_scale_wire_capacitance): two-pin
+# nets over 50 fF came out of top-t21's route at 1.64 times their
+# global-route estimate at the median
+export MVC_WIRE_CAP_SCALE = 1.6
+export MVC_WIRE_CAP_SCALE_LAYERS = Metal4 Metal5
 export PIN_LAYERS_VERTICAL = Metal2 Metal4
 export PIN_LAYERS_HORIZONTAL = Metal3 Metal5
 export SCAN_CHAINS = 24
