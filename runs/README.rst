@@ -614,8 +614,8 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
    * - top-t20
      - mvc_top
      - 5eb98d3 (as top-t19, on window-r2's routed views)
-     - detailed route, 0 violations; ECO started
-     - -0.41 (global route)
+     - ECO's first session, stopped (setup could not close behind u_window2/cfg_ready)
+     - -0.41 (global route); -1.74 on the routed database, -1.373 after the ECO's first repair
      - -0.56
      - -0.26 (global route, slow corner)
      - 0
@@ -641,6 +641,26 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - 0
      - 0
      - clk_core sinks 1.371 to 1.678 ns from the pin on the final database; hold buffers 1.44%; power 26.59 mW
+   * - top-t21
+     - mvc_top
+     - 5eb98d3 (top-t20's flow with far clock sinks buffered at the clock tree, 25% margin at global route, partition outputs limited)
+     - ECO round 4's route (antenna rounds) at this record
+     - -0.10 (global route); -1.66 on the routed database, -0.395 after the ECO's first repair, -0.551 after round 2
+     - -369.69 (routed database)
+     - -0.08 (routed database, slow corner)
+     - 0
+     - 0 router violations after detailed routing and the ECO's first route
+     - 1,542 far clock sinks moved to 589 buffers at the clock tree; ECO first session 11,139 nets changed (top-t20: 14,881)
+   * - top-t22
+     - mvc_top
+     - 5eb98d3 (top-t21's clock-tree database, Metal4 and Metal5 capacitance 1.6 times in global-route estimates)
+     - detailed route running at this record
+     - -0.09 (global route)
+     - -0.24
+     - -0.06 (global route, slow corner)
+     - 0
+     - not run
+     - global-route repairs buffered 332 nets for slew and capacitance (top-t21: 20)
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
@@ -661,6 +681,6 @@ top_clock_probe_3.rst (probe-3), top_t16.rst (top-t16), window_eco_19.rst
 window_cts_s1.rst (cts-s1), mutants_2.rst (mutants-2),
 top_floorplan_t1.rst (floorplan-t1 to floorplan-t6), window_r1.rst
 (window-r1), window_cts_s2.rst (cts2-a to cts2-e), top_t19.rst (top-t19a,
-top-t19, top-t20), window_r2.rst (window-r2), window_r3.rst (window-r3). Figures of route-5 on are the sign-off
+top-t19, top-t20), window_r2.rst (window-r2), window_r3.rst (window-r3), top_t21.rst (top-t20's ECO, top-t21, top-t22). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

@@ -41,10 +41,13 @@ four partitions in one row across the die, the fourth below the keep-out,
 and the line buffers in one row along the south edge (run floorplan-t6,
 runs/top_floorplan_t1.rst; design review FR-1 to FR-18 in
 doc/design_review.rst). top-t19 and top-t20 routed it with no global-route
-overflow and no detailed-routing violation (runs/top_t19.rst); top-t21
-builds it with far clock sinks buffered at the clock-tree stage and the
-partition's outputs limited to their drivers' capacitance
-(runs/top_t21.rst).
+overflow and no detailed-routing violation (runs/top_t19.rst). top-t21
+buffers far clock sinks at the clock-tree stage and reads partition
+outputs limited to their drivers' capacitance; its ECO's first route
+converged, and its ECO rounds were still running at this landing. top-t22
+also weights the global route's estimate of long wires by what top-t21's
+extraction showed, and reached -0.09 ns at global route
+(runs/top_t21.rst). No top on the 8.985 mm2 die has a sign-off figure yet.
 
 RTL freeze: the RTL is frozen at commit 5eb98d3, the last RTL change (the
 top's rtl check asked for it and passes on it in top-t5 and top-t6). Coverage runs in CI
@@ -83,23 +86,31 @@ with extracted wires, unless marked as a project script's.
 | static IR drop | 3% over both levels | VDD 0.134% + 0.108% = 0.242%, VSS 0.092% + 0.095% = 0.187% (scripts/ir_budget.py) | eco-19, top-t18 |
 | partition DRC, LVS, antennas | clean | 0, clean, clean | window-r3 |
 | top DRC, LVS, antennas | clean | drc passes (no marker in eight of its nine decks; five M3.d and M4.d markers of the maximal rule set inside the partitions' band, each 0.1459 um2 in the full layout by scripts/drc_partition_edges.py), LVS clean with the partition judged at its level, antennas clean | top-t18 |
-| die | near square, at most 9.0 mm2 | not signed off: 3,324.48 x 2,702.70 um (8.985 mm2, aspect 1.23) routed with no overflow and no router violation, ECO and sign-off not finished; the last signed top stood on 3,805 x 3,806 um, 14.49 mm2 (signoff/pending); partition 798.7 x 1,742.6 um | top-t19; top-t18 |
+| die | near square, at most 9.0 mm2 | not signed off: 3,324.48 x 2,702.70 um (8.985 mm2, aspect 1.23) routed with no overflow and no router violation, ECO and sign-off not finished; the last signed top stood on 3,805 x 3,806 um, 14.49 mm2 (signoff/pending); partition 798.7 x 1,742.6 um | top-t19 to top-t21; top-t18 |
 
 ## Open items
 
 - Die area: 14.49 mm2 on the last signed-off top against 9.0 mm2
-  (signoff/pending). The 8.985 mm2 arrangement is routed (top-t19, no
-  overflow, no router violation); its ECO, final database and sign-off are
-  not finished, and the top must be built again on window-r2's views.
+  (signoff/pending). The 8.985 mm2 arrangement is routed with no overflow
+  and no router violation (top-t19 to top-t21); no top on it has reached
+  sign-off. top-t21's ECO and top-t22's detailed route stay in the build
+  folder (runs/top_t21.rst).
+- Top setup on the new die: the paths into u_sequencer.data read -1.66 ns
+  on top-t21's routed database, and the ECO's setup repair stopped at
+  -0.395 ns (first session) and -0.551 ns (round 2): on extracted wires it
+  can size but not buffer (RSZ-0075), and long nets come out of routing
+  1.4 to 1.6 times heavier than the global route's estimate (top-t22 now
+  weights Metal4 and Metal5 for that).
 - Skew and insertion across the levels (DR-11): top flops up to 4.070 ns
   against 3.0 ns, and 1.420 ns of clk_core skew over flops and SRAM clock
-  pins on eco-19 with top-t18 (signoff/pending). window-r1's tree sits 1.8
-  to 2.3 ns below its pin, so top-t19's tree balanced its own flops to a
-  mean of 3.65 ns. window-r2's tree (cts2-b) reads 1.35 to 1.58 ns at
-  global route, and on its routed views (top-t20) the partitions' flops
-  lie at about 2.3 to 2.6 ns, but the top's own flops still sat at a mean
-  of 3.16 ns after the tree: the trim of delay buffers counts the line
-  buffers' early clock pins (runs/top_t19.rst).
+  pins on eco-19 with top-t18 (signoff/pending). window-r3's sinks sit
+  1.37 to 1.68 ns below its pin and the partitions' pins about 1.0 ns from
+  the root, but the top's own clk_core flops sit at a mean of 3.19 ns after
+  its tree (top-t21) and its clk_ctl flops 1.2 ns after those: the trim of
+  delay buffers counts the line buffers' early clock pins, and the clk_ctl
+  tree runs 3.5 ns from the divider through 296 clock gates
+  (runs/top_t19.rst, runs/top_t21.rst). Not measured on window-r3 with a
+  top, since no top on it has a sign-off run.
 - No clean `make signoff` stands behind the figures. A clean build from an
   empty build folder gave window-r1's databases byte for byte through
   detailed routing and was stopped there when the partition's tree
