@@ -208,10 +208,11 @@ macro and clock-delay figures. The findings and what followed:
        its pin. Each clock gate is then copied for every cluster of its
        leaves, with a buffer chain from the pin to each top buffer of the
        tree (run cts2-b: 1.343 to 1.616 ns at global route; window-r2: 1.349
-       to 1.584 ns).
+       to 1.584 ns). window-r3, signed off, sits 1.371 to 1.678 ns below its
+       pin on the final database (2% of the sinks past 1.6 ns).
      - partition clock-tree report from the pin (make clock-tree-window);
-       scripts/clock_tree.py on window-r2 with its top. Open until that
-       pair is routed.
+       scripts/clock_tree.py on window-r3 with its top. Open until a top on
+       window-r3 has a sign-off run; the tail past 1.6 ns stays listed.
    * - FR-2
      - Budget rows of 1.0 ns (trunk) and 1.3 ns (partition) give 2.3 ns,
        0.7 ns before a top flop at 3.0 ns.
