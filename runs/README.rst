@@ -644,8 +644,8 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
    * - top-t21
      - mvc_top
      - 5eb98d3 (top-t20's flow with far clock sinks buffered at the clock tree, 25% margin at global route, partition outputs limited)
-     - ECO round 4's route (antenna rounds) at this record
-     - -0.10 (global route); -1.66 on the routed database, -0.395 after the ECO's first repair, -0.551 after round 2
+     - ECO's last round routing at this record
+     - -0.10 (global route); -1.66 on the routed database, -0.395 after the ECO's first repair, -0.551 after round 2, +0.099 after the last round's repair (before its route)
      - -369.69 (routed database)
      - -0.08 (routed database, slow corner)
      - 0
@@ -654,13 +654,13 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
    * - top-t22
      - mvc_top
      - 5eb98d3 (top-t21's clock-tree database, Metal4 and Metal5 capacitance 1.6 times in global-route estimates)
-     - detailed route running at this record
-     - -0.09 (global route)
-     - -0.24
-     - -0.06 (global route, slow corner)
+     - detailed route, 0 violations; ECO started
+     - -0.09 (global route); -0.96 on the routed database
+     - -0.24 (global route); -73.48 (routed database)
+     - -0.05 (routed database, slow corner)
      - 0
-     - not run
-     - global-route repairs buffered 332 nets for slew and capacitance (top-t21: 20)
+     - 0 router violations after detailed routing
+     - global-route repairs buffered 332 nets for slew and capacitance (top-t21: 20); the ECO's first session found 115 slew and 267 capacitance violations (top-t21: 280 and 391)
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst

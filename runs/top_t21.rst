@@ -172,9 +172,31 @@ views, 8 threads, from 11:28.
      - 0, 8.38 m (Metal2 55.16%, Metal3 57.47%)
 
 So the global-route repairs now buffer the long nets that the ECO had to
-buffer on top-t21, at the same wire length and with no overflow. Whether
-the routed database reads closer to sign-off is not known: top-t22's
-detailed route (from 11:35) had not ended when this record was written.
+buffer on top-t21, at the same wire length and with no overflow. top-t22's
+detailed route ended with no violation after its antenna rounds (11:35 to
+12:29), and its ECO's first session read the routed database closer to
+sign-off than top-t21's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed database, slow corner (ECO's extraction)
+     - top-t21
+     - top-t22
+   * - setup, TNS
+     - -1.66 ns, -369.69 ns
+     - -0.96 ns, -73.48 ns
+   * - hold
+     - -0.08 ns
+     - -0.05 ns
+   * - ECO first session: slew / capacitance violations, buffers
+     - 280 / 391, 399
+     - 115 / 267, 200
+   * - ECO first session: far clock sinks moved
+     - 87 to 76 buffers
+     - 87 to 76 buffers
+
+Its ECO had just begun at this record.
 A first try of the scale on every layer and on the placement wire model
 (1.4 times) held the placement repair at -0.673 ns with 1,911 endpoints
 short on paths that top-t21 had closed there, and was stopped after 20
@@ -183,7 +205,10 @@ minutes.
 Where the builds stand
 ----------------------
 
-Both builds stay in the build folder for the next session: top-t21's ECO
-from its round 4 route (eco_edit.odb holds the chained edits; the route of
-round 4 writes eco.odb), and top-t22 from its global-route database
-(global_route.odb and route.guide), whose detailed route must run again.
+Both builds stay in the build folder for the next session. top-t21's last
+round (round 5, at the slow corner on the extraction of round 4's routed
+database) read -0.42 ns and repaired setup to +0.099 ns against its 0.2 ns
+margin, 232 nets changed; its route, the clean-up and the final database
+had not run to the end at this record. top-t22 has its routed database
+(route.odb) and its ECO's first session under way; its ECO starts again
+from route.odb.

@@ -46,8 +46,9 @@ buffers far clock sinks at the clock-tree stage and reads partition
 outputs limited to their drivers' capacitance; its ECO's first route
 converged, and its ECO rounds were still running at this landing. top-t22
 also weights the global route's estimate of long wires by what top-t21's
-extraction showed, and reached -0.09 ns at global route
-(runs/top_t21.rst). No top on the 8.985 mm2 die has a sign-off figure yet.
+extraction showed: it reached -0.09 ns at global route, and its routed
+database read -0.96 ns (TNS -73.5 ns) where top-t21's read -1.66 ns (TNS
+-369.7 ns) (runs/top_t21.rst). No top on the 8.985 mm2 die has a sign-off figure yet.
 
 RTL freeze: the RTL is frozen at commit 5eb98d3, the last RTL change (the
 top's rtl check asked for it and passes on it in top-t5 and top-t6). Coverage runs in CI
