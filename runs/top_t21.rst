@@ -134,10 +134,10 @@ then the last functional round at the slow corner on new extractions):
 Round 2 read -2.78 ns because round 1's hold buffers at the fast corner
 cost setup at the slow corner on paths that were not near setup when the
 protected list was made (an open item since top-t16). The route of rounds
-1 to 4 reached no violation after 27 passes and was in its antenna rounds
-at 12:00; the last round, the clean-up, the final database and sign-off
-had not run when this record was written, so no sign-off figure of
-top-t21 exists.
+1 to 4 ended with no violation after its antenna rounds (10:55 to 12:02).
+The last round is in the section below; the clean-up, the final database
+and sign-off had not run when this record was written, so no sign-off
+figure of top-t21 exists.
 
 top-t22
 -------
