@@ -533,8 +533,8 @@ Memory port):
        failed, and a window reports either as a field error (IRQ_STATUS bits
        7:4)
    * - read latency
-     - stream buffers sized for 16 clk_mem cycles of memory latency, and
-       still covered at 32
+     - stream buffers sized for 32 clk_mem cycles of memory latency (about
+       90 clk_core cycles of wait at a window)
    * - bandwidth
      - one R beat a clk_mem cycle (0.833 words a clk_core cycle), of which
        the quad layout takes 85% at peak and 72% on average

@@ -224,10 +224,10 @@ or is read with another field's geometry.
 Fetch and write back
 ~~~~~~~~~~~~~~~~~~~~
 
-window_fetch keeps one stream buffer of eight words (two bursts) for each of
-F(n), F(n-1), F(n-2) and the history. A stream requests a burst only when its
-buffer has room for all four beats, counting beats still outstanding, so read
-data is never stalled. The streams run ahead through the lines that later
+window_fetch keeps one stream buffer for each of F(n), F(n-1) and F(n-2), of
+12 words, and one of six words for the history. A stream requests a burst
+whenever its buffer has room for all four beats, counting beats still
+outstanding, so read data is never stalled. The streams run ahead through the lines that later
 steps need, in step order, and are served round robin. window_writeback packs
 eight output pixels into a word and 32 history nibbles into a word, holds
 eight pixel words and four history words, and requests a write burst only
@@ -240,10 +240,16 @@ its response.
 The stream depth is derived from the read latency seen by a window: up to 32
 window beats ahead of it at the cap (27 clk_core cycles), the memory latency
 (16 clk_mem cycles, 19 clk_core), the two crossings (about 8 clk_core) and the
-compositor's priority (up to 12 words, 15 cycles), about 70 cycles in all. A
-stream consumes one word each 16 cycles (eight field pixels at two cycles
-each), so two bursts in the buffer cover 128 cycles of latency. At 32 clk_mem
-cycles of memory latency the wait is about 90 cycles, still covered.
+compositor's priority (up to 12 words, 15 cycles), about 70 cycles in all, and
+about 90 cycles at 32 clk_mem cycles of memory latency. A field stream
+consumes one word each 16 cycles (eight pixels at two cycles each) and the
+history one word each 64 cycles (32 pixels). A stream asks for a burst once
+its held and outstanding words fall to its depth less four, so a field stream
+still has eight words (128 cycles) ahead of the consumer when it asks, and
+the history two (128 cycles). The pick, the request registers and the four
+beats of the burst itself take about 24 of those cycles, so a read latency of
+about 100 cycles is covered. With eight-word buffers a stream asked with four
+words ahead, which covered about 40 cycles.
 
 Memory traffic
 --------------
@@ -675,9 +681,11 @@ Size
      - planned cells
      - largest contributors
    * - mvc_window
-     - 24,400
-     - four stream buffers of eight words (4,096 flops), pixel and history
-       write buffers, edge interpolator, scaler; 7,820 flops in all
+     - 26,000
+     - stream buffers of 12 words for the three fields and six for the
+       history (4,608 flops, since F(n-2)'s buffer keeps only the luma),
+       pixel and history write buffers, edge interpolator, scaler; 8,648
+       flops in all at synthesis
    * - mvc_top
      - 40,000
      - compositor fetch FIFO (4,096 flops) and blend, crossing FIFOs (2,492
@@ -692,7 +700,9 @@ kit has no enable flop, so most of them carry a mux. The edge interpolator
 moves the count little: the partition synthesises to about 26,330, 27,090
 and 27,540 cells with buffers for 3, 5 and 7 directions. EDGE_DIRECTIONS is
 therefore 3, the value nearest the estimate, and the partition's planned
-size is corrected to the count it gives. The top was reduced to 39,896 cells
+size is corrected to the count it gives. Field stream buffers of 12 words
+instead of eight, for the read latency at 32 clk_mem cycles, add 1,024 flops,
+and the partition synthesizes to 25,988 cells (run window-r4). The top was reduced to 39,896 cells
 (run place-2) by sharing the compositor's fetch FIFO and loading storage
 through clock gates instead of enable muxes; its remaining size is set by its
 12,165 flip-flops, and its planned size is corrected to that count. The

@@ -33,11 +33,17 @@ module window_fetch (
   output logic [12:0]  hist_bursts_received
 );
 
-  logic [2:0]   write_ptr [4];
-  logic [2:0]   read_ptr [4];
+  // field streams hold 12 words, so a burst is asked for while eight words
+  // (128 cycles of pixels) are still ahead; a history word lasts 64 cycles
+  localparam int FIELD_DEPTH   = 12;
+  localparam int HISTORY_DEPTH = 6;
+
+  logic [3:0]   write_ptr [4];
+  logic [3:0]   read_ptr [4];
   logic [3:0]   present [4];
   logic [3:0]   reserved [4];
-  logic [127:0] words [4][8];
+  logic [3:0]   last_word [4];
+  logic [127:0] head [4];
   logic [3:0]   push;
   logic [3:0]   pop;
   logic [3:0]   reserve;
@@ -71,15 +77,23 @@ module window_fetch (
 
   // stream buffers
   for (genvar s = 0; s < 4; s++) begin : g_stream
-    for (genvar i = 0; i < 8; i++) begin : g_word
+    localparam int DEPTH = (s == 3) ? HISTORY_DEPTH : FIELD_DEPTH;
+    localparam int INDEX = $clog2(DEPTH);
+
+    logic [127:0] words [DEPTH];
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_word
       gated_register #(.WIDTH(128)) u_word (
         .clk       (clk_core),
-        .enable    (push[s] && (write_ptr[s] == 3'(i))),
+        .enable    (push[s] && (write_ptr[s] == 4'(i))),
         .test_mode (test_mode),
         .d         (rd_data),
-        .q         (words[s][i])
+        .q         (words[i])
       );
     end
+
+    assign last_word[s] = 4'(DEPTH - 1);
+    assign head[s]      = words[read_ptr[s][INDEX-1:0]];
   end
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -103,8 +117,12 @@ module window_fetch (
       hist_bursts_received <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        write_ptr[s] <= write_ptr[s] + 3'(push[s]);
-        read_ptr[s]  <= read_ptr[s] + 3'(pop[s]);
+        if (push[s]) begin
+          write_ptr[s] <= (write_ptr[s] == last_word[s]) ? 4'd0 : write_ptr[s] + 4'd1;
+        end
+        if (pop[s]) begin
+          read_ptr[s] <= (read_ptr[s] == last_word[s]) ? 4'd0 : read_ptr[s] + 4'd1;
+        end
         present[s]   <= present[s] + 4'(push[s]) - 4'(pop[s]);
         reserved[s]  <= reserved[s] + (reserve[s] ? 4'd4 : 4'd0) - 4'(pop[s])
                         - 4'((s == 3) && drop);
@@ -164,7 +182,7 @@ module window_fetch (
       eligible <= '0;
     end else begin
       for (int s = 0; s < 4; s++) begin
-        eligible[s] <= !done[s] && (reserved[s] <= 4'd4) && !field_start
+        eligible[s] <= !done[s] && (reserved[s] <= last_word[s] - 4'd3) && !field_start
                        && !(update && (update_stream == 2'(s)));
       end
     end
@@ -262,14 +280,6 @@ module window_fetch (
   end
 
   // consumer side
-  logic [127:0] head [4];
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      head[s] = words[s][read_ptr[s]];
-    end
-  end
-
   gated_register #(.WIDTH(16)) u_pixel_new (
     .clk       (clk_core),
     .enable    (take[0]),
