@@ -374,7 +374,8 @@ check-skew-fails:
 	echo "$$out" | grep -q "func fast_1p32V_m40C: cannot read .*No such file" && \
 	echo "check-skew-fails: unreadable latencies rejected as expected"
 
-# hold buffers added to the partition's final database up to 12% of its cell area, then no database
+# hold buffers, then branch hold cells, added to the partition's final database up to 12% of its
+# cell area, then no database
 HOLD_BAD_SOURCE ?= build/mvc_window/final/6_final.odb
 check-hold-fails:
 	@mkdir -p $(BAD_OUT)
@@ -382,6 +383,10 @@ check-hold-fails:
 	@out=$$($(OPENROAD_PYTHON) scripts/hold_area.py mvc_window=$(BAD_OUT)/hold_window.odb 2>&1); status=$$?; \
 	echo "$$out"; test $$status -eq 1 && echo "$$out" | grep -q "hold buffers are 12.00% of the cell area" && \
 	echo "check-hold-fails: hold area rejected as expected"
+	$(OPENROAD_PYTHON) $(BAD_CASES)/add_hold_buffers.py $(HOLD_BAD_SOURCE) $(BAD_OUT)/branch_hold_window.odb branch
+	@out=$$($(OPENROAD_PYTHON) scripts/hold_area.py mvc_window=$(BAD_OUT)/branch_hold_window.odb 2>&1); status=$$?; \
+	echo "$$out"; test $$status -eq 1 && echo "$$out" | grep -q "hold buffers are 12.00% of the cell area" && \
+	echo "check-hold-fails: hold area of branch cells rejected as expected"
 	@out=$$($(OPENROAD_PYTHON) scripts/hold_area.py mvc_top=$(BAD_OUT)/no_database.odb 2>&1); status=$$?; \
 	echo "$$out"; test $$status -eq 1 && echo "$$out" | grep -q "cannot measure (no database" && \
 	echo "check-hold-fails: missing database rejected as expected"

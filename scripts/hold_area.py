@@ -17,9 +17,11 @@ DATABASES = {
 }
 HOLD_SHARE_MAX = 0.10
 
-# repair_timing -hold names each buffer it inserts hold<N>; no other instance in the
-# netlists takes that form, so the name alone marks a hold buffer
-HOLD_NAME = re.compile(r"hold\d+")
+# repair_timing -hold names each buffer it inserts hold<N>, and the ECO's repair on
+# branches names its cells <stage>_branch_hold_<N> (mvc_hold_on_branches); no other
+# instance in the netlists takes either form, so the name alone marks a hold cell.
+# Delay cells that the ECO puts on clock nets belong to the clock tree.
+HOLD_NAME = re.compile(r"hold\d+|\w+_branch_hold_\d+")
 
 
 def measure(path):
