@@ -492,7 +492,9 @@ section Resets):
      - Outstanding reads complete towards their requesters as errors and
        outstanding writes count as failed. The windows and the compositor
        flag the fields and lines that were cut, and IRQ_STATUS bit 10
-       (memory reset seen) is set.
+       (memory reset seen) is set. A field in progress at the reset may end
+       with field error although none of its transfers was cut, and one that
+       ends without it is correct.
    * - ``rst_vout_n``
      - The raster restarts at line V_TOTAL - 2. The compositor is not reset
        and composes the lines requested after the release.

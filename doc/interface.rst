@@ -340,7 +340,8 @@ above 256 reads back as 256. Window w (0 to 3) has its block at
      - COMMIT
      - WO
      - 0
-     - a write with bit w set commits window w's register block
+     - a write with bit w set commits window w's register block, and the
+       register reads as zero
    * - 0x0020
      - VIDEO_H
      - RW
@@ -368,7 +369,7 @@ above 256 reads back as 256. Window w (0 to 3) has its block at
      - 0
      - bits 15:0 the largest number of clk_core cycles from the first to the
        last line-buffer write of one line since reset or since this register
-       was last written; a write of any value clears it
+       was last written, saturating at 0xFFFF; a write of any value clears it
 
 The VIDEO registers are read by clk_vout while the compositor is disabled
 (CONTROL bit 0 low) and must not be changed while it is enabled. H_ACTIVE is
@@ -389,8 +390,8 @@ pixels.
    * - 0x04
      - W_GEOMETRY
      - 0
-     - bits 10:0 width W in pixels (multiple of 32, 32 to 960), bits 26:16
-       output height H (1 to 1,080)
+     - bits 10:0 width W in pixels (multiple of 32, 32 to 960, and bits 4:0
+       are ignored), bits 26:16 output height H (1 to 1,080)
    * - 0x08
      - W_LINES
      - 540
@@ -459,8 +460,9 @@ pixels.
    * - 0x5C
      - W_FIELD_CYCLES
      - 0
-     - read only: clk_core cycles from the start of the window's last field
-       to its field done, saturating at 0xFFFFFFFF
+     - read only: clk_core cycles since the start of the window's current or
+       last field, counting until its field done and then held, saturating at
+       0xFFFFFFFF
 
 Register sequencing
 -------------------
@@ -470,25 +472,29 @@ bit. From the commit until the configuration sequencer has copied the block
 into the window, the window's commit-pending bit is set in STATUS; writes to
 that window's block (offsets 0x00 to 0x58) are refused with SLVERR and change
 nothing, and a second COMMIT of that window is refused: the write answers
-OKAY and sets IRQ_STATUS bit 9. A COMMIT while the core is in reset is
-refused in the same way. COMMIT acts only on writes with WSTRB bit 0 set. The
+OKAY and sets IRQ_STATUS bit 9. A COMMIT while STATUS bit 20 (core in reset)
+is set is refused in the same way. COMMIT acts only on writes with WSTRB
+bit 0 set. The
 copy takes place when the window is idle (its ``cfg_ready`` is high), which
 is at once if it is not processing a field, and otherwise when its field
 ends. The end of the copy is the field start: if W_CONTROL bit 0 is set the
 window processes one field with the copied set and then stops; if it is
 clear, the copy is made and the window stays idle, with no field done. A
 window processes at most one field for each commit. A window given a width
-below 32 or above 992, or no field lines, ends the field at once with field
+below 32 or above 1,023, or no field lines, ends the field at once with field
 done and field error.
 
 The sequencer sends configuration words 0 to 13 (offsets 0x00 to 0x34 of the
 block, in order) and then word 14, the base address of the output buffer that
-it chose. The field starts in the cycle after word 14 is taken. W_POSITION,
+it chose. The field starts in the second cycle after word 14 is taken.
+W_POSITION,
 W_ALPHA, W_BORDER, BACKGROUND, LAYER_ORDER and CONTROL are taken by the
 compositor at its frame start, together with each window's newest completed
 buffer and that buffer's own width, height, pitch and base, recorded when its
 field started. A register write during a frame therefore changes the picture
-from the next frame on.
+from the next frame on. A read stall that holds the compositor past the
+request for line 0 moves its frame start to the first line that it starts
+after the stall.
 
 Window partition ports
 ----------------------
@@ -549,7 +555,8 @@ clk_core; its pins are on its south edge.
      - in, out
      - 1
      - configuration word handshake; ``cfg_ready`` is low while the window
-       processes a field and while it is in reset
+       processes a field and while it is in reset, and rises at the third
+       clk_core edge after ``rst_core_n`` is released
    * - ``cfg_addr``, ``cfg_data``
      - in
      - 4, 32

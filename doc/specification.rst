@@ -201,8 +201,8 @@ y_j) >> 8), 0 to 15. Each of Y and C of its pixel x is
 frame line c_j - 1 (unused when q = 0). W_SCALE is at least 4,096, so each
 frame line gives at most one output line, and frame line c gives line j when
 c = c_j. A W_SCALE below 4,096 is outside the specification: the window then
-produces at most two output lines a step, and when a step needs more, the
-lines beyond two are not produced and the field ends with status_error. The host sets W_SCALE = floor(2L * 4096 / H); then c_(H-1) is at
+stops at the first output line whose source line is that of the line before,
+and the field ends with status_error. The host sets W_SCALE = floor(2L * 4096 / H); then c_(H-1) is at
 most 2L - 1. Output lines with c_j > 2L - 1 are not produced, and the field
 then ends with status_error set. For the quad layout (H = 540, L = 540) the
 step is 8,192 and output line j is frame line 2j.
@@ -234,8 +234,8 @@ eight pixel words and four history words, and requests a write burst only
 when its four beats are ready. Each output line collects seven pixels in its
 own register and writes a whole word with the eighth, and a buffer word is
 free again as soon as it has left as a data beat, so two output lines in one
-step do not stall the pipeline. A field is complete when every write of it has
-its response.
+step do not stall the pipeline. A field is complete when its last step has run
+and every write of it has its response.
 
 The stream depth is derived from the read latency seen by a window: up to 32
 window beats ahead of it at the cap (27 clk_core cycles), the memory latency
@@ -294,7 +294,8 @@ granted, so W order follows AW order. R beats are routed by ID to the window
 Compositor
 ----------
 
-At each frame start (the request for line 0) the compositor latches CONTROL,
+At each frame start (the first line that the compositor starts after the
+request for line 0) the compositor latches CONTROL,
 BACKGROUND, LAYER_ORDER, each window's W_POSITION, W_ALPHA, W_BORDER, its
 newest completed buffer and that buffer's width Ww, height Hw, pitch and base.
 A window is shown if it is visible (W_ALPHA bit 16) and has a completed
@@ -314,7 +315,8 @@ The compositor fetches into one FIFO of 32 words (eight bursts) in the order
 it consumes them. Bursts are numbered in request order, and burst n goes into
 bank n mod 4 of the FIFO, each bank holding two bursts; a bank's reads use AXI
 ID 16 + (n mod 4), so the memory may return different banks' bursts in any
-order. A burst is requested only when the FIFO has room for it, counting
+order. After rst_mem_n the next burst may go to any bank. A burst is
+requested only when the FIFO has room for it, counting
 bursts still outstanding. A line of n 32-pixel blocks is fetched in the block
 order 0, h, 1, h + 1 and so on, with h = ceil(n / 2), so that two windows side
 by side are fetched together; within a block, one burst for each covering
@@ -323,7 +325,8 @@ distinct banks, and each bank needs one read mux. A block is composed in 16
 cycles, two pixels a cycle, once all its bursts are complete, and its bursts
 are then released; a block that no window covers is composed from the
 background at once. The first block of a line waits until the FIFO is full or
-holds the whole line.
+holds the whole line. A line whose fetch returns SLVERR or DECERR is not
+reported, so it is shown black and sets late line.
 
 At each line the compositor sets up each layer in turn: the row address
 base + (y - yw) * pitch is formed by shift and add, one cycle for each bit of
@@ -347,13 +350,15 @@ cycle, and video_output reads port B in clk_vout.
 
 video_output runs the raster of the VIDEO registers. At cycle H_ACTIVE of each
 raster line v it requests line (v + 2) mod V_TOTAL if that is below V_ACTIVE.
-The request for line 0 is the compositor's frame start. The compositor
+The compositor's frame start is the first line that it starts after the
+request for line 0. The compositor
 composes requested lines in order; a request that arrives while it composes
 waits, and a newer request replaces a waiting one, whose line is then skipped.
 When a line is written the compositor reports its number. At cycle 0 of
 active line v the video output shows half v mod 2 if line v was reported for
-that half, and black otherwise; a black line sets IRQ_STATUS late line while
-the compositor is enabled. The raster is the master, so a late line or a reset
+that half, and black otherwise; a black line sets IRQ_STATUS late line when
+CONTROL bit 0 was set at the request for line 0 of its frame. The raster is
+the master, so a late line or a reset
 shifts no later line, and the picture is aligned again by the next frame
 start at the latest.
 
@@ -425,8 +430,9 @@ each VALID until its handshake, sends the W beats still owed with WSTRB = 0,
 takes and drops the R and B of earlier requests, and then reports drained;
 the core side sends no request until it sees drained. Register values and
 commit-pending bits are kept, so a pending copy is made after the reset; a
-COMMIT while the core is in reset is refused. Lines not composed in time are
-shown black.
+COMMIT while the core is in reset is refused. The newest completed buffers
+(STATUS bits 19:8) are cleared, so a window is shown again once it completes a
+field. Lines not composed in time are shown black.
 
 rst_ctl_n is taken into clk_core by a plain two-stage synchronizer. While it
 is low, the clk_ctl registers are reset on clk_ctl edges for two clk_ctl
@@ -441,7 +447,9 @@ VALID and READY outputs are low in reset. The core side sees it through a
 synchronizer, completes every outstanding read towards its requester with
 beats marked as errors, counts outstanding writes as failed, and sends no new
 request until the memory side is out of reset and idle. The windows and the
-compositor flag the field or the line, and IRQ_STATUS memory reset is set.
+compositor flag the field or the line, and IRQ_STATUS memory reset is set. A
+field in progress at the reset may end with field error although none of its
+transfers was cut, and one that ends without it is correct.
 
 rst_vout_n resets the raster, which restarts at line V_TOTAL - 2, and the
 line-ready state; the video outputs are low in reset. The compositor is not
