@@ -9,6 +9,7 @@
     "rtl/mvc_sram_1p_256x16.sv",
     "rtl/mvc_sram_2p_512x32.sv",
     "rtl/gated_register.sv",
+    "rtl/gated_register_reset.sv",
     "rtl/window_fetch.sv",
     "rtl/motion_detector.sv",
     "rtl/edge_interpolator.sv",

@@ -33,6 +33,7 @@
     "files": [
       "rtl/mvc_sync.sv",
       "rtl/mvc_clock_divider.sv",
+      "rtl/gated_register_reset.sv",
       "rtl/mvc_sram_2p_512x32.sv",
       "rtl/mvc_async_fifo.sv",
       "rtl/memory_axi_master.sv",

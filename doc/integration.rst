@@ -465,9 +465,12 @@ every register has taken its reset value,
 clk_ctl_out starts two clk_core cycles after ``rst_ctl_n`` is released, and
 the first transfer on each port is accepted in the first cycle after its
 reset ends. While a domain is in reset its port accepts no transfer. The
-``mem_`` valid and ready outputs are low during ``rst_mem_n``, the ``ctl_``
-ports see no clock edge during ``rst_ctl_n``, and ``vout_de``,
-``vout_hsync`` and ``vout_vsync`` are low during ``rst_vout_n``.
+``mem_`` valid and ready outputs are low during ``rst_mem_n``, and
+``vout_de``, ``vout_hsync`` and ``vout_vsync`` are low during
+``rst_vout_n``. After ``rst_ctl_n`` falls, clk_ctl_out rises three more
+times within six clk_core cycles and then stops low; the ``ctl_`` outputs
+are reset at the second clk_core edge after the fall, so only the first of
+these rises can take a transfer, and the reset undoes it.
 
 A reset asserted alone has these effects (Butwalo-MVC specification,
 section Resets):
@@ -483,9 +486,11 @@ section Resets):
        kept, a COMMIT during the reset is refused, and lines not composed
        in time are shown black. clk_ctl runs on.
    * - ``rst_ctl_n``
-     - clk_ctl_out stops low after a whole high phase and never gives a
-       runt pulse, so the host must not expect clk_ctl_out during this
-       reset. Registers return to their reset values. The compositor keeps
+     - clk_ctl_out rises three more times within six clk_core cycles and
+       then stops low after a whole high phase, with no runt pulse.
+       Registers and ``ctl_`` outputs take their reset values at the second
+       clk_core edge after the fall, so a transfer taken at the first of
+       these rises is undone. The compositor keeps
        its settings until its next frame start and the windows finish
        their fields.
    * - ``rst_mem_n``

@@ -69,9 +69,12 @@ must stay low for at least its minimum length:
 
 A reset is released synchronously in its own domain. While a domain is in
 reset, no port of that domain accepts a transfer: ``mem_`` ready and valid
-outputs are low during ``rst_mem_n``, ``ctl_`` ports see no clock edge during
-``rst_ctl_n`` (clk_ctl_out stops low), and ``vout_de``, ``vout_hsync`` and
-``vout_vsync`` are low during ``rst_vout_n``. The effect of each reset alone is
+outputs are low during ``rst_mem_n``, and ``vout_de``, ``vout_hsync`` and
+``vout_vsync`` are low during ``rst_vout_n``. After ``rst_ctl_n`` falls,
+clk_ctl_out rises three more times within six clk_core cycles and then stops
+low; the ``ctl_`` outputs are reset at the second clk_core edge after the
+fall, so only the first of these rises can take a transfer, and the reset
+undoes it. The effect of each reset alone is
 given in the specification, section Resets.
 
 Memory port

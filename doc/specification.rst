@@ -428,10 +428,12 @@ commit-pending bits are kept, so a pending copy is made after the reset; a
 COMMIT while the core is in reset is refused. Lines not composed in time are
 shown black.
 
-rst_ctl_n is taken into clk_core by a plain two-stage synchronizer. While it
-is low, the clk_ctl registers are reset on clk_ctl edges for two clk_ctl
-cycles and then the divider stops, so clk_ctl and clk_ctl_out stop low after
-a whole high phase and never give a runt pulse. On release the divider
+rst_ctl_n is taken into clk_core by a plain two-stage synchronizer. Two
+clk_core edges after it falls, the synchronizer's output resets the clk_ctl
+registers and the ``ctl_`` outputs asynchronously, from any state and with no
+clk_ctl edge; the divider runs two clk_ctl cycles more and stops, so clk_ctl
+and clk_ctl_out stop low after a whole high phase and never give a runt
+pulse. On release the divider
 restarts and the register reset lifts two clk_ctl edges later. Registers
 return to their reset values; the compositor keeps its latched settings until
 its next frame start, and the windows finish their fields.

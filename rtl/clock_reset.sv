@@ -65,10 +65,13 @@ module clock_reset (
     .sync_out (ctl_released)
   );
 
-  // The stages carry no reset because clk_ctl itself stops with rst_ctl_n.
-  // On assertion the divider runs four more clk_core cycles, so the clk_ctl
-  // registers see two clock edges with their reset applied; on release the
-  // reset stays applied for the first two clk_ctl edges.
+  // The clk_ctl registers take ctl_reset_n and ctl_port_reset_n on their
+  // asynchronous reset pins. Both are made of clk_core flops, so they fall
+  // at a clk_core edge two cycles after rst_ctl_n, whatever the start state,
+  // and the registers take their reset values without a clk_ctl edge. The
+  // stages carry no reset: on assertion the divider runs four more clk_core
+  // cycles and stops low, and on release the reset stays applied for the
+  // first two clk_ctl edges and lifts between two of them.
   always_ff @(posedge clk_core) begin
     ctl_stage <= {ctl_stage[2:0], ctl_released};
   end

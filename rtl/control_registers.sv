@@ -343,7 +343,7 @@ module control_registers (
   assign irq_enable_next = global_write[ADDR_IRQ_ENABLE] ? merge(global_reg[ADDR_IRQ_ENABLE[3:0]], write_data, write_mask, IRQ_MASK) : global_reg[ADDR_IRQ_ENABLE[3:0]];
   assign irq_next = |(irq_status_next & irq_enable_next);
 
-  always_ff @(posedge clk_ctl) begin
+  always_ff @(posedge clk_ctl or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
       irq_status <= '0;
       pending <= '0;
@@ -358,8 +358,10 @@ module control_registers (
   end
 
   // Register file. Each byte lane of a register has its own clock gate, so
-  // a write loads the held data straight and the reset loads the reset
-  // value; bits outside the fields are never stored.
+  // a write loads the held data straight. The reset sets the reset value
+  // without a clock edge, so that it acts while clk_ctl is stopped; the gate
+  // also opens in reset, so that a clk_ctl edge then finds the reset value
+  // too. Bits outside the fields are never stored.
   for (genvar a = 0; a < GLOBALS; a++) begin : g_global
     localparam logic [31:0] MASK = GLOBAL_MASK[a];
     localparam logic [31:0] RESET = GLOBAL_RESET[a];
@@ -368,11 +370,12 @@ module control_registers (
       if (MASK[8*l +: 8] != 8'd0) begin : g_stored
         logic [7:0] value;
 
-        gated_register #(.WIDTH(8)) u_lane (
+        gated_register_reset #(.WIDTH(8), .RESET(RESET[8*l +: 8])) u_lane (
           .clk       (clk_ctl),
+          .rst_n     (ctl_reset_n),
           .enable    ((global_write[a] && write_strobe[l]) || !ctl_reset_n),
           .test_mode (test_mode),
-          .d         (ctl_reset_n ? write_data[8*l +: 8] : RESET[8*l +: 8]),
+          .d         (write_data[8*l +: 8]),
           .q         (value)
         );
 
@@ -392,11 +395,12 @@ module control_registers (
         logic [9:0] value;
 
         // saturation may clear bits of a lane that is not written
-        gated_register #(.WIDTH(10)) u_alpha (
+        gated_register_reset #(.WIDTH(10), .RESET({RESET[16], RESET[8:0]})) u_alpha (
           .clk       (clk_ctl),
+          .rst_n     (ctl_reset_n),
           .enable    (window_write[w][s] || !ctl_reset_n),
           .test_mode (test_mode),
-          .d         (ctl_reset_n ? {alpha_value[w][16], alpha_value[w][8:0]} : {RESET[16], RESET[8:0]}),
+          .d         ({alpha_value[w][16], alpha_value[w][8:0]}),
           .q         (value)
         );
 
@@ -406,11 +410,12 @@ module control_registers (
           if (MASK[8*l +: 8] != 8'd0) begin : g_stored
             logic [7:0] value;
 
-            gated_register #(.WIDTH(8)) u_lane (
+            gated_register_reset #(.WIDTH(8), .RESET(RESET[8*l +: 8])) u_lane (
               .clk       (clk_ctl),
+              .rst_n     (ctl_reset_n),
               .enable    ((window_write[w][s] && write_strobe[l]) || !ctl_reset_n),
               .test_mode (test_mode),
-              .d         (ctl_reset_n ? write_data[8*l +: 8] : RESET[8*l +: 8]),
+              .d         (write_data[8*l +: 8]),
               .q         (value)
             );
 
@@ -424,7 +429,7 @@ module control_registers (
   end
 
   // clk_core status and event sampling
-  always_ff @(posedge clk_ctl) begin
+  always_ff @(posedge clk_ctl or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
       request_seen <= '0;
       request_last <= '0;
@@ -445,7 +450,7 @@ module control_registers (
   end
 
   // write channel
-  always_ff @(posedge clk_ctl) begin
+  always_ff @(posedge clk_ctl or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
       aw_held <= 1'b0;
       w_held <= 1'b0;
@@ -461,19 +466,21 @@ module control_registers (
     end
   end
 
-  gated_register #(.WIDTH(14)) u_write_address (
+  gated_register_reset #(.WIDTH(14)) u_write_address (
     .clk       (clk_ctl),
+    .rst_n     (ctl_reset_n),
     .enable    (aw_take || !ctl_reset_n),
     .test_mode (test_mode),
-    .d         (ctl_reset_n ? ctl_awaddr[15:2] : 14'd0),
+    .d         (ctl_awaddr[15:2]),
     .q         (write_address)
   );
 
-  gated_register #(.WIDTH(36)) u_write_data (
+  gated_register_reset #(.WIDTH(36)) u_write_data (
     .clk       (clk_ctl),
+    .rst_n     (ctl_reset_n),
     .enable    (w_take || !ctl_reset_n),
     .test_mode (test_mode),
-    .d         (ctl_reset_n ? {ctl_wstrb, ctl_wdata} : 36'd0),
+    .d         ({ctl_wstrb, ctl_wdata}),
     .q         ({write_strobe, write_data})
   );
 
@@ -532,7 +539,7 @@ module control_registers (
   end
 
   // read channel
-  always_ff @(posedge clk_ctl) begin
+  always_ff @(posedge clk_ctl or negedge ctl_reset_n) begin
     if (!ctl_reset_n) begin
       read_held <= 1'b0;
       rvalid <= 1'b0;
@@ -547,32 +554,35 @@ module control_registers (
   // in this register and not in rdata.
   assign count_sample = (ctl_araddr[15:8] == 8'h00) ? {16'd0, compose_cycles_max} : field_cycles[32*(2'(ctl_araddr[10:8] - 3'd1)) +: 32];
 
-  gated_register #(.WIDTH(32)) u_count_seen (
+  gated_register_reset #(.WIDTH(32)) u_count_seen (
     .clk       (clk_ctl),
+    .rst_n     (ctl_reset_n),
     .enable    (ar_take || !ctl_reset_n),
     .test_mode (test_mode),
-    .d         (ctl_reset_n ? count_sample : 32'd0),
+    .d         (count_sample),
     .q         (count_seen)
   );
 
-  gated_register #(.WIDTH(14)) u_read_address (
+  gated_register_reset #(.WIDTH(14)) u_read_address (
     .clk       (clk_ctl),
+    .rst_n     (ctl_reset_n),
     .enable    (ar_take || !ctl_reset_n),
     .test_mode (test_mode),
-    .d         (ctl_reset_n ? ctl_araddr[15:2] : 14'd0),
+    .d         (ctl_araddr[15:2]),
     .q         (read_address)
   );
 
-  gated_register #(.WIDTH(34)) u_read_data (
+  gated_register_reset #(.WIDTH(34), .RESET({32'd0, RESP_OKAY})) u_read_data (
     .clk       (clk_ctl),
+    .rst_n     (ctl_reset_n),
     .enable    (read_held || !ctl_reset_n),
     .test_mode (test_mode),
-    .d         (ctl_reset_n ? {read_value, read_error ? RESP_SLVERR : RESP_OKAY} : {32'd0, RESP_OKAY}),
+    .d         ({read_value, read_error ? RESP_SLVERR : RESP_OKAY}),
     .q         ({rdata, rresp})
   );
 
   // host ready flops, released one clk_ctl cycle before the registers
-  always_ff @(posedge clk_ctl) begin
+  always_ff @(posedge clk_ctl or negedge ctl_port_reset_n) begin
     if (!ctl_port_reset_n) begin
       awready <= 1'b0;
       wready <= 1'b0;
