@@ -142,7 +142,6 @@ module compositor (
   logic         settings_clk;
   logic         frame_enable;
   logic [23:0]  background;
-  logic [7:0]   layer_order;
   logic [9:0]   active_pairs;
   logic [9:0]   line_pairs;
   logic [5:0]   line_blocks;
@@ -163,7 +162,6 @@ module compositor (
 
   always_ff @(posedge settings_clk) begin
     background <= reg_background;
-    layer_order <= reg_layer_order;
     active_pairs <= line_pairs;
     last_block <= line_blocks;
     last_step <= 4'(line_pairs - 10'd1);
@@ -184,36 +182,42 @@ module compositor (
     end
   end
 
-  // window settings by layer, one layer a cycle after the frame start, with
-  // positions kept above the 32-pixel grid
+  // window settings by layer, taken at the frame start with the other
+  // settings, so that a window named at several layers is drawn with one
+  // state of its settings; positions are kept above the 32-pixel grid. Each
+  // window's alpha is recoded before a layer picks it, so the layer order
+  // only selects.
   logic [1:0]   step_layer;
-  logic [1:0]   pick_window;
-  logic [31:0]  pick_position;
-  logic [31:0]  pick_alpha;
-  logic [31:0]  pick_border;
-  logic [12:0]  pick_weight;
-
-  assign pick_window = layer_order[2*step_layer +: 2];
-  assign pick_position = win_position[32*pick_window +: 32];
-  assign pick_alpha = win_alpha[32*pick_window +: 32];
-  assign pick_border = win_border[32*pick_window +: 32];
+  logic [12:0]  window_weight [4];
+  logic [3:0]   window_shown;
 
   // alpha recoded for the blend as radix-4 digits {one, two, negative} of
   // the low byte and a flag for its top bit, with alpha above 255 as 256
-  always_comb begin
-    logic [8:0] bits;
-    bits = {pick_alpha[7:0], 1'b0};
-    pick_weight = '0;
+  function automatic logic [12:0] alpha_weight(input logic [8:0] alpha);
+    logic [8:0]  bits;
+    logic [12:0] weight;
+    bits = {alpha[7:0], 1'b0};
+    weight = '0;
     for (int j = 0; j < 4; j++) begin
       logic [2:0] group;
       group = bits[2*j +: 3];
-      pick_weight[j] = group[1] ^ group[0];
-      pick_weight[4 + j] = (group == 3'b100) || (group == 3'b011);
-      pick_weight[8 + j] = group[2];
+      weight[j] = group[1] ^ group[0];
+      weight[4 + j] = (group == 3'b100) || (group == 3'b011);
+      weight[8 + j] = group[2];
     end
-    pick_weight[12] = pick_alpha[7];
-    if (pick_alpha[8]) begin
-      pick_weight = 13'h1000;
+    weight[12] = alpha[7];
+    if (alpha[8]) begin
+      weight = 13'h1000;
+    end
+    return weight;
+  endfunction
+
+  // a window is shown if it is visible and has a completed buffer, as
+  // comp_latched_valid takes it at the same edge
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      window_weight[w] = alpha_weight(win_alpha[32*w +: 9]);
+      window_shown[w] = newest_valid[w] && (newest_buffer[2*w +: 2] != 2'd3) && win_alpha[32*w + 16];
     end
   end
 
@@ -226,7 +230,7 @@ module compositor (
   logic [3:0]   layer_border [4];
 
   for (genvar l = 0; l < 4; l++) begin : gen_layer_settings
-    logic         layer_clk;
+    logic [1:0]   pick;
     logic [1:0]   window;
     logic         shown;
     logic [5:0]   first;
@@ -235,21 +239,16 @@ module compositor (
     logic [23:0]  colour;
     logic [3:0]   border;
 
-    mvc_clock_gate u_layer_gate (
-      .clk         (clk_core),
-      .enable      ((state == LATCH) && (step_layer == 2'(l))),
-      .test_enable (test_mode),
-      .gated_clk   (layer_clk)
-    );
+    assign pick = reg_layer_order[2*l +: 2];
 
-    always_ff @(posedge layer_clk) begin
-      window <= pick_window;
-      shown <= comp_latched_valid[pick_window] && pick_alpha[16];
-      first <= pick_position[10:5];
-      top <= pick_position[26:16];
-      weight <= pick_weight;
-      colour <= pick_border[23:0];
-      border <= pick_border[27:24];
+    always_ff @(posedge settings_clk) begin
+      window <= pick;
+      shown <= window_shown[pick];
+      first <= win_position[32*pick + 5 +: 6];
+      top <= win_position[32*pick + 16 +: 11];
+      weight <= window_weight[pick];
+      colour <= win_border[32*pick +: 24];
+      border <= win_border[32*pick + 24 +: 4];
     end
 
     assign layer_window[l] = window;
@@ -414,6 +413,8 @@ module compositor (
           end
         end
         LATCH: begin
+          // the layer settings were taken with the frame start; these four
+          // cycles let the geometry of layer 0 follow them
           step_layer <= step_layer + 2'd1;
           if (step_layer == 2'd3) begin
             state <= SETUP;
