@@ -80,8 +80,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_vout]
 # crossings between clk_vout and clk_core have no common edge for hold
 set_false_path -hold -from [get_clocks clk_vout] -to [get_clocks clk_core]
 
-# static VIDEO registers and the synchronized compositor enable, read by
-# clk_vout, bounded by one clk_vout period
+# VIDEO registers into their clk_vout stage copy, the VIDEO write toggle and
+# the compositor enable into their synchronizers, bounded by one clk_vout period
 set_max_delay 13.468 -ignore_clock_latency -from [get_clocks clk_ctl] -to [get_clocks clk_vout]
 # clk_ctl and clk_vout have no common edge for hold
 set_false_path -hold -from [get_clocks clk_ctl] -to [get_clocks clk_vout]

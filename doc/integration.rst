@@ -492,7 +492,10 @@ section Resets):
        clk_core edge after the fall, so a transfer taken at the first of
        these rises is undone. The compositor keeps
        its settings until its next frame start and the windows finish
-       their fields.
+       their fields. The raster keeps its VIDEO settings until the next
+       black frame begins (nine clk_vout cycles or more after the fall,
+       and not within nine after the release) and runs at the reset
+       values from then on.
    * - ``rst_mem_n``
      - Outstanding reads complete towards their requesters as errors and
        outstanding writes count as failed. The windows and the compositor

@@ -255,7 +255,14 @@ lines). The pixel pair in cycle h of active line v is pixels 2h and 2h + 1 of
 output line v. A line that the compositor did not complete in time is sent
 as black (Y 0x10, Cb and Cr 0x80), and so is every line while the compositor
 is disabled. After ``rst_vout_n`` the raster starts at line V_TOTAL - 2,
-cycle 0, so that lines 0 and 1 are requested before the first active line.
+cycle 0, which reaches the ports at the seventh rising edge of clk_vout after
+the release (later if the VIDEO registers changed in the nine cycles before),
+so that lines 0 and 1 are requested before the first active line. The raster
+takes a change of the VIDEO registers, a write or their reset by
+``rst_ctl_n``, at the start of the first black frame that begins nine
+clk_vout cycles or more after it (and not within nine cycles after the
+release of ``rst_ctl_n``); a frame whose line 0 is requested after a change
+not yet taken is black.
 
 Test ports
 ----------

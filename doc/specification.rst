@@ -345,7 +345,17 @@ word i (pixels 2i and 2i + 1) of a line is in SRAM 2 * (y mod 2) + (i >= 512)
 at address i mod 512. The compositor writes port A in clk_core, one word a
 cycle, and video_output reads port B in clk_vout.
 
-video_output runs the raster of the VIDEO registers. At cycle H_ACTIVE of each
+video_output runs the raster of its own copy of the VIDEO registers. A write
+of them, and each edge of their reset by rst_ctl_n, reaches clk_vout through a
+synchronizer. The copy is taken as the raster leaves rst_vout_n and at the
+start of each black frame, if no such write or edge has come in the nine
+clk_vout cycles before; leaving rst_vout_n, the raster waits for that. A
+frame is black if its line 0 was requested with the compositor disabled or
+after a change that the copy has not taken (then with no late line). So a
+change made while the compositor is disabled reaches the raster at the start
+of the first frame that begins nine clk_vout cycles or more after it, the
+raster's timing changes only at a frame boundary, and no line is shown at a
+width other than the one it was composed at. At cycle H_ACTIVE of each
 raster line v it requests line (v + 2) mod V_TOTAL if that is below V_ACTIVE.
 The request for line 0 is the compositor's frame start. The compositor
 composes requested lines in order; a request that arrives while it composes
@@ -436,7 +446,11 @@ and clk_ctl_out stop low after a whole high phase and never give a runt
 pulse. On release the divider
 restarts and the register reset lifts two clk_ctl edges later. Registers
 return to their reset values; the compositor keeps its latched settings until
-its next frame start, and the windows finish their fields.
+its next frame start, and the windows finish their fields. The raster keeps
+its VIDEO settings until the start of the first black frame that begins nine
+clk_vout cycles or more after rst_ctl_n falls and not within nine cycles
+after it rises, and runs at the reset values from then on; with CONTROL
+reset, the frame whose line 0 is requested next is black.
 
 rst_mem_n resets the memory side of the crossing FIFOs and the AXI state; its
 VALID and READY outputs are low in reset. The core side sees it through a

@@ -14,10 +14,10 @@ module clock_reset (
   output logic rst_vout_sync_n,
   output logic ctl_reset_n,
   output logic ctl_port_reset_n,
+  output logic ctl_released,
   output logic core_in_reset
 );
 
-  logic       ctl_released;
   logic [3:0] ctl_stage;
   logic       ctl_run;
   logic       ctl_sequence_n;
@@ -57,7 +57,8 @@ module clock_reset (
 
   assign core_in_reset = ~rst_core_edge_n;
 
-  // clk_ctl reset sequence
+  // clk_ctl reset sequence. Its output also goes to clk_vout, which takes
+  // its fall as the register reset (video_output).
   mvc_sync u_ctl_sync (
     .clk      (clk_core),
     .rst_n    (1'b1),

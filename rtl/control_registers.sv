@@ -34,6 +34,7 @@ module control_registers (
   output logic [31:0]   reg_video_hsync,
   output logic [31:0]   reg_video_v,
   output logic [31:0]   reg_video_vsync,
+  output logic          video_written,
   output logic [127:0]  win_position,
   output logic [127:0]  win_alpha,
   output logic [127:0]  win_border,
@@ -158,6 +159,7 @@ module control_registers (
   logic [31:0] irq_status;
   logic [3:0]  pending;
   logic        compose_clear;
+  logic        video_toggle;
 
   // clk_core values sampled each clk_ctl edge
   logic [3:0]  busy_seen;
@@ -356,6 +358,19 @@ module control_registers (
       compose_clear <= global_write[ADDR_COMPOSE_CYCLES];
     end
   end
+
+  // Each write of a VIDEO register toggles this flop, at the clk_ctl edge
+  // that changes the register, so that clk_vout can tell when its copy of
+  // them may be taken (video_output); the reset may toggle it too.
+  always_ff @(posedge clk_ctl or negedge ctl_reset_n) begin
+    if (!ctl_reset_n) begin
+      video_toggle <= 1'b0;
+    end else if (global_write[ADDR_VIDEO_H] || global_write[ADDR_VIDEO_HSYNC] || global_write[ADDR_VIDEO_V] || global_write[ADDR_VIDEO_VSYNC]) begin
+      video_toggle <= !video_toggle;
+    end
+  end
+
+  assign video_written = video_toggle;
 
   // Register file. Each byte lane of a register has its own clock gate, so
   // a write loads the held data straight. The reset sets the reset value

@@ -82,6 +82,7 @@ module mvc_top (
   logic          rst_vout_sync_n;
   logic          ctl_reset_n;
   logic          ctl_port_reset_n;
+  logic          ctl_released;
   logic          core_in_reset;
 
   // register settings
@@ -92,6 +93,7 @@ module mvc_top (
   logic [31:0]   reg_video_hsync;
   logic [31:0]   reg_video_v;
   logic [31:0]   reg_video_vsync;
+  logic          video_written;
   logic [127:0]  win_position;
   logic [127:0]  win_alpha;
   logic [127:0]  win_border;
@@ -202,6 +204,7 @@ module mvc_top (
     .rst_vout_sync_n  (rst_vout_sync_n),
     .ctl_reset_n      (ctl_reset_n),
     .ctl_port_reset_n (ctl_port_reset_n),
+    .ctl_released     (ctl_released),
     .core_in_reset    (core_in_reset)
   );
 
@@ -240,6 +243,7 @@ module mvc_top (
     .reg_video_hsync      (reg_video_hsync),
     .reg_video_v          (reg_video_v),
     .reg_video_vsync      (reg_video_vsync),
+    .video_written        (video_written),
     .win_position         (win_position),
     .win_alpha            (win_alpha),
     .win_border           (win_border),
@@ -412,11 +416,14 @@ module mvc_top (
   video_output u_video (
     .clk_vout        (clk_vout),
     .rst_vout_sync_n (rst_vout_sync_n),
+    .test_mode       (test_mode),
     .reg_control     (reg_control),
     .reg_video_h     (reg_video_h),
     .reg_video_hsync (reg_video_hsync),
     .reg_video_v     (reg_video_v),
     .reg_video_vsync (reg_video_vsync),
+    .video_written   (video_written),
+    .ctl_released    (ctl_released),
     .req_toggle      (req_toggle),
     .req_line        (req_line),
     .done_toggle     (done_toggle),

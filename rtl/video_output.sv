@@ -1,12 +1,15 @@
 module video_output (
   input  logic          clk_vout,
   input  logic          rst_vout_sync_n,
+  input  logic          test_mode,
 
   input  logic [31:0]   reg_control,
   input  logic [31:0]   reg_video_h,
   input  logic [31:0]   reg_video_hsync,
   input  logic [31:0]   reg_video_v,
   input  logic [31:0]   reg_video_vsync,
+  input  logic          video_written,
+  input  logic          ctl_released,
 
   output logic          req_toggle,
   output logic [10:0]   req_line,
@@ -38,21 +41,89 @@ module video_output (
   logic [11:0]  v_sync_start;
   logic [11:0]  v_sync_end;
 
-  // static while the compositor is disabled
-  assign h_active = reg_video_h[11:0];
-  assign h_total = reg_video_h[27:16];
-  assign h_sync_start = reg_video_hsync[11:0];
-  assign h_sync_end = reg_video_hsync[27:16];
-  assign v_active = reg_video_v[11:0];
-  assign v_total = reg_video_v[27:16];
-  assign v_sync_start = reg_video_vsync[11:0];
-  assign v_sync_end = reg_video_vsync[27:16];
-
   // crossings from the core side
   logic         enable_synced;
   logic         done_synced;
   logic         done_seen;
   logic         done_arrival;
+
+  // The VIDEO registers reach the raster through two copies. A write of
+  // them toggles video_written at the clk_ctl edge that changes them, and
+  // the register reset lowers ctl_released at the clk_core edge that resets
+  // them. Each change so signalled, and the reset while it lasts, loads the
+  // stage copy for two more cycles, by which time the registers have been
+  // steady for two clk_vout cycles or more. The raster copy takes the stage
+  // only when no change has been signalled for CHANGE_CYCLES cycles, long
+  // enough for a change that met the stage's last load to have been
+  // signalled, so it never takes a value caught in a change: at the start
+  // after rst_vout_n, and at the end of a frame whose lines are black. A
+  // change not yet taken keeps the next frame black, so that the compositor,
+  // which takes H_ACTIVE from the register at its frame start, never has a
+  // line shown at another width.
+  localparam int CHANGE_CYCLES = 4;
+
+  logic         written_synced;
+  logic         written_seen;
+  logic         released_synced;
+  logic         released_seen;
+  logic         change_now;
+  logic [CHANGE_CYCLES-1:0] changed;
+  logic         steady;
+  logic         stage_load;
+  logic         copy_load;
+  logic         copy_stale;
+  logic [95:0]  video_live;
+  logic [95:0]  video_stage;
+  logic [95:0]  video_copy;
+  logic [11:0]  stage_v_total;
+
+  mvc_sync u_written_sync (
+    .clk      (clk_vout),
+    .rst_n    (1'b1),
+    .async_in (video_written),
+    .sync_out (written_synced)
+  );
+
+  mvc_sync u_released_sync (
+    .clk      (clk_vout),
+    .rst_n    (1'b1),
+    .async_in (ctl_released),
+    .sync_out (released_synced)
+  );
+
+  // no reset: this runs on through rst_vout_n, so that the copy is ready
+  // when the raster starts
+  always_ff @(posedge clk_vout) begin
+    written_seen <= written_synced;
+    released_seen <= released_synced;
+    changed <= {changed[CHANGE_CYCLES-2:0], change_now};
+  end
+
+  assign change_now = (written_synced != written_seen) || (released_synced != released_seen);
+  assign steady = !change_now && (changed == '0);
+  assign stage_load = !released_synced || change_now || changed[0];
+
+  assign video_live = {reg_video_vsync[27:16], reg_video_vsync[11:0], reg_video_v[27:16], reg_video_v[11:0],
+                       reg_video_hsync[27:16], reg_video_hsync[11:0], reg_video_h[27:16], reg_video_h[11:0]};
+
+  gated_register #(.WIDTH(96)) u_video_stage (
+    .clk       (clk_vout),
+    .enable    (stage_load),
+    .test_mode (test_mode),
+    .d         (video_live),
+    .q         (video_stage)
+  );
+
+  gated_register #(.WIDTH(96)) u_video_copy (
+    .clk       (clk_vout),
+    .enable    (copy_load),
+    .test_mode (test_mode),
+    .d         (video_stage),
+    .q         (video_copy)
+  );
+
+  assign {v_sync_end, v_sync_start, v_total, v_active, h_sync_end, h_sync_start, h_total, h_active} = video_copy;
+  assign stage_v_total = video_stage[71:60];
 
   mvc_sync u_enable_sync (
     .clk      (clk_vout),
@@ -77,9 +148,23 @@ module video_output (
   logic [11:0]  v;
   logic         h_last;
   logic         v_last;
+  logic         frame_end;
+  logic         frame_enable;
 
   assign h_last = h >= (h_total - 12'd1);
   assign v_last = v >= (v_total - 12'd1);
+  assign frame_end = running && h_last && v_last;
+
+  // the copy is taken as the raster starts and at the end of a black frame
+  assign copy_load = steady && (!running || (frame_end && !frame_enable));
+
+  always_ff @(posedge clk_vout) begin
+    if (copy_load) begin
+      copy_stale <= 1'b0;
+    end else if (change_now) begin
+      copy_stale <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk_vout or negedge rst_vout_sync_n) begin
     if (!rst_vout_sync_n) begin
@@ -87,9 +172,12 @@ module video_output (
       h <= '0;
       v <= '0;
     end else if (!running) begin
-      running <= 1'b1;
-      h <= '0;
-      v <= v_total - 12'd2;
+      // the copy is taken with this edge
+      if (steady) begin
+        running <= 1'b1;
+        h <= '0;
+        v <= stage_v_total - 12'd2;
+      end
     end else if (h_last) begin
       h <= '0;
       v <= v_last ? 12'd0 : v + 12'd1;
@@ -110,12 +198,13 @@ module video_output (
   // line readiness by half
   logic [10:0]  ready_line [2];
   logic [1:0]   line_enable;
-  logic         frame_enable;
   logic         line_shown;
+  logic         frame_shown;
   logic         show_now;
   logic         active_line;
 
   assign active_line = v < v_active;
+  assign frame_shown = enable_synced && !copy_stale && !change_now;
   assign show_now = active_line && line_enable[v[0]] && (v[11] == 1'b0) && (ready_line[v[0]] == v[10:0]);
 
   always_ff @(posedge clk_vout or negedge rst_vout_sync_n) begin
@@ -141,8 +230,8 @@ module video_output (
         req_line <= next_line[10:0];
         ready_line[next_line[0]] <= NO_LINE;
         if (next_line == 13'd0) begin
-          frame_enable <= enable_synced;
-          line_enable[0] <= enable_synced;
+          frame_enable <= frame_shown;
+          line_enable[0] <= frame_shown;
         end else begin
           line_enable[next_line[0]] <= frame_enable;
         end

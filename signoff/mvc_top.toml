@@ -133,11 +133,18 @@ to = ["u_video.u_enable_sync.stage1"]
 reason = "CONTROL bit 0, the compositor enable, into a two-stage synchronizer"
 
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
+from = ["u_registers.video_toggle", "u_clock_reset.u_ctl_sync.stage2"]
+to = ["u_video.u_written_sync.stage1", "u_video.u_released_sync.stage1"]
+reason = "the VIDEO write toggle, which flips at the clk_ctl edge that writes a VIDEO register, and the clk_ctl reset sequence's synchronized rst_ctl_n, which falls at the clk_core edge that resets them, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
 from = ["u_registers.g_global[8].g_lane[*].g_stored.u_lane.q", "u_registers.g_global[9].g_lane[*].g_stored.u_lane.q",
         "u_registers.g_global[10].g_lane[*].g_stored.u_lane.q", "u_registers.g_global[11].g_lane[*].g_stored.u_lane.q"]
-to = ["u_video.*"]
-reason = "VIDEO registers, which the host changes only while the compositor is disabled and every line is black. The raster compares against them and settles within a frame of a change."
+to = ["u_video.u_video_stage.q"]
+gated_by = ["u_video.u_written_sync.stage1", "u_video.u_released_sync.stage1"]
+reason = "VIDEO registers into video_output's stage copy, whose clock gate opens only while the clk_ctl register reset is seen and for two cycles after a write or reset of them is seen, when they have been steady for two clk_vout cycles or more. The raster takes the stage only after four more cycles with no change seen, so a stage load that met a change is never used."
 
 # constant outputs and unread inputs
 [[allow]]
