@@ -69,9 +69,12 @@ must stay low for at least its minimum length:
 
 A reset is released synchronously in its own domain. While a domain is in
 reset, no port of that domain accepts a transfer: ``mem_`` ready and valid
-outputs are low during ``rst_mem_n``, ``ctl_`` ports see no clock edge during
-``rst_ctl_n`` (clk_ctl_out stops low), and ``vout_de``, ``vout_hsync`` and
-``vout_vsync`` are low during ``rst_vout_n``. The effect of each reset alone is
+outputs are low during ``rst_mem_n``, and ``vout_de``, ``vout_hsync`` and
+``vout_vsync`` are low during ``rst_vout_n``. After ``rst_ctl_n`` falls,
+clk_ctl_out rises three more times within six clk_core cycles and then stops
+low; the ``ctl_`` outputs are reset at the second clk_core edge after the
+fall, so only the first of these rises can take a transfer, and the reset
+undoes it. The effect of each reset alone is
 given in the specification, section Resets.
 
 Memory port
@@ -252,7 +255,14 @@ lines). The pixel pair in cycle h of active line v is pixels 2h and 2h + 1 of
 output line v. A line that the compositor did not complete in time is sent
 as black (Y 0x10, Cb and Cr 0x80), and so is every line while the compositor
 is disabled. After ``rst_vout_n`` the raster starts at line V_TOTAL - 2,
-cycle 0, so that lines 0 and 1 are requested before the first active line.
+cycle 0, which reaches the ports at the seventh rising edge of clk_vout after
+the release (later if the VIDEO registers changed in the nine cycles before),
+so that lines 0 and 1 are requested before the first active line. The raster
+takes a change of the VIDEO registers, a write or their reset by
+``rst_ctl_n``, at the start of the first black frame that begins nine
+clk_vout cycles or more after it (and not within nine cycles after the
+release of ``rst_ctl_n``); a frame whose line 0 is requested after a change
+not yet taken is black.
 
 Test ports
 ----------
