@@ -421,7 +421,7 @@ Clocks and modes
 Hold uncertainty is 0.05 ns and the shift-mode setup uncertainty 1.2 ns (3%
 of 40 ns). clk_ctl and clk_core are synchronous, and paths between them are
 timed both ways. Paths between clk_core, clk_mem and clk_vout are crossings:
-Gray pointers, synchronized toggles with held data, or static registers, each
+Gray pointers, or synchronized toggles and levels with held data, each
 bounded by a maximum delay. In ``shift`` mode test_mode and scan_en are 1,
 every clock port runs at 25 MHz, the divider is bypassed, clock gates are open
 and the reset synchronizers are bypassed. In ``func`` both are 0. A capture
