@@ -94,7 +94,7 @@
       "+test=reset_mem",
       "+test=reset_ctl",
       "+test=reset_vout",
-      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=1 +verilator+rand+reset+2 +verilator+seed+130",
       "+test=overlap",
       "+test=regmap"
     ],

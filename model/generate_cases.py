@@ -26,6 +26,7 @@ OP_END, OP_WRITE, OP_READ, OP_POLL, OP_WAIT_IRQ, OP_DELAY, OP_RESET, OP_SYNC = r
 OP_MEMCHECK, OP_MEMCHECK_NEW, OP_VCHECK, OP_VWAIT, OP_FIGURE, OP_WAIT_MEM = range(8, 14)
 OP_MEMCFG, OP_TIMER, OP_WAIT_RASTER, OP_IRQ_PIN, OP_RANDOM_DELAY = range(14, 19)
 OP_WATCHDOG, OP_MEMCOUNT, OP_STEP, OP_READ_RANGE, OP_TEST_MODE = range(19, 24)
+OP_POWER_UP = 24
 
 CORE, CTL, MEM, VOUT, NS = range(5)
 RESET_CORE, RESET_CTL, RESET_MEM, RESET_VOUT = 1, 2, 4, 8
@@ -223,6 +224,9 @@ class Program:
 
     def test_mode(self, level, note=""):
         self.op(OP_TEST_MODE, level, note=note)
+
+    def power_up(self, ctl_hold_ns, note=""):
+        self.op(OP_POWER_UP, int(ctl_hold_ns), note=note)
 
     def end(self):
         self.op(OP_END, note="end")
@@ -1420,6 +1424,9 @@ def case_reset_vout():
 def case_reset_min():
     c = Case("reset_min", 110)
     p = c.program
+    # The run starts from a random state of every flop (design.json), so the
+    # clk_ctl registers must take their reset values within rst_ctl_n alone.
+    p.power_up(6000, note="power-up, rst_ctl_n held for 6 us, the others at their minimum")
     c.setup(3000)
     w0 = c.new_window(0, 32, 2, height=4, scale=4096, parity=0, position=(0, 0))
     w1 = c.new_window(1, 64, 4, height=8, scale=4096, parity=1, pace=500, position=(32, 4))

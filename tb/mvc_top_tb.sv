@@ -224,6 +224,80 @@ module mvc_top_tb;
     wait (resets_pending == 0);
   endtask
 
+  // power-up with rst_ctl_n held, from the simulator's start state
+  localparam int CTL_RESET_CYCLES = 16;
+
+  bit power_up_watch = 0;
+  bit power_up_edge_due = 0;
+  int power_up_cycles, power_up_bvalid, power_up_rvalid, power_up_irq;
+  int power_up_pairs, power_up_coloured;
+
+  // response and interrupt in reset
+  always @(posedge clk_core)
+    if (power_up_watch && !rst_ctl_n && $realtime >= CTL_RESET_CYCLES * core_period) begin
+      power_up_cycles++;
+      power_up_bvalid += int'(ctl_bvalid);
+      power_up_rvalid += int'(ctl_rvalid);
+      power_up_irq += int'(ctl_irq);
+    end
+
+  // black, as CONTROL resets to 0
+  always @(posedge clk_vout)
+    if (power_up_watch && !rst_ctl_n && $realtime >= CTL_RESET_CYCLES * core_period && vout_de) begin
+      power_up_pairs++;
+      if (vout_pixel0 != BLACK || vout_pixel1 != BLACK)
+        power_up_coloured++;
+    end
+
+  // no response at the first edge after the release
+  always @(posedge clk_ctl_out)
+    if (power_up_edge_due) begin
+      power_up_edge_due = 0;
+      if (ctl_bvalid || ctl_rvalid || ctl_irq)
+        fail($sformatf("first clk_ctl_out edge after rst_ctl_n: ctl_bvalid %b ctl_rvalid %b ctl_irq %b, expected 0",
+                       ctl_bvalid, ctl_rvalid, ctl_irq));
+    end
+
+  function automatic void power_up_count(input string name, input int count);
+    if (count > 0)
+      fail($sformatf("%s high in %0d of %0d clk_core cycles of rst_ctl_n after its minimum length",
+                     name, count, power_up_cycles));
+  endfunction
+
+  task automatic power_up(input int hold_ns);
+    if ($realtime > 0.0) begin
+      fail("power-up after time zero");
+      return;
+    end
+    power_up_cycles = 0;
+    power_up_bvalid = 0;
+    power_up_rvalid = 0;
+    power_up_irq = 0;
+    power_up_pairs = 0;
+    power_up_coloured = 0;
+    power_up_watch = 1;
+    fork
+      reset_domain(RESET_CORE, 0);
+      reset_domain(RESET_MEM, 0);
+      reset_domain(RESET_VOUT, 0);
+      reset_domain(RESET_CTL, int'(hold_ns / core_period));
+    join_none
+    #0;
+    wait (resets_pending == 0);
+    power_up_watch = 0;
+    power_up_edge_due = 1;
+    if (power_up_cycles == 0)
+      fail("rst_ctl_n shorter than its minimum length at power-up");
+    power_up_count("ctl_bvalid", power_up_bvalid);
+    power_up_count("ctl_rvalid", power_up_rvalid);
+    power_up_count("ctl_irq", power_up_irq);
+    if (power_up_coloured > 0)
+      fail($sformatf("%0d of %0d active pixel pairs not black in rst_ctl_n after its minimum length",
+                     power_up_coloured, power_up_pairs));
+    $display("INFO power-up: %0d clk_core cycles and %0d active pixel pairs checked in rst_ctl_n",
+             power_up_cycles, power_up_pairs);
+  endtask
+
   // Test mode is entered and left with every reset low and clk_core low, so
   // that the clk_ctl mux switches without an edge. In test mode the clk_core
   // and clk_ctl sides are released straight from the ports, and the memory
@@ -573,6 +647,9 @@ module mvc_top_tb;
         OP_TEST_MODE:
           set_test_mode(arg[1][0]);
 
+        OP_POWER_UP:
+          power_up(arg[1]);
+
         default: begin
           fail($sformatf("unknown program operation %0d", op));
           return;
@@ -619,8 +696,10 @@ module mvc_top_tb;
     u_host.core_period = core_period;
     u_clock.core_period = core_period;
 
-    // power-on reset of all four, each well past its minimum
-    power_on();
+    // power-on reset of all four, each well past its minimum, unless the
+    // program makes its own
+    if (program_words[0] != OP_POWER_UP)
+      power_on();
 
     run_program();
 
