@@ -32,6 +32,7 @@ CORE, CTL, MEM, VOUT, NS = range(5)
 RESET_CORE, RESET_CTL, RESET_MEM, RESET_VOUT = 1, 2, 4, 8
 EVENT_AR, EVENT_R, EVENT_AW, EVENT_W, EVENT_B = range(5)
 VIDEO_EXACT, VIDEO_BLACK_OK, VIDEO_CANDIDATE, VIDEO_BLACK = 1, 2, 3, 4
+VIDEO_LINES = 5
 VFLAG_NEED_BLACK, VFLAG_ORDERED, VFLAG_STEP_ONE, VFLAG_REACH_LAST = 1, 2, 4, 8
 OKAY, SLVERR, ANY = 0, 2, 255
 ANY_BEAT = 255
@@ -1362,7 +1363,46 @@ def case_reset_ctl():
         restore(c, quad)
         p.write(IRQ_STATUS, IRQ_ALL, note="clear IRQ_STATUS")
         c.run_fields(quad)
+
+    raster_through_ctl_reset(c)
     return c
+
+
+def new_raster(c, video, background):
+    """Programs a raster and a background with the compositor disabled."""
+    p = c.program
+    c.raster = video
+    for addr, value in video.registers():
+        p.write(addr, value, note="raster")
+    p.reset(RESET_VOUT, note="restart the raster on the new settings")
+    c.set_global(BACKGROUND, background, note="background")
+
+
+def raster_through_ctl_reset(c):
+    """rst_ctl_n alone in the active part of a frame of 32 pairs a line,
+    with 960-pair lines of another colour left in the line buffers."""
+    p = c.program
+    p.part(6, note="rst_ctl_n in the active part of a frame")
+    c.show()
+    c.set_global(CONTROL, 0, note="compositor off")
+    new_raster(c, Video(h_active=960, h_total=1100, hs_start=964, hs_end=980,
+                        v_active=2, v_total=4, vs_start=2, vs_end=3), 0xA05020)
+    c.enable_compositor()
+    c.check_frames(2)
+    c.set_global(CONTROL, 0, note="compositor off")
+    c.check_frames(1, picture=c.black_picture(), mode=VIDEO_BLACK)
+
+    v = Video(h_active=32, h_total=300, hs_start=40, hs_end=50, v_active=2, v_total=6,
+              vs_start=3, vs_end=4)
+    new_raster(c, v, 0x306090)
+    c.enable_compositor()
+    c.check_frames(2)
+    lines = 10
+    offset = c.add_picture(c.picture())
+    p.wait_raster(0, 16, 2 * v.frame_ns(), note="line 0 of the next frame")
+    p.vcheck(VIDEO_LINES, offset, lines, note=f"{lines} lines composed for their line or black")
+    c.reset(RESET_CTL, clock=NS, note="rst_ctl_n, minimum length")
+    p.vwait(2 * v.frame_ns() + lines * 1100 * VOUT_NS, note="lines checked")
 
 
 def case_reset_vout():

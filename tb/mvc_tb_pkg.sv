@@ -54,6 +54,7 @@ package mvc_tb_pkg;
   localparam int VIDEO_BLACK_OK  = 2;
   localparam int VIDEO_CANDIDATE = 3;
   localparam int VIDEO_BLACK     = 4;
+  localparam int VIDEO_LINES     = 5;
 
   // video check flags
   localparam int VFLAG_NEED_BLACK = 1;

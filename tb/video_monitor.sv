@@ -29,6 +29,7 @@ module video_monitor
 
   int state;
   int h, v;
+  bit raster_pending, raster_line_failed;
   int samples, lock_index, lock_h, lock_v;
   logic reset_held;
   longint frames_seen;
@@ -40,6 +41,8 @@ module video_monitor
   int last_candidate;
   logic [31:0] frame_mask;
   bit line_match, line_black;
+  int lines_left, lines_active;
+  bit lines_same_raster;
   int line_bad_x;
   logic [15:0] line_bad_seen, line_bad_expected;
   int dropped_line [32], dropped_x [32];
@@ -77,13 +80,30 @@ module video_monitor
       state = STATE_OFF;
   endfunction
 
+  // A line check keeps the lock through rst_ctl_n, and the raster takes
+  // the reset values at its next frame end. Elsewhere the monitor unlocks.
   function automatic void reset_registers();
-    if (next_h_active != 960 || next_h_total != 1100 || next_hs_start != 1004
-        || next_hs_end != 1026 || next_v_active != 1080 || next_v_total != 1125
-        || next_vs_start != 1084 || next_vs_end != 1089)
-      if (state == STATE_LOCKED || state == STATE_LOCKING)
-        state = STATE_OFF;
+    bit changed;
+    changed = next_h_active != 960 || next_h_total != 1100 || next_hs_start != 1004
+              || next_hs_end != 1026 || next_v_active != 1080 || next_v_total != 1125
+              || next_vs_start != 1084 || next_vs_end != 1089;
     defaults();
+    if (changed && state == STATE_LOCKED && mode == VIDEO_LINES && (armed || active))
+      raster_pending = 1;
+    else if (changed && (state == STATE_LOCKED || state == STATE_LOCKING))
+      state = STATE_OFF;
+  endfunction
+
+  function automatic void take_raster();
+    h_active = next_h_active;
+    h_total = next_h_total;
+    hs_start = next_hs_start;
+    hs_end = next_hs_end;
+    v_active = next_v_active;
+    v_total = next_v_total;
+    vs_start = next_vs_start;
+    vs_end = next_vs_end;
+    raster_pending = 0;
   endfunction
 
   function automatic void arm(input int check_mode, input int picture_base, input int frames,
@@ -94,6 +114,8 @@ module video_monitor
     mode = check_mode;
     base = picture_base;
     frames_left = frames;
+    lines_left = frames;
+    lines_active = 0;
     candidates = candidate_count > 0 ? candidate_count : 1;
     stride = candidate_stride;
     flags = check_flags;
@@ -122,6 +144,7 @@ module video_monitor
     check_done = 0;
     mode = 0;
     black_lines = 0;
+    raster_pending = 0;
   end
 
   function automatic int expected_lock_index(output int at_h, output int at_v);
@@ -148,7 +171,7 @@ module video_monitor
 
   function automatic logic [15:0] expected_pixel(input int candidate, input int x);
     int index;
-    if (mode == VIDEO_BLACK)
+    if (mode == VIDEO_BLACK || (mode == VIDEO_LINES && !lines_same_raster))
       return BLACK;
     index = base + candidate * stride + v * 2 * h_active + x;
     return index < PIXELS ? picture[index] : 16'hxxxx;
@@ -184,6 +207,15 @@ module video_monitor
   function automatic void end_line();
     if (mode == VIDEO_CANDIDATE)
       return;
+    if (mode == VIDEO_LINES) begin
+      lines_active++;
+      if (line_black)
+        black_lines++;
+      else if (!line_match)
+        fail($sformatf("line %0d: pixel %0d is 0x%04h, expected 0x%04h or a black line",
+                       v, line_bad_x, line_bad_seen, line_bad_expected));
+      return;
+    end
     if (line_match)
       return;
     if (line_black && mode == VIDEO_BLACK_OK) begin
@@ -243,7 +275,14 @@ module video_monitor
     h++;
     if (h == h_total) begin
       h = 0;
-      v = v == v_total - 1 ? 0 : v + 1;
+      if (v == v_total - 1) begin
+        v = 0;
+        if (raster_pending) begin
+          take_raster();
+          lines_same_raster = 0;
+        end
+      end else
+        v++;
     end
   endfunction
 
@@ -252,12 +291,26 @@ module video_monitor
     de = h < h_active && v < v_active;
     hs = h >= hs_start && h < hs_end;
     vs = v >= vs_start && v < vs_end;
-    if (vout_de !== de || vout_hsync !== hs || vout_vsync !== vs)
+
+    // the first wrong cycle of a line is reported, so that a raster off its
+    // timing leaves room for the pixel checks
+    if (h == 0)
+      raster_line_failed = 0;
+    if ((vout_de !== de || vout_hsync !== hs || vout_vsync !== vs) && !raster_line_failed) begin
+      raster_line_failed = 1;
       fail($sformatf("raster line %0d cycle %0d: de %b hsync %b vsync %b, expected %b %b %b",
                      v, h, vout_de, vout_hsync, vout_vsync, de, hs, vs));
+    end
 
-    // the frame start latches the state for the frame that follows
-    if (v == v_total - 2 && h == h_active && armed)
+    // a line check starts at the next line, a frame check at the frame
+    // that the next frame start latches
+    if (armed && mode == VIDEO_LINES) begin
+      if (h == 0) begin
+        armed = 0;
+        active = 1;
+        lines_same_raster = 1;
+      end
+    end else if (v == v_total - 2 && h == h_active && armed)
       primed = 1;
     if (v == 0 && h == 0) begin
       frames_seen++;
@@ -276,8 +329,17 @@ module video_monitor
       check_pixels();
       if (h == h_active - 1) begin
         end_line();
-        if (v == v_active - 1)
+        if (v == v_active - 1 && mode != VIDEO_LINES)
           end_frame();
+      end
+    end
+    if (active && mode == VIDEO_LINES && h == h_total - 1) begin
+      lines_left--;
+      if (lines_left == 0) begin
+        active = 0;
+        check_done = 1;
+        $display("INFO %0d raster lines checked, %0d active, %0d of them black", frames_left, lines_active,
+                 black_lines);
       end
     end
   endfunction
@@ -296,14 +358,7 @@ module video_monitor
     end else begin
       reset_held = 0;
       if (state == STATE_RESET) begin
-        h_active = next_h_active;
-        h_total = next_h_total;
-        hs_start = next_hs_start;
-        hs_end = next_hs_end;
-        v_active = next_v_active;
-        v_total = next_v_total;
-        vs_start = next_vs_start;
-        vs_end = next_vs_end;
+        take_raster();
         lock_index = expected_lock_index(lock_h, lock_v);
         samples = 0;
         state = STATE_LOCKING;
@@ -318,7 +373,7 @@ module video_monitor
             h = lock_h;
             v = lock_v;
             // the frame start of this first frame follows the release
-            if (armed && (v > v_total - 2 || (v == v_total - 2 && h >= h_active)))
+            if (armed && mode != VIDEO_LINES && (v > v_total - 2 || (v == v_total - 2 && h >= h_active)))
               primed = 1;
             state = STATE_LOCKED;
             raster_check();
