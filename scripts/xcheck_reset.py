@@ -20,6 +20,21 @@ CONTROL = {
     "mvc_window": [r"\w*_valid", r"\w*_ready", "status_busy", "status_field_done"],
 }
 RESETS = ["rst_core_n", "rst_ctl_n", "rst_mem_n", "rst_vout_n"]
+# low once rst_ctl_n has been low for its minimum length, up to the first
+# clk_ctl_out edge after its release
+CTL_LOW = ["ctl_bvalid", "ctl_rvalid", "ctl_irq"]
+CTL_CLOCK = "clk_ctl_out"
+# Start states: every register unknown, random, or random with the clk_ctl
+# reset sequence low and the response, interrupt and CONTROL bit 0 flops
+# high, a state in which clk_ctl would not run in rst_ctl_n unless the
+# sequence is reset. The windows are tested with rst_core_n alone.
+STARTS = {"mvc_top": [("x", 0), ("random", 1), ("random", 2), ("set", 1)],
+          "mvc_window": [("x", 0), ("random", 1), ("random", 2)]}
+SEQUENCE = re.compile(r"u_clock_reset\.(?!u_(core|mem|vout)_reset\.|u_core_edge_sync\.)")
+SET_HIGH = [re.compile(r"u_registers\.g_global\[1\]\.g_lane\[0\]\.g_stored\.u_lane\.q\[0\]")]
+BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+INVERTER = re.compile(r"^sg13g2_inv_\d+$")
+SET_LOW_CODE, SET_HIGH_CODE = 1, 2
 CLOCKS = ["clk_core", "clk_mem", "clk_vout"]
 CLOCK_PINS = {"CLK", "GATE_N", "A_CLK", "B_CLK", "clk_core"}
 DELAY = 0.1
@@ -51,8 +66,50 @@ def delayed_outputs(name, ports, state):
     return []
 
 
-def wrapper(name, suffix, order, ports, outputs, delay):
+# the start value of a register from its instance path, the start state and the seed
+START_PACKAGE = """package xcheck_start;
+  integer mode = -1;
+  integer seed = 1;
+
+  function automatic [31:0] mix(input [31:0] value);
+    reg [31:0] m;
+    begin
+      m = value ^ (value >> 16);
+      m = m * 32'h7feb352d;
+      m = m ^ (m >> 15);
+      m = m * 32'h846ca68b;
+      mix = m ^ (m >> 16);
+    end
+  endfunction
+
+  function automatic logic value(input string path, input integer set);
+    reg [31:0] hash;
+    integer i;
+    begin
+      if (mode < 0) begin
+        mode = $test$plusargs("start=random") ? 1 : $test$plusargs("start=set") ? 2 : 0;
+        if (!$value$plusargs("seed=%d", seed))
+          seed = 1;
+      end
+      hash = seed;
+      for (i = 0; i < path.len(); i = i + 1)
+        hash = mix(hash ^ path[i]);
+      if (mode == 0)
+        value = 1'bx;
+      else if (mode == 2 && set != 0)
+        value = set == 2;
+      else
+        value = hash[0];
+    end
+  endfunction
+endpackage
+"""
+
+
+def wrapper(name, suffix, order, ports, outputs, delay, state):
     lines = [f"module {name}{suffix} ({', '.join(order)});"]
+    if state:
+        lines.append("  parameter SET = 0;")
     for port in order:
         direction, width = ports[port]
         span = f"[{width - 1}:0] " if width else ""
@@ -61,8 +118,29 @@ def wrapper(name, suffix, order, ports, outputs, delay):
             lines.append(f"  wire {span}{port}_undelayed;")
     pins = ", ".join(f".{port}({port}_undelayed)" if port in outputs else f".{port}({port})" for port in order)
     lines.append(f"  {name} u_cell ({pins});")
+    if not state:
+        for port in outputs:
+            lines.append(f"  assign #({delay}) {port} = {port}_undelayed;")
+        lines.append("endmodule\n")
+        return "\n".join(lines)
+
+    # A register shows its start value until its cell first gives a known
+    # one, which a reset or a clock edge does. The kit's models have no
+    # initial value of their own.
+    lines.append("  string path;")
     for port in outputs:
-        lines.append(f"  assign #({delay}) {port} = {port}_undelayed;")
+        lines.append(f"  reg {port}_held;")
+        lines.append(f"  assign {port} = {port}_held;")
+        lines.append(f"  always @({port}_undelayed) {port}_held <= #({delay}) {port}_undelayed;")
+    lines.append("  initial begin")
+    lines.append('    $sformat(path, "%m");')
+    for port in outputs:
+        invert = "~" if "N" in port[1:] else ""
+        lines.append(f"    {port}_held = {invert}xcheck_start::value(path, SET);")
+    lines.append(f"    #({delay});")
+    for port in outputs:
+        lines.append(f"    if ({port}_undelayed !== 1'bx) {port}_held = {port}_undelayed;")
+    lines.append("  end")
     lines.append("endmodule\n")
     return "\n".join(lines)
 
@@ -111,20 +189,74 @@ def clock_sources(module, models):
     return found
 
 
-def rename(text, module, renames):
-    """The netlist with the cell of each named instance replaced."""
+def rename(text, module, renames, settings):
+    """The netlist with the cell of each named instance replaced, and its start setting."""
     pattern = re.compile(r"^(\s*)(" + gn.NAME + r")(\s+)(" + gn.NAME + r")(\s*\()", re.M)
 
     def swap(found):
-        new = renames.get(found.group(4))
+        instance = found.group(4)
+        new = renames.get(instance)
         if new is None:
             return found.group(0)
-        return found.group(1) + new + found.group(3) + found.group(4) + found.group(5)
+        if instance in settings:
+            new += f" #(.SET({settings[instance]}))"
+        return found.group(1) + new + found.group(3) + instance + found.group(5)
 
     return pattern.sub(swap, text)
 
 
-def prepare(path, name, models, work, mutate_reset=None):
+def register_behind(module, models, net):
+    """The register that drives a net through buffers and inverters, and whether it is inverted."""
+    drivers = {}
+    for instance, (cell, pins) in module.instances.items():
+        if cell not in models:
+            continue
+        for pin, value in pins.items():
+            if models[cell][1].get(pin, ("input",))[0] == "output":
+                for bit in gn.bits(value):
+                    drivers[bit] = (instance, pin)
+    copies = {left: right for left, right in module.assigns}
+    inverted = False
+    for _ in range(64):
+        if net in copies:
+            net = copies[net]
+            continue
+        if net not in drivers:
+            break
+        instance, pin = drivers[net]
+        cell, pins = module.instances[instance]
+        if models[cell][2] and "GCLK" not in models[cell][1]:
+            return instance, inverted != ("N" in pin[1:])
+        if not (BUFFER.match(cell) or INVERTER.match(cell)) or "A" not in pins:
+            break
+        inverted ^= bool(INVERTER.match(cell))
+        net = gn.bits(pins["A"])[0]
+    raise gn.CheckError(f"no register found behind {net}")
+
+
+def start_settings(module, models, level):
+    """Registers given a fixed value in the set start state, by instance."""
+    if not any(start == "set" for start, _ in STARTS[level]):
+        return {}
+    settings = {}
+    for instance, (cell, _) in module.instances.items():
+        if cell in models and models[cell][2] and SEQUENCE.match(instance.lstrip("\\")):
+            settings[instance] = SET_LOW_CODE
+    if not settings:
+        raise gn.CheckError("no register of the clk_ctl reset sequence found")
+    for pattern in SET_HIGH:
+        found = [instance for instance, (cell, _) in module.instances.items()
+                 if cell in models and models[cell][2] and pattern.match(instance.lstrip("\\"))]
+        if len(found) != 1:
+            raise gn.CheckError(f"{len(found)} registers match {pattern.pattern}, expected one")
+        settings[found[0]] = SET_HIGH_CODE
+    for port in CTL_LOW:
+        instance, inverted = register_behind(module, models, port)
+        settings[instance] = SET_LOW_CODE if inverted else SET_HIGH_CODE
+    return settings
+
+
+def prepare(path, name, models, work, level, mutate_reset=None):
     """A simulation copy of one netlist: registers and SRAMs behind their delay wrappers."""
     text, modules = gn.read_netlist(gn.require(path, "netlist"))
     module = gn.module(modules, name, path)
@@ -133,7 +265,10 @@ def prepare(path, name, models, work, mutate_reset=None):
     for instance, (cell, _) in module.instances.items():
         if cell in models and delayed_outputs(cell, models[cell][1], models[cell][2]):
             renames[instance] = cell + ("__clock_source" if instance in sources else "__delayed")
-    text = rename(text, module, renames)
+    settings = start_settings(module, models, level) if name == level else {}
+    for instance, code in sorted(settings.items()):
+        print(f"set start: {instance.lstrip(chr(92))} {'high' if code == SET_HIGH_CODE else 'low'}")
+    text = rename(text, module, renames, settings)
     if mutate_reset:
         loads = module.loads().get(mutate_reset, [])
         if not loads:
@@ -178,11 +313,12 @@ def run(args):
         raise gn.CheckError(f"no kit model for {', '.join(unknown)}")
 
     reset = args.mutate_reset
-    netlist, top, sources, renames = prepare(args.netlist, args.level, models, work, reset)
+    netlist, top, sources, renames = prepare(args.netlist, args.level, models, work, args.level, reset)
     netlists = [netlist]
     renamed = set(renames.values())
     if windows:
-        window_netlist, _, window_sources, window_renames = prepare(args.window_netlist, WINDOW, models, work)
+        window_netlist, _, window_sources, window_renames = prepare(args.window_netlist, WINDOW, models, work,
+                                                                    args.level)
         netlists.append(window_netlist)
         renamed |= set(window_renames.values())
         sources |= {f"{WINDOW}/{instance}" for instance in window_sources}
@@ -199,15 +335,20 @@ def run(args):
         base, suffix = name.split("__")
         order, ports, state = models[base]
         delay = CLOCK_SOURCE_DELAY if suffix == "clock_source" else DELAY
-        lines.append(wrapper(base, "__" + suffix, order, ports, delayed_outputs(base, ports, state), delay))
+        lines.append(wrapper(base, "__" + suffix, order, ports, delayed_outputs(base, ports, state), delay,
+                             state and not base.startswith("RM_IHPSG13_")))
     wrappers = work / "delayed_cells.v"
-    wrappers.write_text("`timescale 1ns / 1ps\n\n" + "\n".join(lines))
+    wrappers.write_text("`timescale 1ns / 1ps\n\n" + START_PACKAGE + "\n" + "\n".join(lines))
 
     control = control_bits(top, args.level)
     if not control:
         raise gn.CheckError("no control outputs selected")
     present = [name for name in RESETS if name in top.ports]
     mask = sum(1 << index for index, name in enumerate(RESETS) if name in top.ports)
+    ctl_low = sum(1 << index for index, name in enumerate(control) if name in CTL_LOW)
+    ctl_clock = sum(1 << index for index, name in enumerate(control) if name == CTL_CLOCK)
+    if "rst_ctl_n" in present and (bin(ctl_low).count("1") != len(CTL_LOW) or not ctl_clock):
+        raise gn.CheckError(f"{', '.join(CTL_LOW)} and {CTL_CLOCK} are not all among the control outputs")
 
     def connect(port, direction, width):
         if direction == "output":
@@ -234,6 +375,7 @@ def run(args):
     image.unlink(missing_ok=True)
     compile_ = [iverilog, "-g2012", "-DFUNCTIONAL", "-o", str(image), "-s", "xcheck_reset_tb",
                 f"-Pxcheck_reset_tb.WIDTH={len(control)}", f"-Pxcheck_reset_tb.RESETS={mask}",
+                f"-Pxcheck_reset_tb.CTL_LOW={ctl_low}", f"-Pxcheck_reset_tb.CTL_CLOCK={ctl_clock}",
                 str(udp), str(gn.STDCELL_VERILOG / "sg13g2_stdcell.v"), *map(str, srams), str(wrappers),
                 *map(str, netlists), str(dut), str(gn.ROOT / "tb/gate/xcheck_reset_tb.sv")]
     start = time.monotonic()
@@ -242,14 +384,18 @@ def run(args):
     if status != 0 or not image.is_file():
         raise gn.CheckError(f"iverilog failed (log: {work / 'compile.log'})")
     compiled = time.monotonic()
-    with open(work / "run.log", "w") as log:
-        status = subprocess.run([vvp, "-n", str(image)], stdout=log, stderr=subprocess.STDOUT,
-                                timeout=args.timeout, cwd=work).returncode
+    outputs = []
+    for start_state, seed in STARTS[args.level]:
+        name = f"{start_state}_{seed}" if seed else start_state
+        with open(work / f"run_{name}.log", "w") as log:
+            status = subprocess.run([vvp, "-n", str(image), f"+start={start_state}", f"+seed={seed}"],
+                                    stdout=log, stderr=subprocess.STDOUT, timeout=args.timeout, cwd=work).returncode
+        output = (work / f"run_{name}.log").read_text()
+        if status != 0 or "XCHECK DONE" not in output:
+            raise gn.CheckError(f"simulation did not finish (log: {work / f'run_{name}.log'})")
+        outputs.append((name, output))
     finished = time.monotonic()
-    output = (work / "run.log").read_text()
-    if status != 0 or "XCHECK DONE" not in output:
-        raise gn.CheckError(f"simulation did not finish (log: {work / 'run.log'})")
-    return report(args.level, control, present, output, compiled - start, finished - compiled)
+    return report(args.level, control, present, outputs, compiled - start, finished - compiled)
 
 
 def compact(names):
@@ -274,8 +420,7 @@ def compact(names):
     return ", ".join(parts)
 
 
-def report(level, control, present, output, compile_seconds, run_seconds):
-    expected = ["power_on", *present] + (["all"] if len(present) > 1 else [])
+def phases_of(output, control, expected):
     phases = {}
     order = []
     for line in output.splitlines():
@@ -284,35 +429,59 @@ def report(level, control, present, output, compile_seconds, run_seconds):
         fields = line.split()
         if fields[:2] == ["XCHECK", "PHASE"] and len(fields) == 5 and fields[3] == "start":
             order.append(fields[2])
-            phases[fields[2]] = {"samples": None, "bad": {}}
+            phases[fields[2]] = {"samples": None, "bad": {}, "high": {}}
         elif fields[:2] == ["XCHECK", "PHASE"] and len(fields) == 5 and fields[3] == "end":
             phases[fields[2]]["samples"] = int(fields[4])
         elif fields[:2] == ["XCHECK", "X"] and len(fields) == 6 and fields[2] in phases and fields[3].isdigit() \
                 and int(fields[3]) < len(control):
             phases[fields[2]]["bad"].setdefault(control[int(fields[3])], (fields[4], float(fields[5])))
+        elif fields[:2] == ["XCHECK", "HIGH"] and len(fields) == 5 and fields[2] in phases and fields[3].isdigit() \
+                and int(fields[3]) < len(control):
+            phases[fields[2]]["high"].setdefault(control[int(fields[3])], float(fields[4]))
         elif fields[:2] != ["XCHECK", "DONE"]:
             raise gn.CheckError(f"unparsed line: {line}")
     if order != expected or any(entry["samples"] is None for entry in phases.values()):
         raise gn.CheckError(f"phases run: {order}, expected {expected}")
+    return order, phases
 
+
+def report(level, control, present, outputs, compile_seconds, run_seconds):
+    expected = ["power_on", *present] + (["all"] if len(present) > 1 else [])
     print(f"{level}: iverilog {compile_seconds:.0f} s, vvp {run_seconds:.0f} s, "
           f"{len(control)} control outputs: {compact(control)}")
     failed = set()
-    for name in order:
-        entry = phases[name]
-        if entry["samples"] == 0:
-            raise gn.CheckError(f"phase {name} took no samples")
-        if entry["bad"]:
-            failed |= set(entry["bad"])
-            first = min(moment for _, moment in entry["bad"].values())
-            print(f"phase {name:11} {entry['samples']:6} samples  X or Z on {len(entry['bad'])} from {first:.1f} ns: "
-                  f"{compact([bit for bit in control if bit in entry['bad']])}")
-        else:
-            print(f"phase {name:11} {entry['samples']:6} samples  clean")
-    if failed:
-        print(f"XCHECK FAIL {level}: X or Z on {len(failed)} of {len(control)} control outputs ({compact([bit for bit in control if bit in failed])})")
+    high = set()
+    for start_name, output in outputs:
+        order, phases = phases_of(output, control, expected)
+        print(f"start {start_name}")
+        for name in order:
+            entry = phases[name]
+            if entry["samples"] == 0:
+                raise gn.CheckError(f"phase {name} took no samples in start {start_name}")
+            findings = []
+            if entry["bad"]:
+                failed |= set(entry["bad"])
+                first = min(moment for _, moment in entry["bad"].values())
+                findings.append(f"X or Z on {len(entry['bad'])} from {first:.1f} ns: "
+                                f"{compact([bit for bit in control if bit in entry['bad']])}")
+            if entry["high"]:
+                high |= set(entry["high"])
+                first = min(entry["high"].values())
+                findings.append(f"high in rst_ctl_n on {len(entry['high'])} from {first:.1f} ns: "
+                                f"{compact([bit for bit in control if bit in entry['high']])}")
+            print(f"phase {name:11} {entry['samples']:6} samples  {'; '.join(findings) or 'clean'}")
+    if failed or high:
+        parts = []
+        if failed:
+            parts.append(f"X or Z on {len(failed)} of {len(control)} control outputs "
+                         f"({compact([bit for bit in control if bit in failed])})")
+        if high:
+            parts.append(f"high in rst_ctl_n on {compact([bit for bit in control if bit in high])}")
+        print(f"XCHECK FAIL {level}: {'; '.join(parts)}")
         return 1
-    print(f"XCHECK PASS {level}: no X or Z on {len(control)} control outputs after power-on and each reset")
+    low = f", {', '.join(CTL_LOW)} low in rst_ctl_n" if "rst_ctl_n" in present else ""
+    print(f"XCHECK PASS {level}: no X or Z on {len(control)} control outputs after power-on and each reset"
+          f"{low}, from {len(outputs)} start states")
     return 0
 
 

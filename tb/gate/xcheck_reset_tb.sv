@@ -3,8 +3,11 @@
 module xcheck_reset_tb;
   parameter WIDTH = 1;
   parameter RESETS = 4'b1111;
-  parameter SETTLE = 32;
   parameter RUN = 300;
+  // outputs that must be low once rst_ctl_n has been low for its minimum
+  // length, up to the first clk_ctl_out edge after its release
+  parameter CTL_LOW = 0;
+  parameter CTL_CLOCK = 0;
 
   localparam real CORE = 8.333;
   localparam real MEM = 10.0;
@@ -22,8 +25,12 @@ module xcheck_reset_tb;
   reg checking = 1'b0;
   reg [8*12-1:0] phase = "power_on";
   reg [WIDTH-1:0] reported = '0;
+  reg [WIDTH-1:0] reported_high = '0;
   integer samples = 0;
   integer count = 0;
+  real ctl_asserted = 0.0;
+  reg ctl_edge_due = 1'b0;
+  wire ctl_clock = |(control & CTL_CLOCK);
 
   // unrelated phases, as the clocks are asynchronous
   always #(CORE / 2) clk_core = ~clk_core;
@@ -47,10 +54,35 @@ module xcheck_reset_tb;
     .control    (control)
   );
 
+  task low_check;
+    integer bit_index;
+    begin
+      for (bit_index = 0; bit_index < WIDTH; bit_index = bit_index + 1) begin
+        if (CTL_LOW[bit_index] && control[bit_index] === 1'b1 && !reported_high[bit_index]) begin
+          reported_high[bit_index] = 1'b1;
+          $display("XCHECK HIGH %0s %0d %0.3f", phase, bit_index, $realtime);
+        end
+      end
+    end
+  endtask
+
+  always @(negedge rst_ctl_n) ctl_asserted = $realtime;
+  always @(posedge rst_ctl_n) ctl_edge_due = 1'b1;
+
+  // taken before the edge acts, as the Q outputs are delayed
+  always @(posedge ctl_clock) begin
+    if (ctl_edge_due) begin
+      low_check;
+      ctl_edge_due = 1'b0;
+    end
+  end
+
   // outputs are read in the middle of each clock's low phase
   task sample;
     integer bit_index;
     begin
+      if ((!rst_ctl_n && $realtime - ctl_asserted >= 16 * CORE) || ctl_edge_due)
+        low_check;
       if (checking) begin
         samples = samples + 1;
         if (^control === 1'bx) begin
@@ -73,6 +105,7 @@ module xcheck_reset_tb;
     begin
       phase = name;
       reported = '0;
+      reported_high = '0;
       samples = 0;
       $display("XCHECK PHASE %0s start %0.3f", phase, $realtime);
     end
@@ -130,6 +163,7 @@ module xcheck_reset_tb;
     end
   endtask
 
+  // sampling starts once the longest reset has been low for its minimum length
   initial begin
     start_phase("power_on");
     fork
@@ -137,9 +171,15 @@ module xcheck_reset_tb;
       if (RESETS[1]) begin repeat (40) @(posedge clk_core); release_ctl; end
       if (RESETS[2]) begin repeat (24) @(posedge clk_mem); release_mem; end
       if (RESETS[3]) begin repeat (24) @(posedge clk_vout); release_vout; end
+      begin
+        fork
+          repeat (RESETS[1] ? 16 : 8) @(posedge clk_core);
+          if (RESETS[2]) repeat (8) @(posedge clk_mem);
+          if (RESETS[3]) repeat (8) @(posedge clk_vout);
+        join
+        checking = 1'b1;
+      end
     join
-    wait_core(SETTLE);
-    checking = 1'b1;
     wait_core(RUN);
     end_phase;
 
