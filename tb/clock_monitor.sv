@@ -8,15 +8,18 @@ module clock_monitor
   input logic test_mode
 );
 
-  // the divider must stop within the minimum rst_ctl_n length and restart
-  // within four clk_core cycles of the release
-  localparam int STOP_CYCLES = 16;
+  // After rst_ctl_n falls clk_ctl_out rises at most three more times, the
+  // last within six clk_core cycles, and its high phase then ends within
+  // the seventh. It restarts within four cycles of the release.
+  localparam int RISE_CYCLES = 6;
+  localparam int STOP_CYCLES = 7;
+  localparam int RISES_IN_RESET = 3;
   localparam int START_CYCLES = 4;
   localparam realtime SLACK = 0.01;
 
   real core_period = 8.333;
   realtime last_rise, last_fall, asserted_at, released_at;
-  int rises_since_release;
+  int rises_since_release, rises_in_reset;
   bit in_reset, first_rise_due, judged;
   longint resets_seen;
 
@@ -26,6 +29,7 @@ module clock_monitor
     asserted_at = 0.0;
     released_at = 0.0;
     rises_since_release = 0;
+    rises_in_reset = 0;
     in_reset = 1;
     first_rise_due = 0;
     resets_seen = 0;
@@ -34,6 +38,7 @@ module clock_monitor
 
   always @(negedge rst_ctl_n) begin
     in_reset = 1;
+    rises_in_reset = 0;
     asserted_at = $realtime;
     first_rise_due = 0;
     resets_seen++;
@@ -58,13 +63,21 @@ module clock_monitor
     join_none
   end
 
-  function automatic void stopped_check();
-    if (!test_mode && in_reset && resets_seen > 0 && $realtime - asserted_at > STOP_CYCLES * core_period + SLACK)
+  function automatic void stopped_check(input int cycles);
+    if (!test_mode && in_reset && resets_seen > 0 && $realtime - asserted_at > cycles * core_period + SLACK)
       fail($sformatf("clk_ctl_out toggled %0.3f ns into rst_ctl_n", $realtime - asserted_at));
   endfunction
 
   always @(posedge clk_ctl_out) begin
-    stopped_check();
+    stopped_check(RISE_CYCLES);
+
+    // a rise in the time step of the fall belongs to the edge that the
+    // synchronizer took before it
+    if (!test_mode && in_reset && resets_seen > 0 && $realtime - asserted_at > SLACK) begin
+      rises_in_reset++;
+      if (rises_in_reset == RISES_IN_RESET + 1)
+        fail($sformatf("clk_ctl_out rose %0d times in rst_ctl_n", rises_in_reset));
+    end
     if (!test_mode && judged && last_fall >= 0.0 && $realtime - last_fall < core_period - SLACK)
       fail($sformatf("clk_ctl_out low for %0.3f ns", $realtime - last_fall));
     if (!test_mode && rises_since_release >= 2 && !in_reset && last_fall >= 0.0
@@ -81,7 +94,7 @@ module clock_monitor
   end
 
   always @(negedge clk_ctl_out) begin
-    stopped_check();
+    stopped_check(STOP_CYCLES);
     if (!test_mode && judged && last_rise >= 0.0 && $realtime - last_rise < core_period - SLACK)
       fail($sformatf("clk_ctl_out high for %0.3f ns", $realtime - last_rise));
     if (!test_mode && !in_reset && rises_since_release >= 1 && $realtime - last_rise > core_period + SLACK
