@@ -468,9 +468,10 @@ reset ends. While a domain is in reset its port accepts no transfer. The
 ``mem_`` valid and ready outputs are low during ``rst_mem_n``, and
 ``vout_de``, ``vout_hsync`` and ``vout_vsync`` are low during
 ``rst_vout_n``. After ``rst_ctl_n`` falls, clk_ctl_out rises three more
-times within six clk_core cycles and then stops low; the ``ctl_`` outputs
-are reset at the second clk_core edge after the fall, so only the first of
-these rises can take a transfer, and the reset undoes it.
+times within six clk_core cycles and then stops low. The ``ctl_`` outputs
+are reset asynchronously from the second clk_core edge after the fall, so
+they can change close to the second of these rises. The host must take no
+transfer at these rises, and the reset undoes one taken at them.
 
 A reset asserted alone has these effects (Butwalo-MVC specification,
 section Resets):
@@ -488,9 +489,10 @@ section Resets):
    * - ``rst_ctl_n``
      - clk_ctl_out rises three more times within six clk_core cycles and
        then stops low after a whole high phase, with no runt pulse.
-       Registers and ``ctl_`` outputs take their reset values at the second
-       clk_core edge after the fall, so a transfer taken at the first of
-       these rises is undone. The compositor keeps
+       Registers and ``ctl_`` outputs are reset asynchronously from the
+       second clk_core edge after the fall, so the host must take no
+       transfer at these rises, and one taken at them is undone. The
+       compositor keeps
        its settings until its next frame start and the windows finish
        their fields. The raster keeps its VIDEO settings until the next
        black frame begins (nine clk_vout cycles or more after the fall,

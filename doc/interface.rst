@@ -72,9 +72,10 @@ reset, no port of that domain accepts a transfer: ``mem_`` ready and valid
 outputs are low during ``rst_mem_n``, and ``vout_de``, ``vout_hsync`` and
 ``vout_vsync`` are low during ``rst_vout_n``. After ``rst_ctl_n`` falls,
 clk_ctl_out rises three more times within six clk_core cycles and then stops
-low; the ``ctl_`` outputs are reset at the second clk_core edge after the
-fall, so only the first of these rises can take a transfer, and the reset
-undoes it. The effect of each reset alone is
+low. The ``ctl_`` outputs are reset asynchronously from the second clk_core
+edge after the fall, so they can change close to the second of these rises.
+The host must take no transfer at these rises, and the reset undoes one taken
+at them. The effect of each reset alone is
 given in the specification, section Resets.
 
 Memory port
