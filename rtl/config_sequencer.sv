@@ -10,9 +10,6 @@ module config_sequencer (
   output logic [4:0]    copy_slot,
   input  logic          copy_busy,
   input  logic [31:0]   copy_word,
-  input  logic [3:0]    win_enable,
-  input  logic [127:0]  win_geometry,
-  input  logic [127:0]  win_out_pitch,
 
   // windows
   output logic [3:0]    cfg_valid,
@@ -37,6 +34,9 @@ module config_sequencer (
   output logic [127:0]  field_cycles
 );
 
+  localparam logic [3:0] WORD_CONTROL = 4'd0;
+  localparam logic [3:0] WORD_GEOMETRY = 4'd1;
+  localparam logic [3:0] WORD_OUT_PITCH = 4'd12;
   localparam logic [3:0] WORD_BASE = 4'd14;
   localparam logic [4:0] SLOT_OUT_BASE0 = 5'd14;
 
@@ -65,9 +65,14 @@ module config_sequencer (
   logic [3:0]  next_word;
   logic [3:0]  fetch_word;
   logic [1:0]  next_choice;
-  logic [31:0] geometry;
-  logic [31:0] out_pitch;
+
+  logic        control_clk;
+  logic        geometry_clk;
+  logic        pitch_clk;
   logic        field_enable;
+  logic [5:0]  field_width;
+  logic [10:0] field_height;
+  logic [25:0] field_pitch;
 
   // window choice, round robin after the last window copied
   assign candidate = commit_pending & ~copied & cfg_ready & {4{ctl_reset_n}};
@@ -108,10 +113,6 @@ module config_sequencer (
   assign fetch_word = (valid != 4'd0) ? next_word : word;
   assign copy_window = copying ? window : start_window;
   assign copy_slot = !copying ? 5'd0 : (fetch_word == WORD_BASE) ? SLOT_OUT_BASE0 + 5'(next_choice) : 5'(fetch_word);
-
-  assign geometry = win_geometry[32*window +: 32];
-  assign out_pitch = win_out_pitch[32*window +: 32];
-  assign field_enable = win_enable[window];
 
   // copy sequence
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
@@ -158,6 +159,56 @@ module config_sequencer (
           choice <= next_choice;
         end
       end
+    end
+  end
+
+  // The field settings are kept as the window takes words 0, 1 and 12, not
+  // read from the registers with word 14, because rst_ctl_n can clear the
+  // registers just before word 14 is taken.
+  mvc_clock_gate u_control_gate (
+    .clk         (clk_core),
+    .enable      (take && (word == WORD_CONTROL)),
+    .test_enable (test_mode),
+    .gated_clk   (control_clk)
+  );
+
+  mvc_clock_gate u_geometry_gate (
+    .clk         (clk_core),
+    .enable      (take && (word == WORD_GEOMETRY)),
+    .test_enable (test_mode),
+    .gated_clk   (geometry_clk)
+  );
+
+  mvc_clock_gate u_pitch_gate (
+    .clk         (clk_core),
+    .enable      (take && (word == WORD_OUT_PITCH)),
+    .test_enable (test_mode),
+    .gated_clk   (pitch_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      field_enable <= 1'b0;
+    end else begin
+      field_enable <= data[0];
+    end
+  end
+
+  always_ff @(posedge geometry_clk or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      field_width <= '0;
+      field_height <= '0;
+    end else begin
+      field_width <= data[10:5];
+      field_height <= data[26:16];
+    end
+  end
+
+  always_ff @(posedge pitch_clk or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      field_pitch <= '0;
+    end else begin
+      field_pitch <= data[31:6];
     end
   end
 
@@ -220,9 +271,9 @@ module config_sequencer (
           pitch_record <= '0;
           base_record <= '0;
         end else begin
-          width_record <= geometry[10:5];
-          height_record <= geometry[26:16];
-          pitch_record <= out_pitch[31:6];
+          width_record <= field_width;
+          height_record <= field_height;
+          pitch_record <= field_pitch;
           base_record <= data[31:6];
         end
       end

@@ -46,9 +46,6 @@ module control_registers (
   input  logic [4:0]    copy_slot,
   output logic          copy_busy,
   output logic [31:0]   copy_word,
-  output logic [3:0]    win_enable,
-  output logic [127:0]  win_geometry,
-  output logic [127:0]  win_out_pitch,
 
   // clk_core events and status
   input  logic [3:0]    seq_copy_done,
@@ -631,9 +628,6 @@ module control_registers (
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      win_enable[w] = window_reg[w][0][0];
-      win_geometry[32*w +: 32] = window_reg[w][1];
-      win_out_pitch[32*w +: 32] = window_reg[w][12];
       win_position[32*w +: 32] = window_reg[w][17];
       win_alpha[32*w +: 32] = window_reg[w][18];
       win_border[32*w +: 32] = window_reg[w][19];

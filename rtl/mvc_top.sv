@@ -105,9 +105,6 @@ module mvc_top (
   logic [4:0]    copy_slot;
   logic          copy_busy;
   logic [31:0]   copy_word;
-  logic [3:0]    win_enable;
-  logic [127:0]  win_geometry;
-  logic [127:0]  win_out_pitch;
 
   // status towards the registers
   logic [3:0]    seq_copy_done;
@@ -253,9 +250,6 @@ module mvc_top (
     .copy_slot            (copy_slot),
     .copy_busy            (copy_busy),
     .copy_word            (copy_word),
-    .win_enable           (win_enable),
-    .win_geometry         (win_geometry),
-    .win_out_pitch        (win_out_pitch),
     .seq_copy_done        (seq_copy_done),
     .event_field_done     (event_field_done),
     .event_field_error    (event_field_error),
@@ -284,9 +278,6 @@ module mvc_top (
     .copy_slot           (copy_slot),
     .copy_busy           (copy_busy),
     .copy_word           (copy_word),
-    .win_enable          (win_enable),
-    .win_geometry        (win_geometry),
-    .win_out_pitch       (win_out_pitch),
     .cfg_valid           (cfg_valid),
     .cfg_ready           (cfg_ready),
     .cfg_addr            (cfg_addr),
