@@ -54,7 +54,8 @@ module axi_memory_model
   localparam int AW_LOG = 256;
   localparam int STUCK_LIMIT = 1000;
   localparam int READY_LIMIT = 3;
-  localparam int STREAM_BURSTS = 2;
+  localparam int FIELD_BURSTS = 3;
+  localparam int HISTORY_BURSTS = 2;
   localparam int WINDOW_BEATS = 32;
 
   // master outputs are taken at the rising edge, before it acts, and the
@@ -368,11 +369,14 @@ module axi_memory_model
       reads_outstanding++;
     end
 
-    // a window stream asks only for what its buffer of two bursts can
-    // take, and the arbiter caps the windows at 32 beats
+    // A stream asks for a burst only while its depth less four words are
+    // held or outstanding, 8 of 12 for a field and 2 of 6 for the history.
+    // Its oldest burst can then be partly in, so a field ID may have three
+    // bursts outstanding here and a history ID two. The arbiter caps the
+    // windows at 32 beats.
     if (id < 16) begin
       window_beats += 4;
-      if (read_fill[id] > STREAM_BURSTS)
+      if (read_fill[id] > (id[1:0] == 2'd3 ? HISTORY_BURSTS : FIELD_BURSTS))
         fail($sformatf("%0d read bursts outstanding on window ID %0d, more than its stream buffer holds",
                        read_fill[id], id));
       if (window_beats > WINDOW_BEATS)
