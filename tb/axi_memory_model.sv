@@ -66,8 +66,9 @@ module axi_memory_model
   logic [31:0] region_words [0:4*REGIONS-1];
   int region_count;
 
-  // settings written by the program, where interleave 0 takes the waiting
-  // IDs in turn beat by beat and 1 at random
+  // settings written by the program. Interleave 0 takes the IDs with data
+  // due in turn beat by beat and 1 at random. 2 and 3 send each burst whole,
+  // 2 the one that came first and 3 one at random.
   int latency = 16;
   int stall_percent = 0;
   int write_stall_percent = 0;
@@ -84,6 +85,7 @@ module axi_memory_model
   int window_beats;
   int r_current;
   int r_rotate;
+  int r_burst;
 
   // write queues
   logic [4:0]  aw_id   [AW_DEPTH];
@@ -229,6 +231,7 @@ module axi_memory_model
     reads_outstanding = 0;
     window_beats = 0;
     r_current = -1;
+    r_burst = -1;
     aw_head = 0;
     aw_fill = 0;
     w_head = 0;
@@ -470,22 +473,33 @@ module axi_memory_model
 
   function automatic int pick_read();
     int eligible [IDS];
-    int count;
+    int count, oldest;
+    if (interleave >= 2 && r_burst >= 0)
+      return r_burst;
     count = 0;
+    oldest = -1;
     for (int k = 0; k < IDS; k++) begin
       int id;
       id = (r_rotate + k) % IDS;
       if (read_fill[id] > 0 && read_due[id][read_head[id]] <= cycle) begin
         eligible[count] = id;
         count++;
+        if (oldest < 0 || read_due[id][read_head[id]] < read_due[oldest][read_head[oldest]])
+          oldest = id;
       end
     end
     if (count == 0)
       return -1;
-    if (interleave == 1)
-      return eligible[$urandom_range(count - 1)];
-    r_rotate = (eligible[0] + 1) % IDS;
-    return eligible[0];
+    case (interleave)
+      1: return eligible[$urandom_range(count - 1)];
+      2: r_burst = oldest;
+      3: r_burst = eligible[$urandom_range(count - 1)];
+      default: begin
+        r_rotate = (eligible[0] + 1) % IDS;
+        return eligible[0];
+      end
+    endcase
+    return r_burst;
   endfunction
 
   function automatic void check_held();
@@ -545,6 +559,8 @@ module axi_memory_model
         if (id < 16)
           window_beats--;
         if (read_beat[id] == 4) begin
+          if (id == r_burst)
+            r_burst = -1;
           read_beat[id] = 0;
           read_head[id] = (read_head[id] + 1) % ID_DEPTH;
           read_fill[id]--;
