@@ -187,9 +187,11 @@ class Program:
     def vwait(self, timeout_ns, note=""):
         self.op(OP_VWAIT, int(timeout_ns), note=note)
 
-    def figure(self, addr, divisor, name, note=""):
+    def figure(self, addr, divisor, name, kept=False, note=""):
+        """Prints a figure, or with kept prints it as information and keeps
+        the largest of the run's values for one figure line at its end."""
         self.op(OP_FIGURE, addr, divisor, {"compose_line_cycles": 0, "window_line_cycles": 1}[name],
-                note=note)
+                2 if kept else 0, note=note)
 
     def wait_mem(self, kind, mask, value, beat=ANY_BEAT, count=1, timeout_ns=200000, note=""):
         self.op(OP_WAIT_MEM, kind, mask, value, beat, count, int(timeout_ns), note=note)

@@ -257,6 +257,7 @@ module mvc_top_tb;
   logic [31:0] arg [1:7];
   realtime timer;
   bit ctl_window, ctl_reset_seen;
+  int worst_figure [string];
 
   always @(negedge rst_ctl_n)
     if (ctl_window)
@@ -493,10 +494,16 @@ module mvc_top_tb;
           ctl_read(arg[1][15:0], 0, data, resp, aborted);
           if (aborted || resp != RESP_OKAY || data == 0 || arg[2] == 0)
             fail($sformatf("no %s figure: 0x%04h reads 0x%08h, response %0d", name, arg[1][15:0], data, resp));
-          else if (arg[4][0])
-            $display("INFO %s %0d", name, (data + arg[2] / 2) / arg[2]);
-          else
-            $display("FIGURE %s %0d", name, (data + arg[2] / 2) / arg[2]);
+          else begin
+            int value;
+            value = (data + arg[2] / 2) / arg[2];
+            if (arg[4][1] && (!worst_figure.exists(name) || value > worst_figure[name]))
+              worst_figure[name] = value;
+            if (arg[4][1:0] != 0)
+              $display("INFO %s %0d in step %0d", name, value, step);
+            else
+              $display("FIGURE %s %0d", name, value);
+          end
         end
 
         OP_WAIT_MEM: begin
@@ -623,6 +630,10 @@ module mvc_top_tb;
     power_on();
 
     run_program();
+
+    // one figure line for each kept figure, its largest value
+    foreach (worst_figure[name])
+      $display("FIGURE %s %0d", name, worst_figure[name]);
 
     // let the last transfers and frames be seen
     delay(200, CLOCK_CORE);
