@@ -783,7 +783,8 @@ def case_line_cycles():
     win = c.new_window(0, 960, 8, height=16, scale=4096, parity=0, pace=1920)
     c.program_window(win)
     c.run_fields([win])
-    p.figure(wreg(0, W_FIELD_CYCLES), win.steps(), "window_line_cycles")
+    p.figure(wreg(0, W_FIELD_CYCLES), win.steps(), "window_line_cycles", kept=True,
+             note="memory latency 16, compositor off")
 
     # step spacing at paces of 4,096 and above, in two windows at once
     p.part(1, note="long paces")
@@ -846,7 +847,91 @@ def case_line_cycles():
     offset = c.add_expect(c.hist_image_words(last))
     p.memcheck(last.hist_wr, last.hist_pitch, last.hist_words(), last.lines, offset,
                note="window 0 history")
+
+    window_rates(c)
     return c
+
+
+# full-width lines with one blanking line, so that the compositor reads
+# nearly all the time as at 1,080 of 1,125 lines
+BUSY_VIDEO = Video(h_active=960, h_total=1100, hs_start=1004, hs_end=1026,
+                   v_active=8, v_total=9, vs_start=8, vs_end=9)
+
+# memory latency that puts about 90 clk_core cycles between a window's read
+# request and its first beat: 77 in the memory and the rest in the arbiter
+# and the two crossings
+WINDOW_WAIT_LATENCY = 64
+
+
+def change_raster(c, video):
+    """New VIDEO registers, written while the compositor is disabled."""
+    p = c.program
+    c.set_global(CONTROL, 0, note="compositor off")
+    c.raster = video
+    for addr, value in video.registers():
+        p.write(addr, value, note="raster")
+    p.reset(RESET_VOUT, note="restart the raster on the new settings")
+
+
+def paced_steps_check(c, win, note):
+    least = (win.steps() - 1) * max(win.pace, 2 * win.width) + 2 * win.width
+    c.program.read_range(wreg(win.index, W_FIELD_CYCLES), least, least + FIELD_EDGE_CYCLES,
+                         note=note)
+
+
+def window_rates(c):
+    """Step rate of a 960-pixel window at the least pace, on its own at the
+    read latency that the stream buffers are sized for, then at memory
+    latency 32 beside the quad compositor and two or three windows at the
+    default pace."""
+    p = c.program
+    p.watchdog(2500, note="run limit")
+
+    p.part(4, note="window alone, about 90 cycles of read latency")
+    p.memcfg(latency=WINDOW_WAIT_LATENCY, note=f"latency {WINDOW_WAIT_LATENCY}")
+    alone = c.new_window(0, 960, 5, height=10, scale=4096, parity=0)
+    c.program_window(alone)
+    c.run_fields([alone])
+    paced_steps_check(c, alone, note="a step every 2W cycles")
+    p.figure(wreg(0, W_FIELD_CYCLES), alone.steps(), "window_line_cycles", kept=True,
+             note=f"window alone, memory latency {WINDOW_WAIT_LATENCY}")
+    p.memcfg(note="normal memory")
+
+    # the quad layout from a field of each window at the least pace; the
+    # same fields at the default pace later outlast window 0's field
+    p.part(5, note="window 0 at the least pace beside the compositor")
+    change_raster(c, BUSY_VIDEO)
+    quad = [c.new_window(w, 960, 5, height=5, scale=8192, parity=0,
+                         position=((w % 2) * 960, (w // 2) * 5)) for w in range(4)]
+    for win in quad:
+        c.program_window(win)
+    c.run_fields(quad)
+    c.show()
+    c.set_global(LAYER_ORDER, 0xE4, note="layers 0, 1, 2, 3")
+    c.enable_compositor()
+    for win in quad[1:]:
+        win.pace = 3400
+        p.write(wreg(win.index, W_PACE), win.pace, note=f"window {win.index} default pace")
+
+    # window 0 steps every 1,920 cycles on its stream buffers alone, beside
+    # windows 1 and 2 at the default pace
+    fast = c.new_window(0, 960, 8, height=8, scale=8192, parity=0, pace=1920, position=(0, 0))
+    c.program_window(fast)
+    p.memcfg(latency=32, interleave=1, note="latency 32, R beats interleaved at random")
+    p.write(IRQ_STATUS, IRQ_ALL, note="clear IRQ_STATUS")
+    c.run_fields([fast] + quad[1:3])
+    p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line")
+    paced_steps_check(c, fast, note="window 0 a step every W_PACE cycles")
+    p.figure(wreg(0, W_FIELD_CYCLES), fast.steps(), "window_line_cycles", kept=True,
+             note="windows 1 and 2 paced, memory latency 32")
+
+    # the same beside all three, measured and not checked
+    p.part(6, note="window 0 at the least pace beside three paced windows")
+    c.run_fields([fast] + quad[1:])
+    p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line")
+    p.figure(wreg(0, W_FIELD_CYCLES), fast.steps(), "window_line_cycles", kept=True,
+             note="windows 1, 2 and 3 paced, memory latency 32")
+    p.memcfg(note="normal memory")
 
 
 def case_model():
