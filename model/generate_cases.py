@@ -771,7 +771,7 @@ def case_workload():
         c.expect_fields(wins)
         c.commit(wins)
     p.vwait(5 * c.raster.frame_ns(), note="video done")
-    p.figure(COMPOSE_CYCLES, 1, "compose_line_cycles")
+    p.op(OP_FIGURE, COMPOSE_CYCLES, 1, 0, 1, note="compose cycles as information")
     c.compose_cycles_check()
     return c
 
@@ -1143,7 +1143,62 @@ def case_stress():
     p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line")
     p.op(OP_FIGURE, COMPOSE_CYCLES, 1, 0, 1, note="compose cycles as information")
     c.compose_cycles_check(again=False)
+
+    compose_orders(c, wins)
     return c
+
+
+# memory read orders: beats of the IDs with data due in turn or at random,
+# or whole bursts, the first due or one at random
+READ_ORDERS = ((0, "beats in turn"), (1, "beats at random"), (2, "whole bursts, first due first"),
+               (3, "whole bursts at random"))
+
+
+def compose_orders(c, running):
+    """COMPOSE_CYCLES of the quad layout at memory latency 16, one frame
+    under each read order, with the four windows at the default pace."""
+    p = c.program
+    p.part(1, note="quad layout under each read order")
+    settle(c, running, note="stacked windows idle")
+    change_raster(c, BUSY_VIDEO)
+    p.memcfg(note="latency 16")
+    quad = [c.new_window(w, 960, 4, height=4, scale=8192, parity=0,
+                         position=((w % 2) * 960, (w // 2) * 4)) for w in range(4)]
+    for win in quad:
+        c.program_window(win)
+    c.set_global(LAYER_ORDER, 0xE4, note="layers 0, 1, 2, 3")
+    c.run_fields(quad)
+    c.show()
+    c.enable_compositor()
+    for win in quad:
+        win.pace = 3400
+        p.write(wreg(win.index, W_PACE), win.pace, note=f"window {win.index} default pace")
+
+    # Each order has four lines, 0 to 3 or 4 to 7 of a frame. The compositor
+    # idles from the end of a line until the request two lines ahead at
+    # cycle H_ACTIVE, and the order changes in that gap. A field of five
+    # steps outlasts a frame, so a commit at every other change keeps the
+    # windows busy, with at most one commit pending. Every field gives the
+    # same images, so the picture stays.
+    offset = c.add_picture(c.picture())
+    p.vcheck(VIDEO_EXACT, offset, (len(READ_ORDERS) + 1) // 2, note="quad layout")
+    gap = c.raster.h_active - 160
+    for index, (order, name) in enumerate(READ_ORDERS):
+        p.wait_raster(2 if index % 2 else c.raster.v_active - 2, gap, 2 * c.raster.frame_ns(),
+                      note="line 3 composed" if index % 2 else "last line composed")
+        if index > 0:
+            p.figure(COMPOSE_CYCLES, 1, "compose_line_cycles", kept=True, note=READ_ORDERS[index - 1][1])
+        p.memcfg(interleave=order, note=name)
+        p.write(COMPOSE_CYCLES, 0, note="clear COMPOSE_CYCLES")
+        if index % 2 == 0:
+            c.commit(quad)
+    p.wait_raster(c.raster.v_active - 2, gap, 2 * c.raster.frame_ns(), note="last line composed")
+    p.figure(COMPOSE_CYCLES, 1, "compose_line_cycles", kept=True, note=READ_ORDERS[-1][1])
+    p.vwait(2 * c.raster.frame_ns(), note="video done")
+    p.poll(STATUS, 0, 0xFF, c.field_timeout_ns(quad), note="windows idle")
+    p.read(IRQ_STATUS, 0, IRQ_ERROR | IRQ_LATE | IRQ_REFUSED, note="no field error, late line or refusal")
+    c.expect_fields(quad)
+    p.memcfg(note="normal memory")
 
 
 def two_windows(c, pace=0, across=(0, 0, 0, 0)):
