@@ -1735,7 +1735,62 @@ def case_overlap():
     c.expect_fields([following])
     c.show()
     c.check_frames(1)
+
+    layer_latch(c)
     return c
+
+
+# short frames for a sweep of one write across many frame starts
+SWEEP_VIDEO = Video(h_active=32, h_total=96, hs_start=40, hs_end=48, v_active=4, v_total=6,
+                    vs_start=4, vs_end=5)
+
+# clk_vout cycles between the sweep's first write and the frame start
+SWEEP_LEAD = 8
+SWEEP_POINTS = 16
+
+
+def latch_sweep(c, win, offset, values, note):
+    """Writes one register of win, alternating between two values, a
+    clk_core cycle later at each frame start. Every frame must show the one
+    value or the other at all of the window's layers."""
+    p = c.program
+    name = {W_BORDER: "border", W_POSITION: "position"}[offset]
+    pictures = []
+    for value in values:
+        setattr(win, name, value)
+        pictures.append(c.picture())
+    words = [v if offset == W_BORDER else v[0] | (v[1] << 16) for v in values]
+    setattr(win, name, values[0])
+    p.write(wreg(win.index, offset), words[0], note=f"{note}, first value")
+    c.check_candidates(pictures, SWEEP_POINTS, 0, wait=False)
+    for point in range(SWEEP_POINTS):
+        p.wait_raster(c.raster.v_total - 2, c.raster.h_active - SWEEP_LEAD, 2 * c.raster.frame_ns(),
+                      note="ahead of the frame start")
+        p.delay(point, note=f"{point} cycles")
+        p.write(wreg(win.index, offset), words[(point + 1) % 2], note=note)
+    p.vwait(3 * c.raster.frame_ns(), note="video done")
+    setattr(win, name, values[SWEEP_POINTS % 2])
+
+
+def layer_latch(c):
+    """A window named at three layers, with its border and then its position
+    written at times swept across the frame start."""
+    p = c.program
+    p.part(4, note="one window at three layers")
+    change_raster(c, SWEEP_VIDEO)
+    top = c.new_window(3, 32, 2, height=4, scale=4096, parity=0, alpha=160, border=0x0521605D,
+                       position=(0, 0))
+    middle = c.new_window(1, 64, 2, height=4, scale=4096, parity=1, alpha=96, position=(0, 0))
+    for win in (top, middle):
+        c.program_window(win)
+    c.run_fields([top, middle])
+    c.show([top, middle])
+    c.set_global(LAYER_ORDER, 0xDF, note="window 3 at layers 0, 1 and 3, window 1 at layer 2")
+    c.enable_compositor()
+    latch_sweep(c, top, W_BORDER, (0x0521605D, 0x0A11BD7C), note="window 3 W_BORDER")
+    top.border = 0x00808010
+    p.write(wreg(3, W_BORDER), top.border, note="window 3 without a border")
+    latch_sweep(c, top, W_POSITION, ((0, 0), (0, 3)), note="window 3 W_POSITION")
 
 
 def case_regmap():
