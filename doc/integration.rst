@@ -492,7 +492,9 @@ section Resets):
      - Outstanding reads complete towards their requesters as errors and
        outstanding writes count as failed. The windows and the compositor
        flag the fields and lines that were cut, and IRQ_STATUS bit 10
-       (memory reset seen) is set.
+       (memory reset seen) is set. A field in progress at the reset may end
+       with field error although none of its transfers was cut, and one that
+       ends without it is correct.
    * - ``rst_vout_n``
      - The raster restarts at line V_TOTAL - 2. The compositor is not reset
        and composes the lines requested after the release.
@@ -533,8 +535,8 @@ Memory port):
        failed, and a window reports either as a field error (IRQ_STATUS bits
        7:4)
    * - read latency
-     - stream buffers sized for 16 clk_mem cycles of memory latency, and
-       still covered at 32
+     - stream buffers sized for 32 clk_mem cycles of memory latency (about
+       90 clk_core cycles of wait at a window)
    * - bandwidth
      - one R beat a clk_mem cycle (0.833 words a clk_core cycle), of which
        the quad layout takes 85% at peak and 72% on average
