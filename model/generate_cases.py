@@ -913,7 +913,7 @@ def window_rates(c):
         win.pace = 3400
         p.write(wreg(win.index, W_PACE), win.pace, note=f"window {win.index} default pace")
 
-    # window 0 steps every 1,920 cycles on its stream buffers alone, beside
+    # window 0 at the least pace must step every 1,920 cycles beside
     # windows 1 and 2 at the default pace
     fast = c.new_window(0, 960, 8, height=8, scale=8192, parity=0, pace=1920, position=(0, 0))
     c.program_window(fast)
@@ -925,7 +925,9 @@ def window_rates(c):
     p.figure(wreg(0, W_FIELD_CYCLES), fast.steps(), "window_line_cycles", kept=True,
              note="windows 1 and 2 paced, memory latency 32")
 
-    # the same beside all three, measured and not checked
+    # The same beside all three is the operating point of the figure. Its
+    # steps may wait for data, which the specification allows, so it is
+    # measured and not checked.
     p.part(6, note="window 0 at the least pace beside three paced windows")
     c.run_fields([fast] + quad[1:])
     p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line")
