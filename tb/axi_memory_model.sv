@@ -68,7 +68,7 @@ module axi_memory_model
 
   // settings written by the program. Interleave 0 takes the IDs with data
   // due in turn beat by beat and 1 at random. 2 and 3 send each burst whole,
-  // 2 the one that came first and 3 one at random.
+  // 2 the one that came due first and 3 one at random.
   int latency = 16;
   int stall_percent = 0;
   int write_stall_percent = 0;
