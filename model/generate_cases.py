@@ -189,9 +189,11 @@ class Program:
     def vwait(self, timeout_ns, note=""):
         self.op(OP_VWAIT, int(timeout_ns), note=note)
 
-    def figure(self, addr, divisor, name, note=""):
+    def figure(self, addr, divisor, name, kept=False, note=""):
+        """Prints a figure, or with kept prints it as information and keeps
+        the largest of the run's values for one figure line at its end."""
         self.op(OP_FIGURE, addr, divisor, {"compose_line_cycles": 0, "window_line_cycles": 1}[name],
-                note=note)
+                2 if kept else 0, note=note)
 
     def wait_mem(self, kind, mask, value, beat=ANY_BEAT, count=1, timeout_ns=200000, note=""):
         self.op(OP_WAIT_MEM, kind, mask, value, beat, count, int(timeout_ns), note=note)
@@ -774,7 +776,7 @@ def case_workload():
         c.expect_fields(wins)
         c.commit(wins)
     p.vwait(5 * c.raster.frame_ns(), note="video done")
-    p.figure(COMPOSE_CYCLES, 1, "compose_line_cycles")
+    p.op(OP_FIGURE, COMPOSE_CYCLES, 1, 0, 1, note="compose cycles as information")
     c.compose_cycles_check()
     return c
 
@@ -786,7 +788,8 @@ def case_line_cycles():
     win = c.new_window(0, 960, 8, height=16, scale=4096, parity=0, pace=1920)
     c.program_window(win)
     c.run_fields([win])
-    p.figure(wreg(0, W_FIELD_CYCLES), win.steps(), "window_line_cycles")
+    p.figure(wreg(0, W_FIELD_CYCLES), win.steps(), "window_line_cycles", kept=True,
+             note="memory latency 16, compositor off")
 
     # step spacing at paces of 4,096 and above, in two windows at once
     p.part(1, note="long paces")
@@ -849,7 +852,93 @@ def case_line_cycles():
     offset = c.add_expect(c.hist_image_words(last))
     p.memcheck(last.hist_wr, last.hist_pitch, last.hist_words(), last.lines, offset,
                note="window 0 history")
+
+    window_rates(c)
     return c
+
+
+# full-width lines with one blanking line, so that the compositor reads
+# nearly all the time as at 1,080 of 1,125 lines
+BUSY_VIDEO = Video(h_active=960, h_total=1100, hs_start=1004, hs_end=1026,
+                   v_active=8, v_total=9, vs_start=8, vs_end=9)
+
+# memory latency that puts about 90 clk_core cycles between a window's read
+# request and its first beat: 77 in the memory and the rest in the arbiter
+# and the two crossings
+WINDOW_WAIT_LATENCY = 64
+
+
+def change_raster(c, video):
+    """New VIDEO registers, written while the compositor is disabled."""
+    p = c.program
+    c.set_global(CONTROL, 0, note="compositor off")
+    c.raster = video
+    for addr, value in video.registers():
+        p.write(addr, value, note="raster")
+    p.reset(RESET_VOUT, note="restart the raster on the new settings")
+
+
+def paced_steps_check(c, win, note):
+    least = (win.steps() - 1) * max(win.pace, 2 * win.width) + 2 * win.width
+    c.program.read_range(wreg(win.index, W_FIELD_CYCLES), least, least + FIELD_EDGE_CYCLES,
+                         note=note)
+
+
+def window_rates(c):
+    """Step rate of a 960-pixel window at the least pace, on its own at the
+    read latency that the stream buffers are sized for, then at memory
+    latency 32 beside the quad compositor and two or three windows at the
+    default pace."""
+    p = c.program
+    p.watchdog(2500, note="run limit")
+
+    p.part(4, note="window alone, about 90 cycles of read latency")
+    p.memcfg(latency=WINDOW_WAIT_LATENCY, note=f"latency {WINDOW_WAIT_LATENCY}")
+    alone = c.new_window(0, 960, 5, height=10, scale=4096, parity=0)
+    c.program_window(alone)
+    c.run_fields([alone])
+    paced_steps_check(c, alone, note="a step every 2W cycles")
+    p.figure(wreg(0, W_FIELD_CYCLES), alone.steps(), "window_line_cycles", kept=True,
+             note=f"window alone, memory latency {WINDOW_WAIT_LATENCY}")
+    p.memcfg(note="normal memory")
+
+    # the quad layout from a field of each window at the least pace; the
+    # same fields at the default pace later outlast window 0's field
+    p.part(5, note="window 0 at the least pace beside the compositor")
+    change_raster(c, BUSY_VIDEO)
+    quad = [c.new_window(w, 960, 5, height=5, scale=8192, parity=0,
+                         position=((w % 2) * 960, (w // 2) * 5)) for w in range(4)]
+    for win in quad:
+        c.program_window(win)
+    c.run_fields(quad)
+    c.show()
+    c.set_global(LAYER_ORDER, 0xE4, note="layers 0, 1, 2, 3")
+    c.enable_compositor()
+    for win in quad[1:]:
+        win.pace = 3400
+        p.write(wreg(win.index, W_PACE), win.pace, note=f"window {win.index} default pace")
+
+    # window 0 at the least pace must step every 1,920 cycles beside
+    # windows 1 and 2 at the default pace
+    fast = c.new_window(0, 960, 8, height=8, scale=8192, parity=0, pace=1920, position=(0, 0))
+    c.program_window(fast)
+    p.memcfg(latency=32, interleave=1, note="latency 32, R beats interleaved at random")
+    p.write(IRQ_STATUS, IRQ_ALL, note="clear IRQ_STATUS")
+    c.run_fields([fast] + quad[1:3])
+    p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line")
+    paced_steps_check(c, fast, note="window 0 a step every W_PACE cycles")
+    p.figure(wreg(0, W_FIELD_CYCLES), fast.steps(), "window_line_cycles", kept=True,
+             note="windows 1 and 2 paced, memory latency 32")
+
+    # The same beside all three is the operating point of the figure. Its
+    # steps may wait for data, which the specification allows, so it is
+    # measured and not checked.
+    p.part(6, note="window 0 at the least pace beside three paced windows")
+    c.run_fields([fast] + quad[1:])
+    p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line")
+    p.figure(wreg(0, W_FIELD_CYCLES), fast.steps(), "window_line_cycles", kept=True,
+             note="windows 1, 2 and 3 paced, memory latency 32")
+    p.memcfg(note="normal memory")
 
 
 def case_model():
@@ -1061,7 +1150,62 @@ def case_stress():
     p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line")
     p.op(OP_FIGURE, COMPOSE_CYCLES, 1, 0, 1, note="compose cycles as information")
     c.compose_cycles_check(again=False)
+
+    compose_orders(c, wins)
     return c
+
+
+# memory read orders: beats of the IDs with data due in turn or at random,
+# or whole bursts, the first due or one at random
+READ_ORDERS = ((0, "beats in turn"), (1, "beats at random"), (2, "whole bursts, first due first"),
+               (3, "whole bursts at random"))
+
+
+def compose_orders(c, running):
+    """COMPOSE_CYCLES of the quad layout at memory latency 16, one frame
+    under each read order, with the four windows at the default pace."""
+    p = c.program
+    p.part(1, note="quad layout under each read order")
+    settle(c, running, note="stacked windows idle")
+    change_raster(c, BUSY_VIDEO)
+    p.memcfg(note="latency 16")
+    quad = [c.new_window(w, 960, 4, height=4, scale=8192, parity=0,
+                         position=((w % 2) * 960, (w // 2) * 4)) for w in range(4)]
+    for win in quad:
+        c.program_window(win)
+    c.set_global(LAYER_ORDER, 0xE4, note="layers 0, 1, 2, 3")
+    c.run_fields(quad)
+    c.show()
+    c.enable_compositor()
+    for win in quad:
+        win.pace = 3400
+        p.write(wreg(win.index, W_PACE), win.pace, note=f"window {win.index} default pace")
+
+    # Each order has four lines, 0 to 3 or 4 to 7 of a frame. The compositor
+    # idles from the end of a line until the request two lines ahead at
+    # cycle H_ACTIVE, and the order changes in that gap. A field of five
+    # steps outlasts a frame, so a commit at every other change keeps the
+    # windows busy, with at most one commit pending. Every field gives the
+    # same images, so the picture stays.
+    offset = c.add_picture(c.picture())
+    p.vcheck(VIDEO_EXACT, offset, (len(READ_ORDERS) + 1) // 2, note="quad layout")
+    gap = c.raster.h_active - 160
+    for index, (order, name) in enumerate(READ_ORDERS):
+        p.wait_raster(2 if index % 2 else c.raster.v_active - 2, gap, 2 * c.raster.frame_ns(),
+                      note="line 3 composed" if index % 2 else "last line composed")
+        if index > 0:
+            p.figure(COMPOSE_CYCLES, 1, "compose_line_cycles", kept=True, note=READ_ORDERS[index - 1][1])
+        p.memcfg(interleave=order, note=name)
+        p.write(COMPOSE_CYCLES, 0, note="clear COMPOSE_CYCLES")
+        if index % 2 == 0:
+            c.commit(quad)
+    p.wait_raster(c.raster.v_active - 2, gap, 2 * c.raster.frame_ns(), note="last line composed")
+    p.figure(COMPOSE_CYCLES, 1, "compose_line_cycles", kept=True, note=READ_ORDERS[-1][1])
+    p.vwait(2 * c.raster.frame_ns(), note="video done")
+    p.poll(STATUS, 0, 0xFF, c.field_timeout_ns(quad), note="windows idle")
+    p.read(IRQ_STATUS, 0, IRQ_ERROR | IRQ_LATE | IRQ_REFUSED, note="no field error, late line or refusal")
+    c.expect_fields(quad)
+    p.memcfg(note="normal memory")
 
 
 def two_windows(c, pace=0, across=(0, 0, 0, 0)):
@@ -1640,7 +1784,62 @@ def case_overlap():
     c.expect_fields([following])
     c.show()
     c.check_frames(1)
+
+    layer_latch(c)
     return c
+
+
+# short frames for a sweep of one write across many frame starts
+SWEEP_VIDEO = Video(h_active=32, h_total=96, hs_start=40, hs_end=48, v_active=4, v_total=6,
+                    vs_start=4, vs_end=5)
+
+# clk_vout cycles between the sweep's first write and the frame start
+SWEEP_LEAD = 8
+SWEEP_POINTS = 16
+
+
+def latch_sweep(c, win, offset, values, note):
+    """Writes one register of win, alternating between two values, a
+    clk_core cycle later at each frame start. Every frame must show the one
+    value or the other at all of the window's layers."""
+    p = c.program
+    name = {W_BORDER: "border", W_POSITION: "position"}[offset]
+    pictures = []
+    for value in values:
+        setattr(win, name, value)
+        pictures.append(c.picture())
+    words = [v if offset == W_BORDER else v[0] | (v[1] << 16) for v in values]
+    setattr(win, name, values[0])
+    p.write(wreg(win.index, offset), words[0], note=f"{note}, first value")
+    c.check_candidates(pictures, SWEEP_POINTS, 0, wait=False)
+    for point in range(SWEEP_POINTS):
+        p.wait_raster(c.raster.v_total - 2, c.raster.h_active - SWEEP_LEAD, 2 * c.raster.frame_ns(),
+                      note="ahead of the frame start")
+        p.delay(point, note=f"{point} cycles")
+        p.write(wreg(win.index, offset), words[(point + 1) % 2], note=note)
+    p.vwait(3 * c.raster.frame_ns(), note="video done")
+    setattr(win, name, values[SWEEP_POINTS % 2])
+
+
+def layer_latch(c):
+    """A window named at three layers, with its border and then its position
+    written at times swept across the frame start."""
+    p = c.program
+    p.part(4, note="one window at three layers")
+    change_raster(c, SWEEP_VIDEO)
+    top = c.new_window(3, 32, 2, height=4, scale=4096, parity=0, alpha=160, border=0x0521605D,
+                       position=(0, 0))
+    middle = c.new_window(1, 64, 2, height=4, scale=4096, parity=1, alpha=96, position=(0, 0))
+    for win in (top, middle):
+        c.program_window(win)
+    c.run_fields([top, middle])
+    c.show([top, middle])
+    c.set_global(LAYER_ORDER, 0xDF, note="window 3 at layers 0, 1 and 3, window 1 at layer 2")
+    c.enable_compositor()
+    latch_sweep(c, top, W_BORDER, (0x0521605D, 0x0A11BD7C), note="window 3 W_BORDER")
+    top.border = 0x00808010
+    p.write(wreg(3, W_BORDER), top.border, note="window 3 without a border")
+    latch_sweep(c, top, W_POSITION, ((0, 0), (0, 3)), note="window 3 W_POSITION")
 
 
 def case_regmap():
