@@ -237,19 +237,24 @@ free again as soon as it has left as a data beat, so two output lines in one
 step do not stall the pipeline. A field is complete when its last step has run
 and every write of it has its response.
 
-The stream depth is derived from the read latency seen by a window: up to 32
-window beats ahead of it at the cap (27 clk_core cycles), the memory latency
-(16 clk_mem cycles, 19 clk_core), the two crossings (about 8 clk_core) and the
-compositor's priority (up to 12 words, 15 cycles), about 70 cycles in all, and
-about 90 cycles at 32 clk_mem cycles of memory latency. A field stream
-consumes one word each 16 cycles (eight pixels at two cycles each) and the
-history one word each 64 cycles (32 pixels). A stream asks for a burst once
-its held and outstanding words fall to its depth less four, so a field stream
-still has eight words (128 cycles) ahead of the consumer when it asks, and
-the history two (128 cycles). The pick, the request registers and the four
-beats of the burst itself take about 24 of those cycles, so a read latency of
-about 100 cycles is covered. With eight-word buffers a stream asked with four
-words ahead, which covered about 40 cycles.
+The stream depth is derived from the read latency seen by a window. Ahead
+of a window's burst can stand up to 32 window beats at the cap (38 clk_core
+cycles at one beat per clk_mem cycle) and the compositor's refill of its
+32-word FIFO at a line start (38 cycles), then come the memory latency (16
+clk_mem cycles, 19 clk_core, or 38 at 32 clk_mem cycles) and the two
+crossings (about 8 clk_core), about 103 cycles in all at 16 clk_mem cycles
+and 122 at 32 when every term meets one request. A field stream consumes one
+word each 16 cycles (eight pixels at two cycles each) and the history one
+word each 64 cycles (32 pixels). A stream asks for a burst once its held and
+outstanding words fall to its depth less four, so a field stream still has
+eight words (128 cycles) ahead of the consumer when it asks, and the history
+two (128 cycles). The pick, the request registers and the four beats of the
+burst take about 24 of those cycles, which leaves about 104 cycles of cover.
+In the bench (run test=line_cycles) a window alone at 64 clk_mem cycles of
+memory latency, and a window beside two others and the quad compositor at 32
+clk_mem cycles, step at 1,956 and 1,958 cycles. Beside three other windows
+at the default pace, the windows' 32-beat cap rather than the stream depth
+holds the least-pace window to 2,283 cycles a step (Memory traffic).
 
 Memory traffic
 --------------
@@ -285,6 +290,11 @@ inside the 2,004 cycles between a line request and the line's display. The
 default pace was raised from 2,800 to 3,400 cycles for this case: at 2,800 the
 windows would take 0.557 and the stacked line 1,740 cycles. In the quad layout
 the peak read is 0.461 + 0.250 = 0.711 (85%) and the mean 0.596 (72%).
+The windows' cap of 32 read beats in flight (Arbiter) passes about 0.45 words
+a cycle at 32 clk_mem cycles of memory latency, about 71 cycles from request
+to last beat. One window at the least pace beside three at the default pace
+wants about 0.55, so it steps at 2,283 cycles instead of 1,920 (bench run
+test=line_cycles, listed in signoff/pending).
 
 Arbiter
 -------
