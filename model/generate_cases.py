@@ -26,7 +26,7 @@ OP_END, OP_WRITE, OP_READ, OP_POLL, OP_WAIT_IRQ, OP_DELAY, OP_RESET, OP_SYNC = r
 OP_MEMCHECK, OP_MEMCHECK_NEW, OP_VCHECK, OP_VWAIT, OP_FIGURE, OP_WAIT_MEM = range(8, 14)
 OP_MEMCFG, OP_TIMER, OP_WAIT_RASTER, OP_IRQ_PIN, OP_RANDOM_DELAY = range(14, 19)
 OP_WATCHDOG, OP_MEMCOUNT, OP_STEP, OP_READ_RANGE, OP_TEST_MODE = range(19, 24)
-OP_POWER_UP = 24
+OP_POWER_UP, OP_NEWEST_MARK, OP_FIELD_OUTCOME = 24, 25, 26
 
 CORE, CTL, MEM, VOUT, NS = range(5)
 RESET_CORE, RESET_CTL, RESET_MEM, RESET_VOUT = 1, 2, 4, 8
@@ -228,6 +228,12 @@ class Program:
 
     def power_up(self, ctl_hold_ns, note=""):
         self.op(OP_POWER_UP, int(ctl_hold_ns), note=note)
+
+    def newest_mark(self, w, note=""):
+        self.op(OP_NEWEST_MARK, w, note=note)
+
+    def field_outcome(self, w, ran_ops=0, count=True, note=""):
+        self.op(OP_FIELD_OUTCOME, w, ran_ops, 1 if count else 0, note=note)
 
     def end(self):
         self.op(OP_END, note="end")
@@ -1365,6 +1371,7 @@ def case_reset_ctl():
         c.run_fields(quad)
 
     raster_through_ctl_reset(c)
+    copy_sweep(c)
     return c
 
 
@@ -1403,6 +1410,55 @@ def raster_through_ctl_reset(c):
     p.vcheck(VIDEO_LINES, offset, lines, note=f"{lines} lines composed for their line or black")
     c.reset(RESET_CTL, clock=NS, note="rst_ctl_n, minimum length")
     p.vwait(2 * v.frame_ns() + lines * 1100 * VOUT_NS, note="lines checked")
+
+
+def copy_sweep(c, last=26):
+    """rst_ctl_n at each clk_core cycle from a COMMIT of window 2 to past the
+    end of its copy, each followed by the newest buffer and, when the field
+    ran, a frame."""
+    p = c.program
+    p.part(7, note="rst_ctl_n at each cycle of a copy, newest buffer and record")
+    video = Video(h_active=32, h_total=128, hs_start=40, hs_end=50, v_active=2, v_total=4,
+                  vs_start=2, vs_end=3)
+    win = c.new_window(2, 32, 2, height=2, scale=8192, shift=0, position=(0, 0))
+    changed = [(offset, value) for offset, value in win.block()
+               if (offset, value) not in WINDOW_RESET]
+    timeout = c.field_timeout_ns([win])
+
+    # one field shown, so that the compositor holds the newest buffer
+    c.set_global(CONTROL, 0, note="compositor off")
+    new_raster(c, video, c.globals[BACKGROUND])
+    c.program_window(win)
+    c.commit([win])
+    p.poll(STATUS, 0, 0x44, timeout, note="window 2 idle")
+    c.expect_fields([win], history=False)
+    offset = c.add_expect(c.out_image_words(win, c.images[2][1]))
+    c.show([win])
+    c.enable_compositor()
+    c.check_frames(1)
+
+    for k in range(last + 1):
+        p.memcount(EVENT_AW, 0x1F, 0x08, note="count output bursts of window 2")
+        p.newest_mark(2, note="newest buffer of window 2")
+        c.reset(RESET_CTL, phase=256 * k + 128, blocking=False,
+                note=f"rst_ctl_n {k}.5 cycles after the next clk_core edge")
+        c.commit([win], note="COMMIT, cut or not")
+        p.sync(note="reset over")
+        c.programmed[2] = True
+        for offset_in_block, value in changed:
+            p.write(wreg(2, offset_in_block), value, note=f"window 2 {WINDOW_NAMES[offset_in_block]}")
+        p.poll(STATUS, 0, 0x44, timeout, note="window 2 idle")
+        p.memcheck_newest(2, win.out_bases[0], win.out_stride(), win.out_pitch, win.out_words(),
+                          win.height, offset, note="window 2 newest buffer")
+
+        # A frame follows only a field that ran. It makes the compositor take
+        # the new buffer, which the next choice then excludes once only.
+        outcome = len(p.ops)
+        p.field_outcome(2, note="newest buffer chosen, or kept with no field")
+        new_raster(c, video, c.globals[BACKGROUND])
+        c.enable_compositor()
+        c.check_frames(1)
+        p.ops[outcome][0][2] = len(p.ops) - outcome - 1
 
 
 def case_reset_vout():

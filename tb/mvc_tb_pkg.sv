@@ -28,6 +28,8 @@ package mvc_tb_pkg;
   localparam int OP_READ_RANGE    = 22;
   localparam int OP_TEST_MODE     = 23;
   localparam int OP_POWER_UP      = 24;
+  localparam int OP_NEWEST_MARK   = 25;
+  localparam int OP_FIELD_OUTCOME = 26;
 
   // clocks named by OP_DELAY, OP_RESET and OP_RANDOM_DELAY
   localparam int CLOCK_CORE = 0;

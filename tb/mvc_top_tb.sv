@@ -331,6 +331,8 @@ module mvc_top_tb;
   logic [31:0] arg [1:7];
   realtime timer;
   bit ctl_window, ctl_reset_seen;
+  logic [1:0] marked_buffer;
+  bit marked_valid;
 
   always @(negedge rst_ctl_n)
     if (ctl_window)
@@ -544,6 +546,49 @@ module mvc_top_tb;
             fail($sformatf("STATUS 0x%08h: window %0d names buffer 3", data, arg[1]));
           else
             memcheck(arg[2] + data[9 + 2 * arg[1] -: 2] * arg[3], arg[4], arg[5], arg[6], arg[7]);
+        end
+
+        OP_NEWEST_MARK: begin
+          logic [31:0] data;
+          logic [1:0] resp;
+          bit aborted;
+          ctl_read(16'h0008, 0, data, resp, aborted);
+          if (aborted || resp != RESP_OKAY)
+            fail($sformatf("STATUS not read, RRESP %0d", resp));
+          marked_valid = data[16 + arg[1]];
+          marked_buffer = data[9 + 2 * arg[1] -: 2];
+        end
+
+        // The case lets the compositor latch the marked buffer before the
+        // commit, so the field's buffer is the lowest other one.
+        OP_FIELD_OUTCOME: begin
+          logic [31:0] irq, status;
+          logic [1:0] resp, chosen, seen;
+          bit aborted, ran, valid;
+          ctl_read(16'h000C, 0, irq, resp, aborted);
+          if (!aborted)
+            ctl_read(16'h0008, 0, status, resp, aborted);
+          if (aborted)
+            fail("IRQ_STATUS and STATUS not read");
+          else begin
+            ran = irq[arg[1]];
+            valid = status[16 + arg[1]];
+            seen = status[9 + 2 * arg[1] -: 2];
+            chosen = (marked_valid && marked_buffer == 0) ? 2'd1 : 2'd0;
+            if (irq[4 + arg[1]])
+              fail($sformatf("IRQ_STATUS 0x%08h: field error in window %0d", irq, arg[1]));
+            if (ran && (!valid || seen != chosen))
+              fail($sformatf("STATUS 0x%08h: window %0d field done, newest buffer %0d valid %b, expected buffer %0d (newest was %0d valid %b)",
+                             status, arg[1], seen, valid, chosen, marked_buffer, marked_valid));
+            if (!ran && (valid != marked_valid || (valid && seen != marked_buffer)))
+              fail($sformatf("STATUS 0x%08h: window %0d no field done, newest buffer %0d valid %b, expected it kept at %0d valid %b",
+                             status, arg[1], seen, valid, marked_buffer, marked_valid));
+            if (arg[3][0] && ran == (u_memory.count_seen == 0))
+              fail($sformatf("window %0d field done %b with %0d memory events counted",
+                             arg[1], ran, u_memory.count_seen));
+            if (!ran)
+              pc += 8 * arg[2];
+          end
         end
 
         OP_VCHECK:
