@@ -348,3 +348,77 @@ macro and clock-delay figures. The findings and what followed:
      - The row of four signed-off partitions sets the width; taller
        partitions narrow the scaler-line corridor (floorplan-4).
      - none; the aspect is stated in the specification.
+
+Review of the RTL repairs
+-------------------------
+
+Four repairs of the frozen RTL (stream buffers of 12 words, the clk_ctl
+registers reset asynchronously, every layer's settings taken at the frame
+start, and a clk_vout copy of the VIDEO registers for the raster) were
+reviewed by a reviewer who had no part in them and was given the
+requirements, the documents and the commits. The findings and what followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 8 30 24
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - The bench's memory model still allowed two read bursts outstanding on
+       a stream's ID, and eight of the twelve bench runs failed on the
+       12-word buffers (3 read bursts outstanding on window ID 0).
+     - high
+     - Three bursts allowed on a field stream's ID and two on the history's,
+       as the depth less four words allows.
+     - every bench run (the memory model's check).
+   * - RR-2
+     - 582,760 um2 of cells and 187,560 um2 of SRAM give the partition an
+       outline of 830.4 x 1,814.4 um at 52% starting utilization, and the
+       top a die of 3,451.2 x 2,774.5 um (9.575 mm2 against 9.0).
+     - high
+     - None in the design: the depth is what the read latency at 32
+       clk_mem cycles needs, and 52% is the specification's starting
+       utilization. Listed in signoff/pending.
+     - floorplans of window-r4 and top-t23. Open.
+   * - RR-3
+     - The stream depth's derivation counted the window cap as 27 cycles
+       (38.4 at one beat per clk_mem cycle) and the compositor's priority
+       as 12 words (a 32-word refill at a line start). Beside three other
+       windows at the default pace a least-pace window steps at over 2,000
+       cycles at either depth.
+     - medium
+     - Derivation corrected (specification, Fetch and write back and
+       Memory traffic). The four-window case is held by the 32-beat cap,
+       listed in signoff/pending.
+     - bench run test=line_cycles (parts 4 to 6). Open for the four-window
+       case.
+   * - RR-4
+     - A copy whose last word is taken in the clk_core cycle after the
+       register reset reads field enable, geometry and out pitch as zero
+       from the reset registers: the window runs its field, but its buffer
+       never becomes the newest.
+     - medium
+     - The sequencer keeps the enable, geometry and out pitch bits of the
+       words that the window took, and uses those at the last word.
+     - bench run test=reset_ctl (part 7, rst_ctl_n swept over the copy).
+   * - RR-5
+     - The asynchronous reset of the ctl_ outputs is a reset arc that the
+       timer leaves out, and through the reset tree it can reach the ports
+       near the second clk_ctl_out rise after rst_ctl_n falls, where the
+       documents said no transfer could be taken.
+     - medium
+     - The documents now say that the host takes no transfer at the
+       clk_ctl_out rises after rst_ctl_n falls. The outputs' own timing at
+       those rises is not checked.
+     - none. Open.
+   * - RR-6
+     - The layer latch's repair had no bench test of a window at several
+       layers with its settings written across the frame start.
+     - low
+     - Added.
+     - bench run test=overlap (W_BORDER and W_POSITION written one clk_core
+       cycle later at each of 16 frame starts, LAYER_ORDER 0xDF).
