@@ -493,23 +493,24 @@ signoff:
 
 # formal proofs for surviving mutants that no bench run can tell apart; the
 # bad inputs are the window's reset synchronizer released early, which must be
-# found to differ, and a claim held past its end, which must fail
+# found to differ, and two claims held past their end, which must fail
 .PHONY: mutant-equiv check-mutant-equiv-fails
 MUTANT_EQUIV_OUT = build/mutant_equiv
 MUTANT_PROOFS = arbiter-pass-count-no-reset writeback-beat-not-cleared scaler-previous-word-in-stalls \
-  scaler-phase-at-field-start window-idle-without-edge-blend
+  scaler-phase-at-field-start window-idle-without-edge-blend control-x-at-field-start fetch-history-pointer-bit-3
 
 mutant-equiv:
 	$(PYTHON) scripts/mutant_equiv.py --out $(MUTANT_EQUIV_OUT) $(MUTANT_PROOFS)
 
 check-mutant-equiv-fails:
 	@out=$$($(PYTHON) scripts/mutant_equiv.py --out $(MUTANT_EQUIV_OUT)/bad reset-sync-early-release \
-	  phase-claim-too-long); status=$$?; \
+	  phase-claim-too-long x-claim-too-long); status=$$?; \
 	echo "$$out"; \
 	test $$status -eq 1 && \
 	echo "$$out" | grep -q "^mutant_equiv: reset-sync-early-release: DIFFERS in cycle [0-9]*:" && \
 	echo "$$out" | grep -q "^mutant_equiv: phase-claim-too-long: CLAIM FAILS in cycle [0-9]*:" && \
-	echo "$$out" | grep -q "^mutant_equiv: 0 of 2 proved" && \
+	echo "$$out" | grep -q "^mutant_equiv: x-claim-too-long: CLAIM FAILS in cycle [0-9]*:" && \
+	echo "$$out" | grep -q "^mutant_equiv: 0 of 3 proved" && \
 	echo "check-mutant-equiv-fails: rejected as expected"
 
 # what CI runs on every landing

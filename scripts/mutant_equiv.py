@@ -114,7 +114,7 @@ MUTANTS = {
     "window-idle-without-edge-blend": {
         "scope": "mvc_window",
         "method": "claims",
-        "survivor": "mvc_top survivor 24: rtl/mvc_window.sv:161: 'edge_busy || blend_busy' stuck at 0, "
+        "survivor": "mvc_top survivor 25: rtl/mvc_window.sv:161: 'edge_busy || blend_busy' stuck at 0, "
                     "in the logic of u_window0.u_control.pipeline_idle",
         "file": "mvc_window.sv",
         "edits": [("    .pipeline_idle     (!(edge_busy || blend_busy || scaler_busy || writeback_busy)),",
@@ -127,7 +127,7 @@ MUTANTS = {
     "fetch-stream-at-field-start": {
         "scope": "mvc_window",
         "method": "claims",
-        "survivor": "mvc_window survivor 111: rtl/window_fetch.sv:215: u_control.field_start stuck at 0 as the "
+        "survivor": "mvc_window survivor 111: rtl/window_fetch.sv:233: u_control.field_start stuck at 0 as the "
                     "condition of 'end else if (field_start) begin', in the logic of u_fetch.rd_req_stream",
         "file": "window_fetch.sv",
         "edits": [("      update       <= 1'b0;\n      done         <= '0;\n",
@@ -138,7 +138,7 @@ MUTANTS = {
     "writeback-lane-slot-no-reset": {
         "scope": "mvc_window",
         "method": "claims",
-        "survivor": "mvc_window survivor 23: rtl/window_writeback.sv:203: u_writeback.lane_slot is never reset",
+        "survivor": "mvc_window survivor 22: rtl/window_writeback.sv:203: u_writeback.lane_slot is never reset",
         "file": "window_writeback.sv",
         "edits": [
             ("      lane_slot      <= '0;\n", ""),
@@ -168,7 +168,8 @@ MUTANTS = {
         "scope": "mvc_window",
         "method": "claims",
         "survivor": "mvc_window survivor 24: rtl/vertical_scaler.sv:115: u_scaler.step_phase_missing[1] stuck at 1 "
-                    "in 'end else if (field_start) begin'",
+                    "in 'end else if (field_start) begin', in the logic of u_scaler.step_phase_missing "
+                    "(Yosys's $mux, pin B, bit 1 of 4)",
         "file": "vertical_scaler.sv",
         "edits": [("      derive         <= 1'b1;\n    end else begin",
                    "      derive         <= 1'b1;\n      step_phase_missing[1] <= 1'b1;\n    end else begin")],
@@ -186,6 +187,49 @@ MUTANTS = {
     end
   end
 """, ["!(fresh_field && in_token)"])],
+    },
+    "control-x-at-field-start": {
+        "scope": "mvc_window",
+        "method": "claims",
+        "survivor": "mvc_window survivor 21: rtl/window_control.sv:240: u_control.x[7] inverted in "
+                    "'end else if (start_cycle) begin', in the logic of u_control.x (Yosys's $mux, pin B, bit 7 of 10)",
+        "file": "window_control.sv",
+        "edits": [("      pace_limit  <= (pace == 16'd0) ? 16'd0 : pace - 16'd1;\n",
+                   "      pace_limit  <= (pace == 16'd0) ? 16'd0 : pace - 16'd1;\n      x[7]        <= !x[7];\n")],
+        # bit 7 of x leaves the control only through tag0 at a slot token and
+        # through the read slot's count (take_x is bits 4:0), and the first
+        # step of a field clears x before either comes
+        "claims": [("window_control.sv", """
+  logic x_stale;
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      x_stale <= 1'b0;
+    end else if (start_cycle) begin
+      x_stale <= 1'b1;
+    end else if (advance && step_go) begin
+      x_stale <= 1'b0;
+    end
+  end
+""", ["!(x_stale && (token[0] || read_slot))"])],
+    },
+    "fetch-history-pointer-bit-3": {
+        "scope": "mvc_window",
+        "method": "claims",
+        "survivor": "mvc_window survivor 23: rtl/window_fetch.sv:109: bit 3 of the value after "
+                    "'read_ptr[s] <= (read_ptr[s] == last_word[s]) ? 4'd0 : read_ptr[s] + 4'd1;' stuck at 0 in "
+                    "'end else if (field_start) begin', in the logic of u_fetch.read_ptr "
+                    "(Yosys's $mux, pin A, bit 3 of 16)",
+        "file": "window_fetch.sv",
+        # bit 3 of the 16 is stream 3's, the history's
+        "edits": [("- 4'((s == 3) && drop);\n      end\n",
+                   "- 4'((s == 3) && drop);\n      end\n      read_ptr[3][3] <= 1'b0;\n")],
+        # the history buffer holds words 0 to 5, so the pointer's next value
+        # never sets bit 3
+        "claims": [("window_fetch.sv", """
+  logic [3:0] history_read_next;
+  assign history_read_next = pop[3] ? ((read_ptr[3] == last_word[3]) ? 4'd0 : read_ptr[3] + 4'd1)
+                                    : read_ptr[3];
+""", ["read_ptr[3] <= last_word[3]", "!history_read_next[3]"])],
     },
     # bad input of the claims: the phase taken as stale until the next reset,
     # which the first missing pixel of the field disproves
@@ -206,6 +250,26 @@ MUTANTS = {
     end
   end
 """, ["!(fresh_field && in_token)"])],
+    },
+    # bad input of the claims: x taken as stale until the next reset, which
+    # the first read slot of the field disproves
+    "x-claim-too-long": {
+        "scope": "mvc_window",
+        "method": "claims",
+        "survivor": "no survivor: the claim of mvc_window survivor 21 without its end at the first step",
+        "file": "window_control.sv",
+        "edits": [("      pace_limit  <= (pace == 16'd0) ? 16'd0 : pace - 16'd1;\n",
+                   "      pace_limit  <= (pace == 16'd0) ? 16'd0 : pace - 16'd1;\n      x[7]        <= !x[7];\n")],
+        "claims": [("window_control.sv", """
+  logic x_stale;
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      x_stale <= 1'b0;
+    end else if (start_cycle) begin
+      x_stale <= 1'b1;
+    end
+  end
+""", ["!(x_stale && (token[0] || read_slot))"])],
     },
 }
 
