@@ -681,6 +681,7 @@ top_clock_probe_3.rst (probe-3), top_t16.rst (top-t16), window_eco_19.rst
 window_cts_s1.rst (cts-s1), mutants_2.rst (mutants-2),
 top_floorplan_t1.rst (floorplan-t1 to floorplan-t6), window_r1.rst
 (window-r1), window_cts_s2.rst (cts2-a to cts2-e), top_t19.rst (top-t19a,
-top-t19, top-t20), window_r2.rst (window-r2), window_r3.rst (window-r3), top_t21.rst (top-t20's ECO, top-t21, top-t22). Figures of route-5 on are the sign-off
+top-t19, top-t20), window_r2.rst (window-r2), window_r3.rst (window-r3), top_t21.rst (top-t20's ECO, top-t21, top-t22),
+mutants_3.rst (mutants-3). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

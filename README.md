@@ -66,7 +66,7 @@ with extracted wires, unless marked as a project script's.
 | window line cycles (960 pixels, least pace) | at most 2,000 | 1,931 | eco-14 |
 | compose line cycles (1,920 pixels) | at most 1,000 | 960 | eco-14 |
 | coverage, lines and branches | 90% | partition 98.6%, 96.6%; top 99.3%, 98.3% | window-r3, top-t18 |
-| mutants (all, control) | 26 of 30, 14 of 20 | partition 90%, 80%; top 90%, 85% | mutants-2 |
+| mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%); top 27 of 30 (90%) and 17 of 20 (85%) | mutants-3 |
 | partition cells | 17,000 (estimate), 34,000 locked | 24,644 logic cells at synthesis, 41,155 placed with buffers | window-r1 |
 | top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 41,856 (size check passes); 73,563 placed | top-t18 (size check rerun on it at the new limit) |
 | partition starting utilization | 52% | 51.97% (scripts/floorplan_targets.py) | eco-10 |
@@ -133,14 +133,20 @@ with extracted wires, unless marked as a project script's.
 - The hand-off SDCs have been read by OpenSTA only. They keep the
   project's Tcl, and the top's functional SDC picks its scan data ports
   with OpenSTA's `get_full_name`, which another timer may lack.
-- Surviving mutants (mutants-2: top 27 of 30 and 17 of 20 caught,
-  partition 27 of 30 and 16 of 20, over the specification's floor): of the
-  13 survivors, scripts/mutant_equiv.py proves two equivalent and three
-  unobservable by claims in the design, and leaves three claims undecided.
+- Mutants of the partition (mutants-3): its draw over all modules catches
+  25 of 30, one short of the specification's 26, since the 12-word stream
+  buffers moved the draw and brought in two survivors that change no
+  output (the history read pointer's bit 3 and the column count's bit 7 at
+  a field start). scripts/mutant_equiv.py proves four of the five survivors
+  of that draw unobservable, and the claim of the fifth (`lane_slot`
+  without a reset) is undecided. The command counts none of these proofs,
+  and no bench case is known that could catch any of the five. The top
+  catches 27 of 30 and 17 of 20. Of the 15 survivors of both levels, two are
+  proved equivalent, five unobservable and three claims stay undecided.
   Five are open: two change only orders that the specification does not
   give, one a ready signal inside the top, one the first copy after a reset
-  by a cycle, and one needs a field longer than the bench's budget
-  (runs/mutants_2.rst).
+  by a cycle, and one needs a field longer than the bench's budget (run
+  mutants-3).
 
 ## Tools
 
