@@ -755,9 +755,10 @@ is +0.140 ns (func, slow corner) and its worst hold slack +0.015 ns (shift,
 slow corner).
 
 The hold-buffer area in notes.txt is measured by scripts/hold_area.py on
-each level's final database. It counts the cells that hold repair
-inserted, against the standard-cell area of that level alone (fill and
-decap cells, macros and partitions left out):
+each level's final database. It counts the cells that either hold repair
+inserted (repair_timing's hold<N> and the ECO's <stage>_branch_hold_<N>),
+against the standard-cell area of that level alone (fill and decap cells,
+macros and partitions left out):
 
 .. list-table::
    :header-rows: 1
@@ -769,19 +770,22 @@ decap cells, macros and partitions left out):
      - share
      - cells
    * - mvc_window
-     - eco-19
-     - 20,402.9 um2
-     - 808,901.3 um2
-     - 2.52%
-     - 1,245 sg13g2_dlygate4sd3_1, 8 sg13g2_buf_2
+     - window-r4
+     - 9,013.9 um2
+     - 915,747.6 um2
+     - 0.98%
+     - 552 sg13g2_dlygate4sd3_1
    * - mvc_top
-     - top-t18
+     - top-t18 (earlier RTL)
      - 48,205.0 um2
      - 1,425,494.2 um2
      - 3.38%
      - 2,952 sg13g2_dlygate4sd3_1
 
-Both are within the project's limit of 10% of the cell area.
+Both are within the project's limit of 10% of the cell area. The top's
+figure is that of the last top with a final database, on the RTL before
+its repairs, and was counted before branch hold cells were counted; no top
+of the repaired RTL has a final database yet.
 
 Hand-off constraints
 --------------------

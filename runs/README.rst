@@ -661,6 +661,46 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - 0
      - 0 router violations after detailed routing
      - global-route repairs buffered 332 nets for slew and capacitance (top-t21: 20); the ECO's first session found 115 slew and 267 capacitance violations (top-t21: 280 and 391)
+   * - window-r4
+     - mvc_window
+     - 13da9af (field stream buffers of 12 words; flow of window-r3)
+     - final database and views; full sign-off, SIGNOFF OPEN (mutants)
+     - -0.12 (global route); -0.66 on the routed database; -0.08 before the last ECO round's repair; sign-off +0.520 / +2.252 / +3.198
+     - -0.15 (global route); -5.51 (routed database)
+     - +0.300 / +0.173 / +0.097 (sign-off, slow / typ / fast)
+     - 0
+     - 0 router violations; DRC 0 markers, LVS clean
+     - 25,988 cells and 8,648 flops at synthesis; die 830.4 x 1,814.4 um; hold buffers 0.98% (scripts/hold_area.py)
+   * - top-t23
+     - mvc_top
+     - cac162f (top RTL before its repairs; window-r4's clock-tree views)
+     - global route
+     - -0.18 (global route)
+     - -0.24 (global route)
+     - -0.00 (global route)
+     - 0
+     - not routed
+     - 41,858 cells and 12,256 flops at synthesis; die 3,451.20 x 2,774.52 um (9.575 mm2)
+   * - top-t24
+     - mvc_top
+     - b0c3871 (top RTL with the clk_ctl reset, layer latch and raster repairs; window-r4's clock-tree views)
+     - detailed route, 0 violations
+     - -0.13 (global route); -2.06 on the routed database
+     - -1.08 (global route); -77.24 (routed database)
+     - -0.06 (global route); -0.13 (routed database)
+     - 0
+     - 0 router violations after detailed routing
+     - 43,086 cells and 12,452 flops at synthesis; same die as top-t23
+   * - top-t25
+     - mvc_top
+     - ca824c5 (window-r4's final views)
+     - detailed route running at this record
+     - -0.00 (placement); -0.38 (global route)
+     - -3.51 (global route)
+     - 0.00 (global route)
+     - 0
+     - not finished
+     - 43,073 cells and 12,496 flops at synthesis; same die as top-t23
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
@@ -682,6 +722,7 @@ window_cts_s1.rst (cts-s1), mutants_2.rst (mutants-2),
 top_floorplan_t1.rst (floorplan-t1 to floorplan-t6), window_r1.rst
 (window-r1), window_cts_s2.rst (cts2-a to cts2-e), top_t19.rst (top-t19a,
 top-t19, top-t20), window_r2.rst (window-r2), window_r3.rst (window-r3), top_t21.rst (top-t20's ECO, top-t21, top-t22),
-mutants_3.rst (mutants-3). Figures of route-5 on are the sign-off
+mutants_3.rst (mutants-3), window_r4.rst (window-r4), top_t23.rst (top-t23
+to top-t25). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

@@ -14,17 +14,17 @@ mvc_top,setup_slack_ns,0.13975
 mvc_top,synth_cells,51087
 mvc_top,timed_endpoints,68662
 mvc_top,wire_length_um,7.27613e+06
-mvc_window,bench_compose_line_cycles,960
-mvc_window,bench_window_line_cycles,1931
-mvc_window,cell_area_um2,824794
-mvc_window,core_area_um2,1.36914e+06
-mvc_window,die_area_um2,1.39183e+06
+mvc_window,bench_compose_line_cycles,1082
+mvc_window,bench_window_line_cycles,2283
+mvc_window,cell_area_um2,915748
+mvc_window,core_area_um2,1.48305e+06
+mvc_window,die_area_um2,1.50668e+06
 mvc_window,excepted_endpoints,0
 mvc_window,exceptions,3
-mvc_window,hold_slack_ns,0.086274
+mvc_window,hold_slack_ns,0.097497
 mvc_window,period_ns,8.333
-mvc_window,power_mw,26.5909
-mvc_window,setup_slack_ns,0.261766
-mvc_window,synth_cells,26540
-mvc_window,timed_endpoints,42068
-mvc_window,wire_length_um,2.53327e+06
+mvc_window,power_mw,28.2135
+mvc_window,setup_slack_ns,0.520216
+mvc_window,synth_cells,28004
+mvc_window,timed_endpoints,47442
+mvc_window,wire_length_um,2.7313e+06

@@ -1,5 +1,5 @@
-Top of the repaired RTL on the partition's clock-tree views (top-t23, top-t24)
-==============================================================================
+Top of the repaired RTL (top-t23 to top-t25)
+============================================
 
 The repairs of the frozen RTL deepen the partition's field stream buffers
 from eight to 12 words (runs/window_r4.rst), so the partition's outline and
@@ -77,10 +77,26 @@ the extracted wires (top-t22's routed database read -0.96 ns and its
 first ECO session found 115 slew and 267 capacitance violations). The clk_ctl
 flops still sit 1.1 ns after the clk_core flops.
 
+top-t25 on window-r4's final views
+----------------------------------
+
+top-t25 builds the top of the repaired RTL (commit ca824c5, the sequencer's
+repair included) on window-r4's final views, at 8 threads and a lower
+priority than the other runs on the machine::
+
+  floorplan: die 3451.20 x 2774.52 um (9575423 um2), strip 892.56 um tall, 642.56 um below the keep-out, 902873 um2 of own cells
+  cts: 1832 far clock sinks moved to 724 buffers
+  cts: clk_core flops at 3.529 ns, clk_ctl flops at 4.476 ns from the root, tap wanted at -0.518 ns
+
+Synthesis gave 43,073 cells and 12,496 flops (buffers left out). Placement
+ended at -0.00 ns of setup, and global route at -0.38 ns (TNS -3.51 ns)
+with hold at 0.00 ns and no overflow (42.85% of the resources). Its
+detailed route was running at this record.
+
 Not run
 -------
 
-Neither top went into the ECO, and neither reads the partition's final
+Neither top-t23 nor top-t24 went into the ECO, and neither reads the partition's final
 views, so neither is a candidate for sign-off. No sign-off check was run on
-them. The picture runs/mvc_top_placed.png is drawn from top-t24's routed
+them or on top-t25. The picture runs/mvc_top_placed.png is drawn from top-t24's routed
 database (cells and macros only).

@@ -9,10 +9,11 @@ into one 1080p60 output.
 
 ![routed partition](runs/mvc_window_routed.png)
 
-The routed partition (run window-r3), drawn from its GDS: field and motion
+The routed partition (run window-r4), drawn from its GDS: field and motion
 lines in the north corners, the scaler line at the west edge, pins on the
-south edge. The routed top (run top-t18, on its earlier 14.49 mm2 die) is in
-runs/mvc_top_routed.png.
+south edge. The routed top of the earlier RTL (run top-t18, on its 14.49
+mm2 die) is in runs/mvc_top_routed.png, and the placement of the repaired
+RTL's top (run top-t24) in runs/mvc_top_placed.png.
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the plan's review is doc/design_review.rst and the
@@ -20,40 +21,38 @@ integration notes are doc/integration.rst. The runs are recorded in runs/.
 
 ## Status
 
-The design is not signed off. The partition is signed off as window-r3
-(SIGNOFF PASS mvc_window, 29 checks passed, setup +0.262 ns and hold
-+0.097 ns; runs/window_r3.rst): its clock pin in the middle of its south
-edge, each clock gate copied for every cluster of its leaves with a chain of
-buffers from the pin to each top buffer (runs cts2-a and cts2-b,
-runs/window_cts_s2.rst), and SRAM outputs over 48 fF buffered by its ECO.
-Its clk_core sinks sit 1.371 to 1.678 ns from the pin on the final
-database, against the specification's 1.3 to 1.6 ns for this tree (2% of
-them past 1.6 ns). A clean build of the partition from an empty build
-folder reproduced window-r1's databases byte for byte up to detailed
-routing (runs/window_r1.rst). The last top that was signed off, top-t18,
-stood on eco-19's views and is open on its die area (14.49 mm2 against the
-9.0 mm2 that 52% gives the block; SIGNOFF OPEN mvc_top,
-runs/top_t18.rst). Skew and insertion across the levels (DR-11) stay
-unmet.
+The design is not signed off. The RTL was repaired after its freeze for
+five faults, each with a bench test that failed before its repair: the
+clk_ctl registers and ctl_ outputs now reset asynchronously from any start
+state (commit 42cc2de), the field stream buffers hold 12 words so that a
+burst is asked for 128 cycles ahead (13da9af), every layer takes its
+window's settings at the frame start (474dcc6), the raster runs on a
+clk_vout copy of the VIDEO registers taken at black frame starts (58f9a48),
+and the sequencer records a field from the words that the window took
+(2f79565). The repairs were laid out in a new run, not as an ECO on the
+earlier layout, so no ECO patch or metal change is kept for it. Apart
+from these repairs the RTL stands as frozen at commit 5eb98d3, and
+coverage runs in CI at both levels.
 
-The top is laid out again on a 3,324.48 x 2,702.70 um die (8.985 mm2): the
-four partitions in one row across the die, the fourth below the keep-out,
-and the line buffers in one row along the south edge (run floorplan-t6,
-runs/top_floorplan_t1.rst; design review FR-1 to FR-18 in
-doc/design_review.rst). top-t19 and top-t20 routed it with no global-route
-overflow and no detailed-routing violation (runs/top_t19.rst). top-t21
-buffers far clock sinks at the clock-tree stage and reads partition
-outputs limited to their drivers' capacitance; its ECO's first route
-converged, and its ECO rounds were still running at this landing. top-t22
-also weights the global route's estimate of long wires by what top-t21's
-extraction showed: it reached -0.09 ns at global route, and its routed
-database read -0.96 ns (TNS -73.5 ns) where top-t21's read -1.66 ns (TNS
--369.7 ns) (runs/top_t21.rst). No top on the 8.985 mm2 die has a sign-off figure yet.
+The partition of the repaired RTL is window-r4 (runs/window_r4.rst): it
+was built from an empty build folder through its ECO, and its full sign-off
+run gives SIGNOFF OPEN mvc_window, 28 checks passed, with setup +0.520 /
++2.252 / +3.198 ns and hold +0.300 / +0.173 / +0.097 ns (slow / typical /
+fast). Its one failed check is the mutant bar: the
+repaired RTL's draw catches 25 of 30, and the two new survivors are proved
+unobservable by scripts/mutant_equiv.py but not by the command (mutants-3,
+signoff/pending).
 
-RTL freeze: the RTL is frozen at commit 5eb98d3, the last RTL change (the
-top's rtl check asked for it and passes on it in top-t5 and top-t6). Coverage runs in CI
-at both levels from this landing on. Later RTL changes name the report,
-review finding or failing test that calls for them.
+The deeper buffers make the partition 830.4 x 1,814.4 um at 52% starting
+utilization (798.7 x 1,742.6 um before), and the top's die 3,451.20 x
+2,774.52 um (9.575 mm2, over the 9.0 mm2 of the specification). The top
+of the repaired RTL routes on that die with no overflow and no router
+violation on the partition's clock-tree views (top-t24, -2.06 ns on its
+routed database before any ECO; runs/top_t23.rst); top-t25, on window-r4's
+final views, was in detailed routing at this landing. No top of the
+repaired RTL has a sign-off figure, and the last signed-off top (top-t18)
+stood on the earlier RTL. Skew and insertion across the levels (DR-11)
+stay unmet.
 
 ## Targets and results
 
@@ -62,46 +61,66 @@ with extracted wires, unless marked as a project script's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, both levels | every run passes | 15 of 15 items (partition), 17 of 17 (top) | window-r3, top-t18 |
-| window line cycles (960 pixels, least pace) | at most 2,000 | 1,931 | eco-14 |
-| compose line cycles (1,920 pixels) | at most 1,000 | 960 | eco-14 |
-| coverage, lines and branches | 90% | partition 98.6%, 96.6%; top 99.3%, 98.3% | window-r3, top-t18 |
+| bench, both levels | every run passes | 15 of 15 items (partition), 17 of 17 (top) on the repaired RTL | window-r4; function checks of 7b41d91 |
+| window line cycles (960 pixels, least pace) | at most 2,000 | not met: 2,283 a step at the specification's operating point (window 0 at the least pace beside windows 1 to 3 at the default pace, quad compositor, 32 clk_mem cycles of memory latency, beats at random), held by the windows' 32-beat cap; 1,958 beside windows 1 and 2 alone, 1,956 alone at 64 clk_mem cycles (signoff/pending) | bench run test=line_cycles, 7b41d91 |
+| compose line cycles (1,920 pixels) | at most 1,000 | not met: 1,082 with whole bursts returned at random among the IDs with data due; 960 with beats in turn, 973 with beats at random and 960 with whole bursts oldest first (four 960-pixel windows at the default pace in the quad layout, 16 clk_mem cycles; signoff/pending) | bench run test=stress, 7b41d91 |
+| coverage, lines and branches | 90% | partition 98.6%, 96.7%; top 99.3%, 98.2% | function checks of 7b41d91 |
 | mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%); top 27 of 30 (90%) and 17 of 20 (85%) | mutants-3 |
-| partition cells | 17,000 (estimate), 34,000 locked | 24,644 logic cells at synthesis, 41,155 placed with buffers | window-r1 |
-| top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 41,856 (size check passes); 73,563 placed | top-t18 (size check rerun on it at the new limit) |
-| partition starting utilization | 52% | 51.97% (scripts/floorplan_targets.py) | eco-10 |
+| partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r4 |
+| top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 43,073 logic cells and 12,496 flops at synthesis | top-t25 |
+| partition starting utilization | 52% | 51.94% (scripts/floorplan_targets.py) | window-r4 |
 | channels between partitions | at most 30 um | 30.00 um (scripts/floorplan_targets.py) | top-t18 |
-| partition setup, slow, func | met | +0.262 / +2.426 / +3.303 ns slow / typ / fast (window-r1: +0.068 ns) | window-r3 |
-| partition hold, every corner, both modes | met | +0.278 / +0.170 / +0.097 ns slow / typ / fast | window-r3 |
-| partition clock-pin slew at typical | at most 150 ps | 46.4 ps (eco-19: 101.3 ps) | window-r3 |
-| partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over; SRAM outputs at most 45.93 fF of 64 (window-r2: 64.95 fF) | window-r3 |
-| top setup, slow, func | met | +0.140 / +2.074 / +2.688 ns slow / typ / fast (top-t17c: +0.0004 ns, top-t15: -0.413 ns) | top-t18 |
-| top hold, every corner, both modes | met | func and shift +0.099 / +0.050 / +0.026 ns slow / typ / fast, output hold met (top-t15: -0.025 ns func fast) | top-t18 |
-| flat timing across the levels | met | met: setup +0.140 / +2.074 / +2.688 ns func, hold +0.031 / +0.050 / +0.026 ns func and +0.015 / +0.042 / +0.026 ns shift, slow / typ / fast, TNS 0 everywhere; the 1,158 drivers without parasitics in each session all reach no load (scripts/flat_timing.py; top-t15: setup -0.413, hold -0.398 ns) | eco-19, top-t18 |
-| top clock-pin slew at typical | at most 150 ps | 100.2 ps (top-t15: 117.5 ps) | top-t18 |
-| top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (top-t17c: u_line_buffer0.u_macro/B_DOUT[22] at 70.94 fF, 64 allowed) | top-t18 |
-| hold buffers, each level | under 10% of cell area | partition 1.44%, top 3.38% (scripts/hold_area.py) | window-r3, top-t18 |
-| scan chains | at most 600 flops, lockups between domains | 16 chains of 476 (partition), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | eco-10, top-t6; eco-19 with top-t18 |
+| partition setup, slow, func | met | +0.520 / +2.252 / +3.198 ns slow / typ / fast | window-r4 |
+| partition hold, every corner, both modes | met | +0.300 / +0.173 / +0.097 ns slow / typ / fast | window-r4 |
+| partition clock-pin slew at typical | at most 150 ps | 50.3 ps | window-r4 |
+| partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over; SRAM outputs at most 39.62 fF of 64 | window-r4 |
+| top setup, slow, func | met | +0.140 / +2.074 / +2.688 ns slow / typ / fast (top-t17c: +0.0004 ns, top-t15: -0.413 ns) | top-t18 (earlier RTL) |
+| top hold, every corner, both modes | met | func and shift +0.099 / +0.050 / +0.026 ns slow / typ / fast, output hold met (top-t15: -0.025 ns func fast) | top-t18 (earlier RTL) |
+| flat timing across the levels | met | met: setup +0.140 / +2.074 / +2.688 ns func, hold +0.031 / +0.050 / +0.026 ns func and +0.015 / +0.042 / +0.026 ns shift, slow / typ / fast, TNS 0 everywhere; the 1,158 drivers without parasitics in each session all reach no load (scripts/flat_timing.py; top-t15: setup -0.413, hold -0.398 ns) | eco-19, top-t18 (earlier RTL) |
+| top clock-pin slew at typical | at most 150 ps | 100.2 ps (top-t15: 117.5 ps) | top-t18 (earlier RTL) |
+| top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (top-t17c: u_line_buffer0.u_macro/B_DOUT[22] at 70.94 fF, 64 allowed) | top-t18 (earlier RTL) |
+| hold buffers, each level | under 10% of cell area | partition 0.98%, hold and branch hold cells counted (scripts/hold_area.py); top: no final database of the repaired RTL (top-t18's 3.38%, on the earlier RTL, counted the hold<N> cells only) | window-r4; top-t18 |
+| scan chains | at most 600 flops, lockups between domains | 16 chains of 541 (partition, window-r4), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | eco-10, top-t6; eco-19 with top-t18 |
 | control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | none at either level with the check of those runs, which sampled from 32 clk_core cycles after the power-on release and started with every register X (scripts/xcheck_reset.py); not rerun on final netlists since the check samples in reset and from random and set starts, and the synthesized top of the frozen RTL fails it (ctl_ outputs X in the power-on reset, and high from the set start) | eco-10, top-t6; eco-19 with top-t18 |
-| skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.742 ns (met), top clk_core flops up to 4.070 ns, clk_core skew 1.420 ns over flops and SRAM clock pins (the divider's flop and four scan lockup latches listed apart, scan_lockup_2 at 0.862 ns), clk_ctl, clk_mem and clk_vout flops up to 4.179, 4.124 and 3.840 ns with skews of 0.587, 0.570 and 0.264 ns, at the slow corner (scripts/clock_tree.py; top-t15: 5.210, 5.945 and 3.765 ns). The partition's own tree, from its pin: 1.831 to 2.275 ns on window-r1's final database, 1.349 to 1.584 ns at global route with the tree of cts2-b (budget 1.3 to 1.6 ns) | eco-19, top-t18; window-r1, window-r2 |
-| static IR drop | 3% over both levels | VDD 0.134% + 0.108% = 0.242%, VSS 0.092% + 0.095% = 0.187% (scripts/ir_budget.py) | eco-19, top-t18 |
-| partition DRC, LVS, antennas | clean | 0, clean, clean | window-r3 |
-| top DRC, LVS, antennas | clean | drc passes (no marker in eight of its nine decks; five M3.d and M4.d markers of the maximal rule set inside the partitions' band, each 0.1459 um2 in the full layout by scripts/drc_partition_edges.py), LVS clean with the partition judged at its level, antennas clean | top-t18 |
-| die | near square, at most 9.0 mm2 | not signed off: 3,324.48 x 2,702.70 um (8.985 mm2, aspect 1.23) routed with no overflow and no router violation, ECO and sign-off not finished; the last signed top stood on 3,805 x 3,806 um, 14.49 mm2 (signoff/pending); partition 798.7 x 1,742.6 um | top-t19 to top-t21; top-t18 |
+| skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.742 ns (met), top clk_core flops up to 4.070 ns, clk_core skew 1.420 ns over flops and SRAM clock pins (the divider's flop and four scan lockup latches listed apart, scan_lockup_2 at 0.862 ns), clk_ctl, clk_mem and clk_vout flops up to 4.179, 4.124 and 3.840 ns with skews of 0.587, 0.570 and 0.264 ns, at the slow corner (scripts/clock_tree.py; top-t15: 5.210, 5.945 and 3.765 ns). The partition's own tree, from its pin: 1.831 to 2.275 ns on window-r1's final database, 1.349 to 1.584 ns at global route with the tree of cts2-b, 1.542 to 1.923 ns on window-r4's final database (budget 1.3 to 1.6 ns) | eco-19, top-t18 (earlier RTL); window-r1, window-r2, window-r4 |
+| static IR drop | 3% over both levels | VDD 0.134% + 0.108% = 0.242%, VSS 0.092% + 0.095% = 0.187% (scripts/ir_budget.py) | eco-19, top-t18 (earlier RTL) |
+| partition DRC, LVS, antennas | clean | 0 markers of 862 rules, LVS clean, antennas clean | window-r4 |
+| top DRC, LVS, antennas | clean | drc passes (no marker in eight of its nine decks; five M3.d and M4.d markers of the maximal rule set inside the partitions' band, each 0.1459 um2 in the full layout by scripts/drc_partition_edges.py), LVS clean with the partition judged at its level, antennas clean | top-t18 (earlier RTL) |
+| die | near square, at most 9.0 mm2 | not met: 3,451.20 x 2,774.52 um (9.575 mm2, aspect 1.24) for the repaired RTL, whose partition is 830.4 x 1,814.4 um at 52%; routed with no overflow and no router violation on the partition's clock-tree views (top-t24). The earlier RTL's 8.985 mm2 arrangement was routed but never signed off, and the last signed-off top stood on 14.49 mm2 (signoff/pending) | top-t23 to top-t25; top-t18 |
 
 ## Open items
 
-- Die area: 14.49 mm2 on the last signed-off top against 9.0 mm2
-  (signoff/pending). The 8.985 mm2 arrangement is routed with no overflow
-  and no router violation (top-t19 to top-t21); no top on it has reached
-  sign-off. top-t21's ECO and top-t22's detailed route stay in the build
-  folder (runs/top_t21.rst).
-- Top setup on the new die: the paths into u_sequencer.data read -1.66 ns
-  on top-t21's routed database, and the ECO's setup repair stopped at
-  -0.395 ns (first session) and -0.551 ns (round 2): on extracted wires it
-  can size but not buffer (RSZ-0075), and long nets come out of routing
-  1.4 to 1.6 times heavier than the global route's estimate (top-t22 now
-  weights Metal4 and Metal5 for that).
+- Die area: 9.575 mm2 for the repaired RTL against 9.0 mm2
+  (signoff/pending). The stream buffers that the read latency needs add
+  about 58,000 um2 to each partition, and the partition's outline follows
+  52% starting utilization, so the row of four partitions is 127 um wider
+  and the die 72 um taller than the 8.985 mm2 arrangement of the earlier
+  RTL. A taller, narrower partition gives a squarer die but still about
+  9.2 mm2 (runs/top_t23.rst).
+- Rates at the specification's operating point (signoff/pending): a window
+  at the least pace beside three windows at the default pace steps at
+  2,283 cycles, held by the windows' cap of 32 read beats in flight, and
+  the compositor takes 1,082 cycles for a line when the memory returns
+  whole bursts at random among the IDs with data due, since it composes
+  its blocks in request order behind the one late burst.
+- Top setup: top-t24's routed database reads -2.06 ns (TNS -77.24 ns) on
+  the compositor's paths from its block counter to the first blend stage,
+  through single-drive cells on 0.2 pF of wire, before any ECO; top-t21's
+  ECO on the earlier RTL stopped at -0.395 ns and -0.551 ns on the paths
+  into u_sequencer.data, where on extracted wires it can size but not
+  buffer (RSZ-0075).
+- The ctl_ outputs are reset asynchronously from the second clk_core edge
+  after rst_ctl_n falls, while clk_ctl_out still rises twice more. That
+  path is a reset arc, which the timer leaves out by default, so the
+  outputs' timing at those rises is not checked; the documents tell the
+  host to take no transfer there (design review RR-5). The clk_ctl reset
+  is the AND of two flops of the reset sequence, which a rst_ctl_n pulse
+  of four clk_core cycles, shorter than its minimum length, can glitch.
+- The bench's power-up run (test=reset_min) starts from one random state,
+  picked by the simulator's seed, and the check that active pixels are
+  black during rst_ctl_n saw no active pixel in it, so that check has not
+  been seen to catch anything. The sign-off's gate-level runs were not
+  examined for how they order the seed arguments.
 - Skew and insertion across the levels (DR-11): top flops up to 4.070 ns
   against 3.0 ns, and 1.420 ns of clk_core skew over flops and SRAM clock
   pins on eco-19 with top-t18 (signoff/pending). window-r3's sinks sit
@@ -110,14 +129,14 @@ with extracted wires, unless marked as a project script's.
   its tree (top-t21) and its clk_ctl flops 1.2 ns after those: the trim of
   delay buffers counts the line buffers' early clock pins, and the clk_ctl
   tree runs 3.5 ns from the divider through 296 clock gates
-  (runs/top_t19.rst, runs/top_t21.rst). Not measured on window-r3 with a
-  top, since no top on it has a sign-off run.
-- No clean `make signoff` stands behind the figures. A clean build from an
-  empty build folder gave window-r1's databases byte for byte through
-  detailed routing and was stopped there when the partition's tree
-  changed. At four to five hours a level plus the top's drc, the whole
-  rebuild is longer than one working session and must resume from its own
-  stage databases.
+  (runs/top_t19.rst, runs/top_t21.rst). window-r4's sinks sit 1.54 to
+  1.92 ns below its pin, past the 1.6 ns of the specification's budget for
+  this tree. Not measured across the levels on window-r3 or window-r4,
+  since no top on either has a sign-off run.
+- No clean `make signoff` stands behind the figures. window-r4 was built
+  from an empty build folder by `make final-window views-window` in two
+  and a half hours, but the top of the repaired RTL has not reached its
+  final database, and `make signoff` has not been run as a whole.
 - The functional hold round at the fast corner still costs up to 1.9 ns
   of setup at the slow corner on paths that were more than 0.5 ns clear
   when the protected list was made (top-t16, top-t17); the next round's
