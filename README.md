@@ -96,7 +96,11 @@ with extracted wires, unless marked as a project script's.
   52% starting utilization, so the row of four partitions is 127 um wider
   and the die 72 um taller than the 8.985 mm2 arrangement of the earlier
   RTL. A taller, narrower partition gives a squarer die but still about
-  9.2 mm2 (runs/top_t23.rst).
+  9.2 mm2 (runs/top_t23.rst). Latches for the 4,608 stream-buffer bits
+  (sg13g2_dlhq_1, 30.8 um2, against 49.0 um2 for the sg13g2_dfrbpq_1 that
+  synthesis gives them) would take about 84,000 um2 off each partition's
+  synthesized area, from which its outline is drawn; that has not been
+  tried.
 - Rates at the specification's operating point (signoff/pending): a window
   at the least pace beside three windows at the default pace steps at
   2,283 cycles, held by the windows' cap of 32 read beats in flight, and
