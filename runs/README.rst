@@ -694,12 +694,12 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
    * - top-t25
      - mvc_top
      - ca824c5 (window-r4's final views)
-     - detailed route running at this record
-     - -0.00 (placement); -0.38 (global route)
-     - -3.51 (global route)
-     - 0.00 (global route)
+     - ECO's first route running at this record
+     - -0.38 (global route); -1.28 on the routed database, -0.253 after the ECO's first repair
+     - -3.51 (global route); -48.25 (routed database)
+     - 0.00 (global route); +0.08 (routed database, slow corner)
      - 0
-     - not finished
+     - 0 router violations after detailed routing
      - 43,073 cells and 12,496 flops at synthesis; same die as top-t23
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),

@@ -90,8 +90,28 @@ priority than the other runs on the machine::
 
 Synthesis gave 43,073 cells and 12,496 flops (buffers left out). Placement
 ended at -0.00 ns of setup, and global route at -0.38 ns (TNS -3.51 ns)
-with hold at 0.00 ns and no overflow (42.85% of the resources). Its
-detailed route was running at this record.
+with hold at 0.00 ns and no overflow (42.85% of the resources). Detailed
+routing ended with 0 violations at 02:25, and the ECO began on window-r4's
+final views. Its first session read the routed database and repaired it::
+
+  worst slack max -1.28
+  worst slack min 0.08
+  tns max -48.25
+  [INFO RSZ-0034] Found 83 slew violations.
+  [INFO RSZ-0036] Found 260 capacitance violations.
+  eco: 71 far clock sinks moved to 61 buffers
+     Iter   | Removed | Resized | Inserted | Cloned |  Pin  |   Area   |    WNS   |   StTNS    |   EnTNS    |  Viol  |  Worst
+        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -1.185 |      -98.4 |      -30.2 |    137 | u_compositor.stage1_pixels\[0\]\[26\]$_DFF_P_/D
+     final |       0 |     194 |        0 |      0 |    56 |    +0.0% |   -0.253 |      -84.3 |       -0.3 |      1 | u_compositor.stage1_pixels\[0\]\[26\]$_DFF_P_/D
+  eco: 6946 nets changed, the wires of 9150 nets taken up and of 62424 kept
+  [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The routed database of the final views reads -1.28 ns (top-t24's, on the
+clock-tree views, -2.06 ns), and the setup repair ends at -0.253 ns on the
+same compositor path, sizing cells only (no buffer inserted on the
+extracted wires). The incremental global route of the ECO warns of
+congestion. The ECO's first route was running at this record, and the
+rounds after it had not started.
 
 Not run
 -------

@@ -48,8 +48,9 @@ utilization (798.7 x 1,742.6 um before), and the top's die 3,451.20 x
 2,774.52 um (9.575 mm2, over the 9.0 mm2 of the specification). The top
 of the repaired RTL routes on that die with no overflow and no router
 violation on the partition's clock-tree views (top-t24, -2.06 ns on its
-routed database before any ECO; runs/top_t23.rst); top-t25, on window-r4's
-final views, was in detailed routing at this landing. No top of the
+routed database before any ECO; runs/top_t23.rst). top-t25, on window-r4's
+final views, routed with no violation, read -1.28 ns on its routed database,
+and was in its ECO's first route at this landing. No top of the
 repaired RTL has a sign-off figure, and the last signed-off top (top-t18)
 stood on the earlier RTL. Skew and insertion across the levels (DR-11)
 stay unmet.
