@@ -110,7 +110,9 @@ with extracted wires, unless marked as a project script's.
   its blocks in request order behind the one late burst.
 - Top setup: top-t24's routed database reads -2.06 ns (TNS -77.24 ns) on
   the compositor's paths from its block counter to the first blend stage,
-  through single-drive cells on 0.2 pF of wire, before any ECO; top-t21's
+  through single-drive cells on 0.2 pF of wire, before any ECO. top-t25's,
+  on window-r4's final views, reads -1.28 ns, and the ECO's first repair
+  ends at -0.253 ns on the same paths by sizing alone; top-t21's
   ECO on the earlier RTL stopped at -0.395 ns and -0.551 ns on the paths
   into u_sequencer.data, where on extracted wires it can size but not
   buffer (RSZ-0075).
