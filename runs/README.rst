@@ -694,7 +694,7 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
    * - top-t25
      - mvc_top
      - ca824c5 (window-r4's final views)
-     - ECO's first route running at this record
+     - ECO's first route, 0 violations; later rounds running at this record
      - -0.38 (global route); -1.28 on the routed database, -0.253 after the ECO's first repair
      - -3.51 (global route); -48.25 (routed database)
      - 0.00 (global route); +0.08 (routed database, slow corner)

@@ -110,8 +110,9 @@ The routed database of the final views reads -1.28 ns (top-t24's, on the
 clock-tree views, -2.06 ns), and the setup repair ends at -0.253 ns on the
 same compositor path, sizing cells only (no buffer inserted on the
 extracted wires). The incremental global route of the ECO warns of
-congestion. The ECO's first route was running at this record, and the
-rounds after it had not started.
+congestion. The ECO's first route nevertheless ended with 0 violations
+about 20 minutes after it began, and its antenna rounds and the ECO rounds
+after it were running at this record.
 
 Not run
 -------

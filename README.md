@@ -50,7 +50,8 @@ of the repaired RTL routes on that die with no overflow and no router
 violation on the partition's clock-tree views (top-t24, -2.06 ns on its
 routed database before any ECO; runs/top_t23.rst). top-t25, on window-r4's
 final views, routed with no violation, read -1.28 ns on its routed database,
-and was in its ECO's first route at this landing. No top of the
+and its ECO's first route ended clean; its later ECO rounds were running at
+this landing. No top of the
 repaired RTL has a sign-off figure, and the last signed-off top (top-t18)
 stood on the earlier RTL. Skew and insertion across the levels (DR-11)
 stay unmet.
