@@ -39,65 +39,81 @@ The ports and registers are given bit by bit in the Butwalo-MVC interface
 document, and the function in the Butwalo-MVC specification. The block runs
 in two modes, ``func`` and ``shift``, each with its own constraints.
 
-Each figure below names the run that made it. The partition is signed off
-as eco-19. The last routed top is top-t18, signed with eco-19's views. It
-is not signed off, because its size check stays open (41,856 cells against
-the 36,000 of the specification's check) and its clock trees miss the
-specification's insertion and skew limits (section Clocks). Both are listed
-as pending in sign-off.
+Each figure below names the run that made it. The partition is window-r4,
+built on the repaired RTL. Its sign-off run passes every check but the
+mutant bar (25 of 30 mutants caught), so it ends SIGNOFF OPEN and is not
+signed off. The top of the repaired RTL is top-t25, routed on window-r4's
+final views, and it has no sign-off run yet. Figures that need the top's
+sign-off run or final database (timing and clock arrivals at the top, IR
+drop of the top, power, the top's hold buffers and DRC) are therefore those
+of top-t18, which stood on the RTL before its repairs with the partition
+eco-19, and they are marked so. The mutant bar, the die area and the clock
+insertion and skew are among the items listed as pending in sign-off.
 
 Outline and pins
 ----------------
 
-The partition's outline is 798.72 x 1,742.58 um (eco-19). Its 430 signal
-pins are on the south edge, on Metal2 and Metal4, and its supply pins are on
-TopMetal1. It routes Metal1 to Metal5. The top places the four copies in one
-row, all in R0 with their pins facing south.
+The partition's outline is 830.4 x 1,814.4 um. Its 430 signal pins are on
+the south edge, all on Metal2, with ``clk_core`` 410.9 um from the west end,
+within 5 um of the middle of the edge. Its supply pins are 11 VDD and 11 VSS
+straps on TopMetal1, 2.2 um wide at a 75.6 um pitch, each running the height
+of the outline. Its signal wires stay on Metal5 and below. These figures
+were read with OpenROAD from window-r4's final database and its LEF view.
 
-The top's floorplan is being redone for the specification's die of 9.0 mm2.
-Two arrangements therefore exist, and only the first has been routed:
+The top places the four copies in one row across its core, all in R0 with
+their pins facing south, 29.76 um apart (62 Metal2 pitches, so that every
+copy's pins lie on the top's tracks). The first three reach the north edge
+of the core. The fourth stands below a 250 x 250 um keep-out at the
+north-east corner of the core, so its pin edge is 250 um lower than theirs.
+Below the row a strip runs the full width of the core, with a 29.76 um
+channel to the pin edges above it. The four line buffers stand in one row
+along the south edge from its west end, 40 um apart, one row above the core
+edge and mirrored (MX) so that their pins face the strip. The floorplan
+stage derives the sizes from the partition's outline:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - top-t18, routed
-     - 9.0 mm2 floorplan, not yet routed
+     - value
+     - derivation
+   * - core width
+     - 3,410.88 um
+     - four outlines and three channels, 4 x 830.4 + 3 x 29.76 um
+   * - core height
+     - 2,736.72 um
+     - 640 um of strip below the fourth partition, its channel, the
+       outline and the keep-out (2,734.16 um), rounded up to 724 rows of
+       3.78 um
    * - die
-     - 3,805.44 x 3,806.46 um (14.49 mm2)
-     - 3,324.48 x 2,702.70 um (8.985 mm2)
-   * - core
-     - 3,765.12 x 3,768.66 um
-     - 3,284.16 x 2,664.90 um
-   * - partitions
-     - one row at the north-west, 30 um channels
-     - one row across the core, 29.76 um channels (62 Metal2 pitches)
-   * - keep-out, 250 x 250 um
-     - north-east corner of the core, at the top of a column east of the
-       partitions
-     - north-east corner of the core, with the fourth partition right below
-       it
-   * - strip below the partitions
-     - the full width of the core
-     - the full width of the core, 892.56 um tall below the first three
-       partitions and 642.56 um below the fourth
-   * - source
-     - sign-off of top-t18
-     - Butwalo-MVC specification, section Floorplan, and runs floorplan-t1
-       to floorplan-t3
+     - 3,451.20 x 2,774.52 um (9.575 mm2, aspect 1.24)
+     - the core with margins of 20.16 um at the sides (42 sites) and
+       18.90 um at the top and bottom (five rows)
+   * - strip
+     - 892.56 um tall below the first three partitions, 642.56 um below
+       the fourth
+     - the core height less the outline, its channel and, for the fourth,
+       the keep-out
+   * - pocket west of the keep-out
+     - 580.4 x 250 um, above the fourth partition
+     - the outline's width less the keep-out
+
+The die is 0.575 mm2 over the 9.0 mm2 of the Butwalo-MVC specification
+(section Floorplan), and this is listed as pending in sign-off. The
+repaired stream buffers make the outline 31.7 um wider and 71.8 um taller,
+so the row is 127 um wider and the die 72 um taller than in the 8.985 mm2
+arrangement that the specification derives from the earlier outline.
 
 The keep-out holds no cell and no wire on any routing layer or on
-TopMetal2. In the new arrangement the first three partitions reach the
-north edge of the core, and the fourth partition's pin edge lies 250 um
-lower than theirs. The pocket west of the keep-out, 549 x 250 um above the
-fourth partition, takes no cells. Where the line buffers stand in the strip
-is not settled yet (runs floorplan-t1 to floorplan-t3), and it changes
-neither the outline nor the pin sides. Runs floorplan-t1 and floorplan-t2
-failed global route. Every timing, power and IR figure in this document
-comes from top-t18 on the larger die.
+TopMetal2. Placement blockages keep cells out of the pocket and out of the
+channels between partitions wherever partitions wall them on both sides.
+The arrangement was routed with no global-route overflow and no
+detailed-route violation in top-t24, on window-r4's clock-tree views, and
+in top-t25, on its final views. The figures of this section and of the pin
+table below were read with OpenROAD from top-t25's routed database, and
+scripts/floorplan_targets.py measures the three channels there at 29.76 um.
 
-The pins keep their sides in both arrangements. top-t18's LEF has 736 pins,
-the 734 signal pins with VDD and VSS.
+top-t25 has 734 signal pins, with VDD and VSS:
 
 .. list-table::
    :header-rows: 1
@@ -107,20 +123,24 @@ the 734 signal pins with VDD and VSS.
      - ports
      - position
    * - west
-     - Metal3, Metal5
+     - Metal3
      - ``ctl_*``, ``clk_ctl_out``
-     - along the strip, below the partitions
+     - along the strip, above the line buffers
    * - east
-     - Metal3, Metal5
+     - Metal3
      - ``vout_*``, ``clk_vout``
-     - below the keep-out (top-t18), below the fourth partition (new
-       floorplan)
+     - near the south end, below the fourth partition
    * - south
      - Metal2, Metal4
-     - ``mem_*``, ``clk_mem``, ``clk_core``, ``rst_*``, ``test_mode``,
-       ``scan_en``, ``scan_in``, ``scan_out``
-     - ``clk_core`` within 5 um of the middle between the partitions' outer
-       clock pins, the others anywhere on the edge
+     - ``mem_*``, ``clk_mem``, ``rst_*``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - east of the line buffers
+   * - south
+     - Metal2
+     - ``clk_core``
+     - in the gap between the second and third line buffers, the gap
+       nearest the middle of the partitions' clock pins (1,486.0 um from
+       the west end, against 1,721.3 um for that middle)
    * - north
      -
      - none
@@ -131,41 +151,39 @@ Supply
 
 The block has one supply, VDD and VSS, at 1.2 V nominal. The top's grid is
 Metal1 rails with TopMetal1 and TopMetal2 straps 2.2 um wide at a 75.6 um
-pitch. Its supply pins are the TopMetal2 straps, 50 pin shapes of each net
-in top-t18, and the chip's grid must connect to them. The partitions bring
-their grid up to TopMetal1 pins (10 VDD and 11 VSS shapes in eco-19), which
-the top's TopMetal2 straps cross and connect to. The line buffers' Metal4
-supply pins are crossed by Metal5 straps tied to TopMetal1.
+pitch. Its supply pins are the horizontal TopMetal2 straps, 36 VDD and 37
+VSS pin shapes in top-t25's routed database, and the chip's grid must
+connect to them. The top's TopMetal2 straps cross the partitions' TopMetal1
+pins and connect to them. The line buffers' Metal4 supply pins are crossed
+by Metal5 straps tied to TopMetal1.
 
-The specification gives a static IR-drop budget of 3%, shared as 1.5% in the
-partition and 1.5% in the top. Each level's sign-off measures its own drop
-with ideal supplies at its pins. scripts/ir_budget.py adds the worst drop of
-each level on each rail, which bounds the drop at any partition cell from
-the top's pins:
+The specification gives a static IR-drop budget of 3%, shared as 1.5% in
+the partition and 1.5% in the top. Each level's sign-off measures its own
+drop with ideal supplies at its pins:
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - partition (eco-19)
-     - top (top-t18)
-     - both levels
-     - budget
+     - partition (window-r4)
+     - top (top-t18, earlier RTL, 14.49 mm2 die)
+     - budget of each level
    * - VDD
-     - 0.134% (1.61 mV)
+     - 0.077% (0.92 mV)
      - 0.108% (1.30 mV)
-     - 0.242%
-     - 3%
+     - 1.5%
    * - VSS
-     - 0.092% (1.10 mV)
+     - 0.080% (0.96 mV)
      - 0.095% (1.14 mV)
-     - 0.187%
-     - 3%
+     - 1.5%
 
-The block leaves 2.758% of the budget unused on VDD and 2.813% on VSS. The
-drop in the chip's grid up to the TopMetal2 pins is not part of these
-figures, and the specification gives the chip's grid no share of the 3%.
-The new floorplan's grid has not been analysed.
+scripts/ir_budget.py adds the worst drop of each level on each rail, which
+bounds the drop at any partition cell from the top's pins. It reads a
+sign-off run of each level, so it was last run on eco-19 and top-t18 (VDD
+0.242%, VSS 0.187% of the 3%). The top's grid on the 9.575 mm2 die has not
+been analysed. The drop in the chip's grid up to the TopMetal2 pins is not
+part of these figures, and the specification gives the chip's grid no share
+of the 3%.
 
 Clocks
 ------
@@ -217,8 +235,10 @@ arrival of the clk_ctl registers. Every ``ctl_`` port is timed against
 clk_ctl_out at its pin, and the host must time its side against the same
 edge. clk_ctl_out stops low while ``rst_ctl_n`` is low (section Resets). In
 shift mode ``test_mode`` bypasses the divider, so clk_ctl_out carries
-clk_core. In top-t18 the edge reached the pin at these times after the edge
-at the ``clk_core`` port (sign-off timing reports, early and late paths):
+clk_core. In top-t18 (earlier RTL, partition eco-19) the edge reached the
+pin at these times after the edge at the ``clk_core`` port (sign-off timing
+reports, early and late paths). No top of the repaired RTL has been timed
+with extracted wires at sign-off, so these are the last figures:
 
 .. list-table::
    :header-rows: 1
@@ -232,16 +252,18 @@ at the ``clk_core`` port (sign-off timing reports, early and late paths):
    * - fast
      - 1.60 to 1.77 ns
 
-The chip's clock tree must balance its own registers that exchange data
-with the block against the block's insertion delay, from each clock port to
-the registers it clocks. The table gives it for top-t18 with eco-19, from
-the flat sessions of both levels on their sign-off runs with extracted
-wires (scripts/clock_tree.py, run record top-t18, section Clock sinks by
-kind). Each sink counts at the mean of its early and late arrival, and each
-figure is given at the slow, typical and fast corners. The latest sink of
-each level and the spread of the domain are the script's figures, and the
-earliest sink is the latest less the spread. clk_ctl's registers are
-counted from the ``clk_core`` port through the divider.
+The chip's clock tree must balance its own registers that exchange data with
+the block against the block's insertion delay, from each clock port to the
+registers it clocks. The table gives it for top-t18 with eco-19, the earlier
+RTL, from the flat sessions of both levels on their sign-off runs with
+extracted wires (scripts/clock_tree.py, run record top-t18, section Clock
+sinks by kind). It has not been measured across the levels on window-r4,
+since no top on window-r4 has a sign-off run. Each sink counts at the mean
+of its early and late arrival, and each figure is given at the slow, typical
+and fast corners. The latest sink of each level and the spread of the domain
+are the script's figures, and the earliest sink is the latest less the
+spread. clk_ctl's registers are counted from the ``clk_core`` port through
+the divider.
 
 .. list-table::
    :header-rows: 1
@@ -289,19 +311,26 @@ count as clk_core in shift. Note that the top misses the specification's
 limits at the slow corner. The latest top register of every domain is
 clocked later than 3.0 ns, and clk_core's registers spread over 1.420 ns
 across the two levels against 0.6 ns (open item DR-11 of the design
-review). Each partition's own tree spreads its registers over about 0.9 ns,
-and the top delays its clk_core registers by up to 1.6 ns of balancing
-buffers to meet them. The chip's tree must balance against the figures
-measured here and not against the limits. clk_mem and clk_vout are delayed
-at their ports until their registers meet the clk_core registers, so that
-shift paths between the domains, which share the tester's edge, need no
-hold delay.
+review). In top-t18, eco-19's tree spread its registers over about 0.9 ns,
+and the top delayed its clk_core registers by up to 1.6 ns of balancing
+buffers to meet them. The chip's tree must balance against the figures of
+the block's sign-off and not against the limits, and those of the repaired
+RTL will come from the first sign-off run of a top on window-r4. clk_mem
+and clk_vout are delayed at their ports until their registers meet the
+clk_core registers, so that shift paths between the domains, which share
+the tester's edge, need no hold delay.
+
+In window-r4 the partition's own tree reaches its 8,651 clock sinks 1.542
+to 1.923 ns after its ``clk_core`` pin at the slow corner, 1.672 ns on
+average (``make clock-tree-window STAGE=final`` on its final database). The
+specification budgets 1.3 to 1.6 ns for this tree (section Clock trees),
+and most of the sinks lie past that.
 
 The clk_ctl divider's flop (u_clock_reset.u_ctl_divider.phase) is clocked
-near the clk_core root on purpose, at 1.082 / 0.674 / 0.441 ns, so that its
-clock-to-output replaces tree levels. It is left out of the table with the
-four scan lockup latches, each of which is clocked with the register it
-follows.
+near the clk_core root on purpose (1.082 / 0.674 / 0.441 ns in top-t18), so
+that its clock-to-output replaces tree levels. It is left out of the table
+with the four scan lockup latches, each of which is clocked with the
+register it follows.
 
 Port budgets
 ------------
@@ -314,7 +343,8 @@ the project's constraints, and the hand-off SDCs name a register near the
 mean in its place (section Hand-off constraints). A chip register on the
 far side of a port meets the budget as written when its clock arrives at
 the mean in this table, and any difference comes off the budget. The means
-of top-t18's sign-off:
+are those of top-t18's sign-off, on the earlier RTL with eco-19, since no
+top of the repaired RTL has one yet:
 
 .. list-table::
    :header-rows: 1
@@ -599,8 +629,10 @@ settings take effect at the next output frame.
 Power
 -----
 
-top-t18's sign-off gives 136.9 mW for the block, the partitions included,
-in mode ``func`` at the typical corner with the typical parasitics:
+The block's power was last measured by top-t18's sign-off, on the earlier
+RTL with the partition eco-19. It gives 136.9 mW for the block, the
+partitions included, in mode ``func`` at the typical corner with the
+typical parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -630,6 +662,11 @@ pins were annotated from it. In the top's run the partitions are
 simulated from their RTL. Each copy is counted at the 23.85 mW that the
 partition's own sign-off (eco-19) measured on the same bench run.
 
+The partition of the repaired RTL draws 28.21 mW on bench run
+test=workload in window-r4's sign-off (mode ``func``, typical corner, all
+143,785 pins annotated), of which 10.42 mW is its clock network. The top
+of the repaired RTL has no power figure yet.
+
 Power at a full 1080p60 raster with 540-line fields, power in shift mode
 and a power-density map were not measured.
 
@@ -650,23 +687,23 @@ section Test).
      - ports
    * - the top's own
      - 24
-     - at most 511 flip-flops
+     - at most 521 flip-flops
      - ``scan_in[23:0]``, ``scan_out[23:0]``
    * - each partition, u_window0 to u_window3 (w = 0 to 3)
      - 16 a copy, 64 in all
-     - 476 flip-flops
+     - at most 541 flip-flops
      - bits 24 + 16w to 39 + 16w of ``scan_in`` and ``scan_out``
    * - total
      - 88
      -
      - 88 ``scan_in`` and 88 ``scan_out``
 
-The lengths come from the chain reports of eco-10 and top-t6, and they
-agree with the register counts of eco-19 and top-t18 (7,616 flip-flops a
-partition, 12,256 at the top). The top's chains run through the domains in
-the order clk_mem, the divider's flop, clk_core, clk_ctl and clk_vout, so
-chains 0 to 2 start at clk_mem flops. Four lockup latches join the domains
-at the top.
+The lengths are those of the chain reports of window-r4 and top-t25. A
+partition's chains hold its 8,648 flip-flops (15 chains of 541 and one of
+533), and the top's own hold its 12,496 (23 of 521 and one of 513). The
+top's chains run through the domains in the order clk_mem, the divider's
+flop, clk_core, clk_ctl and clk_vout, so chains 0 to 2 start at clk_mem
+flops. Four lockup latches join the domains at the top.
 
 .. list-table::
    :header-rows: 1
@@ -688,16 +725,18 @@ at the top.
      - 0
      - one clock port pulsed a capture
 
-With ``test_mode`` at 1 the clk_ctl divider is bypassed, every clock gate
-is open and the reset synchronizers are bypassed. Shift and capture are
-timed at 25 MHz in the shift constraints, and no capture at speed is timed.
-scripts/scan_shift.py shifted all 88 chains of the final netlists of eco-19
-and top-t18 at their lengths (SCAN PASS, 16 of 16 chains in the partition
-and 88 of 88 at the top). It holds every reset port high, ``test_mode`` and
-``scan_en`` at 1, drives all clock ports from one clock and the other
-inputs at 0. The simulation is two-state and without delays, so shift
-timing rests on the sign-off. Capture cycles were not simulated, no test
-patterns were generated and fault coverage was not measured.
+With ``test_mode`` at 1 the clk_ctl divider is bypassed, every clock gate is
+open and the reset synchronizers are bypassed. Shift and capture are timed
+at 25 MHz in the shift constraints, and no capture at speed is timed.
+scripts/scan_shift.py shifts every chain of a final netlist at its length.
+On window-r4's final netlist it passes (SCAN PASS, 16 of 16 chains). The
+top's 88 chains were last shifted on top-t18 with eco-19 (88 of 88, earlier
+RTL), since no top of the repaired RTL has a final netlist yet. The script
+holds every reset port high, ``test_mode`` and ``scan_en`` at 1, drives all
+clock ports from one clock and the other inputs at 0. The simulation is two-
+state and without delays, so shift timing rests on the sign-off. Capture
+cycles were not simulated, no test patterns were generated and fault
+coverage was not measured.
 
 The bench changes ``test_mode`` while all four resets are asserted and
 clk_core is low, so that the clk_ctl clock mux switches without an edge.
@@ -743,16 +782,17 @@ It was run at commit 3513b40 on copies of the final databases of eco-19 and
 top-t18, with both levels' GDS marked old so that no stage ran again, and
 gave 30 files (run record top-t18, section Hand-off SDCs). The Liberty and
 LEF views have the sha256 of the sign-off views, and the SPEF files differ
-from them only in their date line. The views are not committed. They are
-rebuilt from the final databases.
+from them only in their date line. It has not been run on window-r4,
+since no top of the repaired RTL has a final database yet. The views are
+not committed. They are rebuilt from the final databases.
 
 The top's netlist instantiates ``mvc_window`` four times, and the top is
-timed with the partition's Liberty view of the same corner, as in its
-sign-off and in ``make check-handoff-sdc``. Flat timing of both levels'
-netlists and parasitics (scripts/flat_timing.py on eco-19 and top-t18)
-meets setup and hold at every corner in both modes. Its worst setup slack
-is +0.140 ns (func, slow corner) and its worst hold slack +0.015 ns (shift,
-slow corner).
+timed with the partition's Liberty view of the same corner, as in its sign-
+off and in ``make check-handoff-sdc``. Flat timing of both levels' netlists
+and parasitics (scripts/flat_timing.py on eco-19 and top-t18, the earlier
+RTL) meets setup and hold at every corner in both modes. Its worst setup
+slack is +0.140 ns (func, slow corner) and its worst hold slack +0.015 ns
+(shift, slow corner).
 
 The hold-buffer area in notes.txt is measured by scripts/hold_area.py on
 each level's final database. It counts the cells that either hold repair
@@ -815,17 +855,17 @@ only the flow's view sessions do.
 
 ``make check-handoff-sdc`` times the hand-off netlist, Liberty and SPEF of
 each level in both modes at the slow and fast corners twice: in openroad
-with the project's SDC and the helper, as the sign-off command reads it,
-and in a fresh ``sta`` session with the hand-off SDC alone
-(scripts/handoff_timing.py). It fails if the hand-off SDC leaves an
-endpoint unconstrained, if check_setup warns of more with it, or if the
-worst setup or hold slack, or the setup or hold slack through any port,
-differs by more than 0.005 ns between the two sessions. Both sessions run
-OpenSTA 3.1.0 on the same netlist, Liberty and parasitics and count from
-the same registers, so they agree to the last printed digit (1e-6 ns on
-eco-19 and top-t18). The tolerance leaves room for another build of the
-timer and stays below the smallest margin of either level, the top's
-+0.026 ns of hold at the fast corner in top-t18, so a difference within it
-cannot turn that pass into a miss. ``make check-handoff-sdc-fails`` lengthens the top's video output
+with the project's SDC and the helper, as the sign-off command reads it, and
+in a fresh ``sta`` session with the hand-off SDC alone
+(scripts/handoff_timing.py). It fails if the hand-off SDC leaves an endpoint
+unconstrained, if check_setup warns of more with it, or if the worst setup
+or hold slack, or the setup or hold slack through any port, differs by more
+than 0.005 ns between the two sessions. Both sessions run OpenSTA 3.1.0 on
+the same netlist, Liberty and parasitics and count from the same registers,
+so they agree to the last printed digit (1e-6 ns on eco-19 and top-t18). The
+tolerance leaves room for another build of the timer and stays below the
+smallest margin of either level, the top's +0.026 ns of hold at the fast
+corner in top-t18, so a difference within it cannot turn that pass into a
+miss. ``make check-handoff-sdc-fails`` lengthens the top's video output
 budget by 0.02 ns in one hand-off SDC, and removes the partition's output
 delays in another, and requires the check to reject both.

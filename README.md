@@ -82,7 +82,7 @@ with extracted wires, unless marked as a project script's.
 | top clock-pin slew at typical | at most 150 ps | 100.2 ps (top-t15: 117.5 ps) | top-t18 (earlier RTL) |
 | top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (top-t17c: u_line_buffer0.u_macro/B_DOUT[22] at 70.94 fF, 64 allowed) | top-t18 (earlier RTL) |
 | hold buffers, each level | under 10% of cell area | partition 0.98%, hold and branch hold cells counted (scripts/hold_area.py); top: no final database of the repaired RTL (top-t18's 3.38%, on the earlier RTL, counted the hold<N> cells only) | window-r4; top-t18 |
-| scan chains | at most 600 flops, lockups between domains | 16 chains of 541 (partition, window-r4), 24 of at most 511 (top), all 88 shift (scripts/scan_shift.py) | eco-10, top-t6; eco-19 with top-t18 |
+| scan chains | at most 600 flops, lockups between domains | partition 16 chains of at most 541, all 16 shift (scripts/scan_shift.py); top 24 of at most 511, all 88 shift | window-r4; top-t6, eco-19 with top-t18 |
 | control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | none at either level with the check of those runs, which sampled from 32 clk_core cycles after the power-on release and started with every register X (scripts/xcheck_reset.py); not rerun on final netlists since the check samples in reset and from random and set starts, and the synthesized top of the frozen RTL fails it (ctl_ outputs X in the power-on reset, and high from the set start) | eco-10, top-t6; eco-19 with top-t18 |
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.742 ns (met), top clk_core flops up to 4.070 ns, clk_core skew 1.420 ns over flops and SRAM clock pins (the divider's flop and four scan lockup latches listed apart, scan_lockup_2 at 0.862 ns), clk_ctl, clk_mem and clk_vout flops up to 4.179, 4.124 and 3.840 ns with skews of 0.587, 0.570 and 0.264 ns, at the slow corner (scripts/clock_tree.py; top-t15: 5.210, 5.945 and 3.765 ns). The partition's own tree, from its pin: 1.831 to 2.275 ns on window-r1's final database, 1.349 to 1.584 ns at global route with the tree of cts2-b, 1.542 to 1.923 ns on window-r4's final database (budget 1.3 to 1.6 ns) | eco-19, top-t18 (earlier RTL); window-r1, window-r2, window-r4 |
 | static IR drop | 3% over both levels | VDD 0.134% + 0.108% = 0.242%, VSS 0.092% + 0.095% = 0.187% (scripts/ir_budget.py) | eco-19, top-t18 (earlier RTL) |
