@@ -539,13 +539,14 @@ Floorplan
 ---------
 
 Each partition's core is (standard cells + macros) / 0.52, at an aspect of
-2.2 (789 x 1,735 um from the 711,606 um2 of cells and macros of RTL 1a16f70;
-the signed-off abstract is 798.72 x 1,742.58 um). The corridor beside the
-416 um scaler line carries every wire between the logic above and below it,
-and it routes only from that width on (run floorplan-4).
+2.2 (820.80 x 1,806.84 um from the 770,327 um2 of cells and macros of the
+repaired RTL in run window-r4, whose abstract is 830.4 x 1,814.4 um). The
+corridor beside the 416 um scaler line carries every wire between the logic
+above and below it, and it routes only from that width on (run floorplan-4).
 
-The die is held to 9.0 mm2, the area that the same utilization gives the
-whole block:
+The die limit of 9.0 mm2 is the area that the same utilization gave the
+whole block before the field stream buffers were deepened. With the
+repaired partition the same count gives about 9.35 mm2:
 
 .. list-table::
    :header-rows: 1
@@ -553,9 +554,9 @@ whole block:
    * - share
      - area
    * - four partition outlines
-     - 5.568 mm2
+     - 6.027 mm2
    * - three channels between them
-     - 0.156 mm2
+     - 0.162 mm2
    * - the top's own cells and line buffers at 52% ((0.884 + 0.603) / 0.52)
      - 2.860 mm2
    * - keep-out
@@ -563,22 +564,23 @@ whole block:
    * - 20 um core margin
      - about 0.24 mm2
    * - total
-     - 8.89 mm2
+     - 9.35 mm2
 
 The partitions stand in one row with 29.76 um channels (62 Metal2 pitches,
 so that every copy's pins lie on the top's tracks), all in R0 with their pins
 on the south edge, so that every window has a whole edge on the memory
-fabric. The row spans the core, 3,284.16 um, and the die is 3,324.48 um
+fabric. The row spans the core, 3,410.88 um, and the die is 3,451.20 um
 wide with 20.16 um margins. The first three partitions reach the north edge
 of the core. The fourth stands right below the 250 x 250 um keep-out at the
 north-east corner, so its pin edge is 250 um lower than theirs. Below the
 row a strip runs the full width of the core, 892.56 um tall below the first
 three partitions and 642.56 um below the fourth, each with a 29.76 um
-channel to the pin edges above it. The core is 2,664.90 um tall and the die
-2,702.70 um, 8.985 mm2 in all, at an aspect of 1.23.
+channel to the pin edges above it. The core is 2,736.72 um tall and the die
+2,774.52 um, 9.575 mm2 in all, at an aspect of 1.24 (run top-t23). The die
+is over the specification's 9.0 mm2, which stays open in sign-off.
 
 The channels between partitions take no cells where partitions wall them on
-both sides, and the pocket west of the keep-out, 549 x 250 um above the
+both sides, and the pocket west of the keep-out, 580.4 x 250 um above the
 fourth partition, takes none either. Left open, the channels drew a cluster
 of the arbiter's counters 1.5 mm above the strip, whose wires could cross
 the partitions only on TopMetal1 (run floorplan-t2).
@@ -587,8 +589,8 @@ The four line buffers stand in one row along the south edge from its west
 end, 40 um apart, mirrored so that their pins face the strip, one row above
 the core edge. Their outer edges carry no pins. The row leaves every
 partition's pin edge at least 400 um of open strip, and the top's 1.27 mm2
-of cells after scan insertion start at 59% of the free rows (run
-floorplan-t6).
+of cells after scan insertion started at 59% of the free rows on the
+earlier outline (run floorplan-t6).
 
 .. list-table::
    :header-rows: 1
