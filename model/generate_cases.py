@@ -228,8 +228,8 @@ class Program:
     def test_mode(self, level, note=""):
         self.op(OP_TEST_MODE, level, note=note)
 
-    def power_up(self, ctl_hold_ns, note=""):
-        self.op(OP_POWER_UP, int(ctl_hold_ns), note=note)
+    def power_up(self, ctl_hold_ns, least_pairs=0, note=""):
+        self.op(OP_POWER_UP, int(ctl_hold_ns), least_pairs, note=note)
 
     def newest_mark(self, w, note=""):
         self.op(OP_NEWEST_MARK, w, note=note)
@@ -1666,7 +1666,12 @@ def case_reset_min():
     p = c.program
     # The run starts from a random state of every flop (design.json), so the
     # clk_ctl registers must take their reset values within rst_ctl_n alone.
-    p.power_up(6000, note="power-up, rst_ctl_n held for 6 us, the others at their minimum")
+    # The raster starts on the reset VIDEO values at line V_TOTAL - 2 about
+    # 0.2 us in, so line 0 is active from 2 * 1,100 clk_vout cycles later
+    # (29.9 us) and line 1 ends at 57.6 us: held for 60 us, rst_ctl_n covers
+    # the 2 * 960 active pixel pairs of both line halves, which must be black.
+    p.power_up(60000, 2 * 960, note="power-up, rst_ctl_n held for 60 us over active lines 0 and 1, "
+               "the others at their minimum")
     c.setup(3000)
     w0 = c.new_window(0, 32, 2, height=4, scale=4096, parity=0, position=(0, 0))
     w1 = c.new_window(1, 64, 4, height=8, scale=4096, parity=1, pace=500, position=(32, 4))

@@ -264,7 +264,7 @@ module mvc_top_tb;
                      name, count, power_up_cycles));
   endfunction
 
-  task automatic power_up(input int hold_ns);
+  task automatic power_up(input int hold_ns, input int least_pairs);
     if ($realtime > 0.0) begin
       fail("power-up after time zero");
       return;
@@ -294,6 +294,9 @@ module mvc_top_tb;
     if (power_up_coloured > 0)
       fail($sformatf("%0d of %0d active pixel pairs not black in rst_ctl_n after its minimum length",
                      power_up_coloured, power_up_pairs));
+    if (power_up_pairs < least_pairs)
+      fail($sformatf("%0d active pixel pairs in rst_ctl_n after its minimum length, expected %0d or more",
+                     power_up_pairs, least_pairs));
     $display("INFO power-up: %0d clk_core cycles and %0d active pixel pairs checked in rst_ctl_n",
              power_up_cycles, power_up_pairs);
   endtask
@@ -700,7 +703,7 @@ module mvc_top_tb;
           set_test_mode(arg[1][0]);
 
         OP_POWER_UP:
-          power_up(arg[1]);
+          power_up(arg[1], arg[2]);
 
         default: begin
           fail($sformatf("unknown program operation %0d", op));
