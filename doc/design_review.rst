@@ -406,7 +406,7 @@ requirements, the documents and the commits. The findings and what followed:
        words that the window took, and uses those at the last word.
      - bench run test=reset_ctl (part 7, rst_ctl_n swept over the copy).
    * - RR-5
-     - The asynchronous reset of the ctl_ outputs is a reset arc that the
+     - The asynchronous reset of the ``ctl_`` outputs is a reset arc that the
        timer leaves out, and through the reset tree it can reach the ports
        near the second clk_ctl_out rise after rst_ctl_n falls, where the
        documents said no transfer could be taken.
@@ -422,3 +422,17 @@ requirements, the documents and the commits. The findings and what followed:
      - Added.
      - bench run test=overlap (W_BORDER and W_POSITION written one clk_core
        cycle later at each of 16 frame starts, LAYER_ORDER 0xDF).
+   * - RR-7
+     - Found after the review, when the power-up run held rst_ctl_n for
+       60 us. From a start with the reset sequence's flops at 0,
+       ctl_reset_n is low from time zero and never falls, and clk_ctl does
+       not run. In RTL simulation the clk_ctl registers then keep their
+       start values through rst_ctl_n, and from the zeros start the raster
+       runs on V_TOTAL 0 and sends nothing.
+     - medium
+     - None yet. A flop's asynchronous reset acts on its level, so the
+       netlist's flops are held in reset, but the RTL cannot show it. A
+       clk_ctl that runs while its registers are in reset would, and it
+       changes the top's layout. Listed in signoff/pending.
+     - bench run test=reset_min in the partition's configuration (zeros
+       start), which fails. Open.

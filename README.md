@@ -63,11 +63,11 @@ with extracted wires, unless marked as a project script's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, both levels | every run passes | 15 of 15 items (partition), 17 of 17 (top) on the repaired RTL; since the longer power-up of ca218a8 the partition's reset_min fails (Open items) | window-r4; function checks of 7b41d91 |
+| bench, both levels | every run passes | 17 of 17 (top); partition 14 of 15 since the longer power-up of ca218a8, its reset_min run failing from the zeros start (Open items; window-r4's run had 15 of 15) | function checks of ca218a8; window-r4 |
 | window line cycles (960 pixels, least pace) | at most 2,000 | not met: 2,283 a step at the specification's operating point (window 0 at the least pace beside windows 1 to 3 at the default pace, quad compositor, 32 clk_mem cycles of memory latency, beats at random), held by the windows' 32-beat cap; 1,958 beside windows 1 and 2 alone, 1,956 alone at 64 clk_mem cycles (signoff/pending) | bench run test=line_cycles, 7b41d91 |
 | compose line cycles (1,920 pixels) | at most 1,000 | not met: 1,082 with whole bursts returned at random among the IDs with data due; 960 with beats in turn, 973 with beats at random and 960 with whole bursts oldest first (four 960-pixel windows at the default pace in the quad layout, 16 clk_mem cycles; signoff/pending) | bench run test=stress, 7b41d91 |
-| coverage, lines and branches | 90% | partition 98.6%, 96.7%; top 99.3%, 98.2% | function checks of 7b41d91 |
-| mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%); top 27 of 30 (90%) and 17 of 20 (85%) | mutants-3 |
+| coverage, lines and branches | 90% | partition 98.6%, 96.7% before ca218a8, not measured since (its reset_min run fails); top 99.3%, 98.2% | function checks of 7b41d91 |
+| mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%), not drawn since ca218a8 (its reset_min run fails); top 27 of 30 (90%) and 17 of 20 (85%) | mutants-3 |
 | partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r4 |
 | top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 43,073 logic cells and 12,496 flops at synthesis | top-t25 |
 | partition starting utilization | 52% | 51.94% (scripts/floorplan_targets.py) | window-r4 |
@@ -124,20 +124,25 @@ with extracted wires, unless marked as a project script's.
   host to take no transfer there (design review RR-5). The clk_ctl reset
   is the AND of two flops of the reset sequence, which a rst_ctl_n pulse
   of four clk_core cycles, shorter than its minimum length, can glitch.
-- The bench's power-up run (test=reset_min) starts from one random state,
-  picked by the simulator's seed, and holds rst_ctl_n for 60 us, through
-  active lines 0 and 1 of the raster on the reset VIDEO values. Its check
-  that active pixels are black in rst_ctl_n judged 1,959 pairs in the top's
-  run (seed 130, commit ca218a8) and fails a video output that shows the
-  line buffers on black lines; CONTROL reset to 1 passes it, since
-  BACKGROUND resets to black. From the zeros start of the partition's run
-  the clk_ctl registers stay 0 through that rst_ctl_n: ctl_reset_n, made of
-  clk_core flops without reset, is low from time zero and never falls, and
-  clk_ctl stands still. The raster then has V_TOTAL 0 and sends nothing, so
-  that run fails ("no raster output 1013 cycles after rst_vout_n", and 0 of
-  the 1,920 pairs), against "from any state" (specification, Resets). The
-  sign-off's gate-level runs were not examined for how they order the seed
-  arguments.
+- The bench's power-up run (test=reset_min) holds rst_ctl_n for 60 us,
+  through active lines 0 and 1 of the raster on the reset VIDEO values.
+  In the top's configuration (one random start, Verilator seed 130) its
+  check that active pixels are black in rst_ctl_n judged 1,959 pairs
+  (commit ca218a8), and it fails a scratch copy whose video output shows
+  the line buffers on black lines. CONTROL reset to 1 passes it, since
+  BACKGROUND resets to black. In the partition's configuration the run
+  starts from zeros and fails (design review RR-7, signoff/pending):
+  ctl_reset_n, the AND of clk_core flops without reset, is low from time
+  zero and never falls, and clk_ctl stands still, so in RTL simulation the
+  clk_ctl registers keep 0 through rst_ctl_n and the raster sends nothing.
+  The netlist's flops take the reset by its level, but the RTL cannot show
+  that; a clk_ctl that runs while its registers are in reset would, and
+  it changes the top's layout. Because that run fails, the command
+  measures neither coverage nor mutants of the partition since ca218a8.
+  Other random starts (Verilator seeds 7 and 99) fire assertions in
+  window_fetch and window_writeback at 5 ns, before the reset has acted.
+  The sign-off's gate-level runs were not examined for how they order the
+  seed arguments.
 - Skew and insertion across the levels (DR-11): top flops up to 4.070 ns
   against 3.0 ns, and 1.420 ns of clk_core skew over flops and SRAM clock
   pins on eco-19 with top-t18 (signoff/pending). window-r3's sinks sit
