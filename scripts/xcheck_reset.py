@@ -32,7 +32,8 @@ STARTS = {"mvc_top": [("x", 0), ("random", 1), ("random", 2), ("set", 1)],
           "mvc_window": [("x", 0), ("random", 1), ("random", 2)]}
 SEQUENCE = re.compile(r"u_clock_reset\.(?!u_(core|mem|vout)_reset\.|u_core_edge_sync\.)")
 SET_HIGH = [re.compile(r"u_registers\.g_global\[1\]\.g_lane\[0\]\.g_stored\.u_lane\.q\[0\]")]
-BUFFER = re.compile(r"^sg13g2_buf_\d+$")
+# hold delay cells pass their input on as a buffer does
+BUFFER = re.compile(r"^sg13g2_(buf_\d+|dlygate4sd[123]_1)$")
 INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 SET_LOW_CODE, SET_HIGH_CODE = 1, 2
 CLOCKS = ["clk_core", "clk_mem", "clk_vout"]

@@ -134,7 +134,7 @@ reason = "CONTROL bit 0, the compositor enable, into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_registers.video_toggle", "u_clock_reset.u_ctl_sync.stage2"]
+from = ["u_registers.video_written", "u_clock_reset.u_ctl_sync.sync_out"]
 to = ["u_video.u_written_sync.stage1", "u_video.u_released_sync.stage1"]
 reason = "the VIDEO write toggle, which flips at the clk_ctl edge that writes a VIDEO register, and the clk_ctl reset sequence's synchronized rst_ctl_n, which falls at the clk_core edge that resets them, each into a two-stage synchronizer"
 
