@@ -101,7 +101,7 @@ build/$(1)/route.odb: build/$(1)/route.hash
 
 # repair of the last slew, capacitance, fanout and timing misses on the
 # routed database, with extracted wires
-$(eval $(call stamp,$(1),eco,build/$(1)/route.odb $$($(1)_late) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_clean.tcl))
+$(eval $(call stamp,$(1),eco,build/$(1)/route.odb $$($(1)_late) flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_round.tcl flow/eco_route.tcl flow/eco_clean.tcl flow/eco_fix.tcl))
 build/$(1)/eco.odb: build/$(1)/eco.hash
 	rm -f build/$(1)/eco_edit.odb build/$(1)/eco_setup_nets.txt
 	$(call stage,$(1),flow/eco_extract.tcl,eco_extract)
@@ -113,6 +113,10 @@ build/$(1)/eco.odb: build/$(1)/eco.hash
 	)
 	$(call stage,$(1),flow/eco_clean.tcl,eco_clean)
 	$(call stage,$(1),flow/eco_route.tcl,eco_clean_route) ECO_CLEAN=1
+	$(call stage,$(1),flow/eco_extract.tcl,eco_fix_extract) ECO_FIX=1
+	$(foreach corner,slow fast,$(call stage,$(1),flow/eco_fix.tcl,eco_fix_$(corner)) ECO_FIX=$(corner)
+	)
+	$(call stage,$(1),flow/eco_route.tcl,eco_fix_route) ECO_FIX=1
 
 # final database, netlist and GDS where signoff/$(1).toml reads them
 $(eval $(call stamp,$(1),final,build/$(1)/eco.odb $$($(1)_late) flow/final.tcl $(4)))

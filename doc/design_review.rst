@@ -433,6 +433,22 @@ requirements, the documents and the commits. The findings and what followed:
      - None yet. A flop's asynchronous reset acts on its level, so the
        netlist's flops are held in reset, but the RTL cannot show it. A
        clk_ctl that runs while its registers are in reset would, and it
-       changes the top's layout. Listed in signoff/pending.
+       changes the top's layout. Tried on the RTL alone, with the divider
+       running through the reset and pausing one clk_core cycle at the
+       release: both bench configurations passed, but the four-state check
+       of the synthesized top then found clk_ctl_out unknown from the
+       all-X start until the release, since the divider's flop has no
+       reset. Not laid out. Listed in signoff/pending.
      - bench run test=reset_min in the partition's configuration (zeros
        start), which fails. Open.
+   * - RR-8
+     - Found by the top's sign-off (top-t25). In shift the bypass mux puts
+       rst_ctl_n on the reset pin of every clk_ctl register, so they count
+       as port registers of clk_core, and their clock arrives through the
+       divider's bypass delay and the clk_ctl tree up to 3.2 ns after
+       clk_core's mean, against 1.2 ns of port skew.
+     - medium
+     - None yet: the clk_ctl registers' shift clock balanced to clk_core,
+       or rst_ctl_n held high by the tester while shifting and by the
+       shift constraints. Listed in signoff/pending.
+     - signoff clocks check (port_skew, shift). Open.

@@ -43,12 +43,14 @@ Each figure below names the run that made it. The partition is window-r4,
 built on the repaired RTL. Its sign-off run passes every check but the
 mutant bar (25 of 30 mutants caught), so it ends SIGNOFF OPEN and is not
 signed off. The top of the repaired RTL is top-t25, routed on window-r4's
-final views, and it has no sign-off run yet. Figures that need the top's
-sign-off run or final database (timing and clock arrivals at the top, IR
-drop of the top, power, the top's hold buffers and DRC) are therefore those
-of top-t18, which stood on the RTL before its repairs with the partition
-eco-19, and they are marked so. The mutant bar, the die area and the clock
-insertion and skew are among the items listed as pending in sign-off.
+final views. Its sign-off run fails on setup (-0.455 ns at one path),
+hold (-0.141 ns at one scan path) and port skew, with DRC, LVS, IR drop and
+power passing (runs/top_t25.rst). The top's IR drop, power, hold buffers
+and scan shift below are top-t25's. The clock arrivals at the top and the
+hand-off views are still those of top-t18, which stood on the RTL before
+its repairs with the partition eco-19, and they are marked so. The mutant
+bar, the die area, the clock insertion and skew and the top's port skew
+are among the items listed as pending in sign-off.
 
 Outline and pins
 ----------------
@@ -166,22 +168,21 @@ drop with ideal supplies at its pins:
 
    * - rail
      - partition (window-r4)
-     - top (top-t18, earlier RTL, 14.49 mm2 die)
+     - top (top-t25)
      - budget of each level
    * - VDD
      - 0.077% (0.92 mV)
-     - 0.108% (1.30 mV)
+     - 0.142%
      - 1.5%
    * - VSS
      - 0.080% (0.96 mV)
-     - 0.095% (1.14 mV)
+     - 0.148% (1.77 mV)
      - 1.5%
 
 scripts/ir_budget.py adds the worst drop of each level on each rail, which
 bounds the drop at any partition cell from the top's pins. It reads a
-sign-off run of each level, so it was last run on eco-19 and top-t18 (VDD
-0.242%, VSS 0.187% of the 3%). The top's grid on the 9.575 mm2 die has not
-been analysed. The drop in the chip's grid up to the TopMetal2 pins is not
+sign-off run of each level. On window-r4 and top-t25 it gives VDD 0.218%
+and VSS 0.227% of the 3%. The drop in the chip's grid up to the TopMetal2 pins is not
 part of these figures, and the specification gives the chip's grid no share
 of the 3%.
 
@@ -629,10 +630,9 @@ settings take effect at the next output frame.
 Power
 -----
 
-The block's power was last measured by top-t18's sign-off, on the earlier
-RTL with the partition eco-19. It gives 136.9 mW for the block, the
-partitions included, in mode ``func`` at the typical corner with the
-typical parasitics:
+The block's power, from top-t25's sign-off, is 155.8 mW, the partitions
+included, in mode ``func`` at the typical corner with the typical
+parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -640,32 +640,26 @@ typical parasitics:
    * - part
      - power
    * - clock network of the top
-     - 15.65 mW
+     - 15.71 mW
    * - registers of the top
-     - 14.44 mW
+     - 14.53 mW
    * - combinational cells of the top
-     - 10.84 mW
-   * - macros: the four partitions at 23.85 mW each and the four line
-       buffers
-     - 95.98 mW
+     - 12.14 mW
+   * - macros: the four partitions at 28.21 mW each (window-r4's own run)
+       and the four line buffers
+     - 113.42 mW
    * - total
-     - 136.9 mW
+     - 155.8 mW
 
 The activity is that of bench run test=workload, simulated by Verilator on
 the top's final netlist without cell delays, so glitch power is left out.
 The run keeps four 960-pixel windows busy at the default pace of 3,400
 clk_core cycles, with fields of two lines, and composes them in the quad
 layout on full 1,920-pixel lines of a short raster (four active lines a
-frame), with a memory latency of 16 clk_mem cycles. It covers 387.9 us at
-clk_core 8.334 ns, clk_mem 10 ns and clk_vout 13.468 ns, and all 232,499
-pins were annotated from it. In the top's run the partitions are
-simulated from their RTL. Each copy is counted at the 23.85 mW that the
-partition's own sign-off (eco-19) measured on the same bench run.
-
-The partition of the repaired RTL draws 28.21 mW on bench run
-test=workload in window-r4's sign-off (mode ``func``, typical corner, all
-143,785 pins annotated), of which 10.42 mW is its clock network. The top
-of the repaired RTL has no power figure yet.
+frame), with a memory latency of 16 clk_mem cycles. In the top's run the
+partitions are simulated from their RTL, and each copy is counted at the
+28.21 mW that window-r4's own sign-off measured on the same bench run, of
+which 10.42 mW is its clock network.
 
 Power at a full 1080p60 raster with 540-line fields, power in shift mode
 and a power-density map were not measured.
@@ -730,8 +724,8 @@ open and the reset synchronizers are bypassed. Shift and capture are timed
 at 25 MHz in the shift constraints, and no capture at speed is timed.
 scripts/scan_shift.py shifts every chain of a final netlist at its length.
 On window-r4's final netlist it passes (SCAN PASS, 16 of 16 chains). The
-top's 88 chains were last shifted on top-t18 with eco-19 (88 of 88, earlier
-RTL), since no top of the repaired RTL has a final netlist yet. The script
+top's 88 chains pass on top-t25's final netlist with window-r4's (SCAN
+PASS, 88 of 88). The script
 holds every reset port high, ``test_mode`` and ``scan_en`` at 1, drives all
 clock ports from one clock and the other inputs at 0. The simulation is two-
 state and without delays, so shift timing rests on the sign-off. Capture
@@ -816,16 +810,15 @@ macros and partitions left out):
      - 0.98%
      - 552 sg13g2_dlygate4sd3_1
    * - mvc_top
-     - top-t18 (earlier RTL)
-     - 48,205.0 um2
-     - 1,425,494.2 um2
-     - 3.38%
-     - 2,952 sg13g2_dlygate4sd3_1
+     - top-t25
+     - 73,535.8 um2
+     - 1,485,151.7 um2
+     - 4.95%
+     - 4,487 sg13g2_dlygate4sd3_1, 13 sg13g2_dlygate4sd1_1, 5 buffers
 
 Both are within the project's limit of 10% of the cell area. The top's
-figure is that of the last top with a final database, on the RTL before
-its repairs, and was counted before branch hold cells were counted; no top
-of the repaired RTL has a final database yet.
+figure is that of the ECO's database, before the last repair stage
+(runs/top_t25.rst).
 
 Hand-off constraints
 --------------------

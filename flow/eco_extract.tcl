@@ -4,7 +4,13 @@ if {!$::env(MVC_ECO)} {
   exit
 }
 set input route.odb
-if {[info exists ::env(ECO_ROUND)]} {
+if {[info exists ::env(ECO_FIX)]} {
+  if {[mvc_env_list ECO_FIX_CORNERS] eq ""} {
+    puts "eco_extract: no fix at this level"
+    exit
+  }
+  set input eco.odb
+} elseif {[info exists ::env(ECO_ROUND)]} {
   if {[mvc_eco_round $::env(ECO_ROUND)] eq ""} {
     puts "eco_extract: no round $::env(ECO_ROUND) at this level"
     exit

@@ -13,6 +13,9 @@ if {[info exists ::env(ECO_ROUND)]} {
 if {[info exists ::env(ECO_CLEAN)]} {
   set name eco_clean_route
 }
+if {[info exists ::env(ECO_FIX)]} {
+  set name eco_fix_route
+}
 if {[mvc_eco_chained] && $round > 0 && [mvc_eco_more $round] && ![mvc_eco_before_last $round]} {
   puts "$name: the next round edits on, the last one is routed"
   exit

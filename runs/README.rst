@@ -694,13 +694,13 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
    * - top-t25
      - mvc_top
      - ca824c5 (window-r4's final views)
-     - ECO's first route, 0 violations; later rounds running at this record
-     - -0.38 (global route); -1.28 on the routed database, -0.253 after the ECO's first repair
-     - -3.51 (global route); -48.25 (routed database)
-     - 0.00 (global route); +0.08 (routed database, slow corner)
+     - final database after the ECO's five rounds; full sign-off run, SIGNOFF FAIL (slack, clocks, crossings)
+     - -0.38 (global route); -1.28 on the routed database; -0.455 at sign-off
+     - -3.51 (global route); -48.25 (routed database); -0.656 at sign-off
+     - -0.104 (sign-off, -0.141 at the slow corner)
      - 0
-     - 0 router violations after detailed routing
-     - 43,073 cells and 12,496 flops at synthesis; same die as top-t23
+     - drc passes (five M4.d markers at the partitions' edges, explained), LVS clean
+     - 43,073 cells and 12,496 flops at synthesis; 1,485,152 um2 of cells at sign-off; same die as top-t23
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
@@ -723,6 +723,7 @@ top_floorplan_t1.rst (floorplan-t1 to floorplan-t6), window_r1.rst
 (window-r1), window_cts_s2.rst (cts2-a to cts2-e), top_t19.rst (top-t19a,
 top-t19, top-t20), window_r2.rst (window-r2), window_r3.rst (window-r3), top_t21.rst (top-t20's ECO, top-t21, top-t22),
 mutants_3.rst (mutants-3), window_r4.rst (window-r4), top_t23.rst (top-t23
-to top-t25). Figures of route-5 on are the sign-off
+to top-t25's routes), top_t25.rst (top-t25's ECO and sign-off, eco-fix-1,
+eco-fix-2). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

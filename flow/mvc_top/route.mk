@@ -143,3 +143,14 @@ export ECO_PROTECT_SETUP_SLACK = 0.5
 # delay cells that the fast round put on the shared end of the paths into
 # u_sequencer.data)
 export ECO_BRANCH_HOLD_CELL = sg13g2_dlygate4sd1_1
+
+# a last repair on the ECO's routed database, by sizing and hold cells only,
+# at each corner in a session of its own (flow/eco_fix.tcl)
+export ECO_FIX_CORNERS = slow fast
+# registers within 0.3 ns of setup take a delay cell on their clock where
+# hold and the paths after them leave 1.2 ns, the cell's 0.75 ns at the
+# slow corner and more than the route took (flow/eco_fix.tcl): the route
+# after the sizing of run eco-fix-1 took 0.29 ns from u_sequencer.data[10]
+export ECO_FIX_CLOCK_DELAY = sg13g2_dlygate4sd3_1
+export ECO_FIX_SKEW_SLACK = 0.3
+export ECO_FIX_SKEW_ROOM = 1.2

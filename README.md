@@ -11,9 +11,9 @@ into one 1080p60 output.
 
 The routed partition (run window-r4), drawn from its GDS: field and motion
 lines in the north corners, the scaler line at the west edge, pins on the
-south edge. The routed top of the earlier RTL (run top-t18, on its 14.49
-mm2 die) is in runs/mvc_top_routed.png, and the placement of the repaired
-RTL's top (run top-t24) in runs/mvc_top_placed.png.
+south edge. The routed top of the repaired RTL (run top-t25, the ECO's database, on its
+9.575 mm2 die) is in runs/mvc_top_routed.png, and the placement of top-t24
+in runs/mvc_top_placed.png.
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the plan's review is doc/design_review.rst and the
@@ -45,16 +45,24 @@ signoff/pending).
 
 The deeper buffers make the partition 830.4 x 1,814.4 um at 52% starting
 utilization (798.7 x 1,742.6 um before), and the top's die 3,451.20 x
-2,774.52 um (9.575 mm2, over the 9.0 mm2 of the specification). The top
-of the repaired RTL routes on that die with no overflow and no router
-violation on the partition's clock-tree views (top-t24, -2.06 ns on its
-routed database before any ECO; runs/top_t23.rst). top-t25, on window-r4's
-final views, routed with no violation, read -1.28 ns on its routed database,
-and its ECO's first route ended clean; its later ECO rounds were running at
-this landing. No top of the
-repaired RTL has a sign-off figure, and the last signed-off top (top-t18)
-stood on the earlier RTL. Skew and insertion across the levels (DR-11)
-stay unmet.
+2,774.52 um (9.575 mm2, over the 9.0 mm2 of the specification). The top of
+the repaired RTL is top-t25, on window-r4's final views (runs/top_t23.rst
+up to its routes, runs/top_t25.rst from its ECO). The full sign-off run of
+its ECO's database gives SIGNOFF FAIL mvc_top: setup misses by 0.455 ns on
+the paths from u_window3/cfg_ready into u_sequencer.data, hold by 0.141 ns
+on one clk_ctl scan path, port skew is over at clk_ctl, clk_mem and, in
+shift, clk_core, and the crossing entries of the raster's VIDEO copy named
+the RTL's signals instead of the netlist's (corrected since, and the
+crossings check then passes). DRC, LVS, antennas, IR drop, power, bench,
+gate-level runs, equivalence and the top's mutants pass. A last repair
+stage on the ECO's database (flow/eco_fix.tcl) sizes cells, gives the
+flip-flops near setup a delay cell on their clock where hold and the paths
+after them leave room, and repairs hold: on eco-fix-2 setup is met at
++0.042 ns and hold at +0.008 ns (slow to fast, both modes), and only port
+skew stays open among the timing checks. drc was not run again on
+eco-fix-2's GDS (runs/top_t25.rst). The clk_ctl tree of top-t25 spreads its registers over 3.1
+ns at the slow corner, where a clock gate of u_registers drives 246 fF of
+gated clock, and skew and insertion across the levels (DR-11) stay unmet.
 
 ## Targets and results
 
@@ -71,23 +79,23 @@ with extracted wires, unless marked as a project script's.
 | partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r4 |
 | top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 43,073 logic cells and 12,496 flops at synthesis | top-t25 |
 | partition starting utilization | 52% | 51.94% (scripts/floorplan_targets.py) | window-r4 |
-| channels between partitions | at most 30 um | 30.00 um (scripts/floorplan_targets.py) | top-t18 |
+| channels between partitions | at most 30 um | 29.76 um (scripts/floorplan_targets.py) | top-t25 |
 | partition setup, slow, func | met | +0.520 / +2.252 / +3.198 ns slow / typ / fast | window-r4 |
 | partition hold, every corner, both modes | met | +0.300 / +0.173 / +0.097 ns slow / typ / fast | window-r4 |
 | partition clock-pin slew at typical | at most 150 ps | 50.3 ps | window-r4 |
 | partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over; SRAM outputs at most 39.62 fF of 64 | window-r4 |
-| top setup, slow, func | met | +0.140 / +2.074 / +2.688 ns slow / typ / fast (top-t17c: +0.0004 ns, top-t15: -0.413 ns) | top-t18 (earlier RTL) |
-| top hold, every corner, both modes | met | func and shift +0.099 / +0.050 / +0.026 ns slow / typ / fast, output hold met (top-t15: -0.025 ns func fast) | top-t18 (earlier RTL) |
-| flat timing across the levels | met | met: setup +0.140 / +2.074 / +2.688 ns func, hold +0.031 / +0.050 / +0.026 ns func and +0.015 / +0.042 / +0.026 ns shift, slow / typ / fast, TNS 0 everywhere; the 1,158 drivers without parasitics in each session all reach no load (scripts/flat_timing.py; top-t15: setup -0.413, hold -0.398 ns) | eco-19, top-t18 (earlier RTL) |
-| top clock-pin slew at typical | at most 150 ps | 100.2 ps (top-t15: 117.5 ps) | top-t18 (earlier RTL) |
-| top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (top-t17c: u_line_buffer0.u_macro/B_DOUT[22] at 70.94 fF, 64 allowed) | top-t18 (earlier RTL) |
-| hold buffers, each level | under 10% of cell area | partition 0.98%, hold and branch hold cells counted (scripts/hold_area.py); top: no final database of the repaired RTL (top-t18's 3.38%, on the earlier RTL, counted the hold<N> cells only) | window-r4; top-t18 |
-| scan chains | at most 600 flops, lockups between domains | partition 16 chains of at most 541, all 16 shift (scripts/scan_shift.py); top 24 of at most 511, all 88 shift | window-r4; top-t6, eco-19 with top-t18 |
-| control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | none at either level with the check of those runs, which sampled from 32 clk_core cycles after the power-on release and started with every register X (scripts/xcheck_reset.py); not rerun on final netlists since the check samples in reset and from random and set starts, and the synthesized top of the frozen RTL fails it (ctl_ outputs X in the power-on reset, and high from the set start) | eco-10, top-t6; eco-19 with top-t18 |
-| skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.742 ns (met), top clk_core flops up to 4.070 ns, clk_core skew 1.420 ns over flops and SRAM clock pins (the divider's flop and four scan lockup latches listed apart, scan_lockup_2 at 0.862 ns), clk_ctl, clk_mem and clk_vout flops up to 4.179, 4.124 and 3.840 ns with skews of 0.587, 0.570 and 0.264 ns, at the slow corner (scripts/clock_tree.py; top-t15: 5.210, 5.945 and 3.765 ns). The partition's own tree, from its pin: 1.831 to 2.275 ns on window-r1's final database, 1.349 to 1.584 ns at global route with the tree of cts2-b, 1.542 to 1.923 ns on window-r4's final database (budget 1.3 to 1.6 ns) | eco-19, top-t18 (earlier RTL); window-r1, window-r2, window-r4 |
-| static IR drop | 3% over both levels | VDD 0.134% + 0.108% = 0.242%, VSS 0.092% + 0.095% = 0.187% (scripts/ir_budget.py) | eco-19, top-t18 (earlier RTL) |
+| top setup, slow, func | met | not met: -0.455 / +1.781 / +2.758 ns slow / typ / fast on the ECO's database, from u_window3/cfg_ready into u_sequencer.data[10] and data[7]; -0.515 ns after the last repair's sizing (eco-fix-1); met after it at +0.042 / +1.769 / +2.757 ns (eco-fix-2) | top-t25, eco-fix-1, eco-fix-2 |
+| top hold, every corner, both modes | met | not met on the ECO's database: -0.141 / -0.115 / -0.104 ns slow / typ / fast in both modes, one clk_ctl scan path; met after the last repair: func +0.129 / +0.080 / +0.028 ns, shift +0.065 / +0.067 / +0.008 ns (eco-fix-2) | top-t25, eco-fix-1, eco-fix-2 |
+| flat timing across the levels | met | not met on window-r4 with top-t25's ECO database: setup -0.436 ns func slow (TNS -0.637 ns), hold -0.141 / -0.115 / -0.104 ns slow / typ / fast in both modes; the 898 drivers without parasitics in each session all reach no load (scripts/flat_timing.py) | window-r4, top-t25 |
+| top clock-pin slew at typical | at most 150 ps | 97.5 ps | top-t25 |
+| top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (signoff electrical, 19 of 19) | top-t25 |
+| hold buffers, each level | under 10% of cell area | partition 0.98%, top 4.95% (73,535.8 of 1,485,151.7 um2) on the ECO's database, hold and branch hold cells counted (scripts/hold_area.py) | window-r4, top-t25 |
+| scan chains | at most 600 flops, lockups between domains | partition 16 chains of at most 541, top 24 of at most 521; all 88 shift on the final netlists (scripts/scan_shift.py) | window-r4, top-t25 |
+| control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | met on the final netlists: 6 partition outputs from 3 start states, 15 top outputs from 4 start states, sampled in each reset from its minimum length and after it (scripts/xcheck_reset.py) | window-r4, top-t25 |
+| skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.450 ns (met); top flops up to 3.620 (clk_core), 6.738 (clk_ctl), 4.470 (clk_mem) and 3.670 ns (clk_vout), skews 2.659, 3.138, 0.861 and 0.345 ns at the slow corner (scripts/clock_tree.py). A clock gate of u_registers drives 246 fF of gated clock at 1.55 ns of slew; the script counted the divider's flop among the clk_core flops, since the ECO put a buffer between it and the clock mux. The partition's own tree sits 1.542 to 1.923 ns below its pin (budget 1.3 to 1.6 ns) | window-r4, top-t25 |
+| static IR drop | 3% over both levels | VDD 0.077% + 0.142% = 0.218%, VSS 0.080% + 0.148% = 0.227% (scripts/ir_budget.py) | window-r4, top-t25 |
 | partition DRC, LVS, antennas | clean | 0 markers of 862 rules, LVS clean, antennas clean | window-r4 |
-| top DRC, LVS, antennas | clean | drc passes (no marker in eight of its nine decks; five M3.d and M4.d markers of the maximal rule set inside the partitions' band, each 0.1459 um2 in the full layout by scripts/drc_partition_edges.py), LVS clean with the partition judged at its level, antennas clean | top-t18 (earlier RTL) |
+| top DRC, LVS, antennas | clean | drc passes (no marker in eight of its nine decks; five M4.d markers of the maximal rule set at the partitions' edges, each at least 0.1459 um2 in the full layout by scripts/drc_partition_edges.py), LVS clean with the partition judged at its level, antennas clean | top-t25 (the ECO's database) |
 | die | near square, at most 9.0 mm2 | not met: 3,451.20 x 2,774.52 um (9.575 mm2, aspect 1.24) for the repaired RTL, whose partition is 830.4 x 1,814.4 um at 52%; routed with no overflow and no router violation on the partition's clock-tree views (top-t24). The earlier RTL's 8.985 mm2 arrangement was routed but never signed off, and the last signed-off top stood on 14.49 mm2 (signoff/pending) | top-t23 to top-t25; top-t18 |
 
 ## Open items
@@ -109,14 +117,20 @@ with extracted wires, unless marked as a project script's.
   the compositor takes 1,082 cycles for a line when the memory returns
   whole bursts at random among the IDs with data due, since it composes
   its blocks in request order behind the one late burst.
-- Top setup: top-t24's routed database reads -2.06 ns (TNS -77.24 ns) on
-  the compositor's paths from its block counter to the first blend stage,
-  through single-drive cells on 0.2 pF of wire, before any ECO. top-t25's,
-  on window-r4's final views, reads -1.28 ns, and the ECO's first repair
-  ends at -0.253 ns on the same paths by sizing alone; top-t21's
-  ECO on the earlier RTL stopped at -0.395 ns and -0.551 ns on the paths
-  into u_sequencer.data, where on extracted wires it can size but not
-  buffer (RSZ-0075).
+- Top timing: the ECO's five rounds left setup at -0.455 ns on the paths
+  from u_window3/cfg_ready into u_sequencer.data, which end in cells with
+  no larger size, and the last round's estimate on nets without wires had
+  seen them 0.197 ns clear. The last repair stage closes them with a delay
+  cell on the capturing registers' clocks (eco-fix-2, +0.042 ns); that
+  database has had the timing, electrical, routing and the checks of the
+  next run of the command, but not drc. The delay cells add to the clock
+  skew below.
+- Port skew at the top (signoff/pending): in shift rst_ctl_n reaches the
+  reset pin of every clk_ctl register through the bypass mux, so they count
+  as port registers of clk_core, and their clock arrives up to 3.2 ns after
+  clk_core's mean (1.2 ns allowed; design review RR-8). In func a few
+  port registers of clk_ctl and clk_mem are 0.12 and 0.11 ns past the
+  0.5 ns bar; not looked into.
 - The ctl_ outputs are reset asynchronously from the second clk_core edge
   after rst_ctl_n falls, while clk_ctl_out still rises twice more. That
   path is a reset arc, which the timer leaves out by default, so the
@@ -137,28 +151,31 @@ with extracted wires, unless marked as a project script's.
   clk_ctl registers keep 0 through rst_ctl_n and the raster sends nothing.
   The netlist's flops take the reset by its level, but the RTL cannot show
   that; a clk_ctl that runs while its registers are in reset would, and
-  it changes the top's layout. Because that run fails, the command
+  it changes the top's layout. Tried on the RTL alone, with the divider
+  running through the reset, it passed both bench configurations but left
+  clk_ctl_out unknown from the four-state check's all-X start until the
+  release, since the divider's flop has no reset; it was not laid out. Because that run fails, the command
   measures neither coverage nor mutants of the partition since ca218a8.
   Other random starts (Verilator seeds 7 and 99) fire assertions in
   window_fetch and window_writeback at 5 ns, before the reset has acted.
   The sign-off's gate-level runs were not examined for how they order the
   seed arguments.
-- Skew and insertion across the levels (DR-11): top flops up to 4.070 ns
-  against 3.0 ns, and 1.420 ns of clk_core skew over flops and SRAM clock
-  pins on eco-19 with top-t18 (signoff/pending). window-r3's sinks sit
-  1.37 to 1.68 ns below its pin and the partitions' pins about 1.0 ns from
-  the root, but the top's own clk_core flops sit at a mean of 3.19 ns after
-  its tree (top-t21) and its clk_ctl flops 1.2 ns after those: the trim of
-  delay buffers counts the line buffers' early clock pins, and the clk_ctl
-  tree runs 3.5 ns from the divider through 296 clock gates
-  (runs/top_t19.rst, runs/top_t21.rst). window-r4's sinks sit 1.54 to
-  1.92 ns below its pin, past the 1.6 ns of the specification's budget for
-  this tree. Not measured across the levels on window-r3 or window-r4,
-  since no top on either has a sign-off run.
+- Skew and insertion across the levels (DR-11, signoff/pending): on
+  window-r4 with top-t25's ECO database the clk_ctl tree spreads its
+  registers over 3.1 ns at the slow corner, where the clock gate of
+  u_registers.g_window[0].g_slot[6].g_lanes.g_lane[1] drives 246 fF of
+  gated clock at 1.55 ns of slew, and the top's flops reach 3.62 ns
+  (clk_core) to 6.74 ns (clk_ctl) against 3.0 ns. window-r4's own sinks sit
+  1.54 to 1.92 ns below its pin, past the 1.6 ns of the specification's
+  budget for this tree. scripts/clock_tree.py now counts the divider's
+  flop among the clk_core flops, since the ECO put a buffer between it and
+  the clock mux and the script looks one cell deep for a clock.
 - No clean `make signoff` stands behind the figures. window-r4 was built
   from an empty build folder by `make final-window views-window` in two
-  and a half hours, but the top of the repaired RTL has not reached its
-  final database, and `make signoff` has not been run as a whole.
+  and a half hours. top-t25 came from the same committed stages, but its
+  ECO was resumed by hand after a stop from the first session's saved
+  edit, and its last repair stage was added afterwards and run on the
+  ECO's saved database. `make signoff` has not been run as a whole.
 - The functional hold round at the fast corner still costs up to 1.9 ns
   of setup at the slow corner on paths that were more than 0.5 ns clear
   when the protected list was made (top-t16, top-t17); the next round's
