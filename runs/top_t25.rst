@@ -209,11 +209,33 @@ The delay cells move those registers' clocks by about 0.75 ns at the slow
 corner, which adds to the clock skew that scripts/clock_tree.py reports;
 the skew was already over the specification's 0.6 ns without them.
 
+Other checks on eco-fix-2
+-------------------------
+
+``signoff run --only
+lock,design,size,grid,macros,structure,equiv,exceptions,constrained,sdc,crossings,power,gatesim,ir,rtl,lvs,levels,goals``
+on eco-fix-2 passed 16 groups, with levels and goals open on their pending
+rows: lvs 11 of 11, equiv 6 of 6, gatesim 24 of 24, crossings 18 of 18,
+power 155.9 mW, ir 1.778 mV (0.148%). The project's scripts on it::
+
+  hold_area: mvc_top: 74401.3 of 1486436.3 um2 cell area in hold buffers (5.01%), 4540 sg13g2_dlygate4sd3_1, 13 sg13g2_dlygate4sd1_1, 3 sg13g2_buf_4, 1 sg13g2_buf_2, 1 sg13g2_buf_8
+  flat_timing: FAIL, 6 of 6 sessions read; worst setup -0.029 ns (func slow_1p08V_125C), worst hold -0.043 ns (shift slow_1p08V_125C)
+
+Flat timing misses at two endpoints that the top's sign-off, which times
+the partition by its Liberty view, does not see: scan_out[34] in func at
+the slow corner (-0.029 ns against the scan ports' budget) and the SCD pin
+of u_arbiter.u_fifo_r.g_entry[7].entry[122] in shift (-0.043 / -0.013 /
+-0.005 ns). Both were there on the ECO's database too (-0.011 and -0.053
+ns). scripts/clock_tree.py on the same sessions: clk_core flops of the top
+up to 3.815 ns with 2.855 ns of skew (the delay cells and the divider's
+flop), clk_ctl 6.740 ns and 3.140 ns, clk_mem 4.464 and 0.859 ns, clk_vout
+3.707 and 0.345 ns at the slow corner.
+
 Not run on eco-fix-2
 --------------------
 
 drc (100 minutes on the ECO's database) was not run on eco-fix-2's GDS, nor
 were bench, coverage and mutants, which read the RTL alone and passed on
-the same RTL in the full run above. The other checks of the command on
-eco-fix-2 are in the next section. The final views of the hand-off
-(``make views``) were not written for top-t25.
+the same RTL in the full run above. scripts/ir_budget.py needs one whole
+run of the command and was run on the ECO's database only. The final
+views of the hand-off (``make views``) were not written for top-t25.

@@ -58,9 +58,10 @@ gate-level runs, equivalence and the top's mutants pass. A last repair
 stage on the ECO's database (flow/eco_fix.tcl) sizes cells, gives the
 flip-flops near setup a delay cell on their clock where hold and the paths
 after them leave room, and repairs hold: on eco-fix-2 setup is met at
-+0.042 ns and hold at +0.008 ns (slow to fast, both modes), and only port
-skew stays open among the timing checks. drc was not run again on
-eco-fix-2's GDS (runs/top_t25.rst). The clk_ctl tree of top-t25 spreads its registers over 3.1
++0.042 ns and hold at +0.008 ns (slow to fast, both modes), port skew
+stays open, and every other check but drc, which was not run again, passes
+on it; flat timing across the levels still misses by 0.029 ns of setup and
+0.043 ns of hold at two scan paths (runs/top_t25.rst). The clk_ctl tree of top-t25 spreads its registers over 3.1
 ns at the slow corner, where a clock gate of u_registers drives 246 fF of
 gated clock, and skew and insertion across the levels (DR-11) stay unmet.
 
@@ -86,10 +87,10 @@ with extracted wires, unless marked as a project script's.
 | partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over; SRAM outputs at most 39.62 fF of 64 | window-r4 |
 | top setup, slow, func | met | not met: -0.455 / +1.781 / +2.758 ns slow / typ / fast on the ECO's database, from u_window3/cfg_ready into u_sequencer.data[10] and data[7]; -0.515 ns after the last repair's sizing (eco-fix-1); met after it at +0.042 / +1.769 / +2.757 ns (eco-fix-2) | top-t25, eco-fix-1, eco-fix-2 |
 | top hold, every corner, both modes | met | not met on the ECO's database: -0.141 / -0.115 / -0.104 ns slow / typ / fast in both modes, one clk_ctl scan path; met after the last repair: func +0.129 / +0.080 / +0.028 ns, shift +0.065 / +0.067 / +0.008 ns (eco-fix-2) | top-t25, eco-fix-1, eco-fix-2 |
-| flat timing across the levels | met | not met on window-r4 with top-t25's ECO database: setup -0.436 ns func slow (TNS -0.637 ns), hold -0.141 / -0.115 / -0.104 ns slow / typ / fast in both modes; the 898 drivers without parasitics in each session all reach no load (scripts/flat_timing.py) | window-r4, top-t25 |
+| flat timing across the levels | met | not met: after eco-fix-2 setup -0.029 ns at scan_out[34] (func slow) and hold -0.043 / -0.013 / -0.005 ns slow / typ / fast at one SCD pin of the read FIFO in shift; the ECO's database read -0.436 and -0.141 ns; the 898 drivers without parasitics in each session all reach no load (scripts/flat_timing.py, signoff/pending) | window-r4 with eco-fix-2, top-t25 |
 | top clock-pin slew at typical | at most 150 ps | 97.5 ps | top-t25 |
 | top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (signoff electrical, 19 of 19) | top-t25 |
-| hold buffers, each level | under 10% of cell area | partition 0.98%, top 4.95% (73,535.8 of 1,485,151.7 um2) on the ECO's database, hold and branch hold cells counted (scripts/hold_area.py) | window-r4, top-t25 |
+| hold buffers, each level | under 10% of cell area | partition 0.98%, top 5.01% (74,401.3 of 1,486,436.3 um2) after eco-fix-2 and 4.95% on the ECO's database, hold and branch hold cells counted (scripts/hold_area.py) | window-r4, eco-fix-2, top-t25 |
 | scan chains | at most 600 flops, lockups between domains | partition 16 chains of at most 541, top 24 of at most 521; all 88 shift on the final netlists (scripts/scan_shift.py) | window-r4, top-t25 |
 | control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | met on the final netlists: 6 partition outputs from 3 start states, 15 top outputs from 4 start states, sampled in each reset from its minimum length and after it (scripts/xcheck_reset.py) | window-r4, top-t25 |
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.450 ns (met); top flops up to 3.620 (clk_core), 6.738 (clk_ctl), 4.470 (clk_mem) and 3.670 ns (clk_vout), skews 2.659, 3.138, 0.861 and 0.345 ns at the slow corner (scripts/clock_tree.py). A clock gate of u_registers drives 246 fF of gated clock at 1.55 ns of slew; the script counted the divider's flop among the clk_core flops, since the ECO put a buffer between it and the clock mux. The partition's own tree sits 1.542 to 1.923 ns below its pin (budget 1.3 to 1.6 ns) | window-r4, top-t25 |
