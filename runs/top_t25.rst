@@ -220,6 +220,8 @@ power 155.9 mW, ir 1.778 mV (0.148%). The project's scripts on it::
 
   hold_area: mvc_top: 74401.3 of 1486436.3 um2 cell area in hold buffers (5.01%), 4540 sg13g2_dlygate4sd3_1, 13 sg13g2_dlygate4sd1_1, 3 sg13g2_buf_4, 1 sg13g2_buf_2, 1 sg13g2_buf_8
   flat_timing: FAIL, 6 of 6 sessions read; worst setup -0.029 ns (func slow_1p08V_125C), worst hold -0.043 ns (shift slow_1p08V_125C)
+  SCAN PASS mvc_top: 88 of 88 chains shift with their lengths from scan_chains.txt
+  XCHECK PASS mvc_top: no X or Z on 15 control outputs after power-on and each reset, ctl_bvalid, ctl_rvalid, ctl_irq low in rst_ctl_n, from 4 start states
 
 Flat timing misses at two endpoints that the top's sign-off, which times
 the partition by its Liberty view, does not see: scan_out[34] in func at

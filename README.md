@@ -91,8 +91,8 @@ with extracted wires, unless marked as a project script's.
 | top clock-pin slew at typical | at most 150 ps | 97.5 ps | top-t25 |
 | top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (signoff electrical, 19 of 19) | top-t25 |
 | hold buffers, each level | under 10% of cell area | partition 0.98%, top 5.01% (74,401.3 of 1,486,436.3 um2) after eco-fix-2 and 4.95% on the ECO's database, hold and branch hold cells counted (scripts/hold_area.py) | window-r4, eco-fix-2, top-t25 |
-| scan chains | at most 600 flops, lockups between domains | partition 16 chains of at most 541, top 24 of at most 521; all 88 shift on the final netlists (scripts/scan_shift.py) | window-r4, top-t25 |
-| control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | met on the final netlists: 6 partition outputs from 3 start states, 15 top outputs from 4 start states, sampled in each reset from its minimum length and after it (scripts/xcheck_reset.py) | window-r4, top-t25 |
+| scan chains | at most 600 flops, lockups between domains | partition 16 chains of at most 541, top 24 of at most 521; all 88 shift on the final netlists of the ECO's database and of eco-fix-2 (scripts/scan_shift.py) | window-r4, top-t25, eco-fix-2 |
+| control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | met on the final netlists: 6 partition outputs from 3 start states, 15 top outputs from 4 start states on the ECO's database and on eco-fix-2, sampled in each reset from its minimum length and after it (scripts/xcheck_reset.py) | window-r4, top-t25, eco-fix-2 |
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.450 ns (met); top flops up to 3.620 (clk_core), 6.738 (clk_ctl), 4.470 (clk_mem) and 3.670 ns (clk_vout), skews 2.659, 3.138, 0.861 and 0.345 ns at the slow corner (scripts/clock_tree.py). A clock gate of u_registers drives 246 fF of gated clock at 1.55 ns of slew; the script counted the divider's flop among the clk_core flops, since the ECO put a buffer between it and the clock mux. The partition's own tree sits 1.542 to 1.923 ns below its pin (budget 1.3 to 1.6 ns) | window-r4, top-t25 |
 | static IR drop | 3% over both levels | VDD 0.077% + 0.142% = 0.218%, VSS 0.080% + 0.148% = 0.227% (scripts/ir_budget.py) | window-r4, top-t25 |
 | partition DRC, LVS, antennas | clean | 0 markers of 862 rules, LVS clean, antennas clean | window-r4 |
