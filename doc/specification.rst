@@ -369,8 +369,8 @@ of them, and each edge of their reset by rst_ctl_n, reaches clk_vout through a
 synchronizer. The copy is taken as the raster leaves rst_vout_n and at the
 start of each black frame, if no such write or edge has come in the nine
 clk_vout cycles before; leaving rst_vout_n, the raster waits for that. A
-frame is black if its line 0 was requested with the compositor disabled or
-after a change that the copy has not taken (then with no late line). So a
+frame is black, and sets no late line, if its line 0 was requested with the
+compositor disabled or after a change that the copy has not taken. So a
 change made while the compositor is disabled reaches the raster at the start
 of the first frame that begins nine clk_vout cycles or more after it, the
 raster's timing changes only at a frame boundary, and no line is shown at a
@@ -382,8 +382,8 @@ composes requested lines in order; a request that arrives while it composes
 waits, and a newer request replaces a waiting one, whose line is then skipped.
 When a line is written the compositor reports its number. At cycle 0 of
 active line v the video output shows half v mod 2 if line v was reported for
-that half, and black otherwise; a black line sets IRQ_STATUS late line when
-CONTROL bit 0 was set at the request for line 0 of its frame. The raster is
+that half, and black otherwise; a black line of any other frame sets
+IRQ_STATUS late line. The raster is
 the master, so a late line or a reset
 shifts no later line, and the picture is aligned again by the next frame
 start at the latest.
