@@ -234,7 +234,8 @@ clk_ctl_out is the clock of the host interface. It is taken from a clk_ctl
 leaf near its pin through one delay cell, so its edge leaves at about the
 arrival of the clk_ctl registers. Every ``ctl_`` port is timed against
 clk_ctl_out at its pin, and the host must time its side against the same
-edge. clk_ctl_out stops low while ``rst_ctl_n`` is low (section Resets). In
+edge. clk_ctl_out runs on while ``rst_ctl_n`` is low and stops low while
+``rst_core_n`` is low as well (section Resets). In
 shift mode ``test_mode`` bypasses the divider, so clk_ctl_out carries
 clk_core. In top-t18 (earlier RTL, partition eco-19) the edge reached the
 pin at these times after the edge at the ``clk_core`` port (sign-off timing

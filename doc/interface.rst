@@ -58,8 +58,8 @@ must stay low for at least its minimum length:
        (three cycles of each)
    * - ``rst_ctl_n``
      - 16 clk_core cycles (133 ns)
-     - two clk_ctl edges with the register reset applied before the divider
-       stops, after a two-cycle synchronizer in clk_core
+     - the two-cycle synchronizer in clk_core and the five-cycle release
+       sequence of the clk_ctl reset
    * - ``rst_mem_n``
      - 8 clk_mem cycles (80 ns)
      - the memory reset seen by the clk_core synchronizer
@@ -70,12 +70,15 @@ must stay low for at least its minimum length:
 A reset is released synchronously in its own domain. While a domain is in
 reset, no port of that domain accepts a transfer: ``mem_`` ready and valid
 outputs are low during ``rst_mem_n``, and ``vout_de``, ``vout_hsync`` and
-``vout_vsync`` are low during ``rst_vout_n``. After ``rst_ctl_n`` falls,
-clk_ctl_out rises three more times within six clk_core cycles and then stops
-low. The ``ctl_`` outputs are reset asynchronously from the second clk_core
-edge after the fall, so they can change close to the second of these rises.
-The host must take no transfer at these rises, and the reset undoes one taken
-at them. The effect of each reset alone is
+``vout_vsync`` are low during ``rst_vout_n``. clk_ctl_out runs on while
+``rst_ctl_n`` is low and stops low, after a whole high phase, while
+``rst_core_n`` is low too. The ``ctl_`` outputs are reset asynchronously from
+the second clk_core edge after ``rst_ctl_n`` falls, so they can change close
+to a rise of clk_ctl_out. The host must take no transfer at the clk_ctl_out
+rises while ``rst_ctl_n`` is low, and the reset undoes one taken at them.
+At the release a low phase of clk_ctl_out can last two clk_core cycles
+(16.7 ns), and the register reset lifts between the second and third rises
+after the release. The effect of each reset alone is
 given in the specification, section Resets.
 
 Memory port
@@ -505,7 +508,9 @@ buffer and that buffer's own width, height, pitch and base, recorded when its
 field started. A register write during a frame therefore changes the picture
 from the next frame on. A read stall that holds the compositor past the
 request for line 0 moves its frame start to the first line that it starts
-after the stall.
+after the stall; the frame is still composed at the H_ACTIVE that the raster
+shows it at, and a line composed after the request for line 0 of a later
+frame is shown black.
 
 Window partition ports
 ----------------------

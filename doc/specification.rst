@@ -317,7 +317,9 @@ newest completed buffer and that buffer's width Ww, height Hw, pitch and base.
 A window is shown if it is visible (W_ALPHA bit 16) and has a completed
 buffer.
 
-Output line y is composed from x = 0 to 2 * H_ACTIVE - 1, two pixels a cycle.
+Output line y is composed from x = 0 to 2 * H_ACTIVE - 1, two pixels a cycle,
+with the H_ACTIVE of the raster's copy, which the raster sends with its request
+for line 0 of the frame.
 The result starts as BACKGROUND (Cb at even x, Cr at odd x). Then for layers
 0 to 3, the window w of that layer covers (x, y) if it is shown, xw <= x < xw +
 Ww and yw <= y < yw + Hw. Its pixel p is pixel x - xw of row y - yw of its
@@ -380,7 +382,10 @@ The compositor's frame start is the first line that it starts after the
 request for line 0. The compositor
 composes requested lines in order; a request that arrives while it composes
 waits, and a newer request replaces a waiting one, whose line is then skipped.
-When a line is written the compositor reports its number. At cycle 0 of
+When a line is written the compositor reports its number and frame. A line
+whose composition is still in progress when a request for line 0 arrives is
+not reported, and the raster drops a report of a frame older than its last
+request, so a line held past a later frame's start is shown black. At cycle 0 of
 active line v the video output shows half v mod 2 if line v was reported for
 that half, and black otherwise; a black line of any other frame sets
 IRQ_STATUS late line. The raster is
@@ -463,10 +468,12 @@ field. Lines not composed in time are shown black.
 rst_ctl_n is taken into clk_core by a plain two-stage synchronizer. Two
 clk_core edges after it falls, the synchronizer's output resets the clk_ctl
 registers and the ``ctl_`` outputs asynchronously, from any state and with no
-clk_ctl edge; the divider runs two clk_ctl cycles more and stops, so clk_ctl
-and clk_ctl_out stop low after a whole high phase and never give a runt
-pulse. On release the divider
-restarts and the register reset lifts two clk_ctl edges later. Registers
+clk_ctl edge. The divider runs on through the reset while the core is out of
+reset, so the registers also take the reset at clk_ctl edges, and it stops
+low while rst_core_n is low as well. On release the divider is held low for
+one clk_core cycle, so that clk_ctl restarts at a known phase (a low phase
+can last two clk_core cycles there), and the register reset lifts between the
+second and third clk_ctl edges after the release. clk_ctl never gives a runt pulse. Registers
 return to their reset values; the compositor keeps its latched settings until
 its next frame start, and the windows finish their fields. The raster keeps
 its VIDEO settings until the start of the first black frame that begins nine
@@ -487,8 +494,8 @@ rst_vout_n resets the raster, which restarts at line V_TOTAL - 2, and the
 line-ready state; the video outputs are low in reset. The compositor is not
 reset and composes the lines requested after the release.
 
-With all resets together every register takes its reset value, clk_ctl starts
-two clk_core cycles after rst_ctl_n is released, and the first access on each
+With all resets together every register takes its reset value, clk_ctl runs
+once rst_core_n is released, and the first access on each
 port is accepted in the first cycle after its reset ends. The minimum lengths
 are given in the interface document.
 

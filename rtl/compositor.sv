@@ -6,7 +6,6 @@ module compositor (
   input  logic [31:0]   reg_control,
   input  logic [23:0]   reg_background,
   input  logic [7:0]    reg_layer_order,
-  input  logic [31:0]   reg_video_h,
   input  logic [127:0]  win_position,
   input  logic [127:0]  win_alpha,
   input  logic [127:0]  win_border,
@@ -35,9 +34,12 @@ module compositor (
 
   input  logic          req_toggle,
   input  logic [10:0]   req_line,
+  input  logic          req_frame,
+  input  logic [11:0]   req_h_active,
   output logic          done_toggle,
   output logic [10:0]   done_line,
   output logic          done_half,
+  output logic          done_frame,
   input  logic          late_toggle,
   output logic          event_late_line,
 
@@ -64,7 +66,11 @@ module compositor (
   logic         request_arrival;
   logic         waiting_valid;
   logic [10:0]  waiting_line;
+  logic         waiting_frame;
   logic         frame_pending;
+  logic [11:0]  frame_h_active;
+  logic         line_frame;
+  logic         frame_passed;
   logic         line_start;
   logic         latch_settings;
 
@@ -89,7 +95,8 @@ module compositor (
 
   assign settled = settle == 2'd3;
 
-  // req_line is held from its toggle until the next one, so it is stable here
+  // req_line, req_frame and req_h_active are held from their toggle until
+  // the next one, so they are stable here
   assign request_arrival = settled && (request_synced != request_seen) && (req_line != NO_LINE);
   assign line_start = (state == IDLE) && waiting_valid;
   assign latch_settings = line_start && frame_pending;
@@ -99,19 +106,35 @@ module compositor (
       request_seen <= 1'b0;
       waiting_valid <= 1'b0;
       waiting_line <= '0;
+      waiting_frame <= 1'b0;
       frame_pending <= 1'b0;
+      frame_h_active <= '0;
+      line_frame <= 1'b0;
+      frame_passed <= 1'b0;
     end else begin
       request_seen <= request_synced;
       if (request_arrival) begin
         waiting_valid <= 1'b1;
         waiting_line <= req_line;
+        waiting_frame <= req_frame;
       end else if (line_start) begin
         waiting_valid <= 1'b0;
       end
       if (request_arrival && (req_line == 11'd0)) begin
         frame_pending <= 1'b1;
+        frame_h_active <= req_h_active;
       end else if (line_start) begin
         frame_pending <= 1'b0;
+      end
+      if (line_start) begin
+        line_frame <= waiting_frame;
+      end
+
+      // a line still in progress when a later frame starts is not reported
+      if (request_arrival && (req_line == 11'd0) && ((state != IDLE) || line_start)) begin
+        frame_passed <= 1'b1;
+      end else if (line_start) begin
+        frame_passed <= 1'b0;
       end
     end
   end
@@ -156,8 +179,10 @@ module compositor (
     .gated_clk   (settings_clk)
   );
 
-  // block counts are latched with the pairs, so no fetch path starts at a subtractor
-  assign line_pairs = (reg_video_h[11:0] > 12'd960) ? 10'd960 : reg_video_h[9:0];
+  // The pairs are the raster's H_ACTIVE for the frame, sent with the request
+  // for its line 0. Block counts are latched with them, so no fetch path
+  // starts at a subtractor.
+  assign line_pairs = (frame_h_active > 12'd960) ? 10'd960 : frame_h_active[9:0];
   assign line_blocks = 6'((line_pairs - 10'd1) >> 4);
 
   always_ff @(posedge settings_clk) begin
@@ -462,17 +487,19 @@ module compositor (
 
   // done report. The next one follows at least a setup later, so the held
   // line number is sampled by clk_vout long before it changes.
-  assign report = (state == DRAIN) && write_last && !line_error;
+  assign report = (state == DRAIN) && write_last && !line_error && !frame_passed;
 
   always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
     if (!rst_core_sync_n) begin
       done_toggle <= 1'b0;
       done_line <= NO_LINE;
       done_half <= 1'b0;
+      done_frame <= 1'b0;
     end else if (report) begin
       done_toggle <= !done_toggle;
       done_line <= line;
       done_half <= line[0];
+      done_frame <= line_frame;
     end
   end
 

@@ -177,9 +177,12 @@ module mvc_top (
   // line requests and reports
   logic          req_toggle;
   logic [10:0]   req_line;
+  logic          req_frame;
+  logic [11:0]   req_h_active;
   logic          done_toggle;
   logic [10:0]   done_line;
   logic          done_half;
+  logic          done_frame;
   logic          late_toggle;
 
   logic [63:0]   window_scan_out;
@@ -369,7 +372,6 @@ module mvc_top (
     .reg_control          (reg_control),
     .reg_background       (reg_background),
     .reg_layer_order      (reg_layer_order),
-    .reg_video_h          (reg_video_h),
     .win_position         (win_position),
     .win_alpha            (win_alpha),
     .win_border           (win_border),
@@ -395,9 +397,12 @@ module mvc_top (
     .lb_write_data        (lb_write_data),
     .req_toggle           (req_toggle),
     .req_line             (req_line),
+    .req_frame            (req_frame),
+    .req_h_active         (req_h_active),
     .done_toggle          (done_toggle),
     .done_line            (done_line),
     .done_half            (done_half),
+    .done_frame           (done_frame),
     .late_toggle          (late_toggle),
     .event_late_line      (event_late_line),
     .compose_cycles_max   (compose_cycles_max),
@@ -417,9 +422,12 @@ module mvc_top (
     .ctl_released    (ctl_released),
     .req_toggle      (req_toggle),
     .req_line        (req_line),
+    .req_frame       (req_frame),
+    .req_h_active    (req_h_active),
     .done_toggle     (done_toggle),
     .done_line       (done_line),
     .done_half       (done_half),
+    .done_frame      (done_frame),
     .late_toggle     (late_toggle),
     .lb_read_enable  (lb_read_enable),
     .lb_read_addr    (lb_read_addr),

@@ -13,9 +13,12 @@ module video_output (
 
   output logic          req_toggle,
   output logic [10:0]   req_line,
+  output logic          req_frame,
+  output logic [11:0]   req_h_active,
   input  logic          done_toggle,
   input  logic [10:0]   done_line,
   input  logic          done_half,
+  input  logic          done_frame,
   output logic          late_toggle,
 
   output logic [3:0]    lb_read_enable,
@@ -139,8 +142,10 @@ module video_output (
     .sync_out (done_synced)
   );
 
-  // done_line and done_half are held from their toggle until the next one
-  assign done_arrival = (done_synced != done_seen) && (done_line != NO_LINE);
+  // done_line, done_half and done_frame are held from their toggle until
+  // the next one. A report of an earlier frame than the last request's is
+  // dropped, since its line can be taken for the later frame's.
+  assign done_arrival = (done_synced != done_seen) && (done_line != NO_LINE) && (done_frame == req_frame);
 
   // raster
   logic         running;
@@ -216,6 +221,8 @@ module video_output (
       frame_enable <= 1'b0;
       req_toggle <= 1'b0;
       req_line <= NO_LINE;
+      req_frame <= 1'b0;
+      req_h_active <= '0;
       late_toggle <= 1'b0;
       line_shown <= 1'b0;
     end else begin
@@ -224,12 +231,15 @@ module video_output (
         ready_line[done_half] <= done_line;
       end
 
-      // a request clears its half, so a report from an earlier frame cannot show
+      // A request clears its half. The request for line 0 starts a frame
+      // and gives the compositor the width that the raster shows it at.
       if (request) begin
         req_toggle <= !req_toggle;
         req_line <= next_line[10:0];
         ready_line[next_line[0]] <= NO_LINE;
         if (next_line == 13'd0) begin
+          req_frame <= !req_frame;
+          req_h_active <= h_active;
           frame_enable <= frame_shown;
           line_enable[0] <= frame_shown;
         end else begin

@@ -106,17 +106,18 @@ reason = "line request, late-line and line-done toggles, each into a two-stage s
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_compositor.done_line", "u_compositor.done_half"]
+from = ["u_compositor.done_line", "u_compositor.done_half", "u_compositor.done_frame"]
 to = ["u_video.ready_line"]
 gated_by = ["u_video.u_done_sync.stage1"]
-reason = "line number and half, held from the done toggle until the next report"
+reason = "line number, half and frame, held from the done toggle until the next report"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_video.req_line"]
-to = ["u_compositor.waiting_line", "u_compositor.waiting_valid", "u_compositor.frame_pending"]
+from = ["u_video.req_line", "u_video.req_frame", "u_video.req_h_active"]
+to = ["u_compositor.waiting_line", "u_compositor.waiting_valid", "u_compositor.waiting_frame", "u_compositor.frame_pending",
+      "u_compositor.frame_h_active", "u_compositor.frame_passed"]
 gated_by = ["u_compositor.u_request_sync.stage1"]
-reason = "requested line, held from the request toggle until the next request"
+reason = "requested line, frame and the frame's active width, held from the request toggle until the next request"
 
 [[crossing]]
 scheme = "qualified"
