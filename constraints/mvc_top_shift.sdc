@@ -8,6 +8,13 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # scan_en stays free, so that shift and capture paths are both timed
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds every reset high in test mode. rst_ctl_n alone is set so
+# here: its bypass reaches the reset pin of every clk_ctl register, whose
+# shift clock comes through the clk_ctl tree after clk_core's registers, and
+# a reset edge that the protocol never gives would be held to clk_core's
+# port skew.
+set_case_analysis 1 [get_ports rst_ctl_n]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

@@ -430,17 +430,13 @@ requirements, the documents and the commits. The findings and what followed:
        start values through rst_ctl_n, and from the zeros start the raster
        runs on V_TOTAL 0 and sends nothing.
      - medium
-     - None yet. A flop's asynchronous reset acts on its level, so the
-       netlist's flops are held in reset, but the RTL cannot show it. A
-       clk_ctl that runs while its registers are in reset would, and it
-       changes the top's layout. Tried on the RTL alone, with the divider
-       running through the reset and pausing one clk_core cycle at the
-       release: both bench configurations passed, but the four-state check
-       of the synthesized top then found clk_ctl_out unknown from the
-       all-X start until the release, since the divider's flop has no
-       reset. Not laid out. Listed in signoff/pending.
-     - bench run test=reset_min in the partition's configuration (zeros
-       start), which fails. Open.
+     - The divider runs on through rst_ctl_n once the core reset's
+       synchronizer is high, and is held low in the first clk_core cycle of
+       the release, so the clk_ctl registers take the reset at clock edges
+       from any start state. While rst_core_n is low too the divider stops,
+       which gives its flop a known value from the all-X start.
+     - bench run test=reset_min in both configurations (zeros start and a
+       random start); scripts/xcheck_reset.py on the final netlist.
    * - RR-8
      - Found by the top's sign-off (top-t25). In shift the bypass mux puts
        rst_ctl_n on the reset pin of every clk_ctl register, so they count
@@ -448,7 +444,6 @@ requirements, the documents and the commits. The findings and what followed:
        divider's bypass delay and the clk_ctl tree up to 3.2 ns after
        clk_core's mean, against 1.2 ns of port skew.
      - medium
-     - None yet: the clk_ctl registers' shift clock balanced to clk_core,
-       or rst_ctl_n held high by the tester while shifting and by the
-       shift constraints. Listed in signoff/pending.
-     - signoff clocks check (port_skew, shift). Open.
+     - The tester holds every reset high in test mode, and the shift
+       constraints set rst_ctl_n high, so its bypass paths are not timed.
+     - signoff clocks check (port_skew, shift) on the next top.

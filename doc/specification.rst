@@ -502,7 +502,9 @@ are given in the interface document.
 Test
 ----
 
-Every flip-flop is a scan flip-flop. Chains hold at most 600 flip-flops, cross
+Every flip-flop is a scan flip-flop. In test mode the bypass muxes put each
+reset port on its domain's reset pins, and the tester holds every reset high
+while it shifts and captures. Chains hold at most 600 flip-flops, cross
 a clock domain only through a lockup latch (sg13g2_dllrq_1), and never end on
 a synchronizer's first stage. A lockup latch stands beside the last flop of
 the launching domain, whose clock it takes. The clk_ctl divider's flop is
