@@ -26,7 +26,7 @@ OP_END, OP_WRITE, OP_READ, OP_POLL, OP_WAIT_IRQ, OP_DELAY, OP_RESET, OP_SYNC = r
 OP_MEMCHECK, OP_MEMCHECK_NEW, OP_VCHECK, OP_VWAIT, OP_FIGURE, OP_WAIT_MEM = range(8, 14)
 OP_MEMCFG, OP_TIMER, OP_WAIT_RASTER, OP_IRQ_PIN, OP_RANDOM_DELAY = range(14, 19)
 OP_WATCHDOG, OP_MEMCOUNT, OP_STEP, OP_READ_RANGE, OP_TEST_MODE = range(19, 24)
-OP_POWER_UP, OP_NEWEST_MARK, OP_FIELD_OUTCOME = 24, 25, 26
+OP_POWER_UP, OP_NEWEST_MARK, OP_FIELD_OUTCOME, OP_LINE_STARTS = 24, 25, 26, 27
 
 CORE, CTL, MEM, VOUT, NS = range(5)
 RESET_CORE, RESET_CTL, RESET_MEM, RESET_VOUT = 1, 2, 4, 8
@@ -189,11 +189,25 @@ class Program:
     def vwait(self, timeout_ns, note=""):
         self.op(OP_VWAIT, int(timeout_ns), note=note)
 
-    def figure(self, addr, divisor, name, kept=False, note=""):
-        """Prints a figure, or with kept prints it as information and keeps
-        the largest of the run's values for one figure line at its end."""
+    def figure(self, addr, divisor, name, kept=False, information=False, note=""):
+        """Prints a figure, or prints it as information, and with kept also
+        keeps the largest of the run's values for one figure line at its end."""
+        use = 2 if kept else 1 if information else 0
         self.op(OP_FIGURE, addr, divisor, {"compose_line_cycles": 0, "window_line_cycles": 1}[name],
-                2 if kept else 0, note=note)
+                use, note=note)
+
+    def line_starts(self, win, note=""):
+        """Marks the first pixel write burst of each output line of win."""
+        self.op(OP_LINE_STARTS, 0, win.index << 2, win.out_bases[0], win.out_pitch, note=note)
+
+    def step_cycles(self, win, beside, kept=False, note=""):
+        """Prints the median and largest step of win from its line starts,
+        counting the steps that end while every window in beside still
+        writes, and with kept keeps the median as window_line_cycles."""
+        mask = 0
+        for other in beside:
+            mask |= 1 << other.index
+        self.op(OP_LINE_STARTS, 1, win.height, mask, 2 if kept else 1, note=note)
 
     def wait_mem(self, kind, mask, value, beat=ANY_BEAT, count=1, timeout_ns=200000, note=""):
         self.op(OP_WAIT_MEM, kind, mask, value, beat, count, int(timeout_ns), note=note)
@@ -339,8 +353,8 @@ class Memory:
         return "\n".join(lines) + "\n"
 
     def region_text(self):
-        if len(self.regions) > 256:
-            raise ValueError("more than 256 buffer regions")
+        if len(self.regions) > 512:
+            raise ValueError("more than 512 buffer regions")
         lines = [HEADER]
         for entry in self.regions:
             lines.append(" ".join(f"{v:08x}" for v in entry))
@@ -794,7 +808,7 @@ def case_line_cycles():
     win = c.new_window(0, 960, 8, height=16, scale=4096, parity=0, pace=1920)
     c.program_window(win)
     c.run_fields([win])
-    p.figure(wreg(0, W_FIELD_CYCLES), win.steps(), "window_line_cycles", kept=True,
+    p.figure(wreg(0, W_FIELD_CYCLES), win.steps(), "window_line_cycles", information=True,
              note="memory latency 16, compositor off")
 
     # step spacing at paces of 4,096 and above, in two windows at once
@@ -904,12 +918,11 @@ def window_rates(c):
     c.program_window(alone)
     c.run_fields([alone])
     paced_steps_check(c, alone, note="a step every 2W cycles")
-    p.figure(wreg(0, W_FIELD_CYCLES), alone.steps(), "window_line_cycles", kept=True,
+    p.figure(wreg(0, W_FIELD_CYCLES), alone.steps(), "window_line_cycles", information=True,
              note=f"window alone, memory latency {WINDOW_WAIT_LATENCY}")
     p.memcfg(note="normal memory")
 
-    # the quad layout from a field of each window at the least pace; the
-    # same fields at the default pace later outlast window 0's field
+    # the quad layout from a field of each window at the least pace
     p.part(5, note="window 0 at the least pace beside the compositor")
     change_raster(c, BUSY_VIDEO)
     quad = [c.new_window(w, 960, 5, height=5, scale=8192, parity=0,
@@ -930,20 +943,39 @@ def window_rates(c):
     c.program_window(fast)
     p.memcfg(latency=32, interleave=1, note="latency 32, R beats interleaved at random")
     p.write(IRQ_STATUS, IRQ_ALL, note="clear IRQ_STATUS")
+    p.line_starts(fast, note="window 0 line starts")
     c.run_fields([fast] + quad[1:3])
     p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line")
     paced_steps_check(c, fast, note="window 0 a step every W_PACE cycles")
-    p.figure(wreg(0, W_FIELD_CYCLES), fast.steps(), "window_line_cycles", kept=True,
+    p.figure(wreg(0, W_FIELD_CYCLES), fast.steps(), "window_line_cycles", information=True,
              note="windows 1 and 2 paced, memory latency 32")
+    p.step_cycles(fast, quad[1:3], note="window 0 steps beside windows 1 and 2")
 
-    # The same beside all three is the operating point of the figure. Its
-    # steps may wait for data, which the specification allows, so it is
-    # measured and not checked.
+    # The operating point of the figure: the same field of window 0 beside
+    # fields of the same size in windows 1 to 3 at the default pace, which
+    # outlast it. Short fields of all four first give the compositor four
+    # images of four lines in the quad layout, so that it reads one window
+    # under each pixel. The steps may wait for data, which the specification
+    # allows, so they are measured and not checked.
     p.part(6, note="window 0 at the least pace beside three paced windows")
-    c.run_fields([fast] + quad[1:])
+    beside = [c.new_window(w, 960, 8, height=8, scale=8192, parity=0, pace=3400,
+                           position=((w % 2) * 960, (w // 2) * 4)) for w in (1, 2, 3)]
+    measured = [fast] + beside
+    shown = [replace(win, lines=2, height=4, scale=4096) for win in measured]
+    for win in shown:
+        c.program_window(win, note="quad image")
+    c.run_fields(shown)
+    c.show()
+    p.wait_raster(c.raster.v_total - 1, 0, 3 * c.raster.frame_ns(), note="quad images latched")
+    for before, win in zip(shown, measured):
+        for (offset, old), (_, value) in zip(before.block(), win.block()):
+            if value != old:
+                p.write(wreg(win.index, offset), value,
+                        note=f"window {win.index} {WINDOW_NAMES[offset]}")
+    p.line_starts(fast, note="window 0 line starts")
+    c.run_fields(measured)
     p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line")
-    p.figure(wreg(0, W_FIELD_CYCLES), fast.steps(), "window_line_cycles", kept=True,
-             note="windows 1, 2 and 3 paced, memory latency 32")
+    p.step_cycles(fast, beside, kept=True, note="window 0 steps beside windows 1, 2 and 3")
     p.memcfg(note="normal memory")
 
 

@@ -4,7 +4,7 @@ module axi_memory_model
   import mvc_tb_pkg::*;
 #(
   parameter int ADDRESS_BITS = 20,
-  parameter int REGIONS = 256
+  parameter int REGIONS = 512
 ) (
   input  logic         clk_mem,
   input  logic         rst_mem_n,
@@ -142,6 +142,14 @@ module axi_memory_model
   logic [4:0] count_mask, count_value;
   int count_seen;
 
+  // line starts of one write ID, and the last AW of every ID since the
+  // marks were started
+  int mark_id;
+  logic [31:0] mark_base;
+  int mark_pitch;
+  realtime mark_time [$];
+  realtime last_write [IDS];
+
   function automatic void drive();
     mem_arready = d_arready;
     mem_rvalid = d_rvalid;
@@ -176,6 +184,16 @@ module axi_memory_model
     count_mask = mask;
     count_value = value;
     count_seen = 0;
+  endfunction
+
+  function automatic void start_marks(input logic [4:0] id, input logic [31:0] base,
+                                      input int pitch);
+    mark_id = int'(id);
+    mark_base = base;
+    mark_pitch = pitch;
+    mark_time.delete();
+    for (int i = 0; i < IDS; i++)
+      last_write[i] = -1.0;
   endfunction
 
   // a region is four words, the base, the size, the attributes (bit 0 read,
@@ -269,6 +287,8 @@ module axi_memory_model
     count_mask = '0;
     count_value = '0;
     count_seen = 0;
+    mark_id = -1;
+    mark_pitch = 0;
     r_rotate = 0;
     since_release = 0;
     ready_seen = 1;
@@ -413,6 +433,10 @@ module axi_memory_model
     aw_fill++;
     aw_log[aw_total % AW_LOG] = id;
     aw_total++;
+    last_write[id] = $realtime;
+    if (int'(id) == mark_id && mark_pitch > 0 && s_awaddr >= mark_base
+        && (s_awaddr - mark_base) % mark_pitch == 0)
+      mark_time.push_back($realtime);
     note_event(EVENT_AW, id, 0);
   endfunction
 

@@ -30,6 +30,7 @@ package mvc_tb_pkg;
   localparam int OP_POWER_UP      = 24;
   localparam int OP_NEWEST_MARK   = 25;
   localparam int OP_FIELD_OUTCOME = 26;
+  localparam int OP_LINE_STARTS   = 27;
 
   // clocks named by OP_DELAY, OP_RESET and OP_RANDOM_DELAY
   localparam int CLOCK_CORE = 0;

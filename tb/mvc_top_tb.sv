@@ -400,6 +400,46 @@ module mvc_top_tb;
       fail($sformatf("%0d words of the buffer at 0x%08h differ", bad, addr));
   endtask
 
+  // A step of the marked window is the time between the first pixel write
+  // bursts of successive output lines. Only the steps that end before the
+  // last pixel write burst of every window in beside are counted.
+  function automatic void step_cycles(input int lines, input logic [3:0] beside, input int keep);
+    realtime beside_end;
+    int steps [$];
+    int counted, value, median;
+    string list;
+    beside_end = 1.0e12;
+    for (int w = 0; w < 4; w++)
+      if (beside[w] && u_memory.last_write[w << 2] < beside_end)
+        beside_end = u_memory.last_write[w << 2];
+    if (u_memory.mark_time.size() != lines) begin
+      fail($sformatf("%0d output lines started by write ID %0d, expected %0d",
+                     u_memory.mark_time.size(), u_memory.mark_id, lines));
+      return;
+    end
+    list = "";
+    for (int j = 1; j < lines; j++) begin
+      value = int'((u_memory.mark_time[j] - u_memory.mark_time[j - 1]) / core_period);
+      list = {list, $sformatf(" %0d", value)};
+      if (u_memory.mark_time[j] < beside_end)
+        steps.push_back(value);
+    end
+    counted = steps.size();
+    $display("INFO window_line_cycles steps%s in step %0d", list, step);
+    if (counted == 0) begin
+      fail($sformatf("no step of write ID %0d ended while windows 0x%h still wrote",
+                     u_memory.mark_id, beside));
+      return;
+    end
+    steps.sort();
+    median = counted % 2 == 1 ? steps[counted / 2]
+                              : (steps[counted / 2 - 1] + steps[counted / 2] + 1) / 2;
+    $display("INFO window_line_cycles median %0d, max %0d over %0d of %0d steps beside windows 0x%h",
+             median, steps[counted - 1], counted, lines - 1, beside);
+    if (keep[1] && (!worst_figure.exists("window_line_cycles") || median > worst_figure["window_line_cycles"]))
+      worst_figure["window_line_cycles"] = median;
+  endfunction
+
   task automatic run_program();
     pc = 0;
     forever begin
@@ -627,6 +667,12 @@ module mvc_top_tb;
               $display("FIGURE %s %0d", name, value);
           end
         end
+
+        OP_LINE_STARTS:
+          if (arg[1] == 0)
+            u_memory.start_marks(arg[2][4:0], arg[3], arg[4]);
+          else
+            step_cycles(arg[2], arg[3][3:0], arg[4]);
 
         OP_WAIT_MEM: begin
           int seen;
