@@ -251,10 +251,11 @@ eight words (128 cycles) ahead of the consumer when it asks, and the history
 two (128 cycles). The pick, the request registers and the four beats of the
 burst take about 24 of those cycles, which leaves about 104 cycles of cover.
 In the bench (run test=line_cycles) a window alone at 64 clk_mem cycles of
-memory latency, and a window beside two others and the quad compositor at 32
-clk_mem cycles, step at 1,956 and 1,958 cycles. Beside three other windows
-at the default pace, the windows' 32-beat cap rather than the stream depth
-holds the least-pace window to 2,283 cycles a step (Memory traffic).
+memory latency takes 1,956 cycles a step over its field, and a window beside
+two others and the quad compositor at 32 clk_mem cycles a median of 1,945.
+Beside three other windows at the default pace, the windows' 32-beat cap
+rather than the stream depth holds the least-pace window back (Memory
+traffic).
 
 Memory traffic
 --------------
@@ -293,8 +294,8 @@ the peak read is 0.461 + 0.250 = 0.711 (85%) and the mean 0.596 (72%).
 The windows' cap of 32 read beats in flight (Arbiter) passes about 0.45 words
 a cycle at 32 clk_mem cycles of memory latency, about 71 cycles from request
 to last beat. One window at the least pace beside three at the default pace
-wants about 0.55, so it steps at 2,283 cycles instead of 1,920 (bench run
-test=line_cycles, listed in signoff/pending).
+wants about 0.55, so its median step is 2,321 cycles instead of 1,920 (bench
+run test=line_cycles).
 
 Arbiter
 -------
