@@ -58,7 +58,7 @@ must stay low for at least its minimum length:
        (three cycles of each)
    * - ``rst_ctl_n``
      - 16 clk_core cycles (133 ns)
-     - the two-cycle synchronizer in clk_core and the five-cycle release
+     - the two-cycle synchronizer in clk_core and the four-cycle release
        sequence of the clk_ctl reset
    * - ``rst_mem_n``
      - 8 clk_mem cycles (80 ns)

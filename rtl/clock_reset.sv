@@ -18,7 +18,7 @@ module clock_reset (
   output logic core_in_reset
 );
 
-  logic [4:0] ctl_stage;
+  logic [3:0] ctl_stage;
   logic       ctl_reset_run;
   logic       ctl_run;
   logic       ctl_sequence_n;
@@ -74,19 +74,20 @@ module clock_reset (
   // divider runs on through the reset once the core is out of reset, so the
   // registers also see clk_ctl edges with the reset applied, from any start
   // state. It is held low in the first cycle of the release, so that clk_ctl
-  // restarts with a known phase; the reset stays applied for the first two
-  // clk_ctl edges after that and lifts between two of them.
+  // restarts with a known phase; the reset stays applied for the first
+  // clk_ctl edge after that and lifts before the second, at a clk_core edge
+  // between the two.
   always_ff @(posedge clk_core) begin
-    ctl_stage <= {ctl_stage[3:0], ctl_released};
+    ctl_stage <= {ctl_stage[2:0], ctl_released};
   end
 
   assign ctl_reset_run = ~ctl_released & ~ctl_stage[3] & rst_core_edge_n;
   assign ctl_run = (ctl_released & ctl_stage[0]) | ctl_stage[3] | ctl_reset_run;
-  assign ctl_sequence_n = ctl_released & ctl_stage[4];
+  assign ctl_sequence_n = ctl_released & ctl_stage[2];
 
   // The host handshake flops leave reset one clk_ctl cycle earlier, so that
   // their ready outputs are high at the first clk_ctl edge without reset.
-  assign ctl_port_sequence_n = ctl_released & ctl_stage[2];
+  assign ctl_port_sequence_n = ctl_released & ctl_stage[0];
 
   mvc_clock_divider u_ctl_divider (
     .clk       (clk_core),
