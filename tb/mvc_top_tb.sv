@@ -124,7 +124,8 @@ module mvc_top_tb;
   );
 
   clock_monitor u_clock (
-    .clk_ctl_out(clk_ctl_out), .rst_ctl_n(rst_ctl_n), .test_mode(test_mode)
+    .clk_core(clk_core), .clk_ctl_out(clk_ctl_out), .rst_core_n(rst_core_n), .rst_ctl_n(rst_ctl_n),
+    .test_mode(test_mode)
   );
 
   // clocks, with unrelated phases
@@ -749,7 +750,6 @@ module mvc_top_tb;
       fail($sformatf("empty program in %s", case_dir));
     #(0.0);
     u_host.core_period = core_period;
-    u_clock.core_period = core_period;
 
     // power-on reset of all four, each well past its minimum, unless the
     // program makes its own
