@@ -494,16 +494,16 @@ The lengths count cycles of the clock named, so that clock must run while
 the reset is held. Each reset may be released alone, and the
 specification sets no order of release. With all four released together,
 every register has taken its reset value,
-clk_ctl_out starts two clk_core cycles after ``rst_ctl_n`` is released, and
-the first transfer on each port is accepted in the first cycle after its
+clk_ctl_out runs once ``rst_core_n`` is released, and the first transfer on each port is accepted in the first cycle after its
 reset ends. While a domain is in reset its port accepts no transfer. The
 ``mem_`` valid and ready outputs are low during ``rst_mem_n``, and
 ``vout_de``, ``vout_hsync`` and ``vout_vsync`` are low during
-``rst_vout_n``. After ``rst_ctl_n`` falls, clk_ctl_out rises three more
-times within six clk_core cycles and then stops low. The ``ctl_`` outputs
-are reset asynchronously from the second clk_core edge after the fall, so
-they can change close to the second of these rises. The host must take no
-transfer at these rises, and the reset undoes one taken at them.
+``rst_vout_n``. clk_ctl_out runs on while ``rst_ctl_n`` is low, and stops
+low while ``rst_core_n`` is low too. The ``ctl_`` outputs are reset
+asynchronously from the second clk_core edge after ``rst_ctl_n`` falls, so
+they can change close to a rise of clk_ctl_out. The host must take no
+transfer at the rises while ``rst_ctl_n`` is low, and the reset undoes one
+taken at them.
 
 A reset asserted alone has these effects (Butwalo-MVC specification,
 section Resets):
@@ -519,11 +519,11 @@ section Resets):
        kept, a COMMIT during the reset is refused, and lines not composed
        in time are shown black. clk_ctl runs on.
    * - ``rst_ctl_n``
-     - clk_ctl_out rises three more times within six clk_core cycles and
-       then stops low after a whole high phase, with no runt pulse.
-       Registers and ``ctl_`` outputs are reset asynchronously from the
-       second clk_core edge after the fall, so the host must take no
-       transfer at these rises, and one taken at them is undone. The
+     - clk_ctl_out runs on, with no runt pulse. Registers and ``ctl_``
+       outputs are reset asynchronously from the second clk_core edge
+       after the fall, so the host must take no transfer at the rises in
+       the reset, and one taken at them is undone. At the release one low
+       phase can last two clk_core cycles. The
        compositor keeps
        its settings until its next frame start and the windows finish
        their fields. The raster keeps its VIDEO settings until the next
