@@ -26,13 +26,13 @@ OP_END, OP_WRITE, OP_READ, OP_POLL, OP_WAIT_IRQ, OP_DELAY, OP_RESET, OP_SYNC = r
 OP_MEMCHECK, OP_MEMCHECK_NEW, OP_VCHECK, OP_VWAIT, OP_FIGURE, OP_WAIT_MEM = range(8, 14)
 OP_MEMCFG, OP_TIMER, OP_WAIT_RASTER, OP_IRQ_PIN, OP_RANDOM_DELAY = range(14, 19)
 OP_WATCHDOG, OP_MEMCOUNT, OP_STEP, OP_READ_RANGE, OP_TEST_MODE = range(19, 24)
-OP_POWER_UP, OP_NEWEST_MARK, OP_FIELD_OUTCOME = 24, 25, 26
+OP_POWER_UP, OP_NEWEST_MARK, OP_FIELD_OUTCOME, OP_MEMORY_HOLD = 24, 25, 26, 27
 
 CORE, CTL, MEM, VOUT, NS = range(5)
 RESET_CORE, RESET_CTL, RESET_MEM, RESET_VOUT = 1, 2, 4, 8
 EVENT_AR, EVENT_R, EVENT_AW, EVENT_W, EVENT_B = range(5)
 VIDEO_EXACT, VIDEO_BLACK_OK, VIDEO_CANDIDATE, VIDEO_BLACK = 1, 2, 3, 4
-VIDEO_LINES = 5
+VIDEO_LINES, VIDEO_FRAMES = 5, 6
 VFLAG_NEED_BLACK, VFLAG_ORDERED, VFLAG_STEP_ONE, VFLAG_REACH_LAST = 1, 2, 4, 8
 OKAY, SLVERR, ANY = 0, 2, 255
 ANY_BEAT = 255
@@ -183,8 +183,8 @@ class Program:
     def memcheck_newest(self, w, base0, stride, pitch, words, lines, offset, note=""):
         self.op(OP_MEMCHECK_NEW, w, base0, stride, pitch, words, lines, offset, note=note)
 
-    def vcheck(self, mode, picture=0, frames=1, candidates=1, stride=0, flags=0, note=""):
-        self.op(OP_VCHECK, mode, picture, frames, candidates, stride, flags, note=note)
+    def vcheck(self, mode, picture=0, frames=1, candidates=1, stride=0, flags=0, black=0, note=""):
+        self.op(OP_VCHECK, mode, picture, frames, candidates, stride, flags, black, note=note)
 
     def vwait(self, timeout_ns, note=""):
         self.op(OP_VWAIT, int(timeout_ns), note=note)
@@ -200,6 +200,13 @@ class Program:
 
     def memcfg(self, latency=16, stall=0, interleave=0, ctl_ready_delay=0, write_stall=0, note=""):
         self.op(OP_MEMCFG, latency, stall, interleave, ctl_ready_delay, write_stall, note=note)
+
+    def hold(self, events, ns, note=""):
+        """Holds arready low (EVENT_AR) or gives no R beat (EVENT_R) for ns."""
+        mask = 0
+        for kind in events:
+            mask |= 1 << kind
+        self.op(OP_MEMORY_HOLD, mask, int(ns), note=note)
 
     def memcount(self, kind, mask, value, note=""):
         self.op(OP_MEMCOUNT, 0, kind, mask, value, note=note)
@@ -674,6 +681,23 @@ class Case:
         p.vcheck(mode, offset, frames, flags=flags, note="video")
         p.vwait(int((frames + 2) * self.raster.frame_ns()) + 20000, note="video done")
         return offset
+
+    def check_sequence(self, pictures):
+        """Arms a check of frames in turn from the next frame start, frame k
+        against pictures[k] with any line black instead, or black alone
+        where pictures[k] is None."""
+        offset = len(self.video)
+        stride = max(len(lines) * len(lines[0]) for lines in pictures if lines is not None)
+        black = 0
+        for k, lines in enumerate(pictures):
+            if lines is None:
+                black |= 1 << k
+                self.video.extend([compositor.BLACK] * stride)
+            else:
+                self.add_picture(lines, shared=False)
+                self.video.extend([compositor.BLACK] * (stride - len(lines) * len(lines[0])))
+        self.program.vcheck(VIDEO_FRAMES, offset, len(pictures), len(pictures), stride, black=black,
+                            note="frames in turn, each black or its own picture")
 
     def check_candidates(self, pictures, frames, flags, wait=True):
         p = self.program

@@ -74,6 +74,11 @@ module axi_memory_model
   int write_stall_percent = 0;
   int interleave = 0;
 
+  // channels held until a time, arready low for bit EVENT_AR and no R beat
+  // for bit EVENT_R
+  int hold_channels = 0;
+  realtime hold_end = 0.0;
+
   // per-ID read queues
   logic [31:0] read_addr [IDS][ID_DEPTH];
   longint      read_due  [IDS][ID_DEPTH];
@@ -206,6 +211,10 @@ module axi_memory_model
 
   function automatic bit stall();
     return stall_percent > 0 && $urandom_range(99) < stall_percent;
+  endfunction
+
+  function automatic bit held(input int kind);
+    return hold_channels[kind] && $realtime < hold_end;
   endfunction
 
   function automatic bit write_stall();
@@ -605,7 +614,7 @@ module axi_memory_model
       // next R beat
       if (!d_rvalid || r_taken) begin
         int id;
-        id = stall() ? -1 : pick_read();
+        id = stall() || held(EVENT_R) ? -1 : pick_read();
         if (id >= 0) begin
           logic [31:0] word;
           word = (read_addr[id][read_head[id]] >> 4) + read_beat[id];
@@ -631,7 +640,7 @@ module axi_memory_model
           d_bvalid = 0;
       end
 
-      d_arready = reads_outstanding < READS_MAX && !stall();
+      d_arready = reads_outstanding < READS_MAX && !stall() && !held(EVENT_AR);
       d_awready = aw_fill < AW_DEPTH && !write_stall();
       d_wready = w_fill < W_DEPTH && !write_stall();
     end

@@ -30,6 +30,7 @@ package mvc_tb_pkg;
   localparam int OP_POWER_UP      = 24;
   localparam int OP_NEWEST_MARK   = 25;
   localparam int OP_FIELD_OUTCOME = 26;
+  localparam int OP_MEMORY_HOLD   = 27;
 
   // clocks named by OP_DELAY, OP_RESET and OP_RANDOM_DELAY
   localparam int CLOCK_CORE = 0;
@@ -57,6 +58,7 @@ package mvc_tb_pkg;
   localparam int VIDEO_CANDIDATE = 3;
   localparam int VIDEO_BLACK     = 4;
   localparam int VIDEO_LINES     = 5;
+  localparam int VIDEO_FRAMES    = 6;
 
   // video check flags
   localparam int VFLAG_NEED_BLACK = 1;

@@ -596,7 +596,7 @@ module mvc_top_tb;
         end
 
         OP_VCHECK:
-          u_video.arm(arg[1], arg[2], arg[3], arg[4], arg[5], arg[6]);
+          u_video.arm(arg[1], arg[2], arg[3], arg[4], arg[5], arg[6], arg[7]);
 
         OP_VWAIT: begin
           realtime start;
@@ -652,6 +652,11 @@ module mvc_top_tb;
           u_memory.interleave = arg[3];
           u_host.ready_delay_max = arg[4];
           u_memory.write_stall_percent = arg[5];
+        end
+
+        OP_MEMORY_HOLD: begin
+          u_memory.hold_channels = arg[1];
+          u_memory.hold_end = $realtime + arg[2] * 1.0;
         end
 
         OP_MEMCOUNT:

@@ -49,6 +49,13 @@ module video_monitor
   logic [15:0] dropped_seen [32], dropped_expected [32];
   string shown;
 
+  // a check of frames in turn, each against its own picture or black
+  logic [31:0] black_frames;
+  int frame_index;
+  bit raster_written;
+  int pairs_bad, pair_first, pair_last;
+  logic [31:0] pair_seen, pair_due;
+
   task automatic load(input string path);
     for (int i = 0; i < PIXELS; i++)
       picture[i] = BLACK;
@@ -66,8 +73,9 @@ module video_monitor
     next_vs_end = 1089;
   endfunction
 
-  // a change of the raster settings unlocks the monitor until the next
-  // rst_vout_n, because the raster follows the registers at once
+  // A change of the raster settings unlocks the monitor until the next
+  // rst_vout_n. A frames check keeps the lock instead, and the raster takes
+  // the change from line 0 of the first frame requested after it.
   function automatic void set_register(input int offset, input logic [31:0] value);
     case (offset)
       'h20: begin next_h_active = value[11:0]; next_h_total = value[27:16]; end
@@ -76,7 +84,9 @@ module video_monitor
       'h2C: begin next_vs_start = value[11:0]; next_vs_end = value[27:16]; end
       default: ;
     endcase
-    if (state == STATE_LOCKED || state == STATE_LOCKING)
+    if (state == STATE_LOCKED && mode == VIDEO_FRAMES && (armed || active))
+      raster_written = 1;
+    else if (state == STATE_LOCKED || state == STATE_LOCKING)
       state = STATE_OFF;
   endfunction
 
@@ -108,9 +118,13 @@ module video_monitor
 
   function automatic void arm(input int check_mode, input int picture_base, input int frames,
                               input int candidate_count, input int candidate_stride,
-                              input int check_flags);
+                              input int check_flags, input logic [31:0] black_mask);
     if (armed || active)
       fail("video check armed while another runs");
+    if (check_mode == VIDEO_FRAMES && frames > 32)
+      fail("more than 32 frames in a frames check");
+    black_frames = black_mask;
+    frame_index = 0;
     mode = check_mode;
     base = picture_base;
     frames_left = frames;
@@ -145,6 +159,9 @@ module video_monitor
     mode = 0;
     black_lines = 0;
     raster_pending = 0;
+    raster_written = 0;
+    black_frames = '0;
+    frame_index = 0;
   end
 
   function automatic int expected_lock_index(output int at_h, output int at_v);
@@ -173,12 +190,45 @@ module video_monitor
     int index;
     if (mode == VIDEO_BLACK || (mode == VIDEO_LINES && !lines_same_raster))
       return BLACK;
+    if (mode == VIDEO_FRAMES) begin
+      if (black_frames[frame_index])
+        return BLACK;
+      candidate = frame_index;
+    end
     index = base + candidate * stride + v * 2 * h_active + x;
     return index < PIXELS ? picture[index] : 16'hxxxx;
   endfunction
 
+  // a frames check judges pairs, and keeps the first and last pair of the
+  // line that is neither black nor the expected value
+  function automatic void check_pair();
+    logic [31:0] seen, due;
+    bit pair_black;
+    seen = {vout_pixel1, vout_pixel0};
+    due = {expected_pixel(0, 2 * h + 1), expected_pixel(0, 2 * h)};
+    pair_black = vout_pixel0 == BLACK && vout_pixel1 == BLACK;
+    if (!pair_black)
+      line_black = 0;
+    if (seen === due)
+      return;
+    line_match = 0;
+    if (pair_black)
+      return;
+    if (pairs_bad == 0) begin
+      pair_first = h;
+      pair_seen = seen;
+      pair_due = due;
+    end
+    pair_last = h;
+    pairs_bad++;
+  endfunction
+
   function automatic void check_pixels();
     logic [15:0] seen [2];
+    if (mode == VIDEO_FRAMES) begin
+      check_pair();
+      return;
+    end
     seen[0] = vout_pixel0;
     seen[1] = vout_pixel1;
     for (int i = 0; i < 2; i++) begin
@@ -207,6 +257,21 @@ module video_monitor
   function automatic void end_line();
     if (mode == VIDEO_CANDIDATE)
       return;
+    if (mode == VIDEO_FRAMES) begin
+      if (line_black)
+        black_lines++;
+      else if (black_frames[frame_index])
+        fail($sformatf("line %0d of frame %0d (checked frame %0d) is not black in %0d of %0d pairs, pair %0d is 0x%08h, where the frame must be black",
+                       v, frames_seen, frame_index, pairs_bad, h_active, pair_first, pair_seen));
+      else if (pairs_bad > 0)
+        fail($sformatf("line %0d of frame %0d (checked frame %0d): %0d of %0d pairs, from pair %0d to pair %0d, are neither black nor composed for the line; pair %0d is 0x%08h where 0x%08h is due",
+                       v, frames_seen, frame_index, pairs_bad, h_active, pair_first, pair_last, pair_first,
+                       pair_seen, pair_due));
+      else if (!line_match)
+        fail($sformatf("line %0d of frame %0d (checked frame %0d) is black in part and composed in the rest",
+                       v, frames_seen, frame_index));
+      return;
+    end
     if (mode == VIDEO_LINES) begin
       lines_active++;
       if (line_black)
@@ -257,6 +322,7 @@ module video_monitor
       shown = {shown, $sformatf(" %0d", index)};
     end
     frames_left--;
+    frame_index++;
     if (frames_left == 0) begin
       active = 0;
       check_done = 1;
@@ -266,7 +332,7 @@ module video_monitor
         fail($sformatf("the last picture shown is %0d of %0d", last_candidate, candidates));
       if (mode == VIDEO_CANDIDATE)
         $display("INFO pictures shown by frame:%s", shown);
-      if (mode == VIDEO_BLACK_OK)
+      if (mode == VIDEO_BLACK_OK || mode == VIDEO_FRAMES)
         $display("INFO %0d lines sent black", black_lines);
     end
   endfunction
@@ -302,6 +368,13 @@ module video_monitor
                      v, h, vout_de, vout_hsync, vout_vsync, de, hs, vs));
     end
 
+    // the frame whose line 0 is requested after a write of the raster
+    // settings is the first on the new ones
+    if (v == v_total - 2 && h == h_active && raster_written) begin
+      raster_written = 0;
+      raster_pending = 1;
+    end
+
     // a line check starts at the next line, a frame check at the frame
     // that the next frame start latches
     if (armed && mode == VIDEO_LINES) begin
@@ -325,6 +398,7 @@ module video_monitor
       if (h == 0) begin
         line_match = 1;
         line_black = 1;
+        pairs_bad = 0;
       end
       check_pixels();
       if (h == h_active - 1) begin
@@ -353,6 +427,7 @@ module video_monitor
       if (active)
         fail("rst_vout_n in the middle of a video check");
       active = 0;
+      raster_written = 0;
       reset_held = 1;
       state = STATE_RESET;
     end else begin
