@@ -1682,7 +1682,78 @@ def case_reset_vout():
                     id_value=(2 << 2) | 1)
     c.program_window(high)
     c.run_fields([high])
+
+    read_stalls(c, [w1, high])
     return c
+
+
+# a raster whose lines leave time for a read stall of a few microseconds
+STALL_VIDEO = Video(h_active=64, h_total=300, hs_start=70, hs_end=80, v_active=12, v_total=16,
+                    vs_start=13, vs_end=14)
+
+
+def read_stalls(c, hidden):
+    """Read stalls that hold the compositor past the request for line 0,
+    with window 0 alone on a 64 x 12 buffer. Each active line must be black
+    or composed for its line and frame."""
+    p = c.program
+    v = STALL_VIDEO
+    frame = v.frame_ns()
+    request = (v.v_total - 2, v.h_active)
+
+    # stall_width: no R beat from a quarter into frame N to a quarter into
+    # N + 1, with H_ACTIVE 32 and a new background written inside it. N + 1
+    # keeps the 64 pairs that its line 0 was requested at, and N + 2 is
+    # black on 32 pairs with no late line.
+    p.part(5, note="stall_width, a new H_ACTIVE in a read stall past the request for line 0")
+    c.set_global(CONTROL, 0, note="compositor off")
+    new_raster(c, v, 0x306090)
+    for win in hidden:
+        win.visible = 0
+        p.write(wreg(win.index, W_ALPHA), win.alpha, note=f"window {win.index} hidden")
+        c.shown[win.index] = None
+    win = c.new_window(0, 64, 6, height=12, scale=4096, parity=0, position=(0, 0), alpha=200,
+                       border=0x01C04080)
+    c.program_window(win)
+    c.run_fields([win], history=False)
+    c.show([win])
+    c.enable_compositor()
+    c.check_frames(1)
+    old = c.picture()
+    c.globals[BACKGROUND] = 0x5654DB
+    c.check_sequence([old, c.picture(), None])
+    p.wait_raster(4, 0, 2 * frame, note="a quarter into frame N")
+    p.hold([EVENT_R], frame, note="no R beat for a frame")
+    p.wait_raster(*request, 2 * frame, note="request for line 0 of frame N + 1")
+    p.delay(4000, NS, note="4 us into the stall")
+    c.set_global(CONTROL, 0, note="compositor off")
+    p.write(VIDEO_H, 0x012C0020, note="H_ACTIVE 32, H_TOTAL 300")
+    c.set_global(BACKGROUND, 0x5654DB, note="new background")
+    c.enable_compositor()
+    c.raster = replace(v, h_active=32)
+    p.wait_raster(v.v_active, 0, 2 * frame, note="frame N + 1 shown")
+    p.write(IRQ_STATUS, IRQ_LATE, note="clear late line")
+    p.vwait(3 * frame, note="frames N to N + 2 checked")
+    p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line in the black frame N + 2")
+
+    # stall_frame, on the 32-pair raster: arready low and no R beat from one
+    # line before the request for line 0 of frame N + 3 until 5 us after
+    # that of N + 5, with a new background written in N + 3 and in N + 4.
+    # The compositor holds line 0 of N + 3 through the requests for lines 0
+    # and 1 of N + 5, so line 0 of N + 5 is not composed and must be black.
+    p.part(6, note="stall_frame, line 0 held by a read stall across two frames")
+    request = (v.v_total - 2, c.raster.h_active)
+    backgrounds = (0x2AB050, 0x9C3CB4)
+    c.globals[BACKGROUND] = backgrounds[1]
+    later = c.picture()
+    c.check_sequence([None, None, later, later])
+    p.wait_raster(request[0] - 1, request[1], frame, note="a line before the request for line 0")
+    p.hold([EVENT_AR, EVENT_R], 2 * frame + v.h_total * VOUT_NS + 5000,
+           note="arready low and no R beat until 5 us after the request for line 0 of frame N + 5")
+    for k, colour_value in enumerate(backgrounds):
+        p.wait_raster(v.v_total // 3, 0, 2 * frame, note=f"a third into frame N + {k + 3}")
+        c.set_global(BACKGROUND, colour_value, note="new background")
+    p.vwait(4 * frame, note="frames N + 3 to N + 6 checked")
 
 
 def case_reset_min():
