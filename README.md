@@ -72,11 +72,11 @@ with extracted wires, unless marked as a project script's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, both levels | every run passes | 17 of 17 (top); partition 14 of 15 since the longer power-up of ca218a8, its reset_min run failing from the zeros start (Open items; window-r4's run had 15 of 15) | function checks of ca218a8; window-r4 |
+| bench, both levels | every run passes | not met: top 16 of 17, partition 13 of 15, since the read-stall parts of reset_vout fail on the RTL (Open items); the partition's reset_min run also fails from the zeros start since the longer power-up of ca218a8 (window-r4's run had 15 of 15) | function checks of e4f6abf; window-r4 |
 | window line cycles (960 pixels, least pace) | at most 2,000 | not met: 2,283 a step at the specification's operating point (window 0 at the least pace beside windows 1 to 3 at the default pace, quad compositor, 32 clk_mem cycles of memory latency, beats at random), held by the windows' 32-beat cap; 1,958 beside windows 1 and 2 alone, 1,956 alone at 64 clk_mem cycles (signoff/pending) | bench run test=line_cycles, 7b41d91 |
 | compose line cycles (1,920 pixels) | at most 1,000 | not met: 1,082 with whole bursts returned at random among the IDs with data due; 960 with beats in turn, 973 with beats at random and 960 with whole bursts oldest first (four 960-pixel windows at the default pace in the quad layout, 16 clk_mem cycles; signoff/pending) | bench run test=stress, 7b41d91 |
-| coverage, lines and branches | 90% | partition 98.6%, 96.7% before ca218a8, not measured since (its reset_min run fails); top 99.3%, 98.2% | function checks of 7b41d91 |
-| mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%), not drawn since ca218a8 (its reset_min run fails); top 27 of 30 (90%) and 17 of 20 (85%) | mutants-3 |
+| coverage, lines and branches | 90% | partition 98.6%, 96.7% before ca218a8, not measured since (its reset_min run fails); top 99.3%, 98.2%, not measured since e4f6abf (reset_vout fails) | function checks of 7b41d91 |
+| mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%), not drawn since ca218a8 (its reset_min run fails); top 27 of 30 (90%) and 17 of 20 (85%), not drawn since e4f6abf (reset_vout fails) | mutants-3 |
 | partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r4 |
 | top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 43,073 logic cells and 12,496 flops at synthesis | top-t25 |
 | partition starting utilization | 52% | 51.94% (scripts/floorplan_targets.py) | window-r4 |
@@ -101,6 +101,15 @@ with extracted wires, unless marked as a project script's.
 
 ## Open items
 
+- Read stalls past the request for line 0 (signoff/pending): the bench's
+  reset_vout parts 5 and 6 fail at both levels. After a stall that holds
+  the compositor past that request, with H_ACTIVE changed inside the
+  stall, the frame that the raster shows at 64 pairs is composed on 32,
+  and its pairs 32 to 63 show line-buffer words of an earlier frame. A
+  stall that holds line 0 of a frame through the requests for lines 0 and
+  1 of the frame two later shows that held line as the later frame's
+  line 0. The RTL is not mended, and while the run fails the command
+  measures neither coverage nor mutants at either level.
 - Die area: 9.575 mm2 for the repaired RTL against 9.0 mm2
   (signoff/pending). The stream buffers that the read latency needs add
   about 58,000 um2 to each partition, and the partition's outline follows
