@@ -26,13 +26,13 @@ OP_END, OP_WRITE, OP_READ, OP_POLL, OP_WAIT_IRQ, OP_DELAY, OP_RESET, OP_SYNC = r
 OP_MEMCHECK, OP_MEMCHECK_NEW, OP_VCHECK, OP_VWAIT, OP_FIGURE, OP_WAIT_MEM = range(8, 14)
 OP_MEMCFG, OP_TIMER, OP_WAIT_RASTER, OP_IRQ_PIN, OP_RANDOM_DELAY = range(14, 19)
 OP_WATCHDOG, OP_MEMCOUNT, OP_STEP, OP_READ_RANGE, OP_TEST_MODE = range(19, 24)
-OP_POWER_UP, OP_NEWEST_MARK, OP_FIELD_OUTCOME, OP_LINE_STARTS = 24, 25, 26, 27
+OP_POWER_UP, OP_NEWEST_MARK, OP_FIELD_OUTCOME, OP_LINE_STARTS, OP_MEMORY_HOLD = 24, 25, 26, 27, 28
 
 CORE, CTL, MEM, VOUT, NS = range(5)
 RESET_CORE, RESET_CTL, RESET_MEM, RESET_VOUT = 1, 2, 4, 8
 EVENT_AR, EVENT_R, EVENT_AW, EVENT_W, EVENT_B = range(5)
 VIDEO_EXACT, VIDEO_BLACK_OK, VIDEO_CANDIDATE, VIDEO_BLACK = 1, 2, 3, 4
-VIDEO_LINES = 5
+VIDEO_LINES, VIDEO_FRAMES = 5, 6
 VFLAG_NEED_BLACK, VFLAG_ORDERED, VFLAG_STEP_ONE, VFLAG_REACH_LAST = 1, 2, 4, 8
 OKAY, SLVERR, ANY = 0, 2, 255
 ANY_BEAT = 255
@@ -183,8 +183,8 @@ class Program:
     def memcheck_newest(self, w, base0, stride, pitch, words, lines, offset, note=""):
         self.op(OP_MEMCHECK_NEW, w, base0, stride, pitch, words, lines, offset, note=note)
 
-    def vcheck(self, mode, picture=0, frames=1, candidates=1, stride=0, flags=0, note=""):
-        self.op(OP_VCHECK, mode, picture, frames, candidates, stride, flags, note=note)
+    def vcheck(self, mode, picture=0, frames=1, candidates=1, stride=0, flags=0, black=0, note=""):
+        self.op(OP_VCHECK, mode, picture, frames, candidates, stride, flags, black, note=note)
 
     def vwait(self, timeout_ns, note=""):
         self.op(OP_VWAIT, int(timeout_ns), note=note)
@@ -214,6 +214,13 @@ class Program:
 
     def memcfg(self, latency=16, stall=0, interleave=0, ctl_ready_delay=0, write_stall=0, note=""):
         self.op(OP_MEMCFG, latency, stall, interleave, ctl_ready_delay, write_stall, note=note)
+
+    def hold(self, events, ns, note=""):
+        """Holds arready low (EVENT_AR) or gives no R beat (EVENT_R) for ns."""
+        mask = 0
+        for kind in events:
+            mask |= 1 << kind
+        self.op(OP_MEMORY_HOLD, mask, int(ns), note=note)
 
     def memcount(self, kind, mask, value, note=""):
         self.op(OP_MEMCOUNT, 0, kind, mask, value, note=note)
@@ -688,6 +695,23 @@ class Case:
         p.vcheck(mode, offset, frames, flags=flags, note="video")
         p.vwait(int((frames + 2) * self.raster.frame_ns()) + 20000, note="video done")
         return offset
+
+    def check_sequence(self, pictures):
+        """Arms a check of frames in turn from the next frame start, frame k
+        against pictures[k] with any line black instead, or black alone
+        where pictures[k] is None."""
+        offset = len(self.video)
+        stride = max(len(lines) * len(lines[0]) for lines in pictures if lines is not None)
+        black = 0
+        for k, lines in enumerate(pictures):
+            if lines is None:
+                black |= 1 << k
+                self.video.extend([compositor.BLACK] * stride)
+            else:
+                self.add_picture(lines, shared=False)
+                self.video.extend([compositor.BLACK] * (stride - len(lines) * len(lines[0])))
+        self.program.vcheck(VIDEO_FRAMES, offset, len(pictures), len(pictures), stride, black=black,
+                            note="frames in turn, each black or its own picture")
 
     def check_candidates(self, pictures, frames, flags, wait=True):
         p = self.program
@@ -1690,7 +1714,78 @@ def case_reset_vout():
                     id_value=(2 << 2) | 1)
     c.program_window(high)
     c.run_fields([high])
+
+    read_stalls(c, [w1, high])
     return c
+
+
+# a raster whose lines leave time for a read stall of a few microseconds
+STALL_VIDEO = Video(h_active=64, h_total=300, hs_start=70, hs_end=80, v_active=12, v_total=16,
+                    vs_start=13, vs_end=14)
+
+
+def read_stalls(c, hidden):
+    """Read stalls that hold the compositor past the request for line 0,
+    with window 0 alone on a 64 x 12 buffer. Each active line must be black
+    or composed for its line and frame."""
+    p = c.program
+    v = STALL_VIDEO
+    frame = v.frame_ns()
+    request = (v.v_total - 2, v.h_active)
+
+    # stall_width: no R beat from a quarter into frame N to a quarter into
+    # N + 1, with H_ACTIVE 32 and a new background written inside it. N + 1
+    # keeps the 64 pairs that its line 0 was requested at, and N + 2 is
+    # black on 32 pairs with no late line.
+    p.part(5, note="stall_width, a new H_ACTIVE in a read stall past the request for line 0")
+    c.set_global(CONTROL, 0, note="compositor off")
+    new_raster(c, v, 0x306090)
+    for win in hidden:
+        win.visible = 0
+        p.write(wreg(win.index, W_ALPHA), win.alpha, note=f"window {win.index} hidden")
+        c.shown[win.index] = None
+    win = c.new_window(0, 64, 6, height=12, scale=4096, parity=0, position=(0, 0), alpha=200,
+                       border=0x01C04080)
+    c.program_window(win)
+    c.run_fields([win], history=False)
+    c.show([win])
+    c.enable_compositor()
+    c.check_frames(1)
+    old = c.picture()
+    c.globals[BACKGROUND] = 0x5654DB
+    c.check_sequence([old, c.picture(), None])
+    p.wait_raster(4, 0, 2 * frame, note="a quarter into frame N")
+    p.hold([EVENT_R], frame, note="no R beat for a frame")
+    p.wait_raster(*request, 2 * frame, note="request for line 0 of frame N + 1")
+    p.delay(4000, NS, note="4 us into the stall")
+    c.set_global(CONTROL, 0, note="compositor off")
+    p.write(VIDEO_H, 0x012C0020, note="H_ACTIVE 32, H_TOTAL 300")
+    c.set_global(BACKGROUND, 0x5654DB, note="new background")
+    c.enable_compositor()
+    c.raster = replace(v, h_active=32)
+    p.wait_raster(v.v_active, 0, 2 * frame, note="frame N + 1 shown")
+    p.write(IRQ_STATUS, IRQ_LATE, note="clear late line")
+    p.vwait(3 * frame, note="frames N to N + 2 checked")
+    p.read(IRQ_STATUS, 0, IRQ_LATE, note="no late line in the black frame N + 2")
+
+    # stall_frame, on the 32-pair raster: arready low and no R beat from one
+    # line before the request for line 0 of frame N + 3 until 5 us after
+    # that of N + 5, with a new background written in N + 3 and in N + 4.
+    # The compositor holds line 0 of N + 3 through the requests for lines 0
+    # and 1 of N + 5, so line 0 of N + 5 is not composed and must be black.
+    p.part(6, note="stall_frame, line 0 held by a read stall across two frames")
+    request = (v.v_total - 2, c.raster.h_active)
+    backgrounds = (0x2AB050, 0x9C3CB4)
+    c.globals[BACKGROUND] = backgrounds[1]
+    later = c.picture()
+    c.check_sequence([None, None, later, later])
+    p.wait_raster(request[0] - 1, request[1], frame, note="a line before the request for line 0")
+    p.hold([EVENT_AR, EVENT_R], 2 * frame + v.h_total * VOUT_NS + 5000,
+           note="arready low and no R beat until 5 us after the request for line 0 of frame N + 5")
+    for k, colour_value in enumerate(backgrounds):
+        p.wait_raster(v.v_total // 3, 0, 2 * frame, note=f"a third into frame N + {k + 3}")
+        c.set_global(BACKGROUND, colour_value, note="new background")
+    p.vwait(4 * frame, note="frames N + 3 to N + 6 checked")
 
 
 def case_reset_min():

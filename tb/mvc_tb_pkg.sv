@@ -31,6 +31,7 @@ package mvc_tb_pkg;
   localparam int OP_NEWEST_MARK   = 25;
   localparam int OP_FIELD_OUTCOME = 26;
   localparam int OP_LINE_STARTS   = 27;
+  localparam int OP_MEMORY_HOLD   = 28;
 
   // clocks named by OP_DELAY, OP_RESET and OP_RANDOM_DELAY
   localparam int CLOCK_CORE = 0;
@@ -58,6 +59,7 @@ package mvc_tb_pkg;
   localparam int VIDEO_CANDIDATE = 3;
   localparam int VIDEO_BLACK     = 4;
   localparam int VIDEO_LINES     = 5;
+  localparam int VIDEO_FRAMES    = 6;
 
   // video check flags
   localparam int VFLAG_NEED_BLACK = 1;
