@@ -446,4 +446,25 @@ requirements, the documents and the commits. The findings and what followed:
      - medium
      - The tester holds every reset high in test mode, and the shift
        constraints set rst_ctl_n high, so its bypass paths are not timed.
-     - signoff clocks check (port_skew, shift) on the next top.
+       scan_en reaches every flop in shift as well, so the spread of the
+       clk_ctl tree against clk_core's still counts (signoff/pending).
+     - signoff clocks check (port_skew, shift) on the next top. Open.
+   * - RR-9
+     - Found after the review. A read stall that holds the compositor past
+       the request for line 0 moved its frame start, where it took H_ACTIVE
+       from the register: after a change of VIDEO_H in the stall a frame
+       shown at 64 pairs was composed at 32, and the other 32 pairs showed
+       line-buffer words of an earlier frame.
+     - low
+     - The raster sends its copy's H_ACTIVE with the request for line 0,
+       and the compositor composes the frame at that width.
+     - bench run test=reset_vout (part 5).
+   * - RR-10
+     - Found after the review. A line whose composition a stall held across
+       frames was reported after the request for the same line of a later
+       frame, and the raster showed it as that frame's line.
+     - low
+     - A line still in progress when a request for line 0 arrives is not
+       reported, and request and report carry a frame bit, so the raster
+       drops a report of an older frame than its last request.
+     - bench run test=reset_vout (part 6).
