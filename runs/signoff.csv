@@ -14,8 +14,8 @@ mvc_top,setup_slack_ns,-0.454697
 mvc_top,synth_cells,52719
 mvc_top,timed_endpoints,74046
 mvc_top,wire_length_um,7.45117e+06
-mvc_window,bench_compose_line_cycles,1082
-mvc_window,bench_window_line_cycles,2283
+mvc_window,bench_compose_line_cycles,1015
+mvc_window,bench_window_line_cycles,2322
 mvc_window,cell_area_um2,915748
 mvc_window,core_area_um2,1.48305e+06
 mvc_window,die_area_um2,1.50668e+06
@@ -23,7 +23,7 @@ mvc_window,excepted_endpoints,0
 mvc_window,exceptions,3
 mvc_window,hold_slack_ns,0.097497
 mvc_window,period_ns,8.333
-mvc_window,power_mw,28.2135
+mvc_window,power_mw,28.211
 mvc_window,setup_slack_ns,0.520216
 mvc_window,synth_cells,28004
 mvc_window,timed_endpoints,47442
