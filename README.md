@@ -74,7 +74,7 @@ with extracted wires, unless marked as a project script's.
 |---|---|---|---|
 | bench, both levels | every run passes | 17 of 17 (top); partition 14 of 15 since the longer power-up of ca218a8, its reset_min run failing from the zeros start (Open items; window-r4's run had 15 of 15) | function checks of ca218a8; window-r4 |
 | window line cycles (960 pixels, least pace) | at most 2,000 | not met: 2,321 cycles a step, the median of seven steps (largest 2,557; medians 2,311 to 2,328 on seeds 1 to 5), for window 0 at W = 960 and the least pace beside windows 1 to 3 with fields of the same size at the default pace, all committed together, the compositor showing the four in the quad layout, and 32 clk_mem cycles of memory latency with beats at random. The windows' 32-beat cap holds it back. Beside windows 1 and 2 alone the median step is 1,945, and a window alone at 64 clk_mem cycles takes 1,956 a step over its field (signoff/pending) | bench run test=line_cycles, 8c1fcd7 |
-| compose line cycles (1,920 pixels) | at most 1,000 | not met: 1,082 with whole bursts returned at random among the IDs with data due; 960 with beats in turn, 973 with beats at random and 960 with whole bursts oldest first (four 960-pixel windows at the default pace in the quad layout, 16 clk_mem cycles; signoff/pending) | bench run test=stress, 7b41d91 |
+| compose line cycles (1,920 pixels) | at most 1,000 | not met: 1,015 with whole bursts returned at random among the IDs with data due; 960 with beats in turn, 986 with beats at random and 960 with whole bursts oldest first (four 960-pixel windows at the default pace in the quad layout, 16 clk_mem cycles; the largest of four lines at the run's seed, signoff/pending) | bench run test=stress, 1ecb2b6 |
 | coverage, lines and branches | 90% | partition 98.6%, 96.7% before ca218a8, not measured since (its reset_min run fails); top 99.3%, 98.2% | function checks of 7b41d91 |
 | mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%), not drawn since ca218a8 (its reset_min run fails); top 27 of 30 (90%) and 17 of 20 (85%) | mutants-3 |
 | partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r4 |
@@ -115,7 +115,7 @@ with extracted wires, unless marked as a project script's.
 - Rates at the specification's operating point (signoff/pending): a window
   at the least pace beside three windows at the default pace takes a
   median of 2,321 cycles a step, held by the windows' cap of 32 read beats
-  in flight, and the compositor takes 1,082 cycles for a line when the
+  in flight, and the compositor takes 1,015 cycles for a line when the
   memory returns whole bursts at random among the IDs with data due, since
   it composes its blocks in request order behind the one late burst.
 - Top timing: the ECO's five rounds left setup at -0.455 ns on the paths
