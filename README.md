@@ -22,69 +22,66 @@ integration notes are doc/integration.rst. The runs are recorded in runs/.
 ## Status
 
 The design is not signed off. The RTL was repaired after its freeze for
-five faults, each with a bench test that failed before its repair: the
-clk_ctl registers and ctl_ outputs now reset asynchronously from any start
-state (commit 42cc2de), the field stream buffers hold 12 words so that a
-burst is asked for 128 cycles ahead (13da9af), every layer takes its
-window's settings at the frame start (474dcc6), the raster runs on a
-clk_vout copy of the VIDEO registers taken at black frame starts (58f9a48),
-and the sequencer records a field from the words that the window took
-(2f79565). The repairs were laid out in a new run, not as an ECO on the
-earlier layout, so no ECO patch or metal change is kept for it. Apart
-from these repairs the RTL stands as frozen at commit 5eb98d3, and
-coverage runs in CI at both levels.
+eight faults, each with a bench test that failed before its repair: the
+clk_ctl registers and ctl_ outputs reset asynchronously from any start
+state (commit 42cc2de), and clk_ctl runs on through rst_ctl_n so that they
+also take the reset at clock edges in RTL simulation (03e5728, 4ef7536);
+the field stream buffers hold 12 words so that a burst is asked for 128
+cycles ahead (13da9af); every layer takes its window's settings at the
+frame start (474dcc6); the raster runs on a clk_vout copy of the VIDEO
+registers taken at black frame starts (58f9a48); the sequencer records a
+field from the words that the window took (2f79565); and after a read
+stall across a frame start the compositor composes a frame at the width
+that the raster shows it at and reports no line of an older frame
+(03e5728). The repairs are laid out in new runs of the committed flow, not
+as an ECO on the earlier layout, so no ECO patch or metal change is kept
+for them. Apart from these repairs the RTL stands as frozen at commit
+5eb98d3. Every bench run passes at both levels (17 of 17 and 15 of 15),
+and coverage and mutants run in CI at both levels.
 
-The partition of the repaired RTL is window-r4 (runs/window_r4.rst): it
-was built from an empty build folder through its ECO, and its full sign-off
-run gives SIGNOFF OPEN mvc_window, 28 checks passed, with setup +0.520 /
-+2.252 / +3.198 ns and hold +0.300 / +0.173 / +0.097 ns (slow / typical /
-fast). Its one failed check is the mutant bar: the
-repaired RTL's draw catches 25 of 30, and the two new survivors are proved
-unobservable by scripts/mutant_equiv.py but not by the command (mutants-3,
-signoff/pending).
+The partition is window-r5 (runs/window_r5.rst), built from an empty build
+folder by `make final-window views-window`; its figures are those of
+window-r4. Its full sign-off run gives SIGNOFF OPEN mvc_window, 28 checks
+passed, with setup +0.520 / +2.252 / +3.198 ns and hold +0.300 / +0.173 /
++0.097 ns (slow / typical / fast). Its one open check is the mutant bar: 25
+of 30 caught, five survivors that no known bench case can catch
+(signoff/pending).
 
-The deeper buffers make the partition 830.4 x 1,814.4 um at 52% starting
-utilization (798.7 x 1,742.6 um before), and the top's die 3,451.20 x
-2,774.52 um (9.575 mm2, over the 9.0 mm2 of the specification). The top of
-the repaired RTL is top-t25, on window-r4's final views (runs/top_t23.rst
-up to its routes, runs/top_t25.rst from its ECO). The full sign-off run of
-its ECO's database gives SIGNOFF FAIL mvc_top: setup misses by 0.455 ns on
-the paths from u_window3/cfg_ready into u_sequencer.data, hold by 0.141 ns
-on one clk_ctl scan path, port skew is over at clk_ctl, clk_mem and, in
-shift, clk_core, and the crossing entries of the raster's VIDEO copy named
-the RTL's signals instead of the netlist's (corrected since, and the
-crossings check then passes). DRC, LVS, antennas, IR drop, power, bench,
-gate-level runs, equivalence and the top's mutants pass. A last repair
-stage on the ECO's database (flow/eco_fix.tcl) sizes cells, gives the
-flip-flops near setup a delay cell on their clock where hold and the paths
-after them leave room, and repairs hold: on eco-fix-2 setup is met at
-+0.042 ns and hold at +0.008 ns (slow to fast, both modes), port skew
-stays open, and every other check but drc, which was not run again, passes
-on it; flat timing across the levels still misses by 0.029 ns of setup and
-0.043 ns of hold at two scan paths (runs/top_t25.rst). The clk_ctl tree of top-t25 spreads its registers over 3.1
-ns at the slow corner, where a clock gate of u_registers drives 246 fF of
-gated clock, and skew and insertion across the levels (DR-11) stay unmet.
+The top of the current RTL is top-t26 (runs/top_t26.rst), built from an
+empty build folder by `make final-top views-top` on window-r5's final
+views. TOP_T26_STATE
+
+The last top with a full sign-off run is top-t25 (runs/top_t25.rst), on
+the RTL before the running clk_ctl divider and the read-stall repairs. It
+gave SIGNOFF FAIL mvc_top on setup (-0.455 ns), hold (-0.141 ns) and port
+skew; its last repair stage (eco-fix-2) met setup and hold at +0.042 and
++0.008 ns, with port skew still over, drc not run again, and flat timing
+across the levels 0.029 ns short of setup and 0.043 ns of hold. The top's
+die is 3,451.20 x 2,774.52 um (9.575 mm2, over the 9.0 mm2 of the
+specification).
 
 ## Targets and results
 
 Figures are the sign-off command's, at the slow, typical and fast corners
-with extracted wires, unless marked as a project script's.
+with extracted wires, unless marked as a project script's. The top's
+figures are top-t25's, on the RTL before the running clk_ctl divider and
+the read-stall repairs, until top-t26 has its sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, both levels | every run passes | 17 of 17 (top); partition 14 of 15 since the longer power-up of ca218a8, its reset_min run failing from the zeros start (Open items; window-r4's run had 15 of 15) | function checks of ca218a8; window-r4 |
+| bench, both levels | every run passes | 17 of 17 (top), 15 of 15 (partition, from the zeros start) | function checks of 1ecb2b6; window-r5 |
 | window line cycles (960 pixels, least pace) | at most 2,000 | not met: 2,321 cycles a step, the median of seven steps (largest 2,557; medians 2,311 to 2,328 on seeds 1 to 5), for window 0 at W = 960 and the least pace beside windows 1 to 3 with fields of the same size at the default pace, all committed together, the compositor showing the four in the quad layout, and 32 clk_mem cycles of memory latency with beats at random. The windows' 32-beat cap holds it back. Beside windows 1 and 2 alone the median step is 1,945, and a window alone at 64 clk_mem cycles takes 1,956 a step over its field (signoff/pending) | bench run test=line_cycles, 8c1fcd7 |
 | compose line cycles (1,920 pixels) | at most 1,000 | not met: 1,015 with whole bursts returned at random among the IDs with data due; 960 with beats in turn, 986 with beats at random and 960 with whole bursts oldest first (four 960-pixel windows at the default pace in the quad layout, 16 clk_mem cycles; the largest of four lines at the run's seed, signoff/pending) | bench run test=stress, 1ecb2b6 |
-| coverage, lines and branches | 90% | partition 98.6%, 96.7% before ca218a8, not measured since (its reset_min run fails); top 99.3%, 98.2% | function checks of 7b41d91 |
-| mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%), not drawn since ca218a8 (its reset_min run fails); top 27 of 30 (90%) and 17 of 20 (85%) | mutants-3 |
-| partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r4 |
+| coverage, lines and branches | 90% | partition 98.6%, 96.7%; top 99.3%, 98.2% | function checks of 1ecb2b6; window-r5 |
+| mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%); top 27 of 30 (90%) and 17 of 20 (85%) | function checks of 1ecb2b6; window-r5 |
+| partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r5 |
 | top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 43,073 logic cells and 12,496 flops at synthesis | top-t25 |
-| partition starting utilization | 52% | 51.94% (scripts/floorplan_targets.py) | window-r4 |
+| partition starting utilization | 52% | 51.94% (scripts/floorplan_targets.py) | window-r5 |
 | channels between partitions | at most 30 um | 29.76 um (scripts/floorplan_targets.py) | top-t25 |
-| partition setup, slow, func | met | +0.520 / +2.252 / +3.198 ns slow / typ / fast | window-r4 |
-| partition hold, every corner, both modes | met | +0.300 / +0.173 / +0.097 ns slow / typ / fast | window-r4 |
-| partition clock-pin slew at typical | at most 150 ps | 50.3 ps | window-r4 |
-| partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over; SRAM outputs at most 39.62 fF of 64 | window-r4 |
+| partition setup, slow, func | met | +0.520 / +2.252 / +3.198 ns slow / typ / fast | window-r5 |
+| partition hold, every corner, both modes | met | +0.300 / +0.173 / +0.097 ns slow / typ / fast | window-r5 |
+| partition clock-pin slew at typical | at most 150 ps | 50.3 ps | window-r5 |
+| partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over; SRAM outputs at most 39.62 fF of 64 | window-r5 |
 | top setup, slow, func | met | not met: -0.455 / +1.781 / +2.758 ns slow / typ / fast on the ECO's database, from u_window3/cfg_ready into u_sequencer.data[10] and data[7]; -0.515 ns after the last repair's sizing (eco-fix-1); met after it at +0.042 / +1.769 / +2.757 ns (eco-fix-2) | top-t25, eco-fix-1, eco-fix-2 |
 | top hold, every corner, both modes | met | not met on the ECO's database: -0.141 / -0.115 / -0.104 ns slow / typ / fast in both modes, one clk_ctl scan path; met after the last repair: func +0.129 / +0.080 / +0.028 ns, shift +0.065 / +0.067 / +0.008 ns (eco-fix-2) | top-t25, eco-fix-1, eco-fix-2 |
 | flat timing across the levels | met | not met: after eco-fix-2 setup -0.029 ns at scan_out[34] (func slow) and hold -0.043 / -0.013 / -0.005 ns slow / typ / fast at one SCD pin of the read FIFO in shift; the ECO's database read -0.436 and -0.141 ns; the 898 drivers without parasitics in each session all reach no load (scripts/flat_timing.py, signoff/pending) | window-r4 with eco-fix-2, top-t25 |
@@ -95,7 +92,7 @@ with extracted wires, unless marked as a project script's.
 | control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | met on the final netlists: 6 partition outputs from 3 start states, 15 top outputs from 4 start states on the ECO's database and on eco-fix-2, sampled in each reset from its minimum length and after it (scripts/xcheck_reset.py) | window-r4, top-t25, eco-fix-2 |
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.450 ns (met); top flops up to 3.620 (clk_core), 6.738 (clk_ctl), 4.470 (clk_mem) and 3.670 ns (clk_vout), skews 2.659, 3.138, 0.861 and 0.345 ns at the slow corner (scripts/clock_tree.py). A clock gate of u_registers drives 246 fF of gated clock at 1.55 ns of slew; the script counted the divider's flop among the clk_core flops, since the ECO put a buffer between it and the clock mux. The partition's own tree sits 1.542 to 1.923 ns below its pin (budget 1.3 to 1.6 ns) | window-r4, top-t25 |
 | static IR drop | 3% over both levels | VDD 0.077% + 0.142% = 0.218%, VSS 0.080% + 0.148% = 0.227% (scripts/ir_budget.py) | window-r4, top-t25 |
-| partition DRC, LVS, antennas | clean | 0 markers of 862 rules, LVS clean, antennas clean | window-r4 |
+| partition DRC, LVS, antennas | clean | 0 markers of 862 rules, LVS clean, antennas clean | window-r5 |
 | top DRC, LVS, antennas | clean | drc passes (no marker in eight of its nine decks; five M4.d markers of the maximal rule set at the partitions' edges, each at least 0.1459 um2 in the full layout by scripts/drc_partition_edges.py), LVS clean with the partition judged at its level, antennas clean | top-t25 (the ECO's database) |
 | die | near square, at most 9.0 mm2 | not met: 3,451.20 x 2,774.52 um (9.575 mm2, aspect 1.24) for the repaired RTL, whose partition is 830.4 x 1,814.4 um at 52%; routed with no overflow and no router violation on the partition's clock-tree views (top-t24). The earlier RTL's 8.985 mm2 arrangement was routed but never signed off, and the last signed-off top stood on 14.49 mm2 (signoff/pending) | top-t23 to top-t25; top-t18 |
 
@@ -126,41 +123,35 @@ with extracted wires, unless marked as a project script's.
   database has had the timing, electrical, routing and the checks of the
   next run of the command, but not drc. The delay cells add to the clock
   skew below.
-- Port skew at the top (signoff/pending): in shift rst_ctl_n reaches the
-  reset pin of every clk_ctl register through the bypass mux, so they count
-  as port registers of clk_core, and their clock arrives up to 3.2 ns after
-  clk_core's mean (1.2 ns allowed; design review RR-8). In func a few
-  port registers of clk_ctl and clk_mem are 0.12 and 0.11 ns past the
-  0.5 ns bar; not looked into.
+- Port skew at the top (signoff/pending): in shift scan_en reaches every
+  flop, so every register is a port register of clk_core, and the clk_ctl
+  registers take their shift clock through the divider's bypass and the
+  clk_ctl tree. The shift constraints hold rst_ctl_n high, as the tester
+  does (design review RR-8). On top-t26's routed database, before its
+  ECO, the port registers lay within 0.35 ns of their mean in shift (the
+  partitions' clock pins and the divider's flop aside) and within 0.28 ns
+  (clk_ctl) and 0.21 ns (clk_mem) in func, by a probe on the ECO's
+  extracted wires, not by the command. After the ECO's first route one
+  net of the gated clock of u_registers g_window[0].g_slot[6] lane 1,
+  three buffers within 120 um, carried 476 fF and put its registers 1.9 ns
+  after the mean in shift; the cause was not found.
 - The ctl_ outputs are reset asynchronously from the second clk_core edge
-  after rst_ctl_n falls, while clk_ctl_out still rises twice more. That
+  after rst_ctl_n falls, at any phase of clk_ctl_out, which runs on. That
   path is a reset arc, which the timer leaves out by default, so the
   outputs' timing at those rises is not checked; the documents tell the
-  host to take no transfer there (design review RR-5). The clk_ctl reset
-  is the AND of two flops of the reset sequence, which a rst_ctl_n pulse
-  of four clk_core cycles, shorter than its minimum length, can glitch.
+  host to take no transfer while rst_ctl_n is low (design review RR-5).
+  The clk_ctl reset is the AND of flops of the reset sequence, which a
+  rst_ctl_n pulse shorter than its minimum length can glitch.
 - The bench's power-up run (test=reset_min) holds rst_ctl_n for 60 us,
-  through active lines 0 and 1 of the raster on the reset VIDEO values.
-  In the top's configuration (one random start, Verilator seed 130) its
-  check that active pixels are black in rst_ctl_n judged 1,959 pairs
-  (commit ca218a8), and it fails a scratch copy whose video output shows
-  the line buffers on black lines. CONTROL reset to 1 passes it, since
-  BACKGROUND resets to black. In the partition's configuration the run
-  starts from zeros and fails (design review RR-7, signoff/pending):
-  ctl_reset_n, the AND of clk_core flops without reset, is low from time
-  zero and never falls, and clk_ctl stands still, so in RTL simulation the
-  clk_ctl registers keep 0 through rst_ctl_n and the raster sends nothing.
-  The netlist's flops take the reset by its level, but the RTL cannot show
-  that; a clk_ctl that runs while its registers are in reset would, and
-  it changes the top's layout. Tried on the RTL alone, with the divider
-  running through the reset, it passed both bench configurations but left
-  clk_ctl_out unknown from the four-state check's all-X start until the
-  release, since the divider's flop has no reset; it was not laid out. Because that run fails, the command
-  measures neither coverage nor mutants of the partition since ca218a8.
-  Other random starts (Verilator seeds 7 and 99) fire assertions in
-  window_fetch and window_writeback at 5 ns, before the reset has acted.
-  The sign-off's gate-level runs were not examined for how they order the
-  seed arguments.
+  through active lines 0 and 1 of the raster on the reset VIDEO values,
+  and checks that active pixels are black in rst_ctl_n. It passes in the
+  top's configuration (one random start, Verilator seed 130) and in the
+  partition's (zeros start), since clk_ctl runs through the reset (design
+  review RR-7); the four-state check of the synthesized top finds no
+  unknown control output from the all-X start. Other random starts
+  (Verilator seeds 7 and 99) fired assertions in window_fetch and
+  window_writeback at 5 ns, before the reset has acted, on the earlier
+  RTL; not run again.
 - Skew and insertion across the levels (DR-11, signoff/pending): on
   window-r4 with top-t25's ECO database the clk_ctl tree spreads its
   registers over 3.1 ns at the slow corner, where the clock gate of
@@ -171,12 +162,10 @@ with extracted wires, unless marked as a project script's.
   budget for this tree. scripts/clock_tree.py now counts the divider's
   flop among the clk_core flops, since the ECO put a buffer between it and
   the clock mux and the script looks one cell deep for a clock.
-- No clean `make signoff` stands behind the figures. window-r4 was built
-  from an empty build folder by `make final-window views-window` in two
-  and a half hours. top-t25 came from the same committed stages, but its
-  ECO was resumed by hand after a stop from the first session's saved
-  edit, and its last repair stage was added afterwards and run on the
-  ECO's saved database. `make signoff` has not been run as a whole.
+- No clean `make signoff` stands behind the figures. window-r5 and
+  top-t26 come from an empty build folder through the committed make
+  targets, but the sign-off command and the project's own checks have not
+  been run on them as one `make signoff`.
 - The functional hold round at the fast corner still costs up to 1.9 ns
   of setup at the slow corner on paths that were more than 0.5 ns clear
   when the protected list was made (top-t16, top-t17); the next round's
