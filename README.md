@@ -131,7 +131,7 @@ the read-stall repairs, until top-t26 has its sign-off run.
   ECO, the port registers lay within 0.35 ns of their mean in shift (the
   partitions' clock pins and the divider's flop aside) and within 0.28 ns
   (clk_ctl) and 0.21 ns (clk_mem) in func, by a probe on the ECO's
-  extracted wires, not by the command. After the ECO's first route one
+  extracted wires, not by the command. After ECO round 1's route one
   net of the gated clock of u_registers g_window[0].g_slot[6] lane 1,
   three buffers within 120 um, carried 476 fF and put its registers 1.9 ns
   after the mean in shift; the cause was not found.
