@@ -701,6 +701,26 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - 0
      - drc passes (five M4.d markers at the partitions' edges, explained), LVS clean
      - 43,073 cells and 12,496 flops at synthesis; 1,485,152 um2 of cells at sign-off; same die as top-t23
+   * - window-r5
+     - mvc_window
+     - ca824c5 (window-r4's RTL; empty build folder, 8 threads)
+     - final database and views; full sign-off, SIGNOFF OPEN (mutants)
+     - -0.12 (global route); -0.66 on the routed database; sign-off +0.520 / +2.252 / +3.198
+     - -0.15 (global route); -5.51 (routed database)
+     - +0.300 / +0.173 / +0.097 (sign-off, slow / typ / fast)
+     - 0
+     - 0 router violations; DRC 0 markers, LVS clean
+     - window-r4's figures; hold buffers 0.98% (scripts/hold_area.py)
+   * - top-t26
+     - mvc_top
+     - 1ecb2b6 (running clk_ctl divider, read-stall repairs; window-r5's final views)
+     - final database after the ECO and its last repair stage; sign-off in parts without drc
+     - -0.52 (global route); -0.90 on the routed database; +0.125 at sign-off
+     - -4.04 (global route); -52.10 (routed database)
+     - -0.016 (sign-off, shift, fast corner; func +0.041)
+     - 0
+     - 0 router violations; LVS clean; drc not run
+     - 43,204 cells and 12,523 flops at synthesis; 1,471,531 um2 of cells at sign-off; same die as top-t23; hold buffers 3.94%
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
@@ -724,6 +744,7 @@ top_floorplan_t1.rst (floorplan-t1 to floorplan-t6), window_r1.rst
 top-t19, top-t20), window_r2.rst (window-r2), window_r3.rst (window-r3), top_t21.rst (top-t20's ECO, top-t21, top-t22),
 mutants_3.rst (mutants-3), window_r4.rst (window-r4), top_t23.rst (top-t23
 to top-t25's routes), top_t25.rst (top-t25's ECO and sign-off, eco-fix-1,
-eco-fix-2). Figures of route-5 on are the sign-off
+eco-fix-2), window_r5.rst (window-r5), top_t26.rst (top-t26 and the early
+top on window-r5's clock-tree views). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

@@ -77,8 +77,8 @@ reason = "each domain's reset is asserted asynchronously and released through it
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rst_core_n", "rst_ctl_n", "rst_mem_n", "rst_vout_n"]
-reason = "test_mode bypasses the reset synchronizers, so each reset port drives the reset pins of its domain directly and is timed as a tester input like every other port"
+from = ["rst_core_n", "rst_mem_n", "rst_vout_n"]
+reason = "test_mode bypasses the reset synchronizers, so each reset port drives the reset pins of its domain directly and is timed as a tester input like every other port; the shift constraints hold rst_ctl_n high, as the tester does, so it has no path in shift"
 
 # crossing FIFOs
 [[crossing]]

@@ -9,11 +9,12 @@ into one 1080p60 output.
 
 ![routed partition](runs/mvc_window_routed.png)
 
-The routed partition (run window-r4), drawn from its GDS: field and motion
-lines in the north corners, the scaler line at the west edge, pins on the
-south edge. The routed top of the repaired RTL (run top-t25, the ECO's database, on its
-9.575 mm2 die) is in runs/mvc_top_routed.png, and the placement of top-t24
-in runs/mvc_top_placed.png.
+The routed partition (run window-r4, whose layout window-r5 repeats),
+drawn from its GDS: field and motion lines in the north corners, the
+scaler line at the west edge, pins on the south edge. The routed top of
+the current RTL (run top-t26, on its 9.575 mm2 die) is in
+runs/mvc_top_routed.png, and the placement of top-t24 in
+runs/mvc_top_placed.png.
 
 The specification is doc/specification.rst, the ports and registers are in
 doc/interface.rst, the plan's review is doc/design_review.rst and the
@@ -49,7 +50,20 @@ of 30 caught, five survivors that no known bench case can catch
 
 The top of the current RTL is top-t26 (runs/top_t26.rst), built from an
 empty build folder by `make final-top views-top` on window-r5's final
-views. TOP_T26_STATE
+views. Every route ended with no violation and no antenna violation.
+Its sign-off has been run in parts, without drc, the bench, coverage,
+mutants and the record (`signoff run --only`, runs/top_t26.rst): setup
+is met at +0.125 / +1.898 / +2.878 ns (slow / typical / fast), hold is met
+in func (+0.156 / +0.081 / +0.041 ns) and in shift at the slow and typical
+corners, and misses by 0.016 ns at the fast corner on one scan path. Port
+skew in func now passes at every clock, and in shift clk_core is 1.859 ns
+against 1.2 at the slow corner, from one gated clock of u_registers. The
+crossings entry for the reset ports in shift still named rst_ctl_n, which
+the shift constraints now hold high; corrected, the crossings check then
+passes, 18 of 18. LVS and the 24 gate-level runs pass. The project's own checks on
+its final netlists pass: 88 of 88 scan chains shift, no control output is
+unknown after any reset from four start states, and hold buffers are
+3.94% of the top's cell area.
 
 The last top with a full sign-off run is top-t25 (runs/top_t25.rst), on
 the RTL before the running clk_ctl divider and the read-stall repairs. It
@@ -63,9 +77,10 @@ specification).
 ## Targets and results
 
 Figures are the sign-off command's, at the slow, typical and fast corners
-with extracted wires, unless marked as a project script's. The top's
-figures are top-t25's, on the RTL before the running clk_ctl divider and
-the read-stall repairs, until top-t26 has its sign-off run.
+with extracted wires, unless marked as a project script's. Rows of the
+top that name top-t25 are from the RTL before the running clk_ctl divider
+and the read-stall repairs; top-t26 has not had drc or a whole sign-off
+run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -75,21 +90,21 @@ the read-stall repairs, until top-t26 has its sign-off run.
 | coverage, lines and branches | 90% | partition 98.6%, 96.7%; top 99.3%, 98.2% | function checks of 1ecb2b6; window-r5 |
 | mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%); top 27 of 30 (90%) and 17 of 20 (85%) | function checks of 1ecb2b6; window-r5 |
 | partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r5 |
-| top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 43,073 logic cells and 12,496 flops at synthesis | top-t25 |
+| top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 43,204 logic cells and 12,523 flops at synthesis | top-t26 |
 | partition starting utilization | 52% | 51.94% (scripts/floorplan_targets.py) | window-r5 |
 | channels between partitions | at most 30 um | 29.76 um (scripts/floorplan_targets.py) | top-t25 |
 | partition setup, slow, func | met | +0.520 / +2.252 / +3.198 ns slow / typ / fast | window-r5 |
 | partition hold, every corner, both modes | met | +0.300 / +0.173 / +0.097 ns slow / typ / fast | window-r5 |
 | partition clock-pin slew at typical | at most 150 ps | 50.3 ps | window-r5 |
 | partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over; SRAM outputs at most 39.62 fF of 64 | window-r5 |
-| top setup, slow, func | met | not met: -0.455 / +1.781 / +2.758 ns slow / typ / fast on the ECO's database, from u_window3/cfg_ready into u_sequencer.data[10] and data[7]; -0.515 ns after the last repair's sizing (eco-fix-1); met after it at +0.042 / +1.769 / +2.757 ns (eco-fix-2) | top-t25, eco-fix-1, eco-fix-2 |
-| top hold, every corner, both modes | met | not met on the ECO's database: -0.141 / -0.115 / -0.104 ns slow / typ / fast in both modes, one clk_ctl scan path; met after the last repair: func +0.129 / +0.080 / +0.028 ns, shift +0.065 / +0.067 / +0.008 ns (eco-fix-2) | top-t25, eco-fix-1, eco-fix-2 |
+| top setup, slow, func | met | +0.125 / +1.898 / +2.878 ns slow / typ / fast | top-t26 (sign-off in parts) |
+| top hold, every corner, both modes | met | not met: func +0.156 / +0.081 / +0.041 ns, shift +0.156 / +0.074 / -0.016 ns slow / typ / fast, one scan path into u_arbiter.u_axi_master.mem_arid[4] (signoff/pending) | top-t26 (sign-off in parts) |
 | flat timing across the levels | met | not met: after eco-fix-2 setup -0.029 ns at scan_out[34] (func slow) and hold -0.043 / -0.013 / -0.005 ns slow / typ / fast at one SCD pin of the read FIFO in shift; the ECO's database read -0.436 and -0.141 ns; the 898 drivers without parasitics in each session all reach no load (scripts/flat_timing.py, signoff/pending) | window-r4 with eco-fix-2, top-t25 |
-| top clock-pin slew at typical | at most 150 ps | 97.5 ps | top-t25 |
-| top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (signoff electrical, 19 of 19) | top-t25 |
-| hold buffers, each level | under 10% of cell area | partition 0.98%, top 5.01% (74,401.3 of 1,486,436.3 um2) after eco-fix-2 and 4.95% on the ECO's database, hold and branch hold cells counted (scripts/hold_area.py) | window-r4, eco-fix-2, top-t25 |
-| scan chains | at most 600 flops, lockups between domains | partition 16 chains of at most 541, top 24 of at most 521; all 88 shift on the final netlists of the ECO's database and of eco-fix-2 (scripts/scan_shift.py) | window-r4, top-t25, eco-fix-2 |
-| control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | met on the final netlists: 6 partition outputs from 3 start states, 15 top outputs from 4 start states on the ECO's database and on eco-fix-2, sampled in each reset from its minimum length and after it (scripts/xcheck_reset.py) | window-r4, top-t25, eco-fix-2 |
+| top clock-pin slew at typical | at most 150 ps | 100.1 ps | top-t26 (sign-off in parts) |
+| top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (signoff electrical, 19 of 19) | top-t26 (sign-off in parts) |
+| hold buffers, each level | under 10% of cell area | partition 0.98%, top 3.94% (58,015.4 of 1,471,531.0 um2), hold and branch hold cells counted (scripts/hold_area.py) | window-r5, top-t26 |
+| scan chains | at most 600 flops, lockups between domains | partition 16 chains of at most 541, top 24 of at most 521; all 88 shift on the final netlists (scripts/scan_shift.py) | window-r5, top-t26 |
+| control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | met on the final netlist: 15 top outputs from 4 start states, sampled in each reset from its minimum length and after it (scripts/xcheck_reset.py); the partition's 6 outputs from 3 start states on window-r4 | top-t26, window-r4 |
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.450 ns (met); top flops up to 3.620 (clk_core), 6.738 (clk_ctl), 4.470 (clk_mem) and 3.670 ns (clk_vout), skews 2.659, 3.138, 0.861 and 0.345 ns at the slow corner (scripts/clock_tree.py). A clock gate of u_registers drives 246 fF of gated clock at 1.55 ns of slew; the script counted the divider's flop among the clk_core flops, since the ECO put a buffer between it and the clock mux. The partition's own tree sits 1.542 to 1.923 ns below its pin (budget 1.3 to 1.6 ns) | window-r4, top-t25 |
 | static IR drop | 3% over both levels | VDD 0.077% + 0.142% = 0.218%, VSS 0.080% + 0.148% = 0.227% (scripts/ir_budget.py) | window-r4, top-t25 |
 | partition DRC, LVS, antennas | clean | 0 markers of 862 rules, LVS clean, antennas clean | window-r5 |
