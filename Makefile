@@ -118,10 +118,11 @@ build/$(1)/eco.odb: build/$(1)/eco.hash
 	)
 	$(call stage,$(1),flow/eco_route.tcl,eco_fix_route) ECO_FIX=1
 
-# final database, netlist and GDS where signoff/$(1).toml reads them
-$(eval $(call stamp,$(1),final,build/$(1)/eco.odb $$($(1)_late) flow/final.tcl $(4)))
+# final database, netlist and GDS where signoff/$(1).toml reads them, from
+# the ECO's database or, at the top, from its mend (final_source_NAME)
+$(eval $(call stamp,$(1),final,build/$(1)/$(final_source_$(1)) $$($(1)_late) flow/final.tcl $(4)))
 build/$(1)/final/6_final.gds: build/$(1)/final.hash
-	$(call stage,$(1),flow/final.tcl,final)
+	$(call stage,$(1),flow/final.tcl,final) FINAL_SOURCE=$(final_source_$(1))
 	$(call orfs,$(1)) do-gds
 	mkdir -p build/$(1)/final
 	cp $(foreach f,6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.gds,build/$(1)/orfs/results/ihp-sg13g2/$(1)/base/$(f)) build/$(1)/final/
@@ -142,6 +143,8 @@ clean-$(2):
 	rm -rf build/$(1)
 endef
 
+final_source_mvc_window = eco.odb
+final_source_mvc_top = mend.odb
 $(eval $(call level,mvc_window,window))
 # the top reads the partition's final views, or for an early look those of
 # its placed (place), clock-tree (cts) or routed (route, before the ECO)
@@ -152,6 +155,16 @@ WINDOW_VIEWS ?= final
 export WINDOW_VIEWS
 window_views = build/mvc_window/$(WINDOW_VIEWS)/views.done
 $(eval $(call level,mvc_top,top,$(window_views)))
+
+# The top's last edit after its ECO (flow/mend.tcl): detoured gated clock
+# nets routed again, and shift hold at the fast corner, on a new extraction
+$(eval $(call stamp,mvc_top,mend,build/mvc_top/eco.odb $(mvc_top_late) flow/eco_extract.tcl flow/mend.tcl flow/mend_route.tcl))
+build/mvc_top/mend.odb: build/mvc_top/mend.hash
+	rm -f build/mvc_top/mend_edit.odb
+	$(call stage,mvc_top,flow/eco_extract.tcl,mend_extract) ECO_FIX=1
+	$(call stage,mvc_top,flow/mend.tcl,mend)
+	$(call stage,mvc_top,flow/mend_route.tcl,mend_route)
+mend-top: build/mvc_top/mend.odb
 
 # timing views and abstract of a placed, clock-tree, routed (before its ECO)
 # or final level, one corner in each session, so that the fast view keeps its

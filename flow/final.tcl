@@ -1,6 +1,7 @@
 source $::env(PROJECT_DIR)/flow/lib.tcl
 set ::clock_tree_built 1
-mvc_open [file join $::env(LEVEL_DIR) eco.odb] $::env(SDC_FILE)
+# the ECO's database, or at the top its mend (Makefile, final_source_NAME)
+mvc_open [file join $::env(LEVEL_DIR) $::env(FINAL_SOURCE)] $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 mvc_check_supplies 1
 
