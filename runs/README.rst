@@ -721,6 +721,16 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - 0
      - 0 router violations; LVS clean; drc not run
      - 43,204 cells and 12,523 flops at synthesis; 1,471,531 um2 of cells at sign-off; same die as top-t23; hold buffers 3.94%
+   * - top-t27
+     - mvc_top
+     - 1ecb2b6 (top-t26's database through the mend stage of d65c7bd)
+     - final database after the mend; whole sign-off SIGNOFF FAIL on two run errors (drc killed for memory, lvs without the partition's evidence); lvs passed again with --only
+     - +0.125 / +1.898 / +2.878 at sign-off (slow / typ / fast)
+     - 
+     - -0.017 (sign-off, shift, fast corner; func +0.041)
+     - 0
+     - 0 router violations; LVS clean (--only); drc not finished at landing
+     - 1,471,596 um2 of cells at sign-off; hold buffers 3.95%; shift port skew 1.345 ns (top-t26 1.859)
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
@@ -745,6 +755,7 @@ top-t19, top-t20), window_r2.rst (window-r2), window_r3.rst (window-r3), top_t21
 mutants_3.rst (mutants-3), window_r4.rst (window-r4), top_t23.rst (top-t23
 to top-t25's routes), top_t25.rst (top-t25's ECO and sign-off, eco-fix-1,
 eco-fix-2), window_r5.rst (window-r5), top_t26.rst (top-t26 and the early
-top on window-r5's clock-tree views). Figures of route-5 on are the sign-off
+top on window-r5's clock-tree views), top_t27.rst (top-t26's whole
+sign-off, top-t27). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

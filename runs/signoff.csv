@@ -1,19 +1,19 @@
 name,figure,value
-mvc_top,bench_compose_line_cycles,1082
-mvc_top,bench_window_line_cycles,2283
-mvc_top,cell_area_um2,1.48515e+06
+mvc_top,bench_compose_line_cycles,1015
+mvc_top,bench_window_line_cycles,2322
+mvc_top,cell_area_um2,1.4716e+06
 mvc_top,core_area_um2,9.33462e+06
 mvc_top,die_area_um2,9.57542e+06
-mvc_top,excepted_endpoints,1090
-mvc_top,exceptions,17
-mvc_top,hold_slack_ns,-0.141116
+mvc_top,excepted_endpoints,1118
+mvc_top,exceptions,18
+mvc_top,hold_slack_ns,-0.016919
 mvc_top,max_delays_ns,31.801
 mvc_top,period_ns,8.333
-mvc_top,power_mw,155.802
-mvc_top,setup_slack_ns,-0.454697
-mvc_top,synth_cells,52719
-mvc_top,timed_endpoints,74046
-mvc_top,wire_length_um,7.45117e+06
+mvc_top,power_mw,42.9664
+mvc_top,setup_slack_ns,0.125327
+mvc_top,synth_cells,52676
+mvc_top,timed_endpoints,72188
+mvc_top,wire_length_um,7.38304e+06
 mvc_window,bench_compose_line_cycles,1015
 mvc_window,bench_window_line_cycles,2322
 mvc_window,cell_area_um2,915748

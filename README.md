@@ -12,7 +12,7 @@ into one 1080p60 output.
 The routed partition (run window-r4, whose layout window-r5 repeats),
 drawn from its GDS: field and motion lines in the north corners, the
 scaler line at the west edge, pins on the south edge. The routed top of
-the current RTL (run top-t26, on its 9.575 mm2 die) is in
+the current RTL (run top-t27, on its 9.575 mm2 die) is in
 runs/mvc_top_routed.png, and the placement of top-t24 in
 runs/mvc_top_placed.png.
 
@@ -48,22 +48,33 @@ passed, with setup +0.520 / +2.252 / +3.198 ns and hold +0.300 / +0.173 /
 of 30 caught, five survivors that no known bench case can catch
 (signoff/pending).
 
-The top of the current RTL is top-t26 (runs/top_t26.rst), built from an
-empty build folder by `make final-top views-top` on window-r5's final
-views. Every route ended with no violation and no antenna violation.
-Its sign-off has been run in parts, without drc, the bench, coverage,
-mutants and the record (`signoff run --only`, runs/top_t26.rst): setup
-is met at +0.125 / +1.898 / +2.878 ns (slow / typical / fast), hold is met
-in func (+0.156 / +0.081 / +0.041 ns) and in shift at the slow and typical
-corners, and misses by 0.016 ns at the fast corner on one scan path. Port
-skew in func now passes at every clock, and in shift clk_core is 1.859 ns
-against 1.2 at the slow corner, from one gated clock of u_registers. The
-crossings entry for the reset ports in shift still named rst_ctl_n, which
-the shift constraints now hold high; corrected, the crossings check then
-passes, 18 of 18. LVS and the 24 gate-level runs pass. The project's own checks on
-its final netlists pass: 88 of 88 scan chains shift, no control output is
-unknown after any reset from four start states, and hold buffers are
-3.94% of the top's cell area.
+The top of the current RTL is top-t27 (runs/top_t27.rst): top-t26
+(runs/top_t26.rst), built from an empty build folder by `make final-top
+views-top` on window-r5's final views, through a mend stage after its ECO
+(flow/mend.tcl). The mend routes again the gated clock nets that the ECO's
+incremental global route had sent round detours (2,286 um of wire for 156
+um between the pins of one net of u_registers), and repairs hold in shift
+at the fast corner. Every route ended with no violation and no antenna
+violation. Its whole sign-off run (`signoff run --record`) ended SIGNOFF
+FAIL on two errors of the run, not of the layout: a drc run killed for
+memory, and an lvs item that found no evidence for the partition, whose
+GDS in that build folder differed from window-r5's in its date alone;
+with window-r5's GDS put back, lvs, power (155.8 mW) and ir (0.150%)
+passed in `--only` runs, and drc was still running when this was written
+(runs/top_t27.rst). Everything else passed or is open only on pending
+rows: setup is met at +0.125 / +1.898 / +2.878 ns (slow / typical /
+fast), hold in func at +0.156 / +0.081 / +0.041 ns, and in shift at the
+slow and typical corners; shift hold misses by 0.017 ns at the fast corner
+on one scan path, and shift port skew of clk_core is 1.345 ns against 1.2
+at the slow corner on four registers (1.859 ns on top-t26). The record in
+runs/signoff.csv is that run's; its power figure leaves out the
+partitions for the same reason as the lvs error.
+
+The project's own checks on its final netlists pass: 88 of 88 scan chains
+shift, no control output is unknown after any reset from four start
+states, and hold buffers are 3.95% of the top's cell area. top-t26's own
+whole run ended SIGNOFF OPEN with drc passed and the shift port skew at
+1.859 ns.
 
 The last top with a full sign-off run is top-t25 (runs/top_t25.rst), on
 the RTL before the running clk_ctl divider and the read-stall repairs. It
@@ -79,8 +90,7 @@ specification).
 Figures are the sign-off command's, at the slow, typical and fast corners
 with extracted wires, unless marked as a project script's. Rows of the
 top that name top-t25 are from the RTL before the running clk_ctl divider
-and the read-stall repairs; top-t26 has not had drc or a whole sign-off
-run.
+and the read-stall repairs.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -90,21 +100,21 @@ run.
 | coverage, lines and branches | 90% | partition 98.6%, 96.7%; top 99.3%, 98.2% | function checks of 1ecb2b6; window-r5 |
 | mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%); top 27 of 30 (90%) and 17 of 20 (85%) | function checks of 1ecb2b6; window-r5 |
 | partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r5 |
-| top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 43,204 logic cells and 12,523 flops at synthesis | top-t26 |
+| top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 43,204 logic cells and 12,523 flops at synthesis | top-t26 (top-t27's synthesis) |
 | partition starting utilization | 52% | 51.94% (scripts/floorplan_targets.py) | window-r5 |
 | channels between partitions | at most 30 um | 29.76 um (scripts/floorplan_targets.py) | top-t25 |
 | partition setup, slow, func | met | +0.520 / +2.252 / +3.198 ns slow / typ / fast | window-r5 |
 | partition hold, every corner, both modes | met | +0.300 / +0.173 / +0.097 ns slow / typ / fast | window-r5 |
 | partition clock-pin slew at typical | at most 150 ps | 50.3 ps | window-r5 |
 | partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over; SRAM outputs at most 39.62 fF of 64 | window-r5 |
-| top setup, slow, func | met | +0.125 / +1.898 / +2.878 ns slow / typ / fast | top-t26 (sign-off in parts) |
-| top hold, every corner, both modes | met | not met: func +0.156 / +0.081 / +0.041 ns, shift +0.156 / +0.074 / -0.016 ns slow / typ / fast, one scan path into u_arbiter.u_axi_master.mem_arid[4] (signoff/pending) | top-t26 (sign-off in parts) |
+| top setup, slow, func | met | +0.125 / +1.898 / +2.878 ns slow / typ / fast | top-t27 |
+| top hold, every corner, both modes | met | not met: func +0.156 / +0.081 / +0.041 ns, shift +0.156 / +0.073 / -0.017 ns slow / typ / fast, one scan path into u_arbiter.u_axi_master.mem_arid[4], which the flow times from another reference register (signoff/pending) | top-t27 |
 | flat timing across the levels | met | not met: after eco-fix-2 setup -0.029 ns at scan_out[34] (func slow) and hold -0.043 / -0.013 / -0.005 ns slow / typ / fast at one SCD pin of the read FIFO in shift; the ECO's database read -0.436 and -0.141 ns; the 898 drivers without parasitics in each session all reach no load (scripts/flat_timing.py, signoff/pending) | window-r4 with eco-fix-2, top-t25 |
-| top clock-pin slew at typical | at most 150 ps | 100.1 ps | top-t26 (sign-off in parts) |
-| top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (signoff electrical, 19 of 19) | top-t26 (sign-off in parts) |
-| hold buffers, each level | under 10% of cell area | partition 0.98%, top 3.94% (58,015.4 of 1,471,531.0 um2), hold and branch hold cells counted (scripts/hold_area.py) | window-r5, top-t26 |
-| scan chains | at most 600 flops, lockups between domains | partition 16 chains of at most 541, top 24 of at most 521; all 88 shift on the final netlists (scripts/scan_shift.py) | window-r5, top-t26 |
-| control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | met on the final netlist: 15 top outputs from 4 start states, sampled in each reset from its minimum length and after it (scripts/xcheck_reset.py); the partition's 6 outputs from 3 start states on window-r4 | top-t26, window-r4 |
+| top clock-pin slew at typical | at most 150 ps | 95.2 ps | top-t27 |
+| top slew, capacitance, fanout | Liberty's and the SDC's limits | none over (signoff electrical, 19 of 19) | top-t27 |
+| hold buffers, each level | under 10% of cell area | partition 0.98%, top 3.95% (58,080.8 of 1,471,596.3 um2), hold and branch hold cells counted (scripts/hold_area.py) | window-r5, top-t27 |
+| scan chains | at most 600 flops, lockups between domains | partition 16 chains of at most 541, top 24 of at most 521; all 88 shift on the final netlists (scripts/scan_shift.py) | window-r5, top-t27 |
+| control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | met on the final netlist: 15 top outputs from 4 start states, sampled in each reset from its minimum length and after it (scripts/xcheck_reset.py); the partition's 6 outputs from 3 start states | top-t27, window-r5 |
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.450 ns (met); top flops up to 3.620 (clk_core), 6.738 (clk_ctl), 4.470 (clk_mem) and 3.670 ns (clk_vout), skews 2.659, 3.138, 0.861 and 0.345 ns at the slow corner (scripts/clock_tree.py). A clock gate of u_registers drives 246 fF of gated clock at 1.55 ns of slew; the script counted the divider's flop among the clk_core flops, since the ECO put a buffer between it and the clock mux. The partition's own tree sits 1.542 to 1.923 ns below its pin (budget 1.3 to 1.6 ns) | window-r4, top-t25 |
 | static IR drop | 3% over both levels | VDD 0.077% + 0.142% = 0.218%, VSS 0.080% + 0.148% = 0.227% (scripts/ir_budget.py) | window-r4, top-t25 |
 | partition DRC, LVS, antennas | clean | 0 markers of 862 rules, LVS clean, antennas clean | window-r5 |
@@ -140,16 +150,22 @@ run.
   skew below.
 - Port skew at the top (signoff/pending): in shift scan_en reaches every
   flop, so every register is a port register of clk_core, and the clk_ctl
-  registers take their shift clock through the divider's bypass and the
-  clk_ctl tree. The shift constraints hold rst_ctl_n high, as the tester
-  does (design review RR-8). On top-t26's routed database, before its
-  ECO, the port registers lay within 0.35 ns of their mean in shift (the
-  partitions' clock pins and the divider's flop aside) and within 0.28 ns
-  (clk_ctl) and 0.21 ns (clk_mem) in func, by a probe on the ECO's
-  extracted wires, not by the command. After ECO round 1's route one
-  net of the gated clock of u_registers g_window[0].g_slot[6] lane 1,
-  three buffers within 120 um, carried 476 fF and put its registers 1.9 ns
-  after the mean in shift; the cause was not found.
+  registers take their shift clock through the divider's bypass, where
+  the ECO's two delay cells add 0.84 ns at the slow corner, and the clk_ctl
+  tree. The shift constraints hold rst_ctl_n high, as the tester does
+  (design review RR-8). top-t26's ECO had detoured 13 gated clock nets of
+  the register file (1.859 ns of port skew); after the mend, top-t27 reads
+  1.345 ns at the slow corner on four registers of one lane, whose clock
+  gate drives 195 um of wire for 61 um of span, under the mend's bar, and
+  passes at the typical and fast corners. The register file's latest lanes
+  sit 1.15 to 1.35 ns after the mean in shift. The ECO's incremental global
+  route, which caused the detours, is unchanged: the mend repairs them after
+  it.
+- Shift hold at the fast corner (signoff/pending): sign-off times scan_in[0]
+  from the clk_core register nearest the mean clock arrival; the flow reads
+  the same constraints before its extracted wires and takes another
+  register, 0.20 ns later, so its repair reads the path at +0.187 ns where
+  sign-off reads -0.017 ns.
 - The ctl_ outputs are reset asynchronously from the second clk_core edge
   after rst_ctl_n falls, at any phase of clk_ctl_out, which runs on. That
   path is a reset arc, which the timer leaves out by default, so the
@@ -179,7 +195,8 @@ run.
   the clock mux and the script looks one cell deep for a clock.
 - No clean `make signoff` stands behind the figures. window-r5 and
   top-t26 come from an empty build folder through the committed make
-  targets, but the sign-off command and the project's own checks have not
+  targets, and top-t27 from top-t26's build folder through the mend and
+  final stages; the sign-off command and the project's own checks have not
   been run on them as one `make signoff`.
 - The functional hold round at the fast corner still costs up to 1.9 ns
   of setup at the slow corner on paths that were more than 0.5 ns clear
@@ -230,7 +247,9 @@ with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
     make test                        # what CI runs (.ci/run calls it)
 
 Stages save a database each (build/LEVEL/STAGE.odb) and rerun when the
-content of their inputs changes. `WINDOW_VIEWS=place`, `cts` or `route` lets
+content of their inputs changes. At the top a mend stage (`make mend-top`,
+flow/mend.tcl) follows the ECO: it routes detoured gated clock nets again
+and repairs shift hold, and the final stage reads its database. `WINDOW_VIEWS=place`, `cts` or `route` lets
 the top start on the partition's placed, clock-tree or routed views (`route`:
 before the partition's ECO) for an early look. The abstract's obstructions
 follow the box of the shapes, which the ECO can widen, so a top to be signed
