@@ -729,7 +729,7 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - 
      - -0.017 (sign-off, shift, fast corner; func +0.041)
      - 0
-     - 0 router violations; LVS clean (--only); drc not finished at landing
+     - 0 router violations; drc passes and LVS clean (--only lvs,drc)
      - 1,471,596 um2 of cells at sign-off; hold buffers 3.95%; shift port skew 1.345 ns (top-t26 1.859)
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),

@@ -91,9 +91,7 @@ The partition's GDS was then put back to window-r5's, byte for byte, and
 drc and lvs were run again with ``--only lvs,drc -j 5``, and power and
 ir with ``--only``: lvs passed, 11 of 11 items (634 s); power passed,
 155.8 mW with 28.21 mW for each partition; ir passed, 0.150% (1.80 mV).
-drc was still running when the session's work was landed; its result is
-not known here. top-t26's whole run, whose layout differs from top-t27's
-only in the mend's 15 clock nets and four hold buffers, passed drc.
+drc passed, 3 of 3 items (3,931 s), in the same ``--only`` run.
 
 bench 17 of 17, coverage, mutants 2 of 2 (27 of 30, 17 of 20), equiv,
 crossings 18 of 18, electrical 19 of 19, gatesim 24 of 24, routing and

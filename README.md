@@ -59,9 +59,8 @@ violation. Its whole sign-off run (`signoff run --record`) ended SIGNOFF
 FAIL on two errors of the run, not of the layout: a drc run killed for
 memory, and an lvs item that found no evidence for the partition, whose
 GDS in that build folder differed from window-r5's in its date alone;
-with window-r5's GDS put back, lvs, power (155.8 mW) and ir (0.150%)
-passed in `--only` runs, and drc was still running when this was written
-(runs/top_t27.rst). Everything else passed or is open only on pending
+with window-r5's GDS put back, drc, lvs, power (155.8 mW) and ir
+(0.150%) passed in `--only` runs (runs/top_t27.rst). Everything else passed or is open only on pending
 rows: setup is met at +0.125 / +1.898 / +2.878 ns (slow / typical /
 fast), hold in func at +0.156 / +0.081 / +0.041 ns, and in shift at the
 slow and typical corners; shift hold misses by 0.017 ns at the fast corner
@@ -118,7 +117,7 @@ and the read-stall repairs.
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.450 ns (met); top flops up to 3.620 (clk_core), 6.738 (clk_ctl), 4.470 (clk_mem) and 3.670 ns (clk_vout), skews 2.659, 3.138, 0.861 and 0.345 ns at the slow corner (scripts/clock_tree.py). A clock gate of u_registers drives 246 fF of gated clock at 1.55 ns of slew; the script counted the divider's flop among the clk_core flops, since the ECO put a buffer between it and the clock mux. The partition's own tree sits 1.542 to 1.923 ns below its pin (budget 1.3 to 1.6 ns) | window-r4, top-t25 |
 | static IR drop | 3% over both levels | VDD 0.077% + 0.142% = 0.218%, VSS 0.080% + 0.148% = 0.227% (scripts/ir_budget.py) | window-r4, top-t25 |
 | partition DRC, LVS, antennas | clean | 0 markers of 862 rules, LVS clean, antennas clean | window-r5 |
-| top DRC, LVS, antennas | clean | drc passes (no marker in eight of its nine decks; five M4.d markers of the maximal rule set at the partitions' edges, each at least 0.1459 um2 in the full layout by scripts/drc_partition_edges.py), LVS clean with the partition judged at its level, antennas clean | top-t25 (the ECO's database) |
+| top DRC, LVS, antennas | clean | drc passes (no marker in eight of its nine decks; five M4.d markers of the maximal rule set at the partitions' edges, each at least 0.1459 um2 in the full layout by scripts/drc_partition_edges.py), LVS clean with the partition judged at its level, antennas clean. top-t27: drc passes (862 rules) and LVS is clean in `--only lvs,drc`; the drc-edge script was not run on it | top-t25 (the ECO's database); top-t27 |
 | die | near square, at most 9.0 mm2 | not met: 3,451.20 x 2,774.52 um (9.575 mm2, aspect 1.24) for the repaired RTL, whose partition is 830.4 x 1,814.4 um at 52%; routed with no overflow and no router violation on the partition's clock-tree views (top-t24). The earlier RTL's 8.985 mm2 arrangement was routed but never signed off, and the last signed-off top stood on 14.49 mm2 (signoff/pending) | top-t23 to top-t25; top-t18 |
 
 ## Open items
