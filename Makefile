@@ -530,6 +530,27 @@ check-mutant-equiv-fails:
 	echo "$$out" | grep -q "^mutant_equiv: 0 of 3 proved" && \
 	echo "check-mutant-equiv-fails: rejected as expected"
 
+# the largest compose line of the quad layout under each memory read order,
+# over whole frames at seeds 1 to RATE_SEEDS (tests/cases/compose_rate); the
+# bad inputs are a run with no figure for one order, a span of half a frame
+# and a failed run
+.PHONY: compose-rate check-compose-rate-fails
+RATE_SEEDS ?= 96
+RATE_JOBS ?= 6
+RATE_BAD = $(BAD_CASES)/compose_rate
+
+compose-rate:
+	$(PYTHON) scripts/compose_rate.py --seeds $(RATE_SEEDS) --jobs $(RATE_JOBS) --work build/compose_rate
+
+check-compose-rate-fails:
+	@out=$$($(PYTHON) scripts/compose_rate.py --logs $(RATE_BAD)/missing); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "no figure or part line for whole bursts at random" && \
+	out=$$($(PYTHON) scripts/compose_rate.py --logs $(RATE_BAD)/partial_frame); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "3.500 frames between clear and read, not whole frames" && \
+	out=$$($(PYTHON) scripts/compose_rate.py --logs $(RATE_BAD)/failed); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "the run did not pass" && \
+	echo "check-compose-rate-fails: rejected as expected"
+
 # what CI runs on every landing
 .PHONY: test
 test:

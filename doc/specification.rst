@@ -356,8 +356,11 @@ A window named at two layers is blended at both.
 
 With four windows paced together on the bench's memory model, which shares
 the read channel among IDs with data due, a 1,920-pixel line of the quad
-layout is written in 960 cycles (bench run test=workload, figure
-compose_line_cycles).
+layout is written in 960 cycles when the model serves those IDs' beats in
+turn (bench run test=workload) or their whole bursts oldest first. When it
+picks the beats or the whole bursts of those IDs at random, the largest
+line over 96 seeds takes 1,055 and 1,175 cycles (case compose_rate, run
+rate-1, which measures all four orders).
 
 Line buffers and raster
 -----------------------

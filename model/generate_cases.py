@@ -1270,6 +1270,69 @@ def compose_orders(c, running):
     p.memcfg(note="normal memory")
 
 
+# full-width lines, 12 active lines of 16, so that a measurement spans whole
+# frames of composed lines with the blanking of a real raster
+RATE_VIDEO = Video(h_active=960, h_total=1100, hs_start=1004, hs_end=1026,
+                   v_active=12, v_total=16, vs_start=13, vs_end=14)
+
+# fields of each window a read order; four fields at the default pace last
+# about 2.9 frames of RATE_VIDEO, so the windows read through most of the
+# measured frames
+RATE_ROUNDS = 4
+
+
+def case_compose_rate():
+    """COMPOSE_CYCLES of the quad layout over whole frames, under each read
+    order, with the four windows running fields at the default pace. Not a
+    run of the bench (its twelve runs are taken); scripts/compose_rate.py runs
+    it at several seeds."""
+    c = Case("compose_rate", 113)
+    p = c.program
+    c.setup(12000, RATE_VIDEO)
+    p.memcfg(note="latency 16")
+    quad = [c.new_window(w, 960, 6, height=6, scale=8192, parity=0, pace=3400,
+                         border=border(0x80, 0x40, 0xC0, 2),
+                         position=((w % 2) * 960, (w // 2) * 6)) for w in range(4)]
+    for win in quad:
+        c.program_window(win)
+    c.run_fields(quad)
+    c.show()
+    c.enable_compositor()
+    offset = c.add_picture(c.picture())
+    v = c.raster
+    frame_cycles = int(v.frame_ns() / CORE_NS)
+    # The compositor idles from the end of a line until the request two lines
+    # ahead at cycle H_ACTIVE, so at cycle H_ACTIVE - 160 of line V_ACTIVE - 2
+    # the frame's last line is composed and the next frame's first is not
+    # asked for: COMPOSE_CYCLES cleared there and read there again covers
+    # whole frames. Every field gives the same images, so the picture stays.
+    gap = v.h_active - 160
+    for index, (order, name) in enumerate(READ_ORDERS):
+        p.memcfg(interleave=order, note=name)
+        p.wait_raster(v.v_active - 2, gap, 2 * v.frame_ns(), note="last line composed")
+        p.part(2 * index + 1, note=f"{name}: COMPOSE_CYCLES cleared")
+        p.write(COMPOSE_CYCLES, 0, note="clear COMPOSE_CYCLES")
+        p.write(IRQ_STATUS, IRQ_ALL, note="clear IRQ_STATUS")
+        p.vcheck(VIDEO_EXACT, offset, 2, note="quad layout, no late line")
+        # a phase of the windows against the raster that follows the seed
+        p.random_delay(frame_cycles // 2, note="windows start at a random phase")
+        c.commit(quad)
+        for k in range(RATE_ROUNDS):
+            p.wait_irq(0xF, c.field_timeout_ns(quad), note="field done")
+            p.read(IRQ_STATUS, 0, IRQ_ERROR, note="no field error")
+            c.expect_fields(quad)
+            if k + 1 < RATE_ROUNDS:
+                c.commit(quad)
+        p.vwait(3 * v.frame_ns(), note="video done")
+        p.wait_raster(v.v_active - 2, gap, 2 * v.frame_ns(), note="last line composed")
+        p.part(2 * index + 2, note=f"{name}: COMPOSE_CYCLES read")
+        p.figure(COMPOSE_CYCLES, 1, "compose_line_cycles", information=True, note=name)
+        p.read(IRQ_STATUS, 0, IRQ_ERROR | IRQ_LATE | IRQ_REFUSED,
+               note="no field error, late line or refusal")
+    p.memcfg(note="normal memory")
+    return c
+
+
 def two_windows(c, pace=0, across=(0, 0, 0, 0)):
     w0 = c.new_window(0, 64, 8, height=16, scale=4096, parity=0, pace=pace, position=(0, 0))
     w1 = c.new_window(1, 64, 8, height=8, scale=8192, parity=1, pace=pace, position=(64, 4),
@@ -2151,7 +2214,7 @@ def case_regmap():
 
 CASES = [case_workload, case_line_cycles, case_model, case_drift, case_stress, case_reset_core,
          case_reset_mem, case_reset_ctl, case_reset_vout, case_reset_min, case_overlap,
-         case_regmap]
+         case_regmap, case_compose_rate]
 
 
 def main():

@@ -756,6 +756,6 @@ mutants_3.rst (mutants-3), window_r4.rst (window-r4), top_t23.rst (top-t23
 to top-t25's routes), top_t25.rst (top-t25's ECO and sign-off, eco-fix-1,
 eco-fix-2), window_r5.rst (window-r5), top_t26.rst (top-t26 and the early
 top on window-r5's clock-tree views), top_t27.rst (top-t26's whole
-sign-off, top-t27). Figures of route-5 on are the sign-off
+sign-off, top-t27), compose_rate_1.rst (rate-1). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

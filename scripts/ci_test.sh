@@ -96,6 +96,9 @@ record drc_edges_bad_input
 step abstract_bad_input make --no-print-directory check-abstract-fails
 record abstract_bad_input
 
+step compose_rate_bad_input make --no-print-directory check-compose-rate-fails
+record compose_rate_bad_input
+
 wait
 for name in window_function top_function flow_window window_early synth_top top_early; do
   record "$name"

@@ -95,7 +95,7 @@ and the read-stall repairs.
 |---|---|---|---|
 | bench, both levels | every run passes | 17 of 17 (top), 15 of 15 (partition, from the zeros start) | function checks of 1ecb2b6; window-r5 |
 | window line cycles (960 pixels, least pace) | at most 2,000 | not met: 2,321 cycles a step, the median of seven steps (largest 2,557; medians 2,311 to 2,328 on seeds 1 to 5), for window 0 at W = 960 and the least pace beside windows 1 to 3 with fields of the same size at the default pace, all committed together, the compositor showing the four in the quad layout, and 32 clk_mem cycles of memory latency with beats at random. The windows' 32-beat cap holds it back. Beside windows 1 and 2 alone the median step is 1,945, and a window alone at 64 clk_mem cycles takes 1,956 a step over its field (signoff/pending) | bench run test=line_cycles, 8c1fcd7 |
-| compose line cycles (1,920 pixels) | at most 1,000 | not met: 1,015 with whole bursts returned at random among the IDs with data due; 960 with beats in turn, 986 with beats at random and 960 with whole bursts oldest first (four 960-pixel windows at the default pace in the quad layout, 16 clk_mem cycles; the largest of four lines at the run's seed, signoff/pending) | bench run test=stress, 1ecb2b6 |
+| compose line cycles (1,920 pixels) | at most 1,000 | not met: the largest line takes 1,175 cycles with whole bursts returned at random among the IDs with data due and 1,055 with beats at random; 960 with beats in turn and with whole bursts oldest first (4,608 lines an order: four whole frames at each of seeds 1 to 96, four 960-pixel windows at the default pace in the quad layout, 16 clk_mem cycles; signoff/pending). The sign-off's figure from the bench (test=stress, four lines an order at one seed) is 1,015 | make compose-rate (rate-1), RTL 4ef7536 |
 | coverage, lines and branches | 90% | partition 98.6%, 96.7%; top 99.3%, 98.2% | function checks of 1ecb2b6; window-r5 |
 | mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%); top 27 of 30 (90%) and 17 of 20 (85%) | function checks of 1ecb2b6; window-r5 |
 | partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r5 |
@@ -136,9 +136,11 @@ and the read-stall repairs.
 - Rates at the specification's operating point (signoff/pending): a window
   at the least pace beside three windows at the default pace takes a
   median of 2,321 cycles a step, held by the windows' cap of 32 read beats
-  in flight, and the compositor takes 1,015 cycles for a line when the
-  memory returns whole bursts at random among the IDs with data due, since
-  it composes its blocks in request order behind the one late burst.
+  in flight, and the compositor's largest line takes 1,175 cycles when the
+  memory returns whole bursts at random among the IDs with data due and
+  1,055 with beats at random (4,608 lines an order over 96 seeds, run
+  rate-1), since it composes its blocks in request order behind the one
+  late burst.
 - Top timing: the ECO's five rounds left setup at -0.455 ns on the paths
   from u_window3/cfg_ready into u_sequencer.data, which end in cells with
   no larger size, and the last round's estimate on nets without wires had
@@ -243,6 +245,7 @@ with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
     make check-handoff-sdc           # the hand-off SDCs against the project's, slow and fast corners
     make signoff                     # both levels to GDS, signoff run on each, then the project's own checks
     make gate-checks signoff-scripts # the project's own checks alone, after signoff run
+    make compose-rate                # the largest compose line under each read order, seeds 1 to 96
     make test                        # what CI runs (.ci/run calls it)
 
 Stages save a database each (build/LEVEL/STAGE.odb) and rerun when the
