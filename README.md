@@ -48,41 +48,33 @@ passed, with setup +0.520 / +2.252 / +3.198 ns and hold +0.300 / +0.173 /
 of 30 caught, five survivors that no known bench case can catch
 (signoff/pending).
 
-The top of the current RTL is top-t27 (runs/top_t27.rst): top-t26
-(runs/top_t26.rst), built from an empty build folder by `make final-top
-views-top` on window-r5's final views, through a mend stage after its ECO
-(flow/mend.tcl). The mend routes again the gated clock nets that the ECO's
-incremental global route had sent round detours (2,286 um of wire for 156
-um between the pins of one net of u_registers), and repairs hold in shift
-at the fast corner. Every route ended with no violation and no antenna
-violation. Its whole sign-off run (`signoff run --record`) ended SIGNOFF
-FAIL on two errors of the run, not of the layout: a drc run killed for
-memory, and an lvs item that found no evidence for the partition, whose
-GDS in that build folder differed from window-r5's in its date alone;
-with window-r5's GDS put back, drc, lvs, power (155.8 mW) and ir
-(0.150%) passed in `--only` runs (runs/top_t27.rst). Everything else passed or is open only on pending
-rows: setup is met at +0.125 / +1.898 / +2.878 ns (slow / typical /
-fast), hold in func at +0.156 / +0.081 / +0.041 ns, and in shift at the
-slow and typical corners; shift hold misses by 0.017 ns at the fast corner
-on one scan path, and shift port skew of clk_core is 1.345 ns against 1.2
-at the slow corner on four registers (1.859 ns on top-t26). The record in
-runs/signoff.csv is that run's; its power figure leaves out the
-partitions for the same reason as the lvs error.
+The top of the current RTL is top-t27 (runs/top_t27.rst): the layout that
+`make final-top views-top` builds on window-r5's final views from an empty
+build folder, taken through a mend stage after its ECO (flow/mend.tcl).
+The mend routes again the gated clock nets that the ECO's incremental
+global route sends round detours, and repairs hold in shift at the fast
+corner. Every route ended with no violation and no antenna violation.
 
-The project's own checks on its final netlists pass: 88 of 88 scan chains
-shift, no control output is unknown after any reset from four start
-states, and hold buffers are 3.95% of the top's cell area. top-t26's own
-whole run ended SIGNOFF OPEN with drc passed and the shift port skew at
-1.859 ns.
+Its whole sign-off run (`signoff run --record`, the record in
+runs/signoff.csv) ended SIGNOFF FAIL mvc_top on two errors of the run, not
+of the layout. A drc run was killed for memory, and an lvs item found no
+evidence for the partition, because the partition's GDS in that build
+folder differed from window-r5's in its date alone. For the same reason
+the record's power figure leaves out the partitions. With window-r5's GDS
+put back, drc (862 rules), lvs, power (155.8 mW) and ir (0.150%) passed
+in `--only` runs. Every other check passed or is open only on a pending
+row. Setup is met at +0.125 / +1.898 / +2.878 ns (slow / typical / fast),
+and hold at every corner in func (+0.156 / +0.081 / +0.041 ns) and at the
+slow and typical corners in shift. Two misses stay open: shift hold by
+0.017 ns at the fast corner on one scan path, and the shift port skew of
+clk_core, 1.345 ns against 1.2 ns at the slow corner on four registers.
 
-The last top with a full sign-off run is top-t25 (runs/top_t25.rst), on
-the RTL before the running clk_ctl divider and the read-stall repairs. It
-gave SIGNOFF FAIL mvc_top on setup (-0.455 ns), hold (-0.141 ns) and port
-skew; its last repair stage (eco-fix-2) met setup and hold at +0.042 and
-+0.008 ns, with port skew still over, drc not run again, and flat timing
-across the levels 0.029 ns short of setup and 0.043 ns of hold. The top's
-die is 3,451.20 x 2,774.52 um (9.575 mm2, over the 9.0 mm2 of the
-specification).
+The project's own checks on top-t27's final netlists pass: 88 of 88 scan
+chains shift, no control output is unknown after any reset from four
+start states, and hold buffers are 3.95% of the top's cell area.
+
+The top's die is 3,451.20 x 2,774.52 um (9.575 mm2, over the 9.0 mm2 of
+the specification).
 
 ## Targets and results
 
@@ -101,7 +93,7 @@ and the read-stall repairs.
 | partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r5 |
 | top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 43,204 logic cells and 12,523 flops at synthesis | top-t26 (top-t27's synthesis) |
 | partition starting utilization | 52% | 51.94% (scripts/floorplan_targets.py) | window-r5 |
-| channels between partitions | at most 30 um | 29.76 um (scripts/floorplan_targets.py) | top-t25 |
+| channels between partitions | at most 30 um | 29.76 um (scripts/floorplan_targets.py) | top-t27 |
 | partition setup, slow, func | met | +0.520 / +2.252 / +3.198 ns slow / typ / fast | window-r5 |
 | partition hold, every corner, both modes | met | +0.300 / +0.173 / +0.097 ns slow / typ / fast | window-r5 |
 | partition clock-pin slew at typical | at most 150 ps | 50.3 ps | window-r5 |
@@ -117,7 +109,7 @@ and the read-stall repairs.
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.450 ns (met); top flops up to 3.620 (clk_core), 6.738 (clk_ctl), 4.470 (clk_mem) and 3.670 ns (clk_vout), skews 2.659, 3.138, 0.861 and 0.345 ns at the slow corner (scripts/clock_tree.py). A clock gate of u_registers drives 246 fF of gated clock at 1.55 ns of slew; the script counted the divider's flop among the clk_core flops, since the ECO put a buffer between it and the clock mux. The partition's own tree sits 1.542 to 1.923 ns below its pin (budget 1.3 to 1.6 ns) | window-r4, top-t25 |
 | static IR drop | 3% over both levels | VDD 0.077% + 0.142% = 0.218%, VSS 0.080% + 0.148% = 0.227% (scripts/ir_budget.py) | window-r4, top-t25 |
 | partition DRC, LVS, antennas | clean | 0 markers of 862 rules, LVS clean, antennas clean | window-r5 |
-| top DRC, LVS, antennas | clean | drc passes (no marker in eight of its nine decks; five M4.d markers of the maximal rule set at the partitions' edges, each at least 0.1459 um2 in the full layout by scripts/drc_partition_edges.py), LVS clean with the partition judged at its level, antennas clean. top-t27: drc passes (862 rules) and LVS is clean in `--only lvs,drc`; the drc-edge script was not run on it | top-t25 (the ECO's database); top-t27 |
+| top DRC, LVS, antennas | clean | drc passes (862 rules) and LVS is clean with the partition judged at its level, in `--only lvs,drc` with window-r5's GDS; antennas clean. scripts/drc_partition_edges.py was not run on top-t27 (on top-t25 it found each of the five M4.d markers of the maximal rule set at the partitions' edges at least 0.1459 um2 in the full layout) | top-t27 |
 | die | near square, at most 9.0 mm2 | not met: 3,451.20 x 2,774.52 um (9.575 mm2, aspect 1.24) for the repaired RTL, whose partition is 830.4 x 1,814.4 um at 52%; routed with no overflow and no router violation on the partition's clock-tree views (top-t24). The earlier RTL's 8.985 mm2 arrangement was routed but never signed off, and the last signed-off top stood on 14.49 mm2 (signoff/pending) | top-t23 to top-t25; top-t18 |
 
 ## Open items
@@ -141,26 +133,17 @@ and the read-stall repairs.
   1,055 with beats at random (4,608 lines an order over 96 seeds, run
   rate-1), since it composes its blocks in request order behind the one
   late burst.
-- Top timing: the ECO's five rounds left setup at -0.455 ns on the paths
-  from u_window3/cfg_ready into u_sequencer.data, which end in cells with
-  no larger size, and the last round's estimate on nets without wires had
-  seen them 0.197 ns clear. The last repair stage closes them with a delay
-  cell on the capturing registers' clocks (eco-fix-2, +0.042 ns); that
-  database has had the timing, electrical, routing and the checks of the
-  next run of the command, but not drc. The delay cells add to the clock
-  skew below.
 - Port skew at the top (signoff/pending): in shift scan_en reaches every
   flop, so every register is a port register of clk_core, and the clk_ctl
   registers take their shift clock through the divider's bypass, where
   the ECO's two delay cells add 0.84 ns at the slow corner, and the clk_ctl
   tree. The shift constraints hold rst_ctl_n high, as the tester does
-  (design review RR-8). top-t26's ECO had detoured 13 gated clock nets of
-  the register file (1.859 ns of port skew); after the mend, top-t27 reads
-  1.345 ns at the slow corner on four registers of one lane, whose clock
-  gate drives 195 um of wire for 61 um of span, under the mend's bar, and
-  passes at the typical and fast corners. The register file's latest lanes
-  sit 1.15 to 1.35 ns after the mean in shift. The ECO's incremental global
-  route, which caused the detours, is unchanged: the mend repairs them after
+  (design review RR-8). top-t27 reads 1.345 ns at the slow corner on
+  four registers of one lane, whose clock gate drives 195 um of wire for
+  61 um of span, under the mend's bar, and passes at the typical and fast
+  corners. The register file's latest lanes sit 1.15 to 1.35 ns after the
+  mean in shift. The ECO's incremental global route, which sends gated
+  clock nets round detours, is unchanged, and the mend repairs them after
   it.
 - Shift hold at the fast corner (signoff/pending): sign-off times scan_in[0]
   from the clk_core register nearest the mean clock arrival; the flow reads
