@@ -34,7 +34,8 @@ the bench built once and run at seeds 1 to 96 with six jobs::
   whole bursts, first due first         960     1     960    960   4608
   whole bursts at random               1175     8    1064   1011   4608
 
-Every run ended BENCH PASS, so no line was late and every frame was exact.
+Every run ended BENCH PASS: no line was late in any span (IRQ_STATUS,
+cleared at its start) and the two frames checked in each span were exact.
 With whole bursts at random every one of the 96 seeds gives more than
 1,000 (the eight largest 1,102, 1,104, 1,114, 1,119, 1,125, 1,141, 1,146
 and 1,175); with beats at random 62 of 96 do (the largest 1,055, 1,044,
