@@ -325,7 +325,8 @@ signoff-drc-edges:
 	$(PYTHON) scripts/drc_partition_edges.py --gds build/mvc_top/final/6_final.gds --drc $(SIGNOFF_RUNS)/mvc_top/drc
 
 check-signoff-scripts-fails: check-flat-fails check-skew-fails check-hold-fails check-ir-fails \
-  check-floorplan-targets-fails check-drc-edges-fails check-abstract-fails check-handoff-sdc-fails
+  check-floorplan-targets-fails check-drc-edges-fails check-abstract-fails check-handoff-sdc-fails \
+  check-antenna-strict-fails
 
 # a lone patch, a marker outside the partition and a spacing marker
 check-drc-edges-fails:
@@ -336,6 +337,31 @@ check-drc-edges-fails:
 	test $$status -eq 1 && echo "$$out" | grep -q "FAIL M4.d at (70.000, 70.000) .*0.1140 um2" && \
 	echo "$$out" | grep -q "pass M4.d at (80.000, 70.000)" && echo "$$out" | grep -q "outside every mvc_window" && \
 	echo "$$out" | grep -q "3 not explained" && echo "check-drc-edges-fails: rejected as expected"
+
+# antenna ratios on each level's GDS with a diode counted only from the
+# metal that joins it (scripts/antenna_strict.py), which the kit's deck in
+# the sign-off's drc does not measure
+ANTENNA_OUT = build/antenna_strict
+ANTENNA_THREADS ?= $(NUM_CORES)
+.PHONY: antenna-strict-window antenna-strict-top check-antenna-strict-fails
+antenna-strict-window:
+	$(PYTHON) scripts/antenna_strict.py --gds build/mvc_window/final/6_final.gds --topcell mvc_window \
+	  --out $(ANTENNA_OUT)/mvc_window --threads $(ANTENNA_THREADS)
+antenna-strict-top:
+	$(PYTHON) scripts/antenna_strict.py --gds build/mvc_top/final/6_final.gds --topcell mvc_top \
+	  --out $(ANTENNA_OUT)/mvc_top --threads $(ANTENNA_THREADS)
+
+# a gate under a Metal4 plate without a diode and one whose diode only
+# Metal5 joins must be marked, and one whose diode Metal1 joins must not
+check-antenna-strict-fails:
+	@mkdir -p $(BAD_OUT)
+	$(PYTHON) $(BAD_CASES)/antenna/make_layout.py $(BAD_OUT)/antenna.gds
+	@out=$$($(PYTHON) scripts/antenna_strict.py --gds $(BAD_OUT)/antenna.gds --topcell antenna_case \
+	  --out $(BAD_OUT)/antenna --threads 1); status=$$?; echo "$$out"; \
+	test $$status -eq 1 && echo "$$out" | grep -q "^marker Ant.b_Metal4 at (0.435, 0.000)" && \
+	echo "$$out" | grep -q "^marker Ant.b_Metal4 at (600.435, 0.000)" && \
+	! echo "$$out" | grep -q "at (300" && \
+	echo "$$out" | grep -q "^ANTENNA FAIL antenna_case: 8 markers" && echo "check-antenna-strict-fails: rejected as expected"
 
 # a new abstract whose pin moved and whose Metal2 obstruction grew must not
 # be read into a layout made with the old one; one that shrank may

@@ -96,6 +96,9 @@ record drc_edges_bad_input
 step abstract_bad_input make --no-print-directory check-abstract-fails
 record abstract_bad_input
 
+step antenna_bad_input make --no-print-directory BAD_OUT="$out/bad" check-antenna-strict-fails
+record antenna_bad_input
+
 step compose_rate_bad_input make --no-print-directory check-compose-rate-fails
 record compose_rate_bad_input
 
