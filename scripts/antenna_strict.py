@@ -103,7 +103,7 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    report = os.path.join(args.out, "antenna.lyrdb")
+    report = os.path.abspath(os.path.join(args.out, "antenna.lyrdb"))
     if not args.report_only:
         pdk_root = os.environ.get("PDK_ROOT")
         if not pdk_root:
@@ -115,7 +115,7 @@ def main():
             os.remove(report)
         command = ["klayout", "-b", "-r", deck, "-rd", f"input={os.path.abspath(args.gds)}",
                    "-rd", f"topcell={args.topcell}", "-rd", f"report={report}",
-                   "-rd", f"threads={args.threads}", "-rd", f"log={os.path.join(args.out, 'antenna.log')}"]
+                   "-rd", f"threads={args.threads}", "-rd", f"log={os.path.abspath(os.path.join(args.out, 'antenna.log'))}"]
         start = time.time()
         with open(os.path.join(args.out, "klayout.out"), "w") as log:
             try:
