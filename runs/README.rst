@@ -731,6 +731,26 @@ leave out the buffers that ABC adds. Commits name the RTL that was built.
      - 0
      - 0 router violations; drc passes and LVS clean (--only lvs,drc)
      - 1,471,596 um2 of cells at sign-off; hold buffers 3.95%; shift port skew 1.345 ns (top-t26 1.859)
+   * - window-r6
+     - mvc_window
+     - 812f380 (window-r5's RTL; partition antenna guard of ae418e8; empty build folder, 8 threads)
+     - final database and views; full sign-off, SIGNOFF OPEN (mutants)
+     - -0.11 (global route); sign-off +0.581 / +2.217 / +3.120
+     - -0.23 (global route)
+     - +0.299 / +0.173 / +0.097 (sign-off, slow / typ / fast)
+     - 0
+     - 0 router violations; DRC 0 markers, LVS clean; antenna_strict.py no marker
+     - 792 diodes at inputs and SRAM pins; 922,503 um2 of cells at sign-off
+   * - antenna-probe-1
+     - mvc_top
+     - 812f380 (window-r6's routed views; GDS with window-r6's final GDS)
+     - detailed route, streamed to GDS by a script outside the repository
+     - -0.08 (global route)
+     - -0.47 (global route)
+     - +0.02 (global route)
+     - 0
+     - 0 router violations; antenna_strict.py 28 markers on six gates of the top's own nets, none on a net into a partition
+     - 1,666 diodes at partition pins and their loads
 
 The records: first_synthesis.rst (synth-1), placement_2.rst (place-2),
 mutants_1.rst (mutants-1), placement_3.rst (place-3), window_floorplan_4.rst
@@ -756,6 +776,7 @@ mutants_3.rst (mutants-3), window_r4.rst (window-r4), top_t23.rst (top-t23
 to top-t25's routes), top_t25.rst (top-t25's ECO and sign-off, eco-fix-1,
 eco-fix-2), window_r5.rst (window-r5), top_t26.rst (top-t26 and the early
 top on window-r5's clock-tree views), top_t27.rst (top-t26's whole
-sign-off, top-t27), compose_rate_1.rst (rate-1). Figures of route-5 on are the sign-off
+sign-off, top-t27), compose_rate_1.rst (rate-1), window_r6.rst (window-r6), antenna_probe_1.rst
+(antenna-probe-1). Figures of route-5 on are the sign-off
 command's (slow, typical and fast corners with extracted wires); earlier
 ones are the flow's own.

@@ -9,10 +9,9 @@ into one 1080p60 output.
 
 ![routed partition](runs/mvc_window_routed.png)
 
-The routed partition (run window-r4, whose layout window-r5 repeats),
-drawn from its GDS: field and motion lines in the north corners, the
+The routed partition (run window-r6), drawn from its GDS: field and motion lines in the north corners, the
 scaler line at the west edge, pins on the south edge. The routed top of
-the current RTL (run top-t27, on its 9.575 mm2 die) is in
+the current RTL (run top-t27, on its 9.575 mm2 die, built on window-r5) is in
 runs/mvc_top_routed.png, and the placement of top-t24 in
 runs/mvc_top_placed.png.
 
@@ -40,20 +39,37 @@ for them. Apart from these repairs the RTL stands as frozen at commit
 5eb98d3. Every bench run passes at both levels (17 of 17 and 15 of 15),
 and coverage and mutants run in CI at both levels.
 
-The partition is window-r5 (runs/window_r5.rst), built from an empty build
-folder by `make final-window views-window`; its figures are those of
-window-r4. Its full sign-off run gives SIGNOFF OPEN mvc_window, 28 checks
-passed, with setup +0.520 / +2.252 / +3.198 ns and hold +0.300 / +0.173 /
+The partition is window-r6 (runs/window_r6.rst), built from an empty build
+folder by `make final-window views-window`. Before global routing its
+antenna guard (flow/mvc_window/antenna_guard.tcl) puts a diode beside each
+input pin, beside the gate that each input port drives and beside each
+SRAM input pin, 792 in all, since neither the partition's abstract nor the
+SRAMs' LEFs give the gates behind their pins to check_antennas. The kit's
+antenna deck with each diode counted only from the metal that joins it
+(`make antenna-strict-window`, scripts/antenna_strict.py) finds no marker
+in its GDS. Its full sign-off run gives SIGNOFF OPEN mvc_window, 28 checks
+passed, with setup +0.581 / +2.217 / +3.120 ns and hold +0.299 / +0.173 /
 +0.097 ns (slow / typical / fast). Its one open check is the mutant bar: 25
 of 30 caught, five survivors that no known bench case can catch
 (signoff/pending).
 
 The top of the current RTL is top-t27 (runs/top_t27.rst): the layout that
-`make final-top views-top` builds on window-r5's final views from an empty
-build folder, taken through a mend stage after its ECO (flow/mend.tcl).
-The mend routes again the gated clock nets that the ECO's incremental
-global route sends round detours, and repairs hold in shift at the fast
-corner. Every route ended with no violation and no antenna violation.
+`make final-top views-top` built on window-r5's final views, before the
+partition's antenna guard, from an empty build folder, taken through a
+mend stage after its ECO (flow/mend.tcl). The mend routes again the gated
+clock nets that the ECO's incremental global route sends round detours,
+and repairs hold in shift at the fast corner. Every route ended with no
+router violation, and check_antennas found none; it does not see the
+gates inside the partitions and SRAMs, and the stricter antenna check has
+not been run on top-t27's GDS. No top has yet been built on window-r6's
+final views, so the committed flow's top is not signed off and top-t27's
+figures below are those of a top on window-r5.
+A top routed on window-r6's routed views, before its ECO, and streamed
+with window-r6's final GDS (run antenna-probe-1) shows no antenna marker
+on a net into a partition under the stricter check, but six gates over
+the limit on the top's own nets: two inside an SRAM of the top, whose
+input pins now get diodes too (flow/mvc_top/antenna_guard.tcl, not yet
+laid out), and two nets that check_antennas passes.
 
 Its whole sign-off run (`signoff run --record`, the record in
 runs/signoff.csv) ended SIGNOFF FAIL mvc_top on two errors of the run, not
@@ -85,19 +101,19 @@ and the read-stall repairs.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| bench, both levels | every run passes | 17 of 17 (top), 15 of 15 (partition, from the zeros start) | function checks of 1ecb2b6; window-r5 |
+| bench, both levels | every run passes | 17 of 17 (top), 15 of 15 (partition, from the zeros start) | function checks of 1ecb2b6; window-r6 |
 | window line cycles (960 pixels, least pace) | at most 2,000 | not met: 2,321 cycles a step, the median of seven steps (largest 2,557; medians 2,311 to 2,328 on seeds 1 to 5), for window 0 at W = 960 and the least pace beside windows 1 to 3 with fields of the same size at the default pace, all committed together, the compositor showing the four in the quad layout, and 32 clk_mem cycles of memory latency with beats at random. The windows' 32-beat cap holds it back. Beside windows 1 and 2 alone the median step is 1,945, and a window alone at 64 clk_mem cycles takes 1,956 a step over its field (signoff/pending) | bench run test=line_cycles, 8c1fcd7 |
 | compose line cycles (1,920 pixels) | at most 1,000 | not met: the largest line takes 1,175 cycles with whole bursts returned at random among the IDs with data due and 1,055 with beats at random; 960 with beats in turn and with whole bursts oldest first (4,608 lines an order: four whole frames at each of seeds 1 to 96, four 960-pixel windows at the default pace in the quad layout, 16 clk_mem cycles; signoff/pending). The sign-off's figure from the bench (test=stress, four lines an order at one seed) is 1,015 | make compose-rate (rate-1), RTL 4ef7536 |
-| coverage, lines and branches | 90% | partition 98.6%, 96.7%; top 99.3%, 98.2% | function checks of 1ecb2b6; window-r5 |
-| mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%); top 27 of 30 (90%) and 17 of 20 (85%) | function checks of 1ecb2b6; window-r5 |
-| partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r5 |
+| coverage, lines and branches | 90% | partition 98.6%, 96.7%; top 99.3%, 98.2% | function checks of 1ecb2b6; window-r6 |
+| mutants (all, control) | 26 of 30, 14 of 20 | not met: partition 25 of 30 (83.3%) and 16 of 20 (80%); top 27 of 30 (90%) and 17 of 20 (85%) | function checks of 1ecb2b6; window-r6 |
+| partition cells | 17,000 (estimate), 34,000 locked | 25,988 logic cells and 8,648 flops at synthesis | window-r6 |
 | top cells | 84,000 locked at RTL freeze (the frozen RTL's count doubled) | 43,204 logic cells and 12,523 flops at synthesis | top-t26 (top-t27's synthesis) |
 | partition starting utilization | 52% | 51.94% (scripts/floorplan_targets.py) | window-r5 |
 | channels between partitions | at most 30 um | 29.76 um (scripts/floorplan_targets.py) | top-t27 |
-| partition setup, slow, func | met | +0.520 / +2.252 / +3.198 ns slow / typ / fast | window-r5 |
-| partition hold, every corner, both modes | met | +0.300 / +0.173 / +0.097 ns slow / typ / fast | window-r5 |
-| partition clock-pin slew at typical | at most 150 ps | 50.3 ps | window-r5 |
-| partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over; SRAM outputs at most 39.62 fF of 64 | window-r5 |
+| partition setup, slow, func | met | +0.581 / +2.217 / +3.120 ns slow / typ / fast | window-r6 |
+| partition hold, every corner, both modes | met | +0.299 / +0.173 / +0.097 ns slow / typ / fast | window-r6 |
+| partition clock-pin slew at typical | at most 150 ps | 49.1 ps | window-r6 |
+| partition slew, capacitance, fanout | Liberty's and the SDC's limits | none over (signoff electrical, 19 of 19) | window-r6 |
 | top setup, slow, func | met | +0.125 / +1.898 / +2.878 ns slow / typ / fast | top-t27 |
 | top hold, every corner, both modes | met | not met: func +0.156 / +0.081 / +0.041 ns, shift +0.156 / +0.073 / -0.017 ns slow / typ / fast, one scan path into u_arbiter.u_axi_master.mem_arid[4], which the flow times from another reference register (signoff/pending) | top-t27 |
 | flat timing across the levels | met | not met: after eco-fix-2 setup -0.029 ns at scan_out[34] (func slow) and hold -0.043 / -0.013 / -0.005 ns slow / typ / fast at one SCD pin of the read FIFO in shift; the ECO's database read -0.436 and -0.141 ns; the 898 drivers without parasitics in each session all reach no load (scripts/flat_timing.py, signoff/pending) | window-r4 with eco-fix-2, top-t25 |
@@ -108,11 +124,24 @@ and the read-stall repairs.
 | control outputs after reset (Icarus, four-state) | no X or Z from each reset's minimum length; ctl_bvalid, ctl_rvalid and ctl_irq low in rst_ctl_n | met on the final netlist: 15 top outputs from 4 start states, sampled in each reset from its minimum length and after it (scripts/xcheck_reset.py); the partition's 6 outputs from 3 start states | top-t27, window-r5 |
 | skew and insertion | 0.6 ns, 5.1 and 3.0 ns | not met: partition flops up to 3.450 ns (met); top flops up to 3.620 (clk_core), 6.738 (clk_ctl), 4.470 (clk_mem) and 3.670 ns (clk_vout), skews 2.659, 3.138, 0.861 and 0.345 ns at the slow corner (scripts/clock_tree.py). A clock gate of u_registers drives 246 fF of gated clock at 1.55 ns of slew; the script counted the divider's flop among the clk_core flops, since the ECO put a buffer between it and the clock mux. The partition's own tree sits 1.542 to 1.923 ns below its pin (budget 1.3 to 1.6 ns) | window-r4, top-t25 |
 | static IR drop | 3% over both levels | VDD 0.077% + 0.142% = 0.218%, VSS 0.080% + 0.148% = 0.227% (scripts/ir_budget.py) | window-r4, top-t25 |
-| partition DRC, LVS, antennas | clean | 0 markers of 862 rules, LVS clean, antennas clean | window-r5 |
-| top DRC, LVS, antennas | clean | drc passes (862 rules) and LVS is clean with the partition judged at its level, in `--only lvs,drc` with window-r5's GDS; antennas clean. scripts/drc_partition_edges.py was not run on top-t27 (on top-t25 it found each of the five M4.d markers of the maximal rule set at the partitions' edges at least 0.1459 um2 in the full layout) | top-t27 |
+| partition DRC, LVS, antennas | clean | 0 markers of 862 rules, LVS clean, check_antennas clean | window-r6 |
+| top DRC, LVS, antennas | clean | drc passes (862 rules) and LVS is clean with the partition judged at its level, in `--only lvs,drc` with window-r5's GDS; check_antennas clean, which sees no gate inside the partitions or SRAMs. scripts/drc_partition_edges.py was not run on top-t27 (on top-t25 it found each of the five M4.d markers of the maximal rule set at the partitions' edges at least 0.1459 um2 in the full layout) | top-t27 |
+| antennas with each diode counted from the metal that joins it (scripts/antenna_strict.py) | no net over the kit's limits | partition: no marker (`make antenna-strict-window`); top: 28 markers on six gates (each marked on Metal3 or Metal4 and every layer above): two gates inside u_line_buffer0's SRAM, two of hold19978 on u_arbiter.u_fifo_w.wr_data[38] and two of the scan flop u_arbiter.u_axi_master.ar_address[19]; none on a net into a partition. Not run on top-t27 or on a final top on window-r6 (signoff/pending) | window-r6; antenna-probe-1 |
 | die | near square, at most 9.0 mm2 | not met: 3,451.20 x 2,774.52 um (9.575 mm2, aspect 1.24) for the repaired RTL, whose partition is 830.4 x 1,814.4 um at 52%; routed with no overflow and no router violation on the partition's clock-tree views (top-t24). The earlier RTL's 8.985 mm2 arrangement was routed but never signed off, and the last signed-off top stood on 14.49 mm2 (signoff/pending) | top-t23 to top-t25; top-t18 |
 
 ## Open items
+
+- The top on window-r6: not built. top-t27 stands on window-r5, whose
+  partition had no diodes at its inputs or SRAM pins, and the stricter
+  antenna check (`make antenna-strict-top`) has not been run on its GDS.
+  The top's sign-off, its project scripts and the hand-off views wait for
+  `make final-top views-top` on window-r6's final views (about 3.5 hours
+  at 8 threads) and a whole `signoff run` on it.On antenna-probe-1 the stricter check marks six gates
+  on three nets of the top's own (signoff/pending): inside u_line_buffer0's
+  SRAM, on u_arbiter.u_fifo_w.wr_data[38] at the delay cell hold19978 and
+  at the scan flop u_arbiter.u_axi_master.ar_address[19]. The SRAMs' input
+  pins now get a diode each; why check_antennas passes the other two, and
+  which of the flop's inputs is over, was not found.
 
 - Die area: 9.575 mm2 for the repaired RTL against 9.0 mm2
   (signoff/pending). The stream buffers that the read latency needs add
@@ -177,7 +206,7 @@ and the read-stall repairs.
   budget for this tree. scripts/clock_tree.py now counts the divider's
   flop among the clk_core flops, since the ECO put a buffer between it and
   the clock mux and the script looks one cell deep for a clock.
-- No clean `make signoff` stands behind the figures. window-r5 and
+- No clean `make signoff` stands behind the figures. window-r6 and
   top-t26 come from an empty build folder through the committed make
   targets, and top-t27 from top-t26's build folder through the mend and
   final stages; the sign-off command and the project's own checks have not
@@ -229,6 +258,8 @@ with pytest, and the IHP SG13G2 kit in `$PDK_ROOT`.
     make signoff                     # both levels to GDS, signoff run on each, then the project's own checks
     make gate-checks signoff-scripts # the project's own checks alone, after signoff run
     make compose-rate                # the largest compose line under each read order, seeds 1 to 96
+    make antenna-strict-window       # antenna ratios of a level's GDS, each diode counted from the
+    make antenna-strict-top          #   metal that joins it (scripts/antenna_strict.py)
     make test                        # what CI runs (.ci/run calls it)
 
 Stages save a database each (build/LEVEL/STAGE.odb) and rerun when the
@@ -249,7 +280,7 @@ notes (Hand-off constraints) describe the hand-off SDCs and their check.
 
 `make test` runs the model's self-test, checks that the committed bench
 cases equal the generated ones, the floorplan, drc-marker and abstract
-checks on bad inputs,
+and antenna checks on bad inputs,
 `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition
 flow through global placement with its constraint, macro and supply checks
 and the floorplan check, `signoff run --early` on the placed partition and
