@@ -64,12 +64,6 @@ gates inside the partitions and SRAMs, and the stricter antenna check has
 not been run on top-t27's GDS. No top has yet been built on window-r6's
 final views, so the committed flow's top is not signed off and top-t27's
 figures below are those of a top on window-r5.
-A top routed on window-r6's routed views, before its ECO, and streamed
-with window-r6's final GDS (run antenna-probe-1) shows no antenna marker
-on a net into a partition under the stricter check, but six gates over
-the limit on the top's own nets: two inside an SRAM of the top, whose
-input pins now get diodes too (flow/mvc_top/antenna_guard.tcl, not yet
-laid out), and two nets that check_antennas passes.
 
 Its whole sign-off run (`signoff run --record`, the record in
 runs/signoff.csv) ended SIGNOFF FAIL mvc_top on two errors of the run, not
@@ -88,6 +82,13 @@ clk_core, 1.345 ns against 1.2 ns at the slow corner on four registers.
 The project's own checks on top-t27's final netlists pass: 88 of 88 scan
 chains shift, no control output is unknown after any reset from four
 start states, and hold buffers are 3.95% of the top's cell area.
+
+A top routed on window-r6's routed views, before its ECO, and streamed
+with window-r6's final GDS (run antenna-probe-1) shows no antenna marker
+on a net into a partition under the stricter check, but six gates over
+the limit on three of the top's own nets: one into an SRAM of the top,
+whose input pins now get diodes too (flow/mvc_top/antenna_guard.tcl, not
+yet laid out), and two nets of standard cells that check_antennas passes.
 
 The top's die is 3,451.20 x 2,774.52 um (9.575 mm2, over the 9.0 mm2 of
 the specification).
@@ -136,8 +137,8 @@ and the read-stall repairs.
   antenna check (`make antenna-strict-top`) has not been run on its GDS.
   The top's sign-off, its project scripts and the hand-off views wait for
   `make final-top views-top` on window-r6's final views (about 3.5 hours
-  at 8 threads) and a whole `signoff run` on it.On antenna-probe-1 the stricter check marks six gates
-  on three nets of the top's own (signoff/pending): inside u_line_buffer0's
+  at 8 threads) and a whole `signoff run` on it. On antenna-probe-1 the stricter check marks six gates
+  on three nets of the top's own (signoff/pending): into u_line_buffer0's
   SRAM, on u_arbiter.u_fifo_w.wr_data[38] at the delay cell hold19978 and
   at the scan flop u_arbiter.u_axi_master.ar_address[19]. The SRAMs' input
   pins now get a diode each; why check_antennas passes the other two, and
